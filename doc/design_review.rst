@@ -1,0 +1,145 @@
+Erode-XPC design review
+=======================
+
+The plan was reviewed before design work by reviewers who had no part in it,
+each hunting one kind of fault: ordinary operation, limits and mode changes,
+and the budgets. A second reading of the plan against the requirements added
+C1 to C3. Each row gives the failing case, its severity, the fix that the
+specification now carries and the test or run that covers it. Test names are
+the bench runs (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The update rounded by arithmetic shift. Decorrelation holds
+       ``w_hv - conj(w_vh)`` only by leakage, so the downward bias of 1 LSB
+       per visit walked both imaginary parts into saturation and left the
+       output XPD worse than the input.
+     - serious
+     - One rounded step ``d`` applied as ``-d`` and ``-conj(d)``; rounding
+       of step and leakage with halves away from zero; saturation symmetric
+       at ``+-(2**(W-1) - 1)``.
+     - ``converge`` (XPD improves, no weight at saturation); model test of
+       convergence
+   * - R2
+     - The Newton step ``r (2 - P r)`` diverges once ``P r`` reaches 2. A
+       carrier 20 dB above the floor with an averaging shift of 4 drove ``r``
+       negative, which flips the step's sign until the next clear.
+     - serious
+     - Reseed ``r`` from the leading one of ``P`` when ``P r >= 1.5`` or
+       ``m <= 0``, then refine and clamp; ``P = 0`` keeps ``r`` at its
+       maximum.
+     - ``powerstep`` against the model; model test of the power step
+   * - R3
+     - The root gate closed when the last channel was disabled and froze the
+       samples in flight: write-backs were lost and a frozen egress valid
+       repeated one sample.
+     - serious
+     - The root gate stays open while any stage valid is set; configuration
+       takes effect only at the lane ingress register.
+     - ``disable`` (every accepted sample leaves once and its state is
+       written)
+   * - R4
+     - Valid flops behind their own stage gate could not be cleared by a
+       bubble, so the egress repeated samples at quarter load and the hazard
+       logic fired every round.
+     - serious
+     - Valid flops on the root branch; only data registers behind stage
+       gates.
+     - the scoreboard of every run (exactly one egress sample per accepted
+       enabled sample); quarter-load power
+   * - R5
+     - An APB clear swept at once while write-backs were still in the loop,
+       so swept addresses took old weights and a sweep write met a sample's
+       write.
+     - serious
+     - A clear lowers ``in_ready``, waits for the top's ingress path and the
+       lane to drain, then sweeps.
+     - ``clear`` (every address restarts from the initial state)
+   * - R6
+     - A core reset alone returned the lanes' configuration to defaults while
+       the register file still read the old enables; an APB reset alone left
+       the opposite mismatch.
+     - serious
+     - On the release of either reset the register file is sent again;
+       ``in_ready`` stays low until the re-send and the sweep are done.
+     - ``resets`` (each reset alone in mid-traffic, an access in the first
+       cycle after each release)
+   * - R7
+     - In scan shift the macro enables and ``BIST_EN`` come from shifting
+       flops, break the idle-cycle rule around ``BIST_EN`` and write at
+       random. ``BIST_EN`` has no timing arc.
+     - minor
+     - The SRAM wrapper holds ``MEN``, ``BIST_MEN`` and ``BIST_EN`` low while
+       ``test_mode`` is high; ``BIST_EN`` passes a register next to each
+       macro.
+     - assertion in the SRAM wrapper; scan shift simulation
+   * - R8
+     - The lanes and the spine fill the top's height, so the south centre has
+       no room for the register file, crossings or BIST controller, and about
+       670 nets would climb the 30 um channel.
+     - serious
+     - APB and test pins on the south edge below the west zone; register
+       file, crossings and BIST controller in the west zone; one 32-bit
+       telemetry word per lane; only ``clk`` in the channel.
+     - the floorplan check (pin sides, channel width); global route of the
+       top with no overflow
+   * - R9
+     - The reciprocal's two multiplies shared two stages, so one stage held
+       a carry-propagate add and a full partial-product reduction.
+     - minor
+     - ``P m`` at R+2 and R+3, the Newton product at R+4 and R+5, reseed and
+       average at R+6; radix-4 Booth for wide products; W - R stays 9.
+     - placed timing at the slow corner, stage by stage
+   * - C1
+     - A channel that carried only noise (``P`` about 1, ``r`` near its
+       maximum) returns at 128 rms per component. The update uses the old
+       reciprocal, so ``r c`` is thousands of times too large, and the
+       weights clip on this visit and again on the next, before the reseed
+       has taken hold. Steady Gaussian runs never show it.
+     - serious
+     - Each component of the normalized correlation is clipped at +-1.0 in
+       power-normalized scale (Q1.15) before the step shift, so a step never
+       exceeds ``2**-step`` of full scale.
+     - ``powerstep`` (silence, then return, no weight saturates); model test
+       of the return from silence
+   * - C2
+     - With every channel disabled and the pipeline drained the root gate is
+       closed. A telemetry read changes ``tel_sel``, but ``tel_data`` gets
+       no clock edge, so every read returns the last word captured.
+     - serious
+     - ``tel_data`` has its own clock gate on the lane's ungated branch,
+       opened by ``tel_req``, which the top raises for each read.
+     - ``disable`` (every telemetry word read after all channels are
+       disabled)
+   * - C3
+     - An APB reset that falls while the core side copies a crossing
+       configuration resets the held registers inside the capture window,
+       so the lanes can store a mixture (for example ``step = 0``) and adapt
+       with it while nothing lowers ``in_ready``.
+     - serious
+     - The configuration crosses from transfer registers that have no reset
+       and load only while no request is pending; ``presetn`` resets the
+       register file and the request control, the core side lowers
+       ``in_ready`` on seeing the APB reset, and the reset values are sent
+       after release.
+     - ``resets`` (APB reset alone in mid-traffic); assertion that the
+       transfer registers hold while a request is pending
+
+Also noted in the first review: SRAM inputs need about 1.0 ns of hold at the
+slow corner, so every macro input carries delay cells, and the lane's 2.3 ns
+share of clock insertion is tight.
+
+The reviewers found sound: the throughput of 560.2 MS/s, the 16-cycle
+round-robin spacing against the 9-cycle loop, forwarding at the write edge,
+the SRAM read capture (about 6.5 ns of 7.14 ns with OCV, uncertainty and
+setup), the lane area and outline, the macro and pin edges, the top outline,
+an insertion of about 4.6 ns, the IR split, idle power of about 5% and
+quarter-load power of about 28% of full load, and gating well over 90%.

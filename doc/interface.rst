@@ -1,0 +1,448 @@
+Erode-XPC interface
+===================
+
+This document gives every port and register of ``xpc_top`` and of the lane
+partition ``xpc_lane``, and the outcome wherever two requests can meet. Times
+are in cycles of the clock named. The arithmetic is in the specification
+(*Erode-XPC specification*, sections *Data path of one sample* and *Hazards*).
+
+Top ports
+---------
+
+``i`` runs from 0 to 3. Every port is registered next to its pin.
+
+.. list-table:: Top ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - core clock, 140 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     - 
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``in{i}_valid``
+     - in
+     - 1
+     - ``clk``
+     - ingress sample valid
+   * - ``in{i}_ready``
+     - out
+     - 1
+     - ``clk``
+     - ingress ready, registered
+   * - ``in{i}_h_re``, ``in{i}_h_im``, ``in{i}_v_re``, ``in{i}_v_im``
+     - in
+     - 10 each
+     - ``clk``
+     - sample components, two's complement
+   * - ``in{i}_chan``
+     - in
+     - 4
+     - ``clk``
+     - subband channel
+   * - ``in{i}_dwell``
+     - in
+     - 4
+     - ``clk``
+     - beam-hop dwell
+   * - ``out{i}_valid``
+     - out
+     - 1
+     - ``clk``
+     - egress sample valid
+   * - ``out{i}_h_re``, ``out{i}_h_im``, ``out{i}_v_re``, ``out{i}_v_im``
+     - out
+     - 10 each
+     - ``clk``
+     - cancelled outputs ``y_h`` and ``y_v``
+   * - ``out{i}_chan``, ``out{i}_dwell``
+     - out
+     - 4 each
+     - ``clk``
+     - the sample's channel and dwell
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - transfer done
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - transfer error
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - scan test mode
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 18
+     - shift
+     - chains 0 to 15 enter lane ``i`` as its chains ``4i`` to ``4i+3``; 16 is
+       the top's ``clk`` chain and 17 its ``pclk`` chain
+   * - ``scan_out``
+     - out
+     - 18
+     - shift
+     - chain outputs, in the same order
+
+Ingress and egress
+~~~~~~~~~~~~~~~~~~
+
+A sample is transferred at a ``clk`` edge where ``in{i}_valid`` and
+``in{i}_ready`` are both high. Channels may arrive in any order; the hazard
+rules of the specification apply when an address returns within 8 cycles.
+``in{i}_ready`` is low while the core reset is asserted, for the clear sweep
+that follows its release, for a clear, during BIST, and from the moment the
+core side sees an APB reset until the register file has been sent again. It
+is high at all other times, including while every channel is disabled.
+
+The egress link has a valid and no ready. A transfer at edge ``T`` gives
+``out{i}_valid`` high for exactly one cycle after edge ``T + 7``, unless the
+sample's channel was disabled, in which case nothing leaves. Egress samples
+leave in the order of their transfers. The output data ports hold their last
+value between samples and are zero after reset.
+
+Register file
+~~~~~~~~~~~~~
+
+The register file is in the ``pclk`` domain. Accesses follow APB3: the setup
+phase has ``apb_psel`` high and ``apb_penable`` low, and the access phase ends
+at the edge where ``apb_penable`` and ``apb_pready`` are both high. Every
+access completes with ``apb_pready`` in the first access cycle, except a
+telemetry read, which waits for the core side (about 12 ``pclk`` cycles).
+
+An access to an address that the map does not list, to an address with
+``apb_paddr[1:0]`` not zero, or a write to a read-only register completes
+with ``apb_pslverr`` high, changes nothing and reads zero.
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x58504301``
+   * - ``0x004``
+     - ``CTRL``
+     - W
+     - bit 0 starts BIST; reads zero
+   * - ``0x008``
+     - ``STATUS``
+     - RO
+     - ``[3:0]`` lane busy, ``[4]`` BIST running, ``[5]`` BIST done, ``[6]``
+       core in reset, ``[7]`` configuration transfer pending
+   * - ``0x00C``
+     - ``BIST_FAIL``
+     - RO
+     - ``[6i+5:6i]`` lane ``i``: bit 0 ``w_hv`` port A, 1 ``w_hv`` port B, 2
+       ``w_vh`` A, 3 ``w_vh`` B, 4 power A, 5 power B
+
+.. list-table:: Lane registers, at ``0x100 + 0x40 * i``
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - ``0x00``
+     - ``ENABLE``
+     - RW
+     - 0
+     - ``[15:0]`` channel enables
+   * - ``0x04``
+     - ``ADAPT``
+     - RW
+     - ``0x00000408``
+     - ``[3:0]`` step, ``[7:4]`` leak (0 is off), ``[11:8]`` averaging
+       shift, ``[16]`` freeze
+   * - ``0x08``
+     - ``CLEAR``
+     - W
+     - 
+     - bit 0 starts a clear sweep; reads zero
+   * - ``0x0C``
+     - ``SNAP_ADDR``
+     - RW
+     - 0
+     - ``[7:0]`` address whose state the snapshot takes
+   * - ``0x10``
+     - ``TEL_ACCEPTED``
+     - RO
+     - 
+     - samples of enabled channels accepted since the last sweep started
+   * - ``0x14``
+     - ``TEL_HAZARDS``
+     - RO
+     - 
+     - dropped write-backs since the last sweep started
+   * - ``0x18``
+     - ``TEL_SATURATIONS``
+     - RO
+     - 
+     - saturated updates since the last sweep started
+   * - ``0x1C``
+     - ``TEL_SNAP_WHV``
+     - RO
+     - 
+     - ``w_hv`` word last written at ``SNAP_ADDR``
+   * - ``0x20``
+     - ``TEL_SNAP_WVH``
+     - RO
+     - 
+     - ``w_vh`` word last written at ``SNAP_ADDR`` (with freeze, the stored
+       word)
+   * - ``0x24``
+     - ``TEL_SNAP_POWER``
+     - RO
+     - 
+     - power word last written at ``SNAP_ADDR``
+
+The counters wrap at 2**32. The snapshot words are zero after a sweep starts
+and take the write data of the next sample at ``SNAP_ADDR`` whose write-back
+is not dropped. With freeze set, the weight words of the snapshot are the
+weights read, which are the weights kept.
+
+Crossings
+~~~~~~~~~
+
+The held registers (``ENABLE``, ``ADAPT``, ``SNAP_ADDR`` of every lane, and a
+command toggle for each lane's clear and for BIST) cross to ``clk`` together
+as one transfer word. The word is loaded into transfer registers that have no
+reset, only while no transfer is pending, and a four-phase request and
+acknowledge handshake moves it. The core side copies it on the edge after it
+sees the request and answers with the acknowledge. A write sets the register
+at once and marks the word for sending; a write while a transfer is pending is
+sent by the next transfer. The lanes therefore take each write within two
+transfers, about 16 ``pclk`` cycles.
+
+A telemetry read sends the lane and word to the core side by a second
+handshake. The core side sets ``tel_sel`` of that lane, raises ``tel_req`` for
+one cycle, takes ``tel_data`` two cycles later into a held register, and
+acknowledges. The read completes with that word.
+
+``STATUS`` bits come through two-flop synchronizers and may lag the core side
+by three ``pclk`` cycles. A lane is busy from the ``CLEAR`` write until its
+sweep ends, and whenever the lane is stopped. ``BIST_FAIL`` is loaded from the
+core side when BIST done rises and holds until the next BIST starts.
+
+Meeting requests
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Outcomes
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two samples of one address within 8 cycles
+     - the later one uses the old state and its write-back is dropped (the
+       specification's hazard table)
+   * - a read on the edge of its own address's write
+     - not issued; the write data is forwarded
+   * - enable changed while samples are in flight
+     - takes effect at the lane ingress register; every sample already
+       accepted completes with its write-back and egress sample
+   * - ``CLEAR`` or BIST start during traffic
+     - the lane lowers ``in_ready``, drains, then sweeps; no write-back is
+       lost and no sweep write meets a sample's write
+   * - ``CLEAR`` while a sweep or BIST runs
+     - the request waits and a second sweep follows
+   * - BIST start while BIST runs
+     - ignored
+   * - ``CLEAR`` of several lanes in one transfer
+     - each lane sweeps on its own
+   * - APB write while a transfer is pending
+     - the register takes the value at once; the next transfer carries it
+   * - APB telemetry read while the core reset is asserted
+     - completes at once with ``apb_pslverr`` high and zero data
+   * - ``rst_n`` alone in mid-traffic
+     - the lanes, ingress and egress registers and the core side of the
+       crossings are reset; egress valid falls at once, samples in flight are
+       lost, ``in_ready`` is low; after release each lane sweeps, the register
+       file is sent again (``STATUS`` bit 6 falls), and ``in_ready`` rises
+       once both are done
+   * - ``presetn`` alone in mid-traffic
+     - the register file and the APB side of the handshakes are reset, the
+       transfer registers keep their contents, and the lanes hold their
+       configuration; the core side lowers ``in_ready`` within three ``clk``
+       cycles of seeing the reset, samples in flight complete, and after
+       release the reset values are sent and ``in_ready`` rises
+   * - access in the first cycle after ``presetn`` is released
+     - served normally
+   * - sample offered in the first cycle after ``rst_n`` is released
+     - not transferred, since ``in_ready`` is low until the sweep and the
+       re-send are done
+
+Lane ports
+----------
+
+.. list-table:: xpc_lane ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - core clock and raw core reset
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - scan chains
+   * - ``in_valid``
+     - in
+     - 1
+     - sample valid from the top's ingress register
+   * - ``in_ready``
+     - out
+     - 1
+     - registered; low while the lane is in reset, stopping, sweeping or in
+       BIST
+   * - ``in_h_re``, ``in_h_im``, ``in_v_re``, ``in_v_im``, ``in_chan``,
+       ``in_dwell``
+     - in
+     - 10, 10, 10, 10, 4, 4
+     - sample
+   * - ``out_valid``, ``out_h_re``, ``out_h_im``, ``out_v_re``, ``out_v_im``,
+       ``out_chan``, ``out_dwell``
+     - out
+     - 1, 10, 10, 10, 10, 4, 4
+     - egress sample, registered
+   * - ``cfg_enable``
+     - in
+     - 16
+     - channel enables
+   * - ``cfg_step``, ``cfg_leak``, ``cfg_avg``
+     - in
+     - 4 each
+     - step, leakage and averaging shifts
+   * - ``cfg_freeze``
+     - in
+     - 1
+     - keep the weights
+   * - ``cfg_snap_addr``
+     - in
+     - 8
+     - snapshot address
+   * - ``cfg_clear``
+     - in
+     - 1
+     - one-cycle request for a clear sweep
+   * - ``tel_sel``
+     - in
+     - 3
+     - word select, 0 to 5 in the order of the lane registers ``0x10`` to
+       ``0x24``; 6 and 7 read zero
+   * - ``tel_req``
+     - in
+     - 1
+     - one-cycle request; ``tel_data`` takes the selected word at the next
+       edge
+   * - ``tel_data``
+     - out
+     - 32
+     - registered telemetry word
+   * - ``tel_busy``
+     - out
+     - 1
+     - the lane is stopping, stopped or sweeping
+   * - ``bist_req``
+     - in
+     - 1
+     - level; the lane stops, drains and hands its macros to the collar
+   * - ``bist_idle``
+     - out
+     - 1
+     - the lane is stopped and its macros belong to the collar
+   * - ``bist_en``
+     - in
+     - 1
+     - the macros' ``BIST_EN``, through a register next to each macro
+   * - ``bist_port``
+     - in
+     - 1
+     - 0 port A, 1 port B
+   * - ``bist_write``, ``bist_read``
+     - in
+     - 1 each
+     - operation of this cycle
+   * - ``bist_addr``
+     - in
+     - 8
+     - address
+   * - ``bist_data``
+     - in
+     - 1
+     - background, expanded to all 32 bits; the expected read data alike
+   * - ``bist_fail``
+     - out
+     - 6
+     - sticky fail bits, in the order of ``BIST_FAIL``; cleared when
+       ``bist_req`` rises
+
+The lane takes every sample that ``in_valid`` presents. ``in_ready`` tells the
+top whether it may take new ones, and the lane accepts samples for three
+cycles after lowering it. ``cfg_*`` are static between transfers and sampled
+with each sample at the lane ingress register. The lane's configuration ports
+see every lane register's value within two ``clk`` cycles of the top's
+transfer capture.
+
+A BIST operation presented at edge ``t`` reaches the macro's pins through the
+collar register at ``t + 1`` and is latched by the macro at ``t + 2``; read
+data is compared at ``t + 3``.

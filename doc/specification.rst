@@ -1,0 +1,370 @@
+Erode-XPC specification
+=======================
+
+Erode-XPC is the dual-polarization subband cross-polar canceller of a
+frequency-reuse transparent satellite processor. It is built in IHP SG13G2 for
+a core clock of 140 MHz (7.14 ns). Four identical lane partitions (``xpc_lane``,
+instances ``u_lane0`` to ``u_lane3``) sit under one top (``xpc_top``). Each lane
+takes one horizontal (``h``) and one vertical (``v``) complex subband sample per
+cycle, serves 16 subbands round-robin, cancels the cross-polar leakage with a
+2x2 complex matrix of unit diagonal, and adapts both cross weights by
+normalized LMS toward zero output cross-correlation. Four lanes carry
+560.2 MS/s per polarization.
+
+The ports and registers are specified in the interface document
+(*Erode-XPC interface*). This document fixes the arithmetic, the pipeline, the
+clocking and the floorplan.
+
+Numbers and rounding
+--------------------
+
+All samples are two's complement. ``WEIGHT_BITS`` (``W`` below) is the weight
+precision, a parameter of ``xpc_lane`` with the value 14.
+
+Two operations are used throughout.
+
+``rnd(x, s)``
+   Division of the integer ``x`` by ``2**s`` rounded to nearest, with halves
+   rounded away from zero: ``sign(x) * floor((|x| + 2**(s-1)) / 2**s)`` for
+   ``s >= 1``, and ``x`` for ``s = 0``. The result is symmetric about zero, so
+   repeated updates carry no bias.
+
+``sat(x, m)``
+   Clipping of ``x`` to the range ``-m`` to ``+m``.
+
+State formats
+-------------
+
+The state address is ``{dwell, chan}`` (8 bits, dwell in the upper half). Each
+lane holds 256 words in each of three two-port macros.
+
+.. list-table:: State words
+   :header-rows: 1
+
+   * - Macro
+     - Bits
+     - Content
+   * - ``w_hv``
+     - ``[W-1:0]`` real, ``[W+15:16]`` imaginary
+     - cross weight applied to ``v`` in the ``h`` output
+   * - ``w_vh``
+     - the same
+     - cross weight applied to ``h`` in the ``v`` output
+   * - power
+     - ``[17:0]`` ``P``, ``[22:18]`` ``e``, ``[31:23]`` ``m``
+     - power average and its reciprocal
+
+Unused weight bits are written as zero. A weight component ``w`` stands for
+``w / 2**(W-1)`` and is held within ``+-(2**(W-1) - 1)``.
+
+``P`` is an unsigned 18-bit power average in units of four input LSB squared.
+The reciprocal ``r = m * 2**-(8 + e)`` is a floating value, with ``e`` an
+unsigned 5-bit exponent and ``m`` a signed 9-bit mantissa. A normalized ``r``
+has ``m`` from 128 to 255. ``r`` is at its largest (255/256) with ``e = 0,
+m = 255`` and at its smallest with ``e = 31, m = 128``.
+
+The clear sweep writes zero weights and ``P = 0, e = 0, m = 255`` to every
+address.
+
+Data path of one sample
+-----------------------
+
+A sample has ``h = (hr, hi)`` and ``v = (vr, vi)`` with 10-bit components, and
+reads ``a = w_hv``, ``b = w_vh`` and ``(P, e, m)`` from its address.
+
+Outputs
+   | ``yhr = sat(hr + rnd(ar*vr - ai*vi, W-1), 511)``
+   | ``yhi = sat(hi + rnd(ar*vi + ai*vr, W-1), 511)``
+   | ``yvr = sat(vr + rnd(br*hr - bi*hi, W-1), 511)``
+   | ``yvi = sat(vi + rnd(br*hi + bi*hr, W-1), 511)``
+
+Correlation ``c = y_h * conj(y_v)``
+   | ``cr = yhr*yvr + yhi*yvi``
+   | ``ci = yhi*yvr - yhr*yvi``
+
+Instantaneous power
+   ``p = min((hr*hr + hi*hi + vr*vr + vi*vi + 2) >> 2, 2**18 - 1)``
+
+Power average, with the averaging shift ``avg``
+   ``P' = P + rnd(p - P, avg)``
+
+Check of the old reciprocal
+   ``q = min(rnd(P * m * 2**2, e), 4095)`` for ``m > 0``, a value of ``P r`` in
+   units of 2**-10. Here ``rnd(x * 2**2, e)`` is ``x << (2 - e)`` for ``e < 2``.
+
+Reseed
+   When ``P = 0`` the new reciprocal is ``e' = 0, m' = 255`` and the Newton
+   step below is skipped. Otherwise, when ``q >= 1536`` (``P r >= 1.5``) or
+   ``m <= 0``, the reciprocal is first replaced by ``e = k, m = 128`` with
+   ``k = floor(log2 P)``, which is ``2**-(k+1)``, and ``q`` is recomputed from
+   it by the same formula.
+
+Newton step ``r' = r (2 - P r)``
+   | ``n = rnd(m * (2048 - q), 10)``
+   | ``n >= 256``: ``m' = min(rnd(n, 1), 255)`` and ``e' = e - 1``; at ``e = 0``
+     instead ``e' = 0, m' = 255``
+   | ``n < 128``: ``m' = 2 n`` and ``e' = e + 1``; at ``e = 31`` instead
+     ``e' = 31, m' = 128``
+   | otherwise ``m' = n, e' = e``
+
+Normalized correlation
+   The old reciprocal (as read, before reseed and refinement) scales the
+   correlation to Q1.15, each component clipped at +-1.0 in power-normalized
+   scale:
+
+   | ``gr = sat(rnd(cr * m * 2**5, e), 32767)``, and ``gi`` alike from ``ci``
+   | ``rnd(x * 2**5, e)`` is ``x << (5 - e)`` for ``e < 5``.
+
+   The clip bounds the step of a channel whose power rose sharply since its
+   last visit, which the old reciprocal cannot know. Without it a return from
+   silence drives the weights into saturation.
+
+Normalized step, with the step shift ``step``
+   ``dr = rnd(gr, step + 16 - W)``, ``di = rnd(gi, step + 16 - W)``
+
+Weight update, with the leakage shift ``leak`` (0 turns leakage off)
+   | ``a' = sat(a - rnd(a, leak) - d, 2**(W-1) - 1)`` per component, with
+     ``d = (dr, di)``
+   | ``b' = sat(b - rnd(b, leak) - conj(d), 2**(W-1) - 1)``, so ``br`` takes
+     ``- dr`` and ``bi`` takes ``+ di``
+   | For ``leak = 0`` the leakage term is zero.
+
+Write-back
+   ``a'``, ``b'`` and ``(P', e', m')`` are written to the sample's address.
+   With freeze set, the weights are not written and the power word still is.
+
+A sample saturates when any of the four weight components was clipped in its
+update. The saturation counter counts such samples whether or not freeze is
+set, and only when the write-back is not dropped.
+
+Pipeline and state loop
+-----------------------
+
+The state loop runs from the edge at which port A of all three macros latches
+the read address (R) to the edge at which port B latches the write (W).
+W - R is 9, within the requirement of 12.
+
+.. list-table:: Lane pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - R - 1
+     - lane ingress register, channel enable applied
+   * - R
+     - read address latched by port A of the three macros
+   * - R + 1
+     - read data captured in registers at the macro pins
+   * - R + 2
+     - cross-weight partial products, carry-save; ``P m`` partial products
+   * - R + 3
+     - outputs ``y`` registered; ``q`` registered
+   * - R + 4
+     - lane egress register; correlator partial products; reseed and Newton
+       partial products
+   * - R + 5
+     - ``c`` registered; refined reciprocal registered
+   * - R + 6
+     - ``c m`` partial products (old reciprocal); power average
+   * - R + 7
+     - ``d`` registered
+   * - R + 8
+     - leakage, update, saturation; write data registered
+   * - R + 9
+     - write latched by port B of the three macros
+
+Every multiply has two stages and no stage holds more than one. Wide products
+use radix-4 Booth recoding, because the kit has no full-adder cell.
+
+The configuration of a sample (enable, step, leak, averaging shift, freeze,
+snapshot address) is taken at the lane ingress register and travels with it,
+so a change never alters a sample already accepted.
+
+Hazards
+~~~~~~~
+
+Channels arrive round-robin, so an address returns every 16 cycles at full
+rate and no hazard occurs. Other traffic is handled as follows, with ``k`` the
+distance in cycles between the read edges of an earlier sample ``s1`` and a
+later sample ``s2`` of the same address.
+
+.. list-table:: Hazard outcomes
+   :header-rows: 1
+
+   * - Distance
+     - Outcome for ``s2``
+   * - ``k >= 10``
+     - reads the state that ``s1`` wrote
+   * - ``k = 9``
+     - the read would meet ``s1``'s write on one edge, so it is not issued to
+       that macro; the capture register takes ``s1``'s write data instead
+   * - ``1 <= k <= 8``
+     - reads the stored state from before ``s1``; its output is computed from
+       it, its write-back is dropped and the hazard counter counts one
+
+Only a sample whose write-back is not dropped counts as ``s1``. With freeze set
+the weight macros are not written, so the weight reads of ``s2`` at ``k = 9``
+are issued normally. The lane asserts that every write lands exactly 9 edges
+after its read.
+
+Channel enables, freeze and clear
+---------------------------------
+
+A sample of a disabled channel is accepted and discarded at the lane ingress
+register. It reads and writes no macro, gives no egress sample and leaves every
+counter unchanged.
+
+A clear sweep writes the initial state to all 256 addresses through port B. It
+runs after the release of the core reset, after BIST and on an APB command.
+The lane first lowers ``in_ready``, waits three cycles for the top's ingress
+path to empty, then waits until every stage valid is clear, and only then
+sweeps. The telemetry counters are cleared when the sweep starts. The lane
+raises ``in_ready`` again one cycle after the last sweep write.
+
+Memory BIST
+-----------
+
+BIST runs March C- at 140 MHz on all twelve macros in parallel, first through
+port A and then through port B, with the background words ``0x00000000`` and
+``0xFFFFFFFF``::
+
+   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+The controller in the top stops every lane first (each lane lowers
+``in_ready`` and drains as for a clear) and waits until all four report idle.
+It then raises ``bist_en`` with no access for one cycle before and after each
+change, as the macro's datasheet requires, and broadcasts address, operation,
+port and background to the four lane collars. Each collar holds the macro's
+BIST inputs in registers next to it, compares read data and keeps a sticky
+fail bit per macro and port (6 bits per lane, 24 in all). The fail bits are
+cleared at the start of a BIST. When the March is done, each lane sweeps and
+opens again.
+
+The SRAM wrapper holds ``MEN``, ``BIST_MEN`` and ``BIST_EN`` low while
+``test_mode`` is high, so scan shift never accesses a macro. ``A_DLY`` and
+``B_DLY`` are tied to 1.
+
+Clocks, gating and reset
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func`` and ``bist``
+     - Period in ``shift``
+     - Domain
+   * - ``clk``
+     - 7.14 ns
+     - 50 ns
+     - lanes, ingress, egress, BIST, the core side of the crossings
+   * - ``pclk``
+     - 20.0 ns, asynchronous to ``clk``
+     - 50 ns
+     - APB register file, the APB side of the crossings
+
+Every flop that follows a valid or an enable sits behind a clock gate, a
+wrapper around ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Each
+lane has a root gate that is open while any channel is enabled, a sweep, stop
+or BIST is in progress, or any stage valid is set, so the pipeline always
+drains. The data registers of each pipeline stage have their own gate, opened
+by the valid of the sample they take. The valid flops sit on the root branch,
+so a bubble clears them. The telemetry word register has its own gate on the
+ungated branch, opened by a telemetry request, so it answers while the root
+gate is closed.
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in each lane and in the top. In ``test_mode`` the reset
+ports drive the flops' resets directly.
+
+Scan is full, with mux-D scan flops inserted after the floorplan and stitched
+by placement. Each clock domain has chains of its own: four per lane, and at
+the top one for ``clk`` and one for ``pclk``. No chain ends on a
+synchronizer's first stage.
+
+Clock insertion budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Insertion at the slow corner
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - ``clk`` port to the lane clock pin (south trunk, top tree)
+     - 2.3 ns
+   * - lane clock pin to lane registers and macro clock pins
+     - 2.3 ns
+   * - margin to the 5.1 ns limit
+     - 0.5 ns
+
+The top's own registers are balanced to the lanes' mean arrival. Skew is at
+most 0.7 ns, measured flat over every ``clk`` register and macro clock pin.
+
+Port budgets across the lane boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane port is registered next to its pin, and so is every top port. A
+lane-to-top path therefore runs from a register in one level to a register in
+the other across the spine. The lane is given 2.6 ns of the 7.14 ns period
+inside its boundary (2.45 ns usable after uncertainty and derate), so the
+outside of each lane port is budgeted at 4.5 ns, which covers the spine
+wiring of up to 1.8 mm and the top's register.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane is near-square at 52% utilization, drawn with its pin edge to the
+south, and routes Metal1 to Metal5. Its grid is on Metal5 (horizontal straps
+that cross the macros' vertical Metal4 supply pins) and TopMetal1 (vertical
+straps, the lane's supply pins).
+
+.. list-table:: Lane area
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - standard cells (about 19,000), first estimate
+     - 360,000 um2
+   * - three macros of 702.83 x 136.97 um
+     - 288,800 um2
+   * - core at 52% of cells and macros
+     - about 1,120 x 1,120 um
+
+From north to south the lane holds ``w_hv`` against the north edge with its
+pins down, a weight channel of about 400 um with both weight macros' capture
+and write registers, the cross-weight multipliers, the correlator and the
+update, ``w_vh`` facing it with its pins up (MX), the power macro back-to-back
+under ``w_vh`` with its pins down, and a south area for the power estimator,
+ingress, egress and control. The macros stand at the west side, and the east
+column beside them carries the traffic between the two areas. Macros are at
+least 40 um apart and from the core edges. Pins are on the south edge:
+ingress to the west, egress to the east, and clock, configuration, BIST and
+scan in between, with the clock at the centre.
+
+Top
+~~~
+
+The top is a 1.5:1 rectangle of about 3,720 x 2,480 um, 56% utilized counting
+the lanes' outlines. The lanes form a 2x2 block about a west-east spine of
+about 200 um: ``u_lane0`` (north-west) and ``u_lane1`` (north-east) R0, with
+pins south, and ``u_lane2`` (south-west) and ``u_lane3`` (south-east) MX, with
+pins north, so every pin edge faces the spine. The plain channel between the
+west and east pairs is at most 30 um and carries only ``clk``, which enters on
+the south edge at the centre. The top's logic lives in the two side zones:
+ingress registers in the west, egress registers in the east, and the register
+file, crossings and BIST controller in the west zone at the spine's west end.
+The ``apb_``, ``scan_``, ``test_mode``, ``pclk`` and ``presetn`` pins sit on
+the south edge below the west zone. The top routes Metal1 to Metal5, never
+over a lane, and carries power on TopMetal1 (vertical, outside the lanes) and
+TopMetal2 (horizontal, across the die, joined to the lanes' TopMetal1 pins).
+Supply enters at five TopMetal2 taps per rail, three on the north edge and two
+on the south.
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+The static drop limit is 2% (24 mV) at 1.25 times full-load power, so 1.6% at
+full load, shared as 0.6% inside each lane and 1.0% in the top's grid.

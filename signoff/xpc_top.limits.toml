@@ -1,0 +1,53 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 22000
+
+[limits]
+# share of 1.6% at full load with 0.6 in each lane, which is 2% at 1.25 times full load
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[power]
+workload = "test=full"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 7.14    # 140 MHz
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func", "bist"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.port]]
+name = "in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[goal]]
+figure = "bench_throughput_msps"
+min = 560.0
