@@ -133,6 +133,15 @@ Write-back
    ``a'``, ``b'`` and ``(P', e', m')`` are written to the sample's address.
    With freeze set, the weights are not written and the power word still is.
 
+The Newton step refines the reciprocal against the ``P`` read, not against
+the new average ``P'``, and both are written back together.
+
+One correlation estimate drives both weights, so ``a - conj(b)`` keeps its
+cleared value of zero apart from leakage. The canceller therefore removes
+leakage whose two cross terms are conjugate, ``h = h0 + x v0`` and
+``v = v0 + conj(x) h0``, which is the case the bench and the model exercise.
+Leakage of another form is reduced only in its conjugate-symmetric part.
+
 A sample saturates when any of the four weight components was clipped in its
 update. The saturation counter counts such samples whether or not freeze is
 set, and only when the write-back is not dropped.
