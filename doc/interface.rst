@@ -274,7 +274,11 @@ acknowledges. The read completes with that word.
 ``STATUS`` bits come through two-flop synchronizers and may lag the core side
 by three ``pclk`` cycles. A lane is busy from the ``CLEAR`` write until its
 sweep ends, and whenever the lane is stopped. ``BIST_FAIL`` is loaded from the
-core side when BIST done rises and holds until the next BIST starts.
+core side when BIST done rises and holds until the core side starts the next
+BIST, about 10 ``pclk`` cycles after the ``CTRL`` write. ``STATUS`` shows BIST
+running from the ``CTRL`` write on. The APB side starts no handshake until no
+acknowledge has been seen for four ``pclk`` cycles, so an answer to a request
+cut off by ``presetn`` is never taken for the next one.
 
 Meeting requests
 ~~~~~~~~~~~~~~~~
@@ -318,7 +322,14 @@ Meeting requests
        cycles of seeing the reset, samples in flight complete, and after
        release the reset values are sent and ``in_ready`` rises
    * - access in the first cycle after ``presetn`` is released
-     - served normally
+     - served normally; an access whose setup phase ends on the release edge
+       completes with one wait state
+   * - ``CLEAR`` or BIST start written while the core reset is asserted
+     - dropped; the sweep after the core reset clears the lanes anyway, and
+       a BIST must be started again
+   * - telemetry read pending when the core reset asserts
+     - completes with ``apb_pslverr`` high and zero data, or with the word if
+       the core side answered before the reset reached the APB side
    * - sample offered in the first cycle after ``rst_n`` is released
      - not transferred, since ``in_ready`` is low until the sweep and the
        re-send are done
