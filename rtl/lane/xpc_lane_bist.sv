@@ -1,0 +1,100 @@
+module xpc_lane_bist (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        enable,
+  input  logic        clear,
+  input  logic        bist_port,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_data,
+
+  output logic        a_enable,
+  output logic        a_write,
+  output logic        a_read,
+  output logic        b_enable,
+  output logic        b_write,
+  output logic        b_read,
+  output logic [7:0]  address,
+  output logic [31:0] data,
+  input  logic [31:0] a_read_data,
+  input  logic [31:0] b_read_data,
+
+  output logic [1:0]  fail
+);
+
+  logic operation;
+  logic operation_clk;
+  logic background;
+
+  assign operation = enable & (bist_write | bist_read);
+
+  // collar registers next to the macro
+  xpc_clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (operation),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
+    address <= bist_addr;
+    background <= bist_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_enable <= 1'b0;
+      a_write <= 1'b0;
+      a_read <= 1'b0;
+      b_enable <= 1'b0;
+      b_write <= 1'b0;
+      b_read <= 1'b0;
+    end else begin
+      a_enable <= operation & !bist_port;
+      a_write <= enable & bist_write & !bist_port;
+      a_read <= enable & bist_read & !bist_port;
+      b_enable <= operation & bist_port;
+      b_write <= enable & bist_write & bist_port;
+      b_read <= enable & bist_read & bist_port;
+    end
+  end
+
+  assign data = {32{background}};
+
+  // the macro latches an operation one edge after the collar, and its read data is compared on the edge after that
+  logic check_a;
+  logic check_b;
+  logic expected;
+  logic mismatch_a;
+  logic mismatch_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_a <= 1'b0;
+      check_b <= 1'b0;
+      expected <= 1'b0;
+    end else begin
+      check_a <= a_read;
+      check_b <= b_read;
+      expected <= background;
+    end
+  end
+
+  assign mismatch_a = expected ? !(&a_read_data) : (|a_read_data);
+  assign mismatch_b = expected ? !(&b_read_data) : (|b_read_data);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail <= '0;
+    end else if (clear) begin
+      fail <= '0;
+    end else begin
+      fail[0] <= fail[0] | (check_a & mismatch_a);
+      fail[1] <= fail[1] | (check_b & mismatch_b);
+    end
+  end
+
+endmodule
