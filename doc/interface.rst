@@ -456,4 +456,5 @@ transfer capture.
 
 A BIST operation presented at edge ``t`` reaches the macro's pins through the
 collar register at ``t + 1`` and is latched by the macro at ``t + 2``; read
-data is compared at ``t + 3``.
+data is compared byte by byte at ``t + 3`` and the fail bit is set at
+``t + 4``.

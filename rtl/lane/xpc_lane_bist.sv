@@ -64,12 +64,16 @@ module xpc_lane_bist (
 
   assign data = {32{background}};
 
-  // the macro latches an operation one edge after the collar, and its read data is compared on the edge after that
-  logic check_a;
-  logic check_b;
-  logic expected;
-  logic mismatch_a;
-  logic mismatch_b;
+  // the macro latches an operation one edge after the collar; its read data is compared byte by byte on the
+  // edge after that, and the fail bit takes the bytes one edge later, since the macro's access time leaves no
+  // room for a full 32-bit reduction in the same cycle
+  logic       check_a;
+  logic       check_b;
+  logic       expected;
+  logic [3:0] bytes_a;
+  logic [3:0] bytes_b;
+  logic [3:0] mismatch_a;
+  logic [3:0] mismatch_b;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,8 +87,20 @@ module xpc_lane_bist (
     end
   end
 
-  assign mismatch_a = expected ? !(&a_read_data) : (|a_read_data);
-  assign mismatch_b = expected ? !(&b_read_data) : (|b_read_data);
+  for (genvar index = 0; index < 4; index++) begin : g_byte
+    assign bytes_a[index] = expected ? !(&a_read_data[8*index+:8]) : (|a_read_data[8*index+:8]);
+    assign bytes_b[index] = expected ? !(&b_read_data[8*index+:8]) : (|b_read_data[8*index+:8]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch_a <= '0;
+      mismatch_b <= '0;
+    end else begin
+      mismatch_a <= check_a ? bytes_a : 4'b0000;
+      mismatch_b <= check_b ? bytes_b : 4'b0000;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,8 +108,8 @@ module xpc_lane_bist (
     end else if (clear) begin
       fail <= '0;
     end else begin
-      fail[0] <= fail[0] | (check_a & mismatch_a);
-      fail[1] <= fail[1] | (check_b & mismatch_b);
+      fail[0] <= fail[0] | (|mismatch_a);
+      fail[1] <= fail[1] | (|mismatch_b);
     end
   end
 
