@@ -1,0 +1,43 @@
+THREADS ?= 8
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+SIGNOFF_SDC_DIR ?= /opt/signoff
+export SIGNOFF_SDC_DIR THREADS
+
+# synthesis in the stage folder $(1), which fails on a constraint that names nothing (SDC-002)
+synthesize = STAGE_DIR=$(1) $(GATESYN) --run-record $(1)/synth.run.json tools/synth.tcl > $(1)/synth.log 2>&1 && \
+  ! grep "SDC-002.*\(nothing is named\|names nothing\)" $(1)/synth.log
+
+# a layout script $(1) with its log $(2), judged at its end by the checks $(3) of the place-and-route
+# tool. --no-guess ends the run on a name that matches nothing; the note stands for the step itself
+layout = $(LAYPNR) -threads $(THREADS) -no_splash --no-guess $(if $(LAYOUT_ALLOW),--allow '$(LAYOUT_ALLOW)') -log $(2) \
+  -exit <(printf 'source %s\ncheck_run -note {%s pass {step done}} {%s}\n' $(1) $(basename $(notdir $(1))) '$(3)') > /dev/null
+
+# The lanes' views hold every mode, and the top ties their test pins by case analysis in each of its own,
+# so a view times more paths than the mode has (STA-3793). The top's reset drives the registers before
+# the lanes' configuration pins and the lanes' own reset at once, so a lane takes no sample while those
+# pins switch together (STA-3792).
+top-%: LAYOUT_ALLOW := STA-3792,STA-3793
+
+# a Python script $(1) on DEF files, with its log $(2)
+layout_python = $(OPENROAD) -python -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
+# the equivalence reference of the RTL, without the scan outputs, in the folder $(1)
+reference = $(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES) $(ADDITIONAL_LIBS),--lib $(lib)) \
+  --remove-port scan_out --findings $(1)/ref.findings -o $(1)/ref.v $(VERILOG_FILES) > $(1)/ref.log 2>&1
+
+# the equivalence job $(2) for the netlist $(1), then the proof, from the job's own folder
+equivalence_job = $(PYTHON) tools/eqcheck_job.py --netlist $(1) --job $(2) --libs "$(LIB_FILES) $(ADDITIONAL_LIBS)" \
+  --top $(DESIGN_NAME) --clocks "$(EQ_CLOCKS)" --hints $(EQ_HINTS) --findings $(dir $(2))in/ref.findings --threads $(THREADS)
+equivalence = cd $$(realpath $(dir $(1))) && $(EQCHECK) --config $(notdir $(1)) > eqcheck.log 2>&1
+
+signoff_early = $(SIGNOFF) run $(1) --early $(2)
+
+# the floorplan and scan check of a placed DEF $(1), against the level's settings $(2)
+check_floorplan = $(PYTHON) scripts/check_floorplan.py --def $(1) --settings $(2) $(foreach lef,$(TECH_LEF) $(SC_LEF) $(3),--lef $(lef))
