@@ -1,0 +1,11 @@
+set clk_period 7.14
+
+# mission mode, with the test controls held
+set_case_analysis 0 [get_ports test_mode]
+# scan shift is off in mission mode
+set_case_analysis 0 [get_ports scan_en]
+# the scan data inputs only matter while shifting
+set_case_analysis 0 [get_ports scan_in*]
+
+source [file join [file dirname [info script]] xpc_lane.sdc]
+

@@ -1,0 +1,13 @@
+set clk_period 50.0
+
+# scan test, with resets taken straight from rst_n
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] xpc_lane.sdc]
+
+# scan
+set scan_in_ports [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max $lane_outside $scan_in_ports
+set_input_delay {*}$outside -min 0.0 $scan_in_ports
+set_output_delay {*}$outside -max $lane_outside [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -1,0 +1,11 @@
+set clk_period 7.14
+set pclk_period 20.0
+
+# memory test mode, with the test controls held
+set_case_analysis 0 [get_ports test_mode]
+# scan shift is off during memory test
+set_case_analysis 0 [get_ports scan_en]
+# the scan data inputs only matter while shifting
+set_case_analysis 0 [get_ports scan_in*]
+
+source [file join [file dirname [info script]] xpc_top.sdc]

@@ -1,0 +1,46 @@
+source $::env(FLOW_SETTINGS)
+set stage_dir $::env(LEVEL_DIR)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $lib
+}
+
+# a saved step: the design, then its constraints and wire values
+proc load_step {name} {
+  read_db $::stage_dir/$name.odb
+  read_sdc $::env(SDC_FILE)
+  source $::env(SET_RC_TCL)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+proc save_step {name} {
+  write_db $::stage_dir/$name.odb
+  write_def $::stage_dir/$name.def
+}
+
+# the flow stops on a timing endpoint that no constraint reaches
+proc require_constrained {} {
+  if {![check_setup -verbose -unconstrained_endpoints]} {
+    error "unconstrained endpoints, listed above"
+  }
+}
+
+proc report_setup {label} {
+  puts [format "%s: wns %.3f ns, tns %.3f ns" $label [worst_slack -max] [total_negative_slack -max]]
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay max -fields {slew cap fanout} -digits 3
+}
+
+# the kit's scan flop for a plain one: sg13g2_dfrbp_1 becomes sg13g2_sdfrbp_1
+proc scan_twin {master_name} {
+  regsub {^(sg13g2_)(df)} $master_name {\1s\2} twin
+  if {$twin eq $master_name} {
+    return ""
+  }
+  return $twin
+}

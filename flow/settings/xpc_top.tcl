@@ -1,0 +1,62 @@
+# floorplan
+set ::env(LANE_MASTER) xpc_lane
+set ::env(DIE_ASPECT_RATIO) 1.5
+set ::env(SPINE_WIDTH) 200
+set ::env(LANE_EDGE_GAP) 0
+set ::env(CORE_MARGIN) 7.56
+set ::env(CORE_UTILIZATION) 56
+set ::env(PLACE_SITE) CoreSite
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+set ::env(MAKE_TRACKS) flow/tracks.tcl
+
+# lanes
+# each lane's quadrant and orientation, so that every pin edge faces the spine
+set ::env(LANE_PLACES) {u_lane0 north west R0 u_lane1 north east R0 u_lane2 south west MX u_lane3 south east MX}
+# least and most width of the plain channel between the west and east lanes
+set ::env(LANE_CHANNEL) {5 30}
+set ::env(MACRO_BLOCKAGE_HALO) 10
+
+# pins
+set ::env(IO_PLACER_H) Metal3
+set ::env(IO_PLACER_V) Metal4
+set ::env(PLACE_PINS_ARGS) {-min_distance 3}
+# each group sits level with its lane
+set ::env(IO_WEST_GROUPS) {u_lane0 in0_* u_lane1 in1_* u_lane2 in2_* u_lane3 in3_*}
+set ::env(IO_EAST_GROUPS) {u_lane0 out0_* u_lane1 out1_* u_lane2 out2_* u_lane3 out3_*}
+set ::env(IO_SOUTH_WEST_PINS) {apb_* pclk presetn rst_n test_mode scan_*}
+set ::env(IO_SOUTH_CENTRE_PINS) clk
+
+# power grid
+set ::env(PDN_TCL) flow/top_pdn.tcl
+set ::env(SUPPLY_PIN_LAYER) TopMetal1
+set ::env(SUPPLY_STRAP_PITCH) 50.4
+set ::env(SUPPLY_STRAP_OFFSET) 12.6
+
+# placement regions
+set ::env(REGIONS_TCL) flow/top_regions.tcl
+# the register file, crossings and BIST controller at the spine's west end, ingress banks in the rest
+# of the west zone, egress banks in the east zone
+set ::env(CONTROL_INSTANCES) {u_regfile u_crossing u_bist u_reset_core u_reset_apb}
+set ::env(INGRESS_INSTANCES) {u_ingress0 u_ingress1 u_ingress2 u_ingress3}
+set ::env(EGRESS_INSTANCES) {u_egress0 u_egress1 u_egress2 u_egress3}
+set ::env(CONTROL_REGION_SIZE) {300 600}
+set ::env(REGION_DENSITY) 0.5
+
+# global placement
+set ::env(PLACE_DENSITY) 0.55
+set ::env(GPL_TIMING_DRIVEN) 0
+set ::env(GPL_ROUTABILITY_DRIVEN) 1
+
+# scan
+# chains of each clock domain, by their scan_in and scan_out bits; bits 0 to 15 pass through the lanes
+set ::env(DFT_CHAINS) {clk {16} pclk {17}}
+
+# repair
+set ::env(TNS_END_PERCENT) 100
+set ::env(SETUP_SLACK_MARGIN) 0.0
+set ::env(MAX_FANOUT) 8
+set ::env(BUFFER_TREE_PORTS) {scan_en test_mode}
+
+# detailed placement
+set ::env(DPL_MAX_DISPLACEMENT) {500 100}

@@ -1,0 +1,56 @@
+source flow/load.tcl
+set view $::env(VIEW)
+set view_dir $::env(VIEW_DIR)
+
+# The block's constraints go without their driving cells, which the timing model would count into every
+# arc, and without case analysis, so that one view serves every mode of a parent that holds the test
+# controls itself. Each session keeps its copy apart, since corners run side by side.
+set sdc_dir $view_dir/${view}_sdc
+file mkdir $sdc_dir
+foreach path [glob [file dirname $::env(SDC_FILE)]/$::env(DESIGN_NAME)*.sdc] {
+  set source [open $path]
+  set copy [open $sdc_dir/[file tail $path] w]
+  foreach line [split [read -nonewline $source] \n] {
+    if {![regexp {^\s*(set_driving_cell|set_case_analysis)\M} $line]} {
+      puts $copy $line
+    }
+  }
+  close $source
+  close $copy
+}
+set ::env(SDC_FILE) $sdc_dir/[file tail $::env(SDC_FILE)]
+load_step 3_place
+
+if {$view eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
+  return
+}
+
+estimate_parasitics -placement
+set lib $view_dir/$::env(DESIGN_NAME)_$view.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$view $lib
+
+# The model turns the bound on an asynchronous reset into a setup check, which a parent can only meet
+# from a clocked source. Such an input is written back with recovery and removal checks instead.
+set file [open $lib]
+set text [read $file]
+close $file
+foreach pin $::env(VIEW_ASYNC_INPUTS) {
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "$lib has no pin $pin"
+  }
+  set depth 0
+  for {set end [string first "\{" $text $start]} {$end < [string length $text]} {incr end} {
+    switch -- [string index $text $end] {
+      "\{" { incr depth }
+      "\}" { if {[incr depth -1] == 0} break }
+    }
+  }
+  set body [string map {"timing_type : setup_" "timing_type : recovery_" "timing_type : hold_" "timing_type : removal_"} \
+    [string range $text $start $end]]
+  set text [string replace $text $start $end $body]
+}
+set file [open $lib w]
+puts -nonewline $file $text
+close $file

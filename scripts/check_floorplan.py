@@ -1,0 +1,333 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import re
+import sys
+
+UTILIZATION_TOLERANCE = 3.0
+LEAST_MACRO_SPACE = 40.0
+CHAINS = 4
+ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_PIN_LAYER = "TopMetal1"
+TRACK_PITCH = {"X": 0.48, "Y": 0.42}
+ROLES = ["w_hv", "w_vh", "power"]
+INGRESS, EGRESS, CLOCK = "in_*", "out_*", "clk"
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as text:
+        for line in text:
+            found = re.match(r"\s*set ::env\((\w+)\)\s+(.*?)\s*$", line)
+            if found:
+                settings[found[1]] = found[2].strip("{}\"")
+    return settings
+
+
+def read_lef(paths):
+    """Sites' sizes, and each macro's size, class and pins as {pin: [direction, use, rects]}."""
+    masters, sites = {}, {}
+    for path in paths:
+        master = pin = site = None
+        layer = None
+        properties = False
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if not words or properties:
+                    properties = properties and words[:2] != ["END", "PROPERTYDEFINITIONS"]
+                    continue
+                if words[0] == "PROPERTYDEFINITIONS":
+                    properties = True
+                elif words[0] == "SITE" and master is None:
+                    site = words[1]
+                elif words[0] == "SIZE" and site is not None:
+                    sites[site] = (float(words[1]), float(words[3]))
+                    site = None
+                elif words[0] == "MACRO":
+                    master = masters.setdefault(words[1], {"size": (0.0, 0.0), "block": False, "pins": {}})
+                elif master is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    master["block"] = words[1] == "BLOCK"
+                elif words[0] == "SIZE":
+                    master["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = master["pins"].setdefault(words[1], ["", "SIGNAL", []])
+                elif words[0] == "DIRECTION" and pin is not None:
+                    pin[0] = words[1]
+                elif words[0] == "USE" and pin is not None:
+                    pin[1] = words[1]
+                elif words[0] == "LAYER" and pin is not None:
+                    layer = words[1]
+                elif words[0] == "RECT" and pin is not None:
+                    pin[2].append((layer, *map(float, words[1:5])))
+                elif words[0] == "END" and len(words) > 1:
+                    if pin is not None and words[1] in master["pins"]:
+                        pin = None
+                    elif words[1] in masters:
+                        master = None
+    return masters, sites
+
+
+def statements(text, section):
+    found = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    return [s.strip() for s in found[1].split(";") if s.strip().startswith("-")] if found else []
+
+
+def read_def(path):
+    text = open(path).read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    die = [int(v) / scale for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    rows = []
+    for found in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, _, step, _ = (int(v) for v in found.groups()[1:])
+        rows.append((x / scale, y / scale, (x + count * step) / scale, found[1]))
+    tracks = [(d, int(step) / scale, layer) for d, step, layer in
+              re.findall(r"^TRACKS ([XY]) -?\d+ DO \d+ STEP (\d+) LAYER (\S+)", text, re.M)]
+    components = {}
+    for statement in statements(text, "COMPONENTS"):
+        found = re.match(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement, re.S)
+        if found:
+            components[found[1]] = (found[2], int(found[3]) / scale, int(found[4]) / scale, found[5])
+        else:
+            components[statement.split()[1]] = (statement.split()[2], None, None, None)
+    pins = {}
+    for statement in statements(text, "PINS"):
+        name = statement.split()[1]
+        use = re.search(r"\+ USE (\S+)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        rects = []
+        if place:
+            px, py = int(place[1]), int(place[2])
+            for layer, x1, y1, x2, y2 in re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+                rects.append((layer, (px + int(x1)) / scale, (py + int(y1)) / scale,
+                              (px + int(x2)) / scale, (py + int(y2)) / scale))
+        pins[name] = (use[1] if use else "SIGNAL", rects)
+    nets = {}
+    for statement in statements(text, "NETS"):
+        name = statement.split()[1]
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+    return {"die": die, "rows": rows, "tracks": tracks, "components": components, "pins": pins, "nets": nets}
+
+
+class Report:
+    def __init__(self):
+        self.passed = self.failed = 0
+
+    def check(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def oriented_size(master, orient):
+    width, height = master["size"]
+    return (height, width) if orient in ("E", "W", "FE", "FW") else (width, height)
+
+
+def pins_face(master, orient):
+    """The side of the placed macro that holds its signal pins."""
+    width, height = master["size"]
+    drawn = set()
+    for direction, use, rects in master["pins"].values():
+        if use in ("POWER", "GROUND"):
+            continue
+        for _, x1, y1, x2, y2 in rects:
+            drawn.add("south" if y1 == 0 else "north" if y2 == height else "west" if x1 == 0 else "east")
+    if len(drawn) != 1:
+        return "mixed"
+    side = drawn.pop()
+    mirrored_y = {"south": "north", "north": "south"}
+    mirrored_x = {"east": "west", "west": "east"}
+    if orient in ("FS", "S"):
+        side = mirrored_y.get(side, side)
+    if orient in ("FN", "S"):
+        side = mirrored_x.get(side, side)
+    return side if orient in ("N", "FS", "S", "FN") else "turned"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed lane and its flow settings to the floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    masters, sites = read_lef(args.lef)
+    design = read_def(args.def_file)
+    report = Report()
+    components = design["components"]
+    core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+            max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]))
+    row_height = sites[design["rows"][0][3]][1]
+    core = (core[0], core[1], core[2], core[3] + row_height)
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+
+    # utilization of cells and macros, and the outline
+    unplaced = [name for name, (_, x, _, _) in components.items() if x is None]
+    report.check("placed", not unplaced, f"{len(unplaced)} of {len(components)} instances unplaced")
+    area = sum(masters[m]["size"][0] * masters[m]["size"][1] for m, *_ in components.values())
+    utilization = 100.0 * area / (core_width * core_height)
+    target = float(settings["CORE_UTILIZATION"])
+    report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                 f"{utilization:.1f}% of a {core_width:.0f} x {core_height:.0f} um core (target {target:g} +- {UTILIZATION_TOLERANCE:g})")
+    report.check("outline", abs(core_width / core_height - 1) <= 0.1, f"core aspect {core_height / core_width:.3f}")
+
+    # macros: roles, keep-outs, orientation
+    macros = {name: c for name, c in components.items() if masters[c[0]]["block"]}
+    boxes = {}
+    for name, (master, x, y, orient) in macros.items():
+        width, height = oriented_size(masters[master], orient)
+        boxes[name] = (x, y, x + width, y + height)
+    halo = max(LEAST_MACRO_SPACE, *(float(v) for v in settings["MACRO_PLACE_HALO"].split()))
+    for name, (x1, y1, x2, y2) in boxes.items():
+        edge = min(x1 - core[0], y1 - core[1], core[2] - x2, core[3] - y2)
+        report.check(f"keep-out {name}", edge >= halo - 1e-6, f"{edge:.2f} um from the core edge (at least {halo:g})")
+    names = sorted(boxes)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            a, b = boxes[first], boxes[second]
+            gap = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+            report.check(f"keep-out {first} {second}", gap >= halo - 1e-6, f"{gap:.2f} um apart (at least {halo:g})")
+
+    at = {}
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            at[(inst, pin)] = net
+
+    def output_of(inst):
+        master = masters[components[inst][0]]
+        return [p for p, (direction, use, _) in master["pins"].items() if direction == "OUTPUT" and (inst, p) in at]
+
+    def role_of(macro):
+        """The role whose BIST fail bits the macro's port B read data reach, two bits a macro."""
+        nets = {net for (inst, pin), net in at.items() if inst == macro and pin.startswith("B_DOUT")}
+        seen = set(nets)
+        for _ in range(16):
+            bits = {int(found[1]) for net in nets for inst, pin in design["nets"][net]
+                    if inst == "PIN" and (found := re.fullmatch(r"bist_fail\[(\d+)\]", pin))}
+            if bits:
+                named = {ROLES[bit // 2] for bit in bits if bit // 2 < len(ROLES)}
+                return named.pop() if len(named) == 1 else None
+            following = set()
+            for net in nets:
+                for inst, pin in design["nets"][net]:
+                    if inst != "PIN" and not masters[components[inst][0]]["block"]:
+                        following |= {at[(inst, out)] for out in output_of(inst)} - seen
+            seen |= following
+            nets = following
+        return None
+
+    found = {}
+    for name in macros:
+        role = role_of(name)
+        report.check(f"macro {name}", role is not None and role not in found, f"serves as {role}")
+        if role is not None:
+            found[role] = name
+    if len(found) == len(ROLES):
+        hv, vh, power = (found[r] for r in ("w_hv", "w_vh", "power"))
+        face = {role: pins_face(masters[macros[n][0]], macros[n][3]) for role, n in found.items()}
+        report.check("orientation w_hv", face["w_hv"] == "south" and core[3] - boxes[hv][3] < halo + row_height,
+                     f"{macros[hv][3]}, pins {face['w_hv']}, {core[3] - boxes[hv][3]:.2f} um below the north edge")
+        report.check("orientation w_vh", face["w_vh"] == "north" and boxes[vh][3] < boxes[hv][1],
+                     f"{macros[vh][3]}, pins {face['w_vh']}, under w_hv")
+        report.check("orientation power", face["power"] == "south" and boxes[power][3] <= boxes[vh][1],
+                     f"{macros[power][3]}, pins {face['power']}, under w_vh")
+        channel = boxes[hv][1] - boxes[vh][3]
+        wanted = float(settings["MACRO_PLACE_CHANNEL"].split()[1])
+        report.check("weight channel", abs(channel - wanted) <= 0.1 * wanted, f"{channel:.1f} um (about {wanted:g})")
+        west = min(b[0] for b in boxes.values()) - core[0]
+        report.check("macros west", west < halo + row_height and max(b[2] for b in boxes.values()) < core[2] - halo,
+                     f"{west:.2f} um from the west edge, with the east column free")
+
+    # pins
+    die = design["die"]
+    signals = {n: rects for n, (use, rects) in design["pins"].items() if use not in ("POWER", "GROUND")}
+    off_south = [n for n, rects in signals.items() if not rects or any(r[2] > die[1] + 1e-6 for r in rects)]
+    report.check("pins south", not off_south, f"{len(signals) - len(off_south)} of {len(signals)} on the south edge"
+                 + (f", not {off_south[:4]}" if off_south else ""))
+    high = [n for n, rects in signals.items() if any(r[0] not in ROUTING_LAYERS for r in rects)]
+    report.check("pin layers", not high, f"signal pins above Metal5: {high[:4]}")
+    supplies = {n: rects for n, (use, rects) in design["pins"].items() if use in ("POWER", "GROUND")}
+    report.check("supply pins", supplies and all(r and all(s[0] == SUPPLY_PIN_LAYER for s in r) for r in supplies.values()),
+                 f"{sorted(supplies)} on {SUPPLY_PIN_LAYER}")
+    centre = {n: (r[0][1] + r[0][3]) / 2 for n, r in signals.items() if r}
+    if CLOCK in centre:
+        clock = centre[CLOCK]
+        ingress = [x for n, x in centre.items() if fnmatch.fnmatchcase(n, INGRESS)]
+        egress = [x for n, x in centre.items() if fnmatch.fnmatchcase(n, EGRESS)]
+        report.check("ingress west", ingress and max(ingress) < clock, f"{len(ingress)} pins west of {CLOCK}")
+        report.check("egress east", egress and min(egress) > clock, f"{len(egress)} pins east of {CLOCK}")
+        middle = (die[0] + die[2]) / 2
+        report.check("clock centre", abs(clock - middle) <= 0.02 * (die[2] - die[0]), f"{CLOCK} at {clock:.2f}, centre {middle:.2f}")
+    else:
+        report.check("clock centre", False, f"no pin {CLOCK}")
+
+    # scan chains
+    scan_flops = {n for n, c in components.items() if "SCD" in masters[c[0]]["pins"]}
+    sequential = scan_flops | {n for n, c in components.items() if masters[c[0]]["block"]}
+
+    def next_link(net, chain):
+        """The next scan flop, or "end" at the chain's scan_out, through the buffers and gates that repair put in."""
+        level, seen = [net], {net}
+        for _ in range(8):
+            following = []
+            for name in level:
+                members = design["nets"][name]
+                if ("PIN", f"scan_out[{chain}]") in members:
+                    return "end"
+                flops = [inst for inst, pin in members if pin == "SCD"]
+                if flops:
+                    return flops[0]
+                for inst, pin in members:
+                    if inst != "PIN" and inst not in sequential:
+                        for out in output_of(inst):
+                            if at[(inst, out)] not in seen:
+                                seen.add(at[(inst, out)])
+                                following.append(at[(inst, out)])
+            level = following
+        return None
+
+    chained = set()
+    for chain in range(CHAINS):
+        net = at.get(("PIN", f"scan_in[{chain}]"))
+        length, ends = 0, False
+        while net is not None:
+            link = next_link(net, chain)
+            if link == "end":
+                ends = True
+                break
+            if link is None or link in chained:
+                break
+            chained.add(link)
+            length += 1
+            net = at.get((link, "Q"))
+        report.check(f"scan chain {chain}", ends and length > 0, f"{length} flops from scan_in[{chain}]"
+                     + (f" to scan_out[{chain}]" if ends else ", never reaching its scan_out"))
+    loose = scan_flops - chained
+    report.check("scan stitched", not loose and scan_flops, f"{len(chained)} of {len(scan_flops)} scan flops in chains")
+    wanted = re.findall(r"\d+", settings.get("DFT_CHAINS", ""))
+    report.check("scan chain count", len(wanted) == CHAINS, f"settings ask for chains {wanted}")
+
+    # routing layers
+    low, top = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
+    report.check("routing layers", low in ROUTING_LAYERS and top == ROUTING_LAYERS[-1], f"{low} to {top}")
+    for layer in ROUTING_LAYERS:
+        pitches = {d: p for d, p, l in design["tracks"] if l == layer}
+        report.check(f"tracks {layer}", all(abs(pitches.get(d, 0) - p) < 1e-6 for d, p in TRACK_PITCH.items()),
+                     f"pitch x {pitches.get('X')}, y {pitches.get('Y')}")
+
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:  # a check that cannot run must not read as a finding
+        print(f"ERROR: {type(error).__name__}: {error}")
+        sys.exit(2)

@@ -1,0 +1,46 @@
+include = "signoff/xpc_lane.limits.toml"
+design = "designs/xpc_lane.json"
+
+[files]
+synth = "build/xpc_lane/1_synth/synth.v"
+def = "build/xpc_lane/3_place.def"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xpc_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xpc_lane_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/xpc_lane_bist.sdc"]
+
+# every lane port is registered next to its pin; the spine and the top's register take 4.5 ns
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the core reset, released through the lane's own synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by placement"
+
+# the flow reads the kit's own LEFs, whose via rules differ from the copy in the stock flow's platform
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
