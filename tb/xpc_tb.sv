@@ -1,0 +1,1664 @@
+module xpc_tb;
+  import xpc_tb_model::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int WEIGHT_BITS = xpc_tb_model::WEIGHT_BITS;
+  localparam int LANES = 4;
+  localparam real PCLK_NS = 20.0;
+  localparam real PCLK_PHASE_NS = 3.31;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int MARCH_CYCLES = 2 * 10 * 256;
+  localparam int MAX_ERRORS = 10;
+  localparam int MAX_CANDIDATES = 256;
+  localparam int APB_TIMEOUT = 64;
+  localparam int TEL_WAIT_MAX = 40;
+  // in_ready falls within three cycles of the core side seeing the APB reset, which takes
+  // up to three cycles through its synchronizer, plus the port register
+  localparam int PRESET_STOP_CYCLES = 8;
+  localparam string VECTOR_FILE = "tests/cases/lane_vectors.txt";
+
+  localparam int ADDR_ID = 'h000;
+  localparam int ADDR_CTRL = 'h004;
+  localparam int ADDR_STATUS = 'h008;
+  localparam int ADDR_BIST_FAIL = 'h00C;
+  localparam int ADDR_LANE = 'h100;
+  localparam int LANE_STRIDE = 'h40;
+  localparam int ENABLE_OFFSET = 'h00;
+  localparam int ADAPT_OFFSET = 'h04;
+  localparam int CLEAR_OFFSET = 'h08;
+  localparam int SNAP_OFFSET = 'h0C;
+  localparam int TEL_OFFSET = 'h10;
+  localparam logic [31:0] ID_VALUE = 32'h58504301;
+  localparam logic [31:0] ADAPT_RESET = 32'h00000408;
+
+  // clocks and resets
+
+  real period_ns = 7.14;
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+
+  // design ports
+
+  logic in_valid[LANES] = '{default: 0};
+  logic in_ready[LANES];
+  logic [9:0] in_h_re[LANES] = '{default: 0};
+  logic [9:0] in_h_im[LANES] = '{default: 0};
+  logic [9:0] in_v_re[LANES] = '{default: 0};
+  logic [9:0] in_v_im[LANES] = '{default: 0};
+  logic [3:0] in_chan[LANES] = '{default: 0};
+  logic [3:0] in_dwell[LANES] = '{default: 0};
+  logic out_valid[LANES];
+  logic [9:0] out_h_re[LANES];
+  logic [9:0] out_h_im[LANES];
+  logic [9:0] out_v_re[LANES];
+  logic [9:0] out_v_im[LANES];
+  logic [3:0] out_chan[LANES];
+  logic [3:0] out_dwell[LANES];
+
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = 0;
+  logic [31:0] apb_pwdata = 0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [17:0] scan_in = 0;
+  logic [17:0] scan_out;
+
+  xpc_top dut (
+    .clk(clk), .rst_n(rst_n), .pclk(pclk), .presetn(presetn),
+
+    .in0_valid(in_valid[0]), .in0_ready(in_ready[0]),
+    .in0_h_re(in_h_re[0]), .in0_h_im(in_h_im[0]), .in0_v_re(in_v_re[0]), .in0_v_im(in_v_im[0]),
+    .in0_chan(in_chan[0]), .in0_dwell(in_dwell[0]),
+    .out0_valid(out_valid[0]),
+    .out0_h_re(out_h_re[0]), .out0_h_im(out_h_im[0]), .out0_v_re(out_v_re[0]), .out0_v_im(out_v_im[0]),
+    .out0_chan(out_chan[0]), .out0_dwell(out_dwell[0]),
+
+    .in1_valid(in_valid[1]), .in1_ready(in_ready[1]),
+    .in1_h_re(in_h_re[1]), .in1_h_im(in_h_im[1]), .in1_v_re(in_v_re[1]), .in1_v_im(in_v_im[1]),
+    .in1_chan(in_chan[1]), .in1_dwell(in_dwell[1]),
+    .out1_valid(out_valid[1]),
+    .out1_h_re(out_h_re[1]), .out1_h_im(out_h_im[1]), .out1_v_re(out_v_re[1]), .out1_v_im(out_v_im[1]),
+    .out1_chan(out_chan[1]), .out1_dwell(out_dwell[1]),
+
+    .in2_valid(in_valid[2]), .in2_ready(in_ready[2]),
+    .in2_h_re(in_h_re[2]), .in2_h_im(in_h_im[2]), .in2_v_re(in_v_re[2]), .in2_v_im(in_v_im[2]),
+    .in2_chan(in_chan[2]), .in2_dwell(in_dwell[2]),
+    .out2_valid(out_valid[2]),
+    .out2_h_re(out_h_re[2]), .out2_h_im(out_h_im[2]), .out2_v_re(out_v_re[2]), .out2_v_im(out_v_im[2]),
+    .out2_chan(out_chan[2]), .out2_dwell(out_dwell[2]),
+
+    .in3_valid(in_valid[3]), .in3_ready(in_ready[3]),
+    .in3_h_re(in_h_re[3]), .in3_h_im(in_h_im[3]), .in3_v_re(in_v_re[3]), .in3_v_im(in_v_im[3]),
+    .in3_chan(in_chan[3]), .in3_dwell(in_dwell[3]),
+    .out3_valid(out_valid[3]),
+    .out3_h_re(out_h_re[3]), .out3_h_im(out_h_im[3]), .out3_v_re(out_v_re[3]), .out3_v_im(out_v_im[3]),
+    .out3_chan(out_chan[3]), .out3_dwell(out_dwell[3]),
+
+    .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr), .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready), .apb_pslverr(apb_pslverr),
+
+    .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
+  );
+
+  // run state
+
+  string test_name = "full";
+  int unsigned seed = 1;
+  int errors = 0;
+  bit judging = 0;
+  longint cycle = 0;
+  int window_cycles = 72;
+  longint slowest_config = 0;
+
+  always @(posedge clk) cycle++;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR %0.1f ns cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  // register file as written over APB
+
+  bit [15:0] reg_enable[LANES] = '{default: 0};
+  bit [31:0] reg_adapt[LANES] = '{default: ADAPT_RESET};
+  bit [7:0] reg_snap[LANES] = '{default: 0};
+
+  function automatic lane_cfg_t cfg_of(int lane);
+    lane_cfg_t c;
+    c.enable = reg_enable[lane];
+    c.step = reg_adapt[lane][3:0];
+    c.leak = reg_adapt[lane][7:4];
+    c.avg = reg_adapt[lane][11:8];
+    c.freeze = reg_adapt[lane][16];
+    c.snap_addr = reg_snap[lane];
+    return c;
+  endfunction
+
+  // Each lane keeps every model candidate that still agrees with what the design has shown.
+  // There is more than one only while a configuration change is on its way to the lane.
+
+  lane_model candidates[LANES][$];
+  lane_cfg_t stages[LANES][$];
+  longint stage_deadline[LANES][$];
+  longint stage_written[LANES][$];
+
+  logic [47:0] last_out[LANES] = '{default: 0};
+  longint transfers[LANES] = '{default: 0};
+  longint egress_seen[LANES] = '{default: 0};
+  longint last_transfer[LANES] = '{default: -1000};
+  bit tel_reading[LANES] = '{default: 0};
+
+  // expected columns of the vector file, checked at egress
+  typedef struct {
+    longint due;
+    int line;
+    int y[4];
+  } file_check_t;
+  file_check_t file_checks[LANES][$];
+  int file_lines_checked = 0;
+
+  function automatic logic [47:0] pack_out(int lane);
+    return {out_h_re[lane], out_h_im[lane], out_v_re[lane], out_v_im[lane],
+            out_chan[lane], out_dwell[lane]};
+  endfunction
+
+  function automatic logic [47:0] pack_expected(egress_t e);
+    return {10'(e.y_h_re), 10'(e.y_h_im), 10'(e.y_v_re), 10'(e.y_v_im), 4'(e.chan), 4'(e.dwell)};
+  endfunction
+
+  function automatic string show(logic [47:0] v);
+    return $sformatf("h=(%0d,%0d) v=(%0d,%0d) chan %0d dwell %0d",
+                     $signed(v[47:38]), $signed(v[37:28]), $signed(v[27:18]), $signed(v[17:8]),
+                     v[7:4], v[3:0]);
+  endfunction
+
+  function automatic void reset_scoreboard();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_model m = new();
+      candidates[lane].delete();
+      candidates[lane].push_back(m);
+      stages[lane].delete();
+      stage_deadline[lane].delete();
+      stage_written[lane].delete();
+      stages[lane].push_back(cfg_of(lane));
+      stage_deadline[lane].push_back(0);
+      stage_written[lane].push_back(0);
+      file_checks[lane].delete();
+    end
+  endfunction
+
+  function automatic void dedupe(int lane);
+    lane_model keep[$];
+    foreach (candidates[lane][i]) begin
+      bit twin = 0;
+      foreach (keep[j])
+        if (keep[j].stage == candidates[lane][i].stage && keep[j].sig == candidates[lane][i].sig
+            && keep[j].pending.size() == candidates[lane][i].pending.size()
+            && keep[j].same_state(candidates[lane][i]))
+          twin = 1;
+      if (!twin) keep.push_back(candidates[lane][i]);
+    end
+    candidates[lane] = keep;
+    if (candidates[lane].size() > MAX_CANDIDATES) begin
+      fail($sformatf("lane %0d: %0d configurations still fit the egress; the test leaves too much open",
+                     lane, candidates[lane].size()));
+      candidates[lane] = '{candidates[lane][0]};
+    end
+  endfunction
+
+  function automatic void push_stage(int lane);
+    stages[lane].push_back(cfg_of(lane));
+    stage_deadline[lane].push_back(cycle + window_cycles);
+    stage_written[lane].push_back(cycle);
+  endfunction
+
+  // Past its deadline a configuration holds for every later sample, so the candidates
+  // that have not switched yet switch now.
+  function automatic void advance_stages(int lane);
+    while (stages[lane].size() > 1) begin
+      bit behind = 0;
+      foreach (candidates[lane][i])
+        if (candidates[lane][i].stage == 0) behind = 1;
+      if (behind && cycle <= stage_deadline[lane][1]) break;
+      if (!behind && candidates[lane].size() == 1 && candidates[lane][0].switched_at >= 0) begin
+        longint latency = candidates[lane][0].switched_at - stage_written[lane][1];
+        if (latency > slowest_config) slowest_config = latency;
+      end
+      foreach (candidates[lane][i])
+        if (candidates[lane][i].stage == 0) begin
+          candidates[lane][i].stage = 1;
+          candidates[lane][i].switched_at = -1;
+        end
+      stages[lane].pop_front();
+      stage_deadline[lane].pop_front();
+      stage_written[lane].pop_front();
+      foreach (candidates[lane][i]) candidates[lane][i].stage--;
+      dedupe(lane);
+    end
+  endfunction
+
+  function automatic void transfer(int lane, sample_t s, longint t);
+    lane_model grown[$];
+    int last;
+    last = stages[lane].size() - 1;
+    transfers[lane]++;
+    last_transfer[lane] = t;
+    foreach (candidates[lane][i]) begin
+      lane_model c = candidates[lane][i];
+      for (int st = c.stage + 1; st <= last; st++) begin
+        lane_model twin = c.copy();
+        twin.stage = st;
+        twin.switched_at = t;
+        twin.pending.push_back(twin.process(s, stages[lane][st], t));
+        grown.push_back(twin);
+      end
+      c.pending.push_back(c.process(s, stages[lane][c.stage], t));
+    end
+    foreach (grown[i]) candidates[lane].push_back(grown[i]);
+    if (grown.size() > 0) dedupe(lane);
+    if (tel_reading[lane] && stages[lane][last].enable[s.chan])
+      fail($sformatf("bench: lane %0d took a sample during a telemetry read", lane));
+  endfunction
+
+  function automatic void flush_pending(int lane);
+    foreach (candidates[lane][i]) candidates[lane][i].pending.delete();
+    file_checks[lane].delete();
+  endfunction
+
+  function automatic void clear_models(int lane);
+    foreach (candidates[lane][i]) candidates[lane][i].clear();
+    dedupe(lane);
+  endfunction
+
+  // output statistics
+  bit stats_on = 0;
+  real corr_re[LANES][16];
+  real corr_im[LANES][16];
+  real power_h[LANES][16];
+  real power_v[LANES][16];
+
+  function automatic void clear_stats();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int ch = 0; ch < 16; ch++) begin
+        corr_re[lane][ch] = 0.0;
+        corr_im[lane][ch] = 0.0;
+        power_h[lane][ch] = 0.0;
+        power_v[lane][ch] = 0.0;
+      end
+  endfunction
+
+  function automatic real mean_rho2();
+    real total = 0.0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int ch = 0; ch < 16; ch++)
+        if (power_h[lane][ch] > 0.0 && power_v[lane][ch] > 0.0)
+          total += (corr_re[lane][ch] ** 2 + corr_im[lane][ch] ** 2)
+                   / (power_h[lane][ch] * power_v[lane][ch]);
+    return total / (LANES * 16);
+  endfunction
+
+  function automatic void observe(int lane);
+    logic [47:0] data;
+    bit shown;
+    lane_model keep[$];
+    egress_t first;
+    bit first_has;
+
+    data = pack_out(lane);
+    shown = out_valid[lane];
+
+    if (!rst_n) begin
+      if (shown) fail($sformatf("lane %0d: egress valid high while the core reset is asserted", lane));
+      if (data !== '0) fail($sformatf("lane %0d: egress data %s not zero in reset", lane, show(data)));
+      flush_pending(lane);
+      last_out[lane] = '0;
+      return;
+    end
+
+    first_has = 0;
+    foreach (candidates[lane][i]) begin
+      lane_model c = candidates[lane][i];
+      egress_t e;
+      bit has, ok;
+      has = c.pending.size() > 0 && c.pending[0].due == cycle;
+      if (c.pending.size() > 0 && c.pending[0].due < cycle)
+        fail($sformatf("bench: lane %0d lost track of an expected sample", lane));
+      if (has) e = c.pending.pop_front();
+      if (i == 0) begin
+        first = e;
+        first_has = has;
+      end
+      if (has && e.present) ok = shown && data == pack_expected(e);
+      else ok = !shown;
+      if (ok) keep.push_back(c);
+    end
+
+    if (keep.size() == 0) begin
+      if (first_has && first.present)
+        fail($sformatf("lane %0d: egress %s%s, expected %s (sample taken at cycle %0d)",
+                       lane, shown ? "" : "missing, last ", show(data), show(pack_expected(first)),
+                       first.due - 7));
+      else if (first_has)
+        fail($sformatf("lane %0d: egress %s for a sample of disabled channel %0d dwell %0d",
+                       lane, show(data), first.chan, first.dwell));
+      else
+        fail($sformatf("lane %0d: egress %s with no sample taken at cycle %0d", lane, show(data), cycle - 7));
+    end else begin
+      candidates[lane] = keep;
+    end
+
+    if (file_checks[lane].size() > 0 && file_checks[lane][0].due == cycle) begin
+      file_check_t f = file_checks[lane].pop_front();
+      logic [47:0] want;
+      want = {10'(f.y[0]), 10'(f.y[1]), 10'(f.y[2]), 10'(f.y[3]), data[7:0]};
+      file_lines_checked++;
+      if (!shown || data != want)
+        fail($sformatf("lane %0d: vector file line %0d expects %s, egress %s%s", lane, f.line,
+                       show(want), shown ? "" : "missing, last ", show(data)));
+      if (!first_has || !first.present || pack_expected(first) != want)
+        fail($sformatf("model and vector file disagree at line %0d: model %s, file %s", f.line,
+                       show(pack_expected(first)), show(want)));
+    end
+
+    if (!shown) begin
+      if (data !== last_out[lane])
+        fail($sformatf("lane %0d: egress data changed to %s while valid is low (held %s)",
+                       lane, show(data), show(last_out[lane])));
+    end else begin
+      last_out[lane] = data;
+      egress_seen[lane]++;
+      if (stats_on) begin
+        int ch = data[7:4];
+        real yhr = $signed(data[47:38]), yhi = $signed(data[37:28]);
+        real yvr = $signed(data[27:18]), yvi = $signed(data[17:8]);
+        corr_re[lane][ch] += yhr * yvr + yhi * yvi;
+        corr_im[lane][ch] += yhi * yvr - yhr * yvi;
+        power_h[lane][ch] += yhr * yhr + yhi * yhi;
+        power_v[lane][ch] += yvr * yvr + yvi * yvi;
+      end
+    end
+  endfunction
+
+  // in_ready around sweeps, BIST and resets
+
+  bit ready_expected[LANES] = '{default: 0};
+  int sweeps_expected[LANES] = '{default: 0};
+  int sweep_min_low[LANES] = '{default: SWEEP_CYCLES};
+  longint sweep_deadline[LANES] = '{default: 0};
+  longint fall_deadline[LANES] = '{default: 0};
+  bit fell[LANES] = '{default: 0};
+  bit low[LANES] = '{default: 0};
+  longint low_since[LANES] = '{default: 0};
+  longint low_cycles[LANES] = '{default: 0};
+  longint presetn_at = -1;
+
+  function automatic void expect_sweep(int lane, int min_low, int limit);
+    sweeps_expected[lane]++;
+    sweep_min_low[lane] = min_low;
+    ready_expected[lane] = 0;
+    fell[lane] = low[lane];
+    fall_deadline[lane] = cycle + window_cycles + 8;
+    sweep_deadline[lane] = cycle + limit;
+  endfunction
+
+  function automatic void track_ready(int lane);
+    if (!rst_n && in_ready[lane])
+      fail($sformatf("lane %0d: in_ready high while the core reset is asserted", lane));
+    if (!presetn && presetn_at >= 0 && cycle > presetn_at + PRESET_STOP_CYCLES && in_ready[lane])
+      fail($sformatf("lane %0d: in_ready still high %0d cycles into the APB reset", lane,
+                     cycle - presetn_at));
+
+    if (!in_ready[lane] && !low[lane]) begin
+      low[lane] = 1;
+      fell[lane] = 1;
+      low_since[lane] = cycle;
+      if (ready_expected[lane]) begin
+        fail($sformatf("lane %0d: in_ready fell with no clear, BIST or reset pending", lane));
+        ready_expected[lane] = 0;
+      end
+    end else if (in_ready[lane] && low[lane]) begin
+      longint span = cycle - low_since[lane];
+      low[lane] = 0;
+      low_cycles[lane] = span;
+      if (sweeps_expected[lane] > 0) begin
+        if (span < sweep_min_low[lane]) begin
+          fail($sformatf("lane %0d: in_ready low for %0d cycles, too short for the expected sweep (%0d)",
+                         lane, span, sweep_min_low[lane]));
+          sweeps_expected[lane]--;
+        end else begin
+          int done = int'(span / sweep_min_low[lane]);
+          sweeps_expected[lane] -= (done < sweeps_expected[lane]) ? done : sweeps_expected[lane];
+          sweep_min_low[lane] = SWEEP_CYCLES;
+          clear_models(lane);
+        end
+      end
+      if (sweeps_expected[lane] == 0 && presetn) ready_expected[lane] = 1;
+    end
+
+    if (sweeps_expected[lane] > 0) begin
+      if (!fell[lane] && cycle > fall_deadline[lane]) begin
+        fail($sformatf("lane %0d: in_ready did not fall for the requested sweep", lane));
+        fall_deadline[lane] = cycle + 1000000;
+      end
+      if (cycle > sweep_deadline[lane]) begin
+        fail($sformatf("lane %0d: expected sweep not finished in time", lane));
+        sweep_deadline[lane] = cycle + 1000000;
+      end
+    end
+  endfunction
+
+  // stimulus sources
+
+  typedef enum {SRC_OFF, SRC_STREAM, SRC_QUEUE} source_t;
+
+  typedef struct {
+    int gap;
+    sample_t s;
+    bit check;
+    int line;
+    int y[4];
+  } queued_t;
+
+  source_t source[LANES] = '{default: SRC_OFF};
+  int stream_chan[LANES] = '{default: 0};
+  int stream_dwell[LANES] = '{default: 0};
+  bit stream_dwell_advance[LANES] = '{default: 0};
+  int stream_span[LANES] = '{default: 16};
+  bit stream_random[LANES] = '{default: 0};
+  int bubble_percent[LANES] = '{default: 0};
+  int repeat_percent[LANES] = '{default: 0};
+  int extreme_percent[LANES] = '{default: 0};
+  real level[LANES] = '{default: 128.0};
+  real leak_re[LANES][16];
+  real leak_im[LANES][16];
+  real back_re[LANES][16];
+  real back_im[LANES][16];
+
+  sample_t held[LANES];
+  bit held_valid[LANES] = '{default: 0};
+  sample_t previous[LANES];
+  queued_t queue[LANES][$];
+  longint queue_next_at[LANES] = '{default: 0};
+  bit queue_strict[LANES] = '{default: 0};
+  bit queue_head_ready[LANES] = '{default: 0};
+
+  bit measuring = 0;
+  longint measured = 0;
+  real measure_start = 0.0;
+
+  real spare = 0.0;
+  bit spare_valid = 0;
+
+  function automatic real uniform();
+    return ($urandom() + 0.5) / 4294967296.0;
+  endfunction
+
+  function automatic real gauss();
+    real r, phi;
+    if (spare_valid) begin
+      spare_valid = 0;
+      return spare;
+    end
+    r = $sqrt(-2.0 * $ln(uniform()));
+    phi = 2.0 * 3.14159265358979 * uniform();
+    spare = r * $sin(phi);
+    spare_valid = 1;
+    return r * $cos(phi);
+  endfunction
+
+  function automatic int quantize(real x);
+    int v;
+    v = (x >= 0.0) ? int'($floor(x + 0.5)) : -int'($floor(-x + 0.5));
+    if (v > 511) v = 511;
+    if (v < -512) v = -512;
+    return v;
+  endfunction
+
+  // coupling [[1, L], [K, 1]] with L and K about db below the co-polar path; the
+  // canceller can remove it in full only when K = conj(L)
+  function automatic void set_leakage(int lane, real db, bit hermitian = 1);
+    for (int ch = 0; ch < 16; ch++) begin
+      real mag = 10.0 ** ((db + 4.0 * uniform() - 2.0) / 20.0);
+      real phi = 2.0 * 3.14159265358979 * uniform();
+      leak_re[lane][ch] = mag * $cos(phi);
+      leak_im[lane][ch] = mag * $sin(phi);
+      back_re[lane][ch] = leak_re[lane][ch];
+      back_im[lane][ch] = -leak_im[lane][ch];
+      if (!hermitian) begin
+        mag = 10.0 ** ((db + 4.0 * uniform() - 2.0) / 20.0);
+        phi = 2.0 * 3.14159265358979 * uniform();
+        back_re[lane][ch] = mag * $cos(phi);
+        back_im[lane][ch] = mag * $sin(phi);
+      end
+    end
+  endfunction
+
+  function automatic sample_t make_sample(int lane, int chan, int dwell);
+    sample_t s;
+    real hr, hi, vr, vi, lr, li, kr, ki;
+    hr = level[lane] * gauss();
+    hi = level[lane] * gauss();
+    vr = level[lane] * gauss();
+    vi = level[lane] * gauss();
+    lr = leak_re[lane][chan];
+    li = leak_im[lane][chan];
+    kr = back_re[lane][chan];
+    ki = back_im[lane][chan];
+    s.h_re = quantize(hr + lr * vr - li * vi);
+    s.h_im = quantize(hi + lr * vi + li * vr);
+    s.v_re = quantize(vr + kr * hr - ki * hi);
+    s.v_im = quantize(vi + kr * hi + ki * hr);
+    // full-scale samples, which clip the outputs and the instantaneous power
+    if (extreme_percent[lane] > 0 && $urandom_range(99) < extreme_percent[lane]) begin
+      s.h_re = $urandom_range(1) ? 511 : -512;
+      s.h_im = $urandom_range(1) ? 511 : -512;
+      s.v_re = $urandom_range(1) ? 511 : -512;
+      s.v_im = $urandom_range(1) ? 511 : -512;
+    end
+    s.chan = chan;
+    s.dwell = dwell;
+    return s;
+  endfunction
+
+  function automatic sample_t next_stream_sample(int lane);
+    int chan, dwell;
+    if (repeat_percent[lane] > 0 && transfers[lane] > 0 && $urandom_range(99) < repeat_percent[lane])
+      return make_sample(lane, previous[lane].chan, previous[lane].dwell);
+    if (stream_random[lane]) begin
+      chan = $urandom_range(stream_span[lane] - 1);
+      dwell = stream_dwell[lane];
+    end else begin
+      chan = stream_chan[lane];
+      dwell = stream_dwell[lane];
+      stream_chan[lane] = (chan + 1) % stream_span[lane];
+      if (stream_chan[lane] == 0 && stream_dwell_advance[lane])
+        stream_dwell[lane] = (stream_dwell[lane] + 1) % 16;
+    end
+    return make_sample(lane, chan, dwell);
+  endfunction
+
+  function automatic void present(int lane, bit valid, sample_t s);
+    in_valid[lane] = valid;
+    if (valid) begin
+      in_h_re[lane] = 10'(s.h_re);
+      in_h_im[lane] = 10'(s.h_im);
+      in_v_re[lane] = 10'(s.v_re);
+      in_v_im[lane] = 10'(s.v_im);
+      in_chan[lane] = 4'(s.chan);
+      in_dwell[lane] = 4'(s.dwell);
+    end
+  endfunction
+
+  // what the lane's port shows at the next rising edge
+  function automatic void drive(int lane);
+    longint edge_at = cycle + 1;
+    bit taken;
+    sample_t none;
+    none = '{default: 0};
+
+    case (source[lane])
+      SRC_OFF: begin
+        held_valid[lane] = 0;
+        present(lane, 0, none);
+      end
+      SRC_STREAM: begin
+        if (!held_valid[lane] && $urandom_range(99) >= bubble_percent[lane]) begin
+          held[lane] = next_stream_sample(lane);
+          held_valid[lane] = 1;
+        end
+        present(lane, held_valid[lane], held[lane]);
+        if (held_valid[lane] && in_ready[lane]) begin
+          transfer(lane, held[lane], edge_at);
+          previous[lane] = held[lane];
+          held_valid[lane] = 0;
+          if (measuring) measured++;
+        end
+      end
+      SRC_QUEUE: begin
+        held_valid[lane] = 0;
+        if (queue[lane].size() == 0) begin
+          present(lane, 0, none);
+        end else begin
+          queued_t q = queue[lane][0];
+          if (!queue_head_ready[lane]) begin
+            queue_next_at[lane] = (transfers[lane] == 0 || last_transfer[lane] < 0)
+                                  ? edge_at : last_transfer[lane] + q.gap;
+            if (queue_next_at[lane] < edge_at) queue_next_at[lane] = edge_at;
+            queue_head_ready[lane] = 1;
+          end
+          if (edge_at < queue_next_at[lane]) begin
+            present(lane, 0, none);
+          end else begin
+            present(lane, 1, q.s);
+            taken = in_ready[lane];
+            if (queue_strict[lane] && edge_at != queue_next_at[lane])
+              fail($sformatf("lane %0d: in_ready low, scripted sample %0d cycles late", lane,
+                             edge_at - queue_next_at[lane]));
+            if (taken) begin
+              transfer(lane, q.s, edge_at);
+              if (q.check) begin
+                file_check_t f;
+                f.due = edge_at + 7;
+                f.line = q.line;
+                f.y = q.y;
+                file_checks[lane].push_back(f);
+              end
+              void'(queue[lane].pop_front());
+              queue_head_ready[lane] = 0;
+            end
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  always @(negedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (judging) begin
+        observe(lane);
+        track_ready(lane);
+        advance_stages(lane);
+      end
+      drive(lane);
+    end
+  end
+
+  // APB master, driven on the falling edge of pclk
+
+  task automatic apb_access(input bit write, input int addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit err, output int waits);
+    @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = 12'(addr);
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1;
+    waits = 0;
+    #1;
+    while (apb_pready !== 1'b1) begin
+      @(negedge pclk);
+      #1;
+      waits++;
+      if (waits > APB_TIMEOUT) begin
+        fail($sformatf("APB %s at 0x%03x: no pready after %0d cycles", write ? "write" : "read",
+                       addr, waits));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    err = apb_pslverr;
+    @(posedge pclk);
+    #1;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+  endtask
+
+  function automatic bit is_telemetry(int addr);
+    return addr >= ADDR_LANE && addr < ADDR_LANE + LANES * LANE_STRIDE
+           && (addr % LANE_STRIDE) >= TEL_OFFSET && (addr % LANE_STRIDE) <= TEL_OFFSET + 5 * 4
+           && addr[1:0] == 0;
+  endfunction
+
+  task automatic write_reg(int addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit err;
+    int waits;
+    apb_access(1, addr, data, rdata, err, waits);
+    if (err) fail($sformatf("APB write 0x%03x: pslverr", addr));
+    if (waits != 0) fail($sformatf("APB write 0x%03x: pready after %0d wait cycles, not the first", addr, waits));
+  endtask
+
+  task automatic read_reg(int addr, output logic [31:0] data);
+    bit err;
+    int waits;
+    apb_access(0, addr, 0, data, err, waits);
+    if (err) fail($sformatf("APB read 0x%03x: pslverr", addr));
+    if (is_telemetry(addr)) begin
+      if (waits < 2 || waits > TEL_WAIT_MAX)
+        fail($sformatf("APB telemetry read 0x%03x completed after %0d wait cycles", addr, waits));
+    end else if (waits != 0) begin
+      fail($sformatf("APB read 0x%03x: pready after %0d wait cycles, not the first", addr, waits));
+    end
+  endtask
+
+  task automatic expect_reg(int addr, logic [31:0] value);
+    logic [31:0] data;
+    read_reg(addr, data);
+    if (data !== value) fail($sformatf("register 0x%03x reads 0x%08x, expected 0x%08x", addr, data, value));
+  endtask
+
+  task automatic refused_access(bit write, int addr, logic [31:0] wdata);
+    logic [31:0] data;
+    bit err;
+    int waits;
+    apb_access(write, addr, wdata, data, err, waits);
+    if (!err) fail($sformatf("APB %s at 0x%03x: no pslverr", write ? "write" : "read", addr));
+    if (waits != 0) fail($sformatf("APB refused access 0x%03x: %0d wait cycles", addr, waits));
+    if (!write && data !== 0) fail($sformatf("APB refused read 0x%03x returned 0x%08x", addr, data));
+  endtask
+
+  function automatic int lane_addr(int lane, int offset);
+    return ADDR_LANE + LANE_STRIDE * lane + offset;
+  endfunction
+
+  task automatic check_lane_registers();
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_reg(lane_addr(lane, ENABLE_OFFSET), {16'h0, reg_enable[lane]});
+      expect_reg(lane_addr(lane, ADAPT_OFFSET), reg_adapt[lane]);
+      expect_reg(lane_addr(lane, SNAP_OFFSET), {24'h0, reg_snap[lane]});
+    end
+  endtask
+
+  task automatic set_enable(int lane, bit [15:0] value);
+    reg_enable[lane] = value;
+    push_stage(lane);
+    write_reg(lane_addr(lane, ENABLE_OFFSET), {16'h0, value});
+  endtask
+
+  task automatic set_adapt(int lane, int step, int leak, int avg, bit freeze);
+    reg_adapt[lane] = {15'h0, freeze, 4'h0, 4'(avg), 4'(leak), 4'(step)};
+    push_stage(lane);
+    write_reg(lane_addr(lane, ADAPT_OFFSET), reg_adapt[lane]);
+  endtask
+
+  task automatic set_snap(int lane, int dwell, int chan);
+    reg_snap[lane] = 8'(dwell * 16 + chan);
+    push_stage(lane);
+    write_reg(lane_addr(lane, SNAP_OFFSET), {24'h0, reg_snap[lane]});
+  endtask
+
+  task automatic clear_lane(int lane);
+    expect_sweep(lane, SWEEP_CYCLES, 4000);
+    write_reg(lane_addr(lane, CLEAR_OFFSET), 1);
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic wait_config();
+    bit settled;
+    do begin
+      @(negedge clk);
+      settled = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (stages[lane].size() > 1) settled = 0;
+    end while (!settled);
+  endtask
+
+  task automatic wait_open(bit [LANES-1:0] mask);
+    bit open;
+    do begin
+      @(negedge clk);
+      open = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (mask[lane] && (sweeps_expected[lane] > 0 || !in_ready[lane])) open = 0;
+    end while (!open);
+  endtask
+
+  task automatic stream(int lane, int dwell);
+    stream_dwell[lane] = dwell;
+    stream_chan[lane] = 0;
+    source[lane] = SRC_STREAM;
+  endtask
+
+  // stops traffic until the last egress is due
+  task automatic pause(bit [LANES-1:0] mask);
+    for (int lane = 0; lane < LANES; lane++)
+      if (mask[lane]) source[lane] = SRC_OFF;
+    wait_cycles(12);
+  endtask
+
+  task automatic check_telemetry(int lane, int sel);
+    logic [31:0] data;
+    lane_model keep[$];
+    tel_reading[lane] = 1;
+    read_reg(lane_addr(lane, TEL_OFFSET + 4 * sel), data);
+    tel_reading[lane] = 0;
+    foreach (candidates[lane][i])
+      if (candidates[lane][i].telemetry(sel) == data) keep.push_back(candidates[lane][i]);
+    if (keep.size() == 0)
+      fail($sformatf("lane %0d telemetry word %0d reads 0x%08x, expected 0x%08x", lane, sel, data,
+                     candidates[lane][0].telemetry(sel)));
+    else
+      candidates[lane] = keep;
+  endtask
+
+  task automatic check_lane_telemetry(int lane);
+    for (int sel = 0; sel < 6; sel++) check_telemetry(lane, sel);
+  endtask
+
+  function automatic lane_model model_of(int lane);
+    return candidates[lane][0];
+  endfunction
+
+  typedef int weights_t[4];
+
+  function automatic weights_t snap_weights(int lane);
+    weights_t w;
+    w[0] = field(model_of(lane).snap[0], 0, WEIGHT_BITS, 1);
+    w[1] = field(model_of(lane).snap[0], 16, WEIGHT_BITS, 1);
+    w[2] = field(model_of(lane).snap[1], 0, WEIGHT_BITS, 1);
+    w[3] = field(model_of(lane).snap[1], 16, WEIGHT_BITS, 1);
+    return w;
+  endfunction
+
+  // resets
+
+  task automatic start_of_run();
+    for (int lane = 0; lane < LANES; lane++) begin
+      sweeps_expected[lane] = 1;
+      sweep_deadline[lane] = 100000;
+      fall_deadline[lane] = 100000;
+      fell[lane] = 1;
+      low[lane] = 1;
+      low_since[lane] = 0;
+    end
+    reset_scoreboard();
+    wait_cycles(4);
+    judging = 1;
+    #(3 * PCLK_NS + 0.77);
+    presetn = 1;
+    wait_cycles(6);
+    #1.9;
+    rst_n = 1;
+    for (int lane = 0; lane < LANES; lane++) sweep_deadline[lane] = cycle + 3000;
+    wait_open('1);
+    note("lanes open after reset");
+  endtask
+
+  task automatic finish_run();
+    pause('1);
+    wait_cycles(16);
+    wait_config();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (candidates[lane][0].pending.size() > 0)
+        fail($sformatf("lane %0d: %0d expected egress samples never appeared", lane,
+                       candidates[lane][0].pending.size()));
+      if (sweeps_expected[lane] > 0) fail($sformatf("lane %0d: expected sweep never seen", lane));
+    end
+    if (slowest_config > 0)
+      note($sformatf("configuration changes seen at the lanes at most %0d cycles after the write (bound %0d)",
+                     slowest_config, window_cycles));
+    for (int lane = 0; lane < LANES; lane++)
+      note($sformatf("lane %0d: %0d samples taken, %0d egress samples checked, %0d hazards, %0d saturations",
+                     lane, transfers[lane], egress_seen[lane], model_of(lane).hazards, model_of(lane).saturations));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  task automatic enable_all(bit [15:0] value);
+    for (int lane = 0; lane < LANES; lane++) set_enable(lane, value);
+  endtask
+
+  // every channel of every lane at operating backoff, with the throughput figure
+  task automatic test_full();
+    real msps;
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_leakage(lane, -20.0, 0);
+      set_adapt(lane, 7, 10, 4, 0);
+      set_snap(lane, 1 + lane, 3 * lane);
+    end
+    enable_all(16'hFFFF);
+    wait_config();
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_expected[lane] = 1;
+      stream(lane, 1 + lane);
+    end
+    wait_cycles(300);
+    measured = 0;
+    measure_start = $realtime;
+    measuring = 1;
+    wait_cycles(4000);
+    measuring = 0;
+    msps = measured / (($realtime - measure_start) / 1000.0);
+    $display("FIGURE throughput_msps %0.1f", msps);
+    if (msps < 0.999 * LANES * 1000.0 / period_ns)
+      fail($sformatf("throughput %0.1f MS/s per polarization, below one sample per cycle and lane", msps));
+    pause('1);
+    for (int lane = 0; lane < LANES; lane++) check_lane_telemetry(lane);
+  endtask
+
+  // four channels enabled per lane and all sixteen offered
+  task automatic test_quarter();
+    bit [15:0] sets[LANES] = '{16'h1111, 16'h0C0C, 16'h8421, 16'hF000};
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_leakage(lane, -20.0);
+      set_adapt(lane, 5, 9, 3, 0);
+      set_enable(lane, sets[lane]);
+    end
+    wait_config();
+    bubble_percent[2] = 15;
+    bubble_percent[3] = 30;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_expected[lane] = 1;
+      stream(lane, 7);
+    end
+    wait_cycles(1500);
+    set_enable(1, 16'h00F0);
+    set_enable(3, 16'h000F);
+    wait_cycles(1500);
+    pause('1);
+    for (int lane = 0; lane < LANES; lane++) check_lane_telemetry(lane);
+  endtask
+
+  // nothing enabled while traffic is offered
+  task automatic test_idle();
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_leakage(lane, -20.0);
+      ready_expected[lane] = 1;
+      stream(lane, lane);
+    end
+    bubble_percent[1] = 50;
+    stream_dwell_advance[3] = 1;
+    wait_cycles(2000);
+    for (int lane = 0; lane < LANES; lane++) check_lane_telemetry(lane);
+    wait_cycles(200);
+  endtask
+
+  // The output cross-correlation is first measured with the weights frozen. The step is
+  // reduced twice once the weights have been acquired, and the XPD comes from snapshot weights.
+  task automatic test_converge();
+    real first_rho2, last_rho2, fall_db;
+    real leaked, residual, improve_db;
+    int snap_chans[3];
+    snap_chans = '{5, 12, 0};
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_leakage(lane, -20.0);
+      set_adapt(lane, 4, 0, 4, 1);
+      set_snap(lane, 5, snap_chans[0]);
+    end
+    enable_all(16'hFFFF);
+    wait_config();
+    clear_stats();
+    stats_on = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_expected[lane] = 1;
+      stream(lane, 5);
+    end
+    wait_cycles(64 * 16);
+    stats_on = 0;
+    first_rho2 = mean_rho2();
+
+    pause('1);
+    for (int lane = 0; lane < LANES; lane++) set_adapt(lane, 4, 0, 4, 0);
+    wait_config();
+    for (int lane = 0; lane < LANES; lane++) stream(lane, 5);
+    wait_cycles(136 * 16);
+
+    pause('1);
+    for (int lane = 0; lane < LANES; lane++) set_adapt(lane, 6, 0, 4, 0);
+    wait_config();
+    for (int lane = 0; lane < LANES; lane++) stream(lane, 5);
+    wait_cycles(144 * 16);
+
+    pause('1);
+    for (int lane = 0; lane < LANES; lane++) set_adapt(lane, 8, 0, 4, 0);
+    wait_config();
+    for (int lane = 0; lane < LANES; lane++) stream(lane, 5);
+    wait_cycles(200 * 16);
+    clear_stats();
+    stats_on = 1;
+    wait_cycles(256 * 16);
+    stats_on = 0;
+    last_rho2 = mean_rho2();
+    pause('1);
+
+    leaked = 0.0;
+    residual = 0.0;
+    foreach (snap_chans[pass]) begin
+      if (pass > 0) begin
+        for (int lane = 0; lane < LANES; lane++) set_snap(lane, 5, snap_chans[pass]);
+        wait_config();
+        for (int lane = 0; lane < LANES; lane++) stream(lane, 5);
+        wait_cycles(20);
+        pause('1);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        int ch = snap_chans[pass];
+        weights_t weights;
+        real ar, ai, br, bi;
+        for (int sel = (pass == 0) ? 0 : 3; sel < 6; sel++) check_telemetry(lane, sel);
+        weights = snap_weights(lane);
+        foreach (weights[i])
+          if (weights[i] >= WEIGHT_MAX || weights[i] <= -WEIGHT_MAX)
+            fail($sformatf("lane %0d chan %0d: weight component %0d pinned at saturation", lane, ch, weights[i]));
+        if (model_of(lane).saturations != 0)
+          fail($sformatf("lane %0d: %0d saturated updates while converging", lane, model_of(lane).saturations));
+        ar = weights[0] / 2.0 ** (WEIGHT_BITS - 1);
+        ai = weights[1] / 2.0 ** (WEIGHT_BITS - 1);
+        br = weights[2] / 2.0 ** (WEIGHT_BITS - 1);
+        bi = weights[3] / 2.0 ** (WEIGHT_BITS - 1);
+        // residual coupling L + a into y_h and K + b into y_v
+        leaked += leak_re[lane][ch] ** 2 + leak_im[lane][ch] ** 2 + back_re[lane][ch] ** 2 + back_im[lane][ch] ** 2;
+        residual += (leak_re[lane][ch] + ar) ** 2 + (leak_im[lane][ch] + ai) ** 2;
+        residual += (back_re[lane][ch] + br) ** 2 + (back_im[lane][ch] + bi) ** 2;
+      end
+    end
+
+    fall_db = 10.0 * $log10(first_rho2 / last_rho2);
+    improve_db = 10.0 * $log10(leaked / residual);
+    note($sformatf("output cross-correlation |rho|^2 %0.4f -> %0.4f (%0.1f dB), XPD improved by %0.1f dB",
+                   first_rho2, last_rho2, fall_db, improve_db));
+    if (fall_db < 6.0) fail($sformatf("output cross-correlation fell by only %0.1f dB", fall_db));
+    if (improve_db < 6.0) fail($sformatf("XPD improved by only %0.1f dB", improve_db));
+  endtask
+
+  // a +20 dB step, silence and the return of the signal, with no saturated update
+  task automatic test_powerstep();
+    int steps[LANES] = '{3, 2, 4, 8};
+    logic [31:0] saturated[LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_leakage(lane, -20.0);
+      set_adapt(lane, steps[lane], (lane == 2) ? 11 : 0, 4, 0);
+      set_snap(lane, 2, 4 + lane);
+      level[lane] = 12.8;
+    end
+    enable_all(16'hFFFF);
+    wait_config();
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_expected[lane] = 1;
+      stream(lane, 2);
+    end
+    wait_cycles(100 * 16);
+    for (int lane = 0; lane < LANES; lane++) level[lane] = 128.0;
+    wait_cycles(100 * 16);
+    for (int lane = 0; lane < LANES; lane++) level[lane] = 0.0;
+    wait_cycles(100 * 16);
+    pause('1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_telemetry(lane, 2);
+      saturated[lane] = model_of(lane).saturations;
+      level[lane] = 128.0;
+      stream(lane, 2);
+    end
+    wait_cycles(100 * 16);
+    pause('1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      weights_t weights;
+      real pr;
+      check_lane_telemetry(lane);
+      if (model_of(lane).saturations != saturated[lane])
+        fail($sformatf("lane %0d: %0d weights saturated on the return from silence", lane,
+                       model_of(lane).saturations - saturated[lane]));
+      if (model_of(lane).saturations != 0)
+        fail($sformatf("lane %0d: %0d saturated updates over the power step", lane, model_of(lane).saturations));
+      weights = snap_weights(lane);
+      foreach (weights[i])
+        if (weights[i] >= WEIGHT_MAX || weights[i] <= -WEIGHT_MAX)
+          fail($sformatf("lane %0d: weight component %0d pinned at saturation", lane, weights[i]));
+      // P r of the snapshot word, near one once the power has settled
+      pr = field(model_of(lane).snap[2], 0, 18, 0) * field(model_of(lane).snap[2], 23, 9, 1)
+           / 2.0 ** (8 + field(model_of(lane).snap[2], 18, 5, 0));
+      if (pr < 0.5 || pr > 1.5) fail($sformatf("lane %0d: reciprocal off after the return, P r = %0.2f", lane, pr));
+    end
+  endtask
+
+  // all channels off and on again in mid-traffic, then every telemetry word
+  task automatic test_disable();
+    int order[$];
+    int leaks[LANES] = '{0, 6, 9, 0};
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_leakage(lane, -3.0 - lane);
+      set_adapt(lane, lane % 2, leaks[lane], 2 + lane, 0);
+      set_snap(lane, 9, 2 * lane + 1);
+      repeat_percent[lane] = 3 + 4 * lane;
+      bubble_percent[lane] = 5 * lane;
+      level[lane] = 150.0;
+    end
+    enable_all(16'hFFFF);
+    wait_config();
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_expected[lane] = 1;
+      stream(lane, 9);
+    end
+    wait_cycles(1200);
+    enable_all(16'h0000);
+    wait_cycles(600);
+    enable_all(16'hFFFF);
+    wait_cycles(1200);
+    enable_all(16'h0000);
+    wait_config();
+    wait_cycles(16);
+
+    // lanes and words interleaved so that a stale word never equals the next one expected
+    for (int pass = 0; pass < 2; pass++)
+      for (int sel = 0; sel < 6; sel++)
+        for (int lane = 0; lane < LANES; lane++)
+          order.push_back(lane * 8 + (pass == 0 ? (sel + lane) % 6 : 5 - (sel + 2 * lane) % 6));
+    for (int i = 1; i < order.size(); i++)
+      if (model_of(order[i] / 8).telemetry(order[i] % 8) == model_of(order[i - 1] / 8).telemetry(order[i - 1] % 8))
+        fail($sformatf("bench: telemetry words %0d and %0d match, the stale-word check is blind there",
+                       order[i - 1], order[i]));
+    foreach (order[i]) check_telemetry(order[i] / 8, order[i] % 8);
+  endtask
+
+  // sweeps in mid-traffic, with traffic over every address after each
+  task automatic test_clear();
+    logic [31:0] status;
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_leakage(lane, -10.0);
+      set_adapt(lane, 2, 8, 3, 0);
+      set_snap(lane, 4, 4);
+      stream_dwell_advance[lane] = 1;
+    end
+    enable_all(16'hFFFF);
+    wait_config();
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_expected[lane] = 1;
+      stream(lane, 0);
+    end
+    wait_cycles(1100);
+
+    // two lanes in one transfer
+    clear_lane(1);
+    clear_lane(2);
+    read_reg(ADDR_STATUS, status);
+    if (status[2:1] != 2'b11) fail($sformatf("STATUS 0x%08x: lanes 1 and 2 not busy after CLEAR", status));
+    wait_open(4'b0110);
+    wait_cycles(3 * 256);
+
+    // counters and snapshot after a sweep without traffic
+    pause(4'b0001);
+    clear_lane(0);
+    wait_open(4'b0001);
+    wait_cycles(4);
+    check_lane_telemetry(0);
+    stream(0, 0);
+
+    // a second CLEAR during the sweep
+    for (int lane = 0; lane < LANES; lane++) clear_lane(lane);
+    wait_cycles(window_cycles + 60);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (in_ready[lane]) fail($sformatf("lane %0d: no sweep under way after CLEAR", lane));
+      clear_lane(lane);
+    end
+    wait_open('1);
+    wait_cycles(3 * 256);
+    wait_cycles(8);
+    read_reg(ADDR_STATUS, status);
+    if (status[3:0] != 0) fail($sformatf("STATUS 0x%08x: lanes still busy after their sweeps", status));
+    pause('1);
+    for (int lane = 0; lane < LANES; lane++) check_lane_telemetry(lane);
+  endtask
+
+  // core reset alone, then APB reset alone, both in mid-traffic
+  task automatic test_resets();
+    logic [31:0] status, data;
+    bit err;
+    int waits;
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_leakage(lane, -12.0);
+      set_adapt(lane, 3 + lane, 9, 2, lane == 2);
+      set_snap(lane, 6, lane);
+    end
+    enable_all(16'hFFFF);
+    wait_config();
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_expected[lane] = 1;
+      stream(lane, 6);
+    end
+    wait_cycles(700);
+
+    // rst_n alone
+    @(posedge clk);
+    #1.3;
+    for (int lane = 0; lane < LANES; lane++) begin
+      sweeps_expected[lane] = 1;
+      sweep_min_low[lane] = SWEEP_CYCLES;
+      sweep_deadline[lane] = cycle + 100000;
+      fell[lane] = 1;
+      ready_expected[lane] = 0;
+    end
+    rst_n = 0;
+    note("core reset asserted");
+    #1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (out_valid[lane]) fail($sformatf("lane %0d: egress valid still high after the core reset", lane));
+    // The APB side learns of the core reset through a synchronizer, as STATUS does.
+    repeat (4) @(posedge pclk);
+    apb_access(0, lane_addr(1, TEL_OFFSET), 0, data, err, waits);
+    if (!err || data != 0 || waits != 0)
+      fail($sformatf("telemetry read in core reset: pslverr %0d data 0x%08x after %0d waits", err, data, waits));
+    wait_cycles(30);
+    read_reg(ADDR_STATUS, status);
+    if (!status[6]) fail($sformatf("STATUS 0x%08x: core reset not shown", status));
+    @(negedge clk);
+    #2.2;
+    rst_n = 1;
+    note("core reset released");
+    for (int lane = 0; lane < LANES; lane++) sweep_deadline[lane] = cycle + 3000;
+    @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++)
+      if (in_ready[lane] || !in_valid[lane])
+        fail($sformatf("lane %0d: first cycle after the core reset: ready %0b valid offered %0b",
+                       lane, in_ready[lane], in_valid[lane]));
+    wait_open('1);
+    wait_cycles(10);
+    read_reg(ADDR_STATUS, status);
+    if (status[6]) fail($sformatf("STATUS 0x%08x: core reset still shown after reopening", status));
+    wait_cycles(600);
+
+    // presetn alone
+    #3.7;
+    presetn = 0;
+    presetn_at = cycle;
+    for (int lane = 0; lane < LANES; lane++) ready_expected[lane] = 0;
+    note("APB reset asserted");
+    wait_cycles(40);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_enable[lane] = 0;
+      reg_adapt[lane] = ADAPT_RESET;
+      reg_snap[lane] = 0;
+    end
+    @(posedge pclk);
+    #4.1;
+    presetn = 1;
+    presetn_at = -1;
+    note("APB reset released");
+    for (int lane = 0; lane < LANES; lane++) push_stage(lane);
+    // an access in the first cycle after release
+    reg_enable[2] = 16'h5A5A;
+    push_stage(2);
+    apb_access(1, lane_addr(2, ENABLE_OFFSET), 32'h5A5A, data, err, waits);
+    if (err || waits > 2)
+      fail($sformatf("write right after the APB reset: pslverr %0d, %0d wait cycles", err, waits));
+    expect_reg(lane_addr(2, ENABLE_OFFSET), 32'h5A5A);
+    expect_reg(lane_addr(0, ADAPT_OFFSET), ADAPT_RESET);
+    expect_reg(ADDR_ID, ID_VALUE);
+    wait_config();
+    wait_open('1);
+    for (int lane = 0; lane < LANES; lane++) ready_expected[lane] = 1;
+    wait_cycles(600);
+
+    // the lanes follow the register file again
+    set_adapt(0, 2, 7, 3, 0);
+    set_enable(0, 16'hFFFF);
+    set_enable(1, 16'h8001);
+    set_adapt(3, 6, 0, 5, 1);
+    set_enable(3, 16'h7FFE);
+    wait_config();
+    wait_cycles(900);
+    pause('1);
+    for (int lane = 0; lane < LANES; lane++) check_lane_telemetry(lane);
+  endtask
+
+  // patterns around the nine-cycle state loop
+  task automatic queue_pattern(int lane, int dwell, int hits[$], int length);
+    int filler = 1;
+    for (int t = 0; t < length; t++) begin
+      queued_t q;
+      bit hit = 0;
+      foreach (hits[i])
+        if (hits[i] == t) hit = 1;
+      q.gap = 1;
+      q.check = 0;
+      q.line = 0;
+      q.y = '{0, 0, 0, 0};
+      if (hit) begin
+        q.s = make_sample(lane, 0, dwell);
+      end else begin
+        q.s = make_sample(lane, filler, dwell);
+        filler = (filler == 15) ? 1 : filler + 1;
+      end
+      queue[lane].push_back(q);
+    end
+  endtask
+
+  task automatic load_vectors(output int step, output int leak, output int avg, output int freeze,
+                              output queued_t vectors[$]);
+    int fd, count, line_no;
+    string line;
+    bit header;
+    fd = $fopen(VECTOR_FILE, "r");
+    step = 8;
+    leak = 0;
+    avg = 4;
+    freeze = 0;
+    if (fd == 0) begin
+      fail($sformatf("vector file %s cannot be opened", VECTOR_FILE));
+      return;
+    end
+    header = 0;
+    line_no = 0;
+    while ($fgets(line, fd) != 0) begin
+      int v[11];
+      line_no++;
+      while (line.len() > 0 && (line[0] == " " || line[0] == "\t")) line = line.substr(1, line.len() - 1);
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n" || line[0] == "\r") continue;
+      if (!header) begin
+        count = $sscanf(line, "%d %d %d %d", step, leak, avg, freeze);
+        if (count != 4) fail($sformatf("vector file line %0d: bad header", line_no));
+        header = 1;
+        continue;
+      end
+      count = $sscanf(line, "%d %d %d %d %d %d %d %d %d %d %d",
+                      v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7], v[8], v[9], v[10]);
+      if (count != 11) begin
+        fail($sformatf("vector file line %0d: %0d fields, expected 11", line_no, count));
+        continue;
+      end
+      begin
+        queued_t q;
+        q.gap = v[0];
+        q.s.h_re = v[1];
+        q.s.h_im = v[2];
+        q.s.v_re = v[3];
+        q.s.v_im = v[4];
+        q.s.chan = v[5];
+        q.s.dwell = v[6];
+        q.y = '{v[7], v[8], v[9], v[10]};
+        q.check = 1;
+        q.line = line_no;
+        vectors.push_back(q);
+      end
+    end
+    $fclose(fd);
+    if (vectors.size() == 0) fail($sformatf("vector file %s holds no samples", VECTOR_FILE));
+  endtask
+
+  task automatic test_hazard();
+    int step, leak, avg, freeze;
+    int steps[LANES] = '{1, 1, 2, 0};
+    int leaks[LANES] = '{7, 7, 0, 5};
+    int avgs[LANES] = '{3, 3, 0, 1};
+    queued_t vectors[$];
+    int patterns[7][$];
+    patterns[0] = '{0, 1};
+    patterns[1] = '{0, 8, 16};
+    patterns[2] = '{0, 9, 18, 27};
+    patterns[3] = '{0, 10, 20};
+    patterns[4] = '{0, 16, 32};
+    patterns[5] = '{0, 1, 2, 9, 10, 19, 27, 28, 37};
+    patterns[6] = '{0, 9, 10, 18, 19, 28};
+
+    // scripted distances, lanes 1 and 3 frozen
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_leakage(lane, -6.0);
+      set_adapt(lane, steps[lane], leaks[lane], avgs[lane], lane % 2 == 1);
+      set_snap(lane, 3, 0);
+      level[lane] = 140.0;
+      extreme_percent[lane] = 4;
+    end
+    enable_all(16'hFFFF);
+    wait_config();
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_expected[lane] = 1;
+      foreach (patterns[p]) queue_pattern(lane, p % 6, patterns[p], 60);
+      queue_strict[lane] = 1;
+      queue_head_ready[lane] = 0;
+      source[lane] = SRC_QUEUE;
+    end
+    wait_cycles(7 * 60 + 20);
+
+    // random traffic over four channels
+    for (int lane = 0; lane < LANES; lane++) begin
+      stream_random[lane] = 1;
+      stream_span[lane] = 4;
+      bubble_percent[lane] = 40;
+      stream(lane, 11);
+    end
+    wait_cycles(400);
+    pause('1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_lane_telemetry(lane);
+      if (model_of(lane).hazards == 0) fail($sformatf("bench: lane %0d saw no hazard", lane));
+    end
+
+    // reference vectors from a cleared state, on lane 0 and alongside on the other lanes
+    load_vectors(step, leak, avg, freeze, vectors);
+    if (vectors.size() == 0) return;
+    note($sformatf("vector file: %0d samples, step %0d leak %0d avg %0d freeze %0d",
+                   vectors.size(), step, leak, avg, freeze));
+    for (int lane = 0; lane < LANES; lane++) set_adapt(lane, step, leak, avg, freeze != 0);
+    wait_config();
+    for (int lane = 0; lane < LANES; lane++) clear_lane(lane);
+    wait_open('1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (vectors[i]) queue[lane].push_back(vectors[i]);
+      queue_strict[lane] = 1;
+      queue_head_ready[lane] = 0;
+      last_transfer[lane] = -1;
+      source[lane] = SRC_QUEUE;
+    end
+    while (queue[0].size() > 0 || queue[LANES - 1].size() > 0) wait_cycles(16);
+    wait_cycles(16);
+    if (file_lines_checked != LANES * vectors.size())
+      fail($sformatf("vector file: %0d of %0d samples checked", file_lines_checked, LANES * vectors.size()));
+    else
+      note($sformatf("vector file: all %0d samples match on each lane", vectors.size()));
+  endtask
+
+  // register map, reset values, refused accesses and writes while a transfer is pending
+  task automatic test_apb();
+    logic [31:0] data, status;
+    int bad[$];
+    for (int lane = 0; lane < LANES; lane++) ready_expected[lane] = 1;
+
+    expect_reg(ADDR_ID, ID_VALUE);
+    expect_reg(ADDR_CTRL, 0);
+    expect_reg(ADDR_STATUS, 0);
+    expect_reg(ADDR_BIST_FAIL, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_reg(lane_addr(lane, ENABLE_OFFSET), 0);
+      expect_reg(lane_addr(lane, ADAPT_OFFSET), ADAPT_RESET);
+      expect_reg(lane_addr(lane, CLEAR_OFFSET), 0);
+      expect_reg(lane_addr(lane, SNAP_OFFSET), 0);
+      check_lane_telemetry(lane);
+    end
+
+    // read-write registers keep their fields only, and a write reaches no other register
+    for (int round = 0; round < 2; round++)
+      for (int lane = 0; lane < LANES; lane++)
+        for (int offset = 0; offset < 'h10; offset += 4) begin
+          logic [31:0] value = $urandom();
+          if (offset == CLEAR_OFFSET) continue;
+          case (offset)
+            ENABLE_OFFSET: reg_enable[lane] = value[15:0];
+            ADAPT_OFFSET: reg_adapt[lane] = value & 32'h00010FFF;
+            default: reg_snap[lane] = value[7:0];
+          endcase
+          push_stage(lane);
+          write_reg(lane_addr(lane, offset), value);
+          check_lane_registers();
+        end
+    wait_config();
+
+    // read-only registers refuse writes and keep their value
+    refused_access(1, ADDR_ID, 32'h0);
+    refused_access(1, ADDR_STATUS, 32'hFFFFFFFF);
+    refused_access(1, ADDR_BIST_FAIL, 32'hFFFFFFFF);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int sel = 0; sel < 6; sel++) refused_access(1, lane_addr(lane, TEL_OFFSET + 4 * sel), 32'hFFFFFFFF);
+    expect_reg(ADDR_ID, ID_VALUE);
+    expect_reg(ADDR_BIST_FAIL, 0);
+
+    // unlisted and unaligned addresses
+    bad = '{'h010, 'h014, 'h040, 'h080, 'h0FC, 'h128, 'h12C, 'h13C, 'h1E8, 'h200, 'h204, 'h20C,
+            'h300, 'h7FC, 'h800, 'hFFC, 'h001, 'h002, 'h003, 'h005, 'h009, 'h101, 'h102, 'h103,
+            'h105, 'h106, 'h109, 'h10E, 'h14A, 'h1C1, 'h113};
+    foreach (bad[i]) begin
+      refused_access(0, bad[i], 0);
+      refused_access(1, bad[i], 32'hFFFFFFFF);
+    end
+    check_lane_registers();
+    expect_reg(ADDR_ID, ID_VALUE);
+
+    // traffic, then writes that meet a pending transfer
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_leakage(lane, -15.0);
+      set_adapt(lane, 5, 0, 4, 0);
+      set_enable(lane, 16'hFFFF);
+    end
+    wait_config();
+    for (int lane = 0; lane < LANES; lane++) stream(lane, 12);
+    wait_cycles(300);
+    set_enable(0, 16'h00FF);
+    set_enable(0, 16'h0F0F);
+    set_enable(1, 16'h3333);
+    read_reg(ADDR_STATUS, status);
+    if (!status[7]) fail($sformatf("STATUS 0x%08x: no transfer pending right after three writes", status));
+    expect_reg(lane_addr(0, ENABLE_OFFSET), 32'h0F0F);
+    expect_reg(lane_addr(1, ENABLE_OFFSET), 32'h3333);
+    wait_cycles(window_cycles + 10);
+    read_reg(ADDR_STATUS, status);
+    if (status[7]) fail($sformatf("STATUS 0x%08x: transfer still pending", status));
+    if (status[6:0] != 0) fail($sformatf("STATUS 0x%08x: unexpected bits", status));
+    wait_cycles(400);
+    pause('1);
+    for (int lane = 0; lane < LANES; lane++) check_lane_telemetry(lane);
+    expect_reg(ADDR_CTRL, 0);
+    for (int lane = 0; lane < LANES; lane++) expect_reg(lane_addr(lane, CLEAR_OFFSET), 0);
+  endtask
+
+  // BIST start, STATUS until done, fail bits
+  task automatic run_bist(logic [31:0] expected_fail);
+    logic [31:0] status;
+    bit running_seen;
+    int polls;
+    for (int lane = 0; lane < LANES; lane++) expect_sweep(lane, MARCH_CYCLES + SWEEP_CYCLES, 20000);
+    write_reg(ADDR_CTRL, 1);
+    running_seen = 0;
+    polls = 0;
+    do begin
+      wait_cycles(100);
+      read_reg(ADDR_STATUS, status);
+      polls++;
+      if (status[4]) begin
+        if (!running_seen) begin
+          if (status[3:0] != 4'hF) fail($sformatf("STATUS 0x%08x: lanes not busy during BIST", status));
+          if (status[5]) fail($sformatf("STATUS 0x%08x: BIST done while running", status));
+          // a second start while BIST runs is ignored
+          write_reg(ADDR_CTRL, 1);
+        end
+        running_seen = 1;
+      end
+    end while (!(status[5] && !status[4]) && polls < 200);
+    if (!running_seen) fail("BIST never shown as running");
+    if (!status[5]) fail("BIST done never shown");
+    expect_reg(ADDR_BIST_FAIL, expected_fail);
+    wait_open('1);
+    for (int lane = 0; lane < LANES; lane++)
+      if (low_cycles[lane] < MARCH_CYCLES)
+        fail($sformatf("lane %0d: stopped for %0d cycles, shorter than the March", lane, low_cycles[lane]));
+  endtask
+
+  // BIST runs first with test_mode high, where the wrapper keeps the macros idle and every
+  // comparison fails. The second run starts in mid-traffic and must clear the fail bits.
+  task automatic test_bist();
+    logic [31:0] status;
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_leakage(lane, -10.0);
+      set_adapt(lane, 3, 8, 3, 0);
+      set_snap(lane, 0, 0);
+      stream_dwell_advance[lane] = 1;
+    end
+    enable_all(16'hFFFF);
+    wait_config();
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_expected[lane] = 1;
+      stream(lane, 0);
+    end
+    wait_cycles(300);
+
+    pause('1);
+    test_mode = 1;
+    run_bist(32'h00FFFFFF);
+    test_mode = 0;
+    wait_cycles(4);
+    for (int lane = 0; lane < LANES; lane++) clear_lane(lane);
+    wait_open('1);
+    for (int lane = 0; lane < LANES; lane++) stream(lane, 0);
+    wait_cycles(300);
+
+    run_bist(32'h00000000);
+    wait_cycles(3 * 256);
+    read_reg(ADDR_STATUS, status);
+    if (status[4] || !status[5] || status[3:0] != 0)
+      fail($sformatf("STATUS 0x%08x after BIST and sweep", status));
+    wait_cycles(200);
+    pause('1);
+    for (int lane = 0; lane < LANES; lane++) check_lane_telemetry(lane);
+  endtask
+
+  // watchdog and run selection
+
+  initial begin
+    real limit_us;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    void'($urandom(seed));
+    // A register write reaches the lanes within two transfers of about eight pclk cycles
+    // each. The window allows 24 pclk cycles for the synchronizer phases and four clk
+    // cycles for the lane's configuration ports and its ingress register.
+    window_cycles = int'($ceil(24 * PCLK_NS / period_ns)) + 4;
+    note($sformatf("test %s, seed %0d, clk %0.3f ns, configuration window %0d cycles",
+                   test_name, seed, period_ns, window_cycles));
+    case (test_name)
+      "converge": limit_us = 300.0;
+      "bist": limit_us = 250.0;
+      default: limit_us = 200.0;
+    endcase
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(PCLK_PHASE_NS);
+        forever #(PCLK_NS / 2.0) pclk = ~pclk;
+      end
+      begin
+        #(limit_us * 1000.0);
+        $display("BENCH FAIL: watchdog after %0.0f us in test %s", limit_us, test_name);
+        $finish;
+      end
+    join_none
+
+    for (int lane = 0; lane < LANES; lane++) set_leakage(lane, -20.0);
+    start_of_run();
+    case (test_name)
+      "full": test_full();
+      "quarter": test_quarter();
+      "idle": test_idle();
+      "converge": test_converge();
+      "powerstep": test_powerstep();
+      "disable": test_disable();
+      "clear": test_clear();
+      "resets": test_resets();
+      "hazard": test_hazard();
+      "apb": test_apb();
+      "bist": test_bist();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
