@@ -155,7 +155,8 @@ The register file is in the ``pclk`` domain. Accesses follow APB3: the setup
 phase has ``apb_psel`` high and ``apb_penable`` low, and the access phase ends
 at the edge where ``apb_penable`` and ``apb_pready`` are both high. Every
 access completes with ``apb_pready`` in the first access cycle, except a
-telemetry read, which waits for the core side (about 12 ``pclk`` cycles).
+telemetry read, which waits for the core side (about 12 ``pclk`` cycles), and an
+access that starts in the first two cycles after ``presetn`` is released.
 
 An access to an address that the map does not list, to an address with
 ``apb_paddr[1:0]`` not zero, or a write to a read-only register completes
@@ -322,8 +323,8 @@ Meeting requests
        cycles of seeing the reset, samples in flight complete, and after
        release the reset values are sent and ``in_ready`` rises
    * - access in the first cycle after ``presetn`` is released
-     - served normally; an access whose setup phase ends on the release edge
-       completes with one wait state
+     - served normally, after up to two wait states while the APB side's
+       reset synchronizer releases
    * - ``CLEAR`` or BIST start written while the core reset is asserted
      - dropped; the sweep after the core reset clears the lanes anyway, and
        a BIST must be started again

@@ -19,7 +19,9 @@ Numbers and rounding
 --------------------
 
 All samples are two's complement. ``WEIGHT_BITS`` (``W`` below) is the weight
-precision, a parameter of ``xpc_lane`` with the value 14.
+precision, a parameter of ``xpc_lane`` with the value 12. The accepted range is
+12 to 16; 12 brings the lane nearest its planned size, and the throughput does
+not depend on it.
 
 Two operations are used throughout.
 

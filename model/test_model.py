@@ -89,7 +89,7 @@ class RoundingTest(unittest.TestCase):
         self.assertEqual(sat(-512, 511), -511)
         self.assertEqual(sat(0, 511), 0)
         limit = weight_limit(WEIGHT_BITS)
-        self.assertEqual(limit, 8191)
+        self.assertEqual(limit, 2047)
         self.assertEqual(sat(-limit - 1, limit), -limit)
         self.assertEqual(sat(limit + 1, limit), limit)
 
@@ -159,7 +159,7 @@ class ArithmeticTest(unittest.TestCase):
         self.assertEqual(updated_component(-8191, 1, 0, 14), (-8191, True))
 
     def test_conjugate_update(self):
-        result = sample_result((100, 50), (-30, 80), (0, 0), (0, 0), (0, 0, 255), 4, 0, 4)
+        result = sample_result((100, 50), (-30, 80), (0, 0), (0, 0), (0, 0, 255), 4, 0, 4, 14)
         self.assertEqual(result.correlation, (1000, -9500))
         self.assertEqual(result.d, (512, -512))
         self.assertEqual(result.whv, (-512, 512))

@@ -1,6 +1,6 @@
 from dataclasses import dataclass
 
-WEIGHT_BITS = 14
+WEIGHT_BITS = 12
 ADDRESSES = 256
 LANES = 4
 SAMPLE_LIMIT = 511

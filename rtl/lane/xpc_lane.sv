@@ -1,5 +1,5 @@
 module xpc_lane #(
-  parameter int WEIGHT_BITS = 14
+  parameter int WEIGHT_BITS = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
