@@ -139,8 +139,8 @@ corner_sram = $(KIT)/sg13g2_sram/lib/$(SRAM)_$(subst m40C,m55C,$(1)).lib
 # the view $(1) of the placed lane, with the libraries of the corner $(2)
 lane_view = mkdir -p $(LANE_VIEWS) && DESIGN_NAME=$(lane_DESIGN_NAME) FLOW_SETTINGS=$(lane_SETTINGS) \
   LEVEL_DIR=$(lane_DIR) SDC_FILE=$(lane_SDC_FILE) ADDITIONAL_LEFS="$(lane_ADDITIONAL_LEFS)" \
-  LIB_FILES=$(call corner_cells,$(2)) ADDITIONAL_LIBS=$(call corner_sram,$(2)) VIEW_DIR=$(LANE_VIEWS) VIEW=$(1) VIEW_ASYNC_INPUTS=rst_n \
-  $(call layout,flow/write_views.tcl,$(LANE_VIEWS)/$(1).log,)
+  LIB_FILES=$(call corner_cells,$(2)) ADDITIONAL_LIBS=$(call corner_sram,$(2)) \
+  VIEW_DIR=$(LANE_VIEWS) VIEW=$(1) VIEW_ASYNC_INPUTS=rst_n $(call layout,flow/write_views.tcl,$(LANE_VIEWS)/$(1).log,)
 
 $(LANE_VIEWS)/xpc_lane.lef: $(LANE_VIEW_DEPS)
 	$(call lane_view,abstract,slow_1p08V_125C)

@@ -6,8 +6,20 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $lib
+
+# the stages from the clock tree on time the slow and the fast corner together
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_ADDITIONAL_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 # a saved step: the design, then its constraints and wire values
@@ -34,6 +46,15 @@ proc report_setup {label} {
   puts [format "%s: wns %.3f ns, tns %.3f ns" $label [worst_slack -max] [total_negative_slack -max]]
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay max -fields {slew cap fanout} -digits 3
+}
+
+# setup and hold at each corner of the session
+proc report_corners {label} {
+  foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    puts [format "%s, %s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns, tns %.3f ns" $label $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
 }
 
 # the kit's scan flop for a plain one: sg13g2_dfrbp_1 becomes sg13g2_sdfrbp_1

@@ -111,19 +111,22 @@ def misalignment(x):
 # on the site grid and as near that grid as the channel's bounds allow
 least_channel, most_channel = (microns(v) for v in settings["LANE_CHANNEL"].split())
 middle = (core.xMin() + core.xMax()) // 2
-aligned = [x for x in range(snap_down(middle - lane_width - most_channel, core.xMin(), site_width),
+aligned = [x for x in range(snap_down(middle - lane_width - most_channel - 2 * half_pitch, core.xMin(), site_width),
                             middle - lane_width, site_width) if misalignment(x) == 0]
 if not aligned:
     fail("no site of the west column puts the lanes' supply pins on the top's grid")
 west = min(aligned, key=lambda x: abs(x + lane_width + least_channel // 2 - middle))
-channels = range(snap_up(least_channel, 0, site_width), most_channel + 1, site_width)
-channel = min(channels, key=lambda gap: (misalignment(west + lane_width + gap), abs(gap - least_channel)))
-east = west + lane_width + channel
+easts = range(snap_up(west + lane_width + least_channel, core.xMin(), site_width), west + lane_width + most_channel + 1,
+              site_width)
+if not easts:
+    fail("no site of the east column leaves a channel within its bounds")
+east = min(easts, key=lambda x: (misalignment(x), x))
+channel = east - west - lane_width
 
 # rows: the lanes against the core's north and south edges, the spine between them
-halo_y = microns(settings["LANE_EDGE_GAP"])
-south = snap_up(core.yMin() + halo_y, core.yMin(), row_height)
-north = snap_down(core.yMax() - halo_y - lane_height, core.yMin(), row_height)
+edge_gap = microns(settings["LANE_EDGE_GAP"])
+south = snap_up(core.yMin() + edge_gap, core.yMin(), row_height)
+north = snap_down(core.yMax() - edge_gap - lane_height, core.yMin(), row_height)
 spine = north - (south + lane_height)
 if spine <= 0:
     fail("the lanes do not fit the core height")

@@ -59,10 +59,8 @@ proc region {name boxes insts} {
   foreach inst $insts {
     $group addInst $inst
   }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  puts "region $name: [llength $insts] instances in [join [lmap box $boxes {
-    format {(%.1f %.1f) (%.1f %.1f)} {*}[lmap value $box { expr {$value / double($dbu)} }]
-  }] {, }]"
+  set microns [lmap box $boxes { lmap value $box { ord::dbu_to_microns $value } }]
+  puts "region $name: [llength $insts] instances in [join $microns {, }]"
 }
 
 # each unnamed gate joins the part whose registers it feeds, where they all belong to one

@@ -1,3 +1,5 @@
+# each view comes from a session with its own corner alone
+unset -nocomplain ::env(FAST_LIB_FILES)
 source flow/load.tcl
 set view $::env(VIEW)
 set view_dir $::env(VIEW_DIR)

@@ -150,7 +150,7 @@ def pins_face(master, orient):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds a placed lane and its flow settings to the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Holds a placed lane or top and its flow settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
@@ -160,6 +160,8 @@ def main():
     masters, sites = read_lef(args.lef)
     design = read_def(args.def_file)
     report = Report()
+    if "LANE_PLACES" in settings:
+        return check_top(settings, masters, sites, design, report)
     components = design["components"]
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]))
@@ -312,6 +314,255 @@ def main():
     report.check("scan stitched", not loose and scan_flops, f"{len(chained)} of {len(scan_flops)} scan flops in chains")
     wanted = re.findall(r"\d+", settings.get("DFT_CHAINS", ""))
     report.check("scan chain count", len(wanted) == CHAINS, f"settings ask for chains {wanted}")
+
+    # routing layers
+    low, top = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
+    report.check("routing layers", low in ROUTING_LAYERS and top == ROUTING_LAYERS[-1], f"{low} to {top}")
+    for layer in ROUTING_LAYERS:
+        pitches = {d: p for d, p, l in design["tracks"] if l == layer}
+        report.check(f"tracks {layer}", all(abs(pitches.get(d, 0) - p) < 1e-6 for d, p in TRACK_PITCH.items()),
+                     f"pitch x {pitches.get('X')}, y {pitches.get('Y')}")
+
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+def check_top(settings, masters, sites, design, report):
+    """Holds a placed top on its lanes' abstracts to the floorplan, pin, placement and scan targets."""
+    components, die, nets = design["components"], design["die"], design["nets"]
+    site = sites[design["rows"][0][3]]
+    core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+            max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + site[1])
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+
+    # outline and utilization, counting the lanes' outlines
+    unplaced = [name for name, (_, x, _, _) in components.items() if x is None]
+    report.check("placed", not unplaced, f"{len(unplaced)} of {len(components)} instances unplaced")
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    wanted = float(settings["DIE_ASPECT_RATIO"])
+    report.check("outline", abs(aspect - wanted) <= 0.01 * wanted,
+                 f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {aspect:.3f}:1 (wanted {wanted:g}:1)")
+    area = sum(masters[m]["size"][0] * masters[m]["size"][1] for m, *_ in components.values())
+    utilization = 100.0 * area / (core_width * core_height)
+    target = float(settings["CORE_UTILIZATION"])
+    report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                 f"{utilization:.1f}% of a {core_width:.0f} x {core_height:.0f} um core, lanes counted "
+                 f"(target {target:g} +- {UTILIZATION_TOLERANCE:g})")
+
+    # lanes: quadrant, orientation, pin edge, grids
+    words = settings["LANE_PLACES"].split()
+    places = {name: (row, column, orient) for name, row, column, orient in zip(*(words[i::4] for i in range(4)))}
+    orients = {"R0": "N", "MX": "FS"}
+    lanes, boxes = {}, {}
+    for name, (row, column, orient) in places.items():
+        if name not in components or components[name][1] is None:
+            report.check(f"lane {name}", False, "not placed")
+            continue
+        master, x, y, placed = components[name]
+        width, height = oriented_size(masters[master], placed)
+        lanes[name] = (row, column)
+        boxes[name] = (x, y, x + width, y + height)
+        face = pins_face(masters[master], placed)
+        facing = {"north": "south", "south": "north"}[row]
+        report.check(f"lane {name}", placed == orients.get(orient) and face == facing,
+                     f"{placed}, pins {face}, at ({x:.2f}, {y:.2f})")
+        on_grid = abs(round((x - core[0]) / site[0]) * site[0] - (x - core[0])) < 1e-3 \
+            and abs(round((y - core[1]) / site[1]) * site[1] - (y - core[1])) < 1e-3
+        report.check(f"placement grid {name}", on_grid, f"({x - core[0]:.3f}, {y - core[1]:.3f}) um from the core corner")
+        half_pitch = float(settings["SUPPLY_STRAP_PITCH"]) / 2
+        grid = core[0] + float(settings["SUPPLY_STRAP_OFFSET"])
+        off = []
+        for _, use, rects in masters[master]["pins"].values():
+            for layer, x1, _, x2, _ in rects if use in ("POWER", "GROUND") else []:
+                if layer == settings["SUPPLY_PIN_LAYER"]:
+                    error = (x + (x1 + x2) / 2 - grid) % half_pitch
+                    off.append(min(error, half_pitch - error))
+        aligned = sum(1 for error in off if error <= site[0] / 2 + 1e-6)
+        report.check(f"supply pins {name}", off and aligned >= 0.9 * len(off),
+                     f"{aligned} of {len(off)} {settings['SUPPLY_PIN_LAYER']} pins within half a site of the top's straps")
+    if len(boxes) != len(places):
+        print(f"{report.passed} passed, {report.failed} failed")
+        return 1
+
+    quadrant = {lanes[name]: box for name, box in boxes.items()}
+    north_y = min(quadrant[("north", c)][1] for c in ("west", "east"))
+    south_y = max(quadrant[("south", c)][3] for c in ("west", "east"))
+    west_x = max(quadrant[(r, "west")][2] for r in ("north", "south"))
+    east_x = min(quadrant[(r, "east")][0] for r in ("north", "south"))
+    report.check("quadrants", north_y > south_y and east_x > west_x
+                 and all(quadrant[(r, "west")][0] < quadrant[(r, "east")][0] for r in ("north", "south")),
+                 f"north row from {north_y:.2f} um, south row to {south_y:.2f} um")
+    spine = north_y - south_y
+    wanted = float(settings["SPINE_WIDTH"])
+    report.check("spine", abs(spine - wanted) <= 0.1 * wanted, f"{spine:.2f} um (about {wanted:g})")
+    filled = (max(b[3] for b in boxes.values()) - min(b[1] for b in boxes.values())) / core_height
+    report.check("height", filled >= 0.95, f"lanes and spine fill {100 * filled:.1f}% of the core height")
+    channel = east_x - west_x
+    least, most = (float(v) for v in settings["LANE_CHANNEL"].split())
+    report.check("channel", least <= channel <= most, f"{channel:.2f} um between the west and east lanes (at most {most:g})")
+    lanes_west = min(b[0] for b in boxes.values())
+    lanes_east = max(b[2] for b in boxes.values())
+
+    # cells: none over a lane, the banks and the control in their zones
+    def inside(x, y, box):
+        return box[0] <= x < box[2] and box[1] <= y < box[3]
+
+    centres = {}
+    for name, (master, x, y, orient) in components.items():
+        if x is not None and not masters[master]["block"]:
+            width, height = oriented_size(masters[master], orient)
+            centres[name] = (x + width / 2, y + height / 2)
+    covered = [n for n, (x, y) in centres.items() if any(inside(x, y, box) for box in boxes.values())]
+    report.check("over lanes", not covered, f"{len(covered)} cells over a lane" + (f", such as {covered[:3]}" if covered else ""))
+
+    def members(prefixes):
+        return [centres[n] for n in centres if any(n.startswith(prefix + ".") for prefix in prefixes.split())]
+
+    for zone, key, test in (("west", "INGRESS_INSTANCES", lambda x, y: x < lanes_west),
+                            ("east", "EGRESS_INSTANCES", lambda x, y: x > lanes_east)):
+        found = members(settings[key])
+        outside = sum(1 for x, y in found if not test(x, y))
+        report.check(f"{key.split('_')[0].lower()} {zone}", found and not outside,
+                     f"{len(found) - outside} of {len(found)} cells in the {zone} zone")
+    found = members(settings["CONTROL_INSTANCES"])
+    middle = sorted(y for _, y in found)[len(found) // 2] if found else 0.0
+    outside = sum(1 for x, y in found if x >= lanes_west)
+    report.check("control", found and not outside and south_y - spine <= middle <= north_y + spine,
+                 f"{len(found) - outside} of {len(found)} cells in the west zone, their median {middle:.1f} um high, "
+                 f"the spine from {south_y:.1f} to {north_y:.1f} um")
+
+    # pins
+    signals = {n: rects for n, (use, rects) in design["pins"].items() if use not in ("POWER", "GROUND") and rects}
+    missing = [n for n, (use, rects) in design["pins"].items() if use not in ("POWER", "GROUND") and not rects]
+    report.check("pins placed", not missing, f"{len(signals)} placed" + (f", not {missing[:4]}" if missing else ""))
+    high = [n for n, rects in signals.items() if any(r[0] not in ROUTING_LAYERS for r in rects)]
+    report.check("pin layers", not high, f"signal pins above Metal5: {high[:4]}")
+    edge = {n: "west" if min(r[1] for r in rects) <= die[0] + 1e-6 else "east" if max(r[3] for r in rects) >= die[2] - 1e-6
+            else "south" if min(r[2] for r in rects) <= die[1] + 1e-6 else "north" for n, rects in signals.items()}
+    centre = {n: ((rects[0][1] + rects[0][3]) / 2, (rects[0][2] + rects[0][4]) / 2) for n, rects in signals.items()}
+    for side, key in (("west", "IO_WEST_GROUPS"), ("east", "IO_EAST_GROUPS")):
+        words = settings[key].split()
+        for lane, pattern in zip(words[0::2], words[1::2]):
+            group = [n for n in signals if fnmatch.fnmatchcase(n, pattern)]
+            box = boxes.get(lane)
+            level = [n for n in group if edge[n] == side and box and box[1] <= centre[n][1] <= box[3]]
+            report.check(f"pins {pattern}", group and len(level) == len(group),
+                         f"{len(level)} of {len(group)} on the {side} edge, level with {lane}")
+    control = [n for n in signals for pattern in settings["IO_SOUTH_WEST_PINS"].split() if fnmatch.fnmatchcase(n, pattern)]
+    placed = [n for n in control if edge[n] == "south" and centre[n][0] < lanes_west]
+    report.check("pins south-west", control and len(placed) == len(control),
+                 f"{len(placed)} of {len(control)} on the south edge below the west zone")
+    clocks = [n for n in signals for pattern in settings["IO_SOUTH_CENTRE_PINS"].split() if fnmatch.fnmatchcase(n, pattern)]
+    placed = [n for n in clocks if edge[n] == "south" and west_x <= centre[n][0] <= east_x]
+    report.check("pins south centre", clocks and len(placed) == len(clocks),
+                 ", ".join(f"{n} on the {edge[n]} edge at {centre[n][0]:.2f} um" for n in clocks)
+                 + f", the channel from {west_x:.2f} to {east_x:.2f} um")
+
+    # scan: the top's own chains, one for each clock, and the lanes' chains passing through
+    at = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            at[(inst, pin)] = net
+
+    def outputs(inst):
+        master = masters[components[inst][0]]
+        return [at[(inst, p)] for p, (direction, _, _) in master["pins"].items() if direction == "OUTPUT" and (inst, p) in at]
+
+    def inputs(inst):
+        master = masters[components[inst][0]]
+        return [at[(inst, p)] for p, (direction, _, _) in master["pins"].items() if direction == "INPUT" and (inst, p) in at]
+
+    def driver(net):
+        members = nets.get(net, [])
+        for inst, pin in members:
+            if inst != "PIN" and masters[components[inst][0]]["pins"].get(pin, [""])[0] == "OUTPUT":
+                return (inst, pin)
+        ports = [pin for inst, pin in members if inst == "PIN"]
+        return ("PIN", ports[0]) if ports else None
+
+    def clock_root(net):
+        for _ in range(64):
+            source = driver(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            pins = masters[components[source[0]][0]]["pins"]
+            net = at.get((source[0], "CLK")) if "CLK" in pins else next(iter(inputs(source[0])), None)
+        return None
+
+    scan_flops = {n for n, c in components.items() if "SCD" in masters[c[0]]["pins"]}
+    stops = scan_flops | {n for n, c in components.items() if masters[c[0]]["block"]}
+
+    def follow(net, ends):
+        """The scan flop, lane pin or scan port that a net reaches through the buffers and gates of repair."""
+        level, seen = [net], {net}
+        for _ in range(16):
+            following = []
+            for name in level:
+                for inst, pin in nets.get(name, []):
+                    if (inst, pin) in ends or (inst in scan_flops and pin == "SCD"):
+                        return (inst, pin)
+                    if inst != "PIN" and inst not in stops:
+                        for out in outputs(inst):
+                            if out not in seen:
+                                seen.add(out)
+                                following.append(out)
+            level = following
+        return None
+
+    def first_stage(flop):
+        net = at.get((flop, "D"))
+        for _ in range(8):
+            source = driver(net)
+            if source is None or source[0] == "PIN" or "tie" in components[source[0]][0]:
+                return True
+            pins = masters[components[source[0]][0]]["pins"]
+            if "CLK" in pins:
+                return clock_root(at.get((source[0], "CLK"))) != clock_root(at.get((flop, "CLK")))
+            if len(inputs(source[0])) != 1:
+                return False
+            net = inputs(source[0])[0]
+        return False
+
+    chains, clock = {}, None
+    for word in re.findall(r"[^\s{}]+", settings["DFT_CHAINS"]):
+        if word.isdigit():
+            chains[word] = clock
+        else:
+            clock = word
+    chained = set()
+    for bit, clock in chains.items():
+        end = ("PIN", f"scan_out[{bit}]")
+        net, length, last, clocks = at.get(("PIN", f"scan_in[{bit}]")), 0, None, set()
+        while net is not None:
+            link = follow(net, {end})
+            if link == end or link is None or link[0] in chained:
+                break
+            chained.add(link[0])
+            clocks.add(clock_root(at.get((link[0], "CLK"))))
+            last, length = link[0], length + 1
+            net = at.get((link[0], "Q"))
+        ends = net is not None and follow(net, {end}) == end
+        report.check(f"scan chain {bit}", ends and length > 0 and clocks == {clock},
+                     f"{length} flops clocked by {sorted(c or '?' for c in clocks)} from scan_in[{bit}]"
+                     + (f" to scan_out[{bit}]" if ends else ", never reaching its scan_out"))
+        risky = last is None or first_stage(last)
+        report.check(f"scan chain {bit} end", not risky,
+                     f"ends on {last}, which {'may be a' if risky else 'is no'} synchronizer's first stage")
+    loose = scan_flops - chained
+    report.check("scan stitched", scan_flops and not loose, f"{len(chained)} of {len(scan_flops)} scan flops in the top's chains")
+    through = 0
+    for lane in sorted(places):
+        index = int(re.search(r"\d+$", lane)[0])
+        for bit in range(4):
+            outer = 4 * index + bit
+            into = follow(at.get(("PIN", f"scan_in[{outer}]")), {(lane, f"scan_in[{bit}]")})
+            out = follow(at.get((lane, f"scan_out[{bit}]")), {("PIN", f"scan_out[{outer}]")})
+            through += into == (lane, f"scan_in[{bit}]") and out == ("PIN", f"scan_out[{outer}]")
+    report.check("lane chains", through == 4 * len(places), f"{through} of {4 * len(places)} lane chains pass straight through")
+    fanout = len([p for p in nets.get(at.get(("PIN", "scan_en")), []) if p[0] != "PIN"])
+    report.check("scan_en tree", 0 < fanout <= int(settings["MAX_FANOUT"]), f"scan_en drives {fanout} cells")
 
     # routing layers
     low, top = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]

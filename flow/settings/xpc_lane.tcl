@@ -39,3 +39,25 @@ set ::env(BUFFER_TREE_PORTS) {scan_en test_mode}
 
 # detailed placement
 set ::env(DPL_MAX_DISPLACEMENT) {500 100}
+
+# clock tree
+# the kit's fanout limit of 8 holds on clock nets too
+set ::env(CTS_CLUSTER_SIZE) 8
+set ::env(CTS_MAX_SKEW) 0.15
+set ::env(CTS_BUFFERS) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# extracted wires at the slow corner come out slower than the estimates
+set ::env(CTS_SETUP_MARGIN) 0.2
+# hold margin at both corners, with delay cells for the SRAMs' inputs
+set ::env(HOLD_SLACK_MARGIN) 0.1
+set ::env(HOLD_DELAY_CELLS) {sg13g2_dlygate4sd*}
+
+# global route
+set ::env(GRT_LAYER_ADJUSTMENTS) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ::env(GRT_SETUP_MARGIN) 0.2
+set ::env(ANTENNA_DIODE) sg13g2_antennanp
+set ::env(ANTENNA_MARGIN) 10
+
+# final
+set ::env(FILL_CELLS) {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+# capacitance of each corner's extracted wires against the rules' nominal
+set ::env(WIRE_CAPACITANCE) {slow 1.12 typ 1.0 fast 0.88}

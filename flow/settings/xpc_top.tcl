@@ -4,6 +4,7 @@ set ::env(DIE_ASPECT_RATIO) 1.5
 set ::env(SPINE_WIDTH) 200
 set ::env(LANE_EDGE_GAP) 0
 set ::env(CORE_MARGIN) 7.56
+# the lanes' outline sizes the die, and the check holds utilization, lanes counted, near this
 set ::env(CORE_UTILIZATION) 56
 set ::env(PLACE_SITE) CoreSite
 set ::env(MIN_ROUTING_LAYER) Metal2
@@ -40,11 +41,12 @@ set ::env(REGIONS_TCL) flow/top_regions.tcl
 set ::env(CONTROL_INSTANCES) {u_regfile u_crossing u_bist u_reset_core u_reset_apb}
 set ::env(INGRESS_INSTANCES) {u_ingress0 u_ingress1 u_ingress2 u_ingress3}
 set ::env(EGRESS_INSTANCES) {u_egress0 u_egress1 u_egress2 u_egress3}
-set ::env(CONTROL_REGION_SIZE) {300 600}
 set ::env(REGION_DENSITY) 0.5
 
 # global placement
 set ::env(PLACE_DENSITY) 0.55
+# Timing-driven placement buffers long nets while the regions still hold, and those buffers join no
+# region, so they land in the free band far from their nets. Repair buffers them after the regions go.
 set ::env(GPL_TIMING_DRIVEN) 0
 set ::env(GPL_ROUTABILITY_DRIVEN) 1
 
