@@ -14,6 +14,9 @@ export SIGNOFF_SDC_DIR THREADS
 synthesize = STAGE_DIR=$(1) $(GATESYN) --run-record $(1)/synth.run.json tools/synth.tcl > $(1)/synth.log 2>&1 && \
   ! grep "SDC-002.*\(nothing is named\|names nothing\)" $(1)/synth.log
 
+# the lines of the synthesis log that give the cell count, the estimated slack and the self-check
+synthesis_summary = grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
+
 # a layout script $(1) with its log $(2), judged at its end by the checks $(3) of the place-and-route
 # tool. --no-guess ends the run on a name that matches nothing; the note stands for the step itself
 layout = $(LAYPNR) -threads $(THREADS) -no_splash --no-guess $(if $(LAYOUT_ALLOW),--allow '$(LAYOUT_ALLOW)') -log $(2) \
@@ -33,7 +36,7 @@ reference = $(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES) $(ADD
   --remove-port scan_out --findings $(1)/ref.findings -o $(1)/ref.v $(VERILOG_FILES) > $(1)/ref.log 2>&1
 
 # the equivalence job $(2) for the netlist $(1), then the proof, from the job's own folder
-equivalence_job = $(PYTHON) tools/eqcheck_job.py --netlist $(1) --job $(2) --libs "$(LIB_FILES) $(ADDITIONAL_LIBS)" \
+equivalence_job = $(PYTHON) tools/equivalence_job.py --netlist $(1) --job $(2) --libs "$(LIB_FILES) $(ADDITIONAL_LIBS)" \
   --top $(DESIGN_NAME) --clocks "$(EQ_CLOCKS)" --hints $(EQ_HINTS) --findings $(dir $(2))in/ref.findings --threads $(THREADS)
 equivalence = cd $$(realpath $(dir $(1))) && $(EQCHECK) --config $(notdir $(1)) > eqcheck.log 2>&1
 
