@@ -74,7 +74,7 @@ $(call stamp,$$($(1)_DIR)/1_synth.stamp,$$($(1)_VERILOG_FILES) $$($(1)_SDC_DEPS)
 $$($(1)_DIR)/1_synth/synth.v: $$($(1)_DIR)/1_synth.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	$$(call synthesize,$$(@D))
-	grep -h "FLOW-040\|PROOF-001" $$(@D)/synth.log
+	$$(call synthesis_summary,$$(@D))
 
 $(call stamp,$$($(1)_DIR)/2_floorplan.stamp,$$($(1)_DIR)/1_synth/synth.v $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) $$($(1)_FLOORPLAN_SCRIPTS) $$($(1)_KIT_FILES),$$(THREADS) $$(KIT_WORDS))
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
@@ -89,8 +89,8 @@ $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.stamp
 	$$(call layout,flow/repair.tcl,$$($(1)_DIR)/3_3_repair.log,clocked)
 	$$(call layout,flow/detail_place.tcl,$$($(1)_DIR)/3_4_detail_place.log,placement)
 
-$(call stamp,$$($(1)_DIR)/4_eq.stamp,$$($(1)_DIR)/3_place.v $$($(1)_VERILOG_FILES) tools/eqcheck_job.py $$($(1)_KIT_FILES),$$(THREADS))
-$$($(1)_DIR)/4_eq/eqcheck.done: $$($(1)_DIR)/4_eq.stamp
+$(call stamp,$$($(1)_DIR)/4_eq.stamp,$$($(1)_DIR)/3_place.v $$($(1)_VERILOG_FILES) tools/equivalence_job.py $$($(1)_KIT_FILES),$$(THREADS))
+$$($(1)_DIR)/4_eq/proof.done: $$($(1)_DIR)/4_eq.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)/in
 	$$(call reference,$$(@D)/in)
 	$$(call equivalence_job,$$($(1)_DIR)/3_place.v,$$(@D)/job.yaml)
@@ -104,7 +104,7 @@ $$($(1)_DIR)/3_place.def $$($(1)_DIR)/3_place.v: $$($(1)_DIR)/3_place.odb
 $(1)-synth: $$($(1)_DIR)/1_synth/synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-place: $$($(1)_DIR)/3_place.odb
-$(1)-eq: $$($(1)_DIR)/4_eq/eqcheck.done
+$(1)-eq: $$($(1)_DIR)/4_eq/proof.done
 $(1)-early: $$($(1)_DIR)/3_place.def
 	$$(call signoff_early,$$($(1)_SIGNOFF),$$<)
 $(1)-check: $$($(1)_DIR)/3_place.def
