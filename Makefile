@@ -23,6 +23,15 @@ KIT_FILES = $(TECH_LEF) $(SC_LEF) $(LIB_FILES) $(SET_RC_TCL)
 KIT_WORDS = $(DONT_USE_CELLS) $(SCAN_CELLS) $(CLOCK_GATE_CELL) $(TIEHI_CELL_AND_PORT) $(TIELO_CELL_AND_PORT) \
   $(PORT_BUFFER_CELL) $(DFT_GATE_CELL)
 
+# from the clock tree on: the corners, the extraction rules and the cells' layout
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+FAST_CELLS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+KLAYOUT ?= klayout
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+KLAYOUT_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
 # lane level
 LANE_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/common/*.v)) $(sort $(wildcard rtl/lane/*.sv rtl/lane/*.v))
 LANE_SIGNOFF ?= signoff/xpc_lane.toml
@@ -35,6 +44,10 @@ lane_SDC_DEPS := $(wildcard constraints/xpc_lane*.sdc)
 lane_SETTINGS := flow/settings/xpc_lane.tcl
 lane_SIGNOFF := $(LANE_SIGNOFF)
 lane_EQ_CLOCKS := clk
+lane_FAST_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+lane_corner_libs = $(call corner_sram,$(1))
+lane_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+lane_ASYNC_INPUTS := rst_n
 
 FLOORPLAN_SCRIPTS := flow/load.tcl flow/floorplan.tcl flow/tracks.tcl flow/place_macros_pins.py flow/power_grid.tcl \
   flow/scan_swap.tcl flow/pdn.tcl
@@ -109,7 +122,80 @@ $(1)-early: $$($(1)_DIR)/3_place.def
 	$$(call signoff_early,$$($(1)_SIGNOFF),$$<)
 $(1)-check: $$($(1)_DIR)/3_place.def
 	$$(call check_floorplan,$$<,$$($(1)_SETTINGS),$$($(1)_ADDITIONAL_LEFS)) | tee $$($(1)_DIR)/check_floorplan.log
+
+# from the clock tree on, every stage repairs and times at the slow and the fast corner together
+$(1)_CORNER_FILES = $$($(1)_KIT_FILES) $$(FAST_CELLS) $$($(1)_FAST_LIBS)
+$(1)_ROUTED := $$(addprefix $$($(1)_DIR)/,4_cts.odb 5_1_grt.odb 5_2_route.odb 6_final.odb)
+$$($(1)_ROUTED): private export FAST_LIB_FILES = $$(FAST_CELLS)
+$$($(1)_ROUTED): private export FAST_ADDITIONAL_LIBS = $$($(1)_FAST_LIBS)
+
+$(call stamp,$$($(1)_DIR)/4_cts.stamp,$$($(1)_DIR)/3_place.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/cts.tcl flow/shift_hold.tcl $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
+$$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
+	$$(call layout,flow/cts.tcl,$$($(1)_DIR)/4_1_cts.log,placement)
+	$$(call layout,flow/shift_hold.tcl,$$($(1)_DIR)/4_2_shift_hold.log,placement)
+
+$(call stamp,$$($(1)_DIR)/5_1_grt.stamp,$$($(1)_DIR)/4_cts.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/global_route.tcl $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
+$$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/5_1_grt.stamp
+	$$(call layout,flow/global_route.tcl,$$($(1)_DIR)/5_1_grt.log,placement)
+
+$(call stamp,$$($(1)_DIR)/5_2_route.stamp,$$($(1)_DIR)/5_1_grt.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/detail_route.tcl $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
+$$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/5_2_route.stamp
+	$$(call layout,flow/detail_route.tcl,$$($(1)_DIR)/5_2_route.log,routed route_violations antennas)
+
+$(call stamp,$$($(1)_DIR)/6_final.stamp,$$($(1)_DIR)/5_2_route.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/final.tcl $$($(1)_CORNER_FILES) $$(RCX_RULES),$$(THREADS) $$(KIT_WORDS))
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
+	$$(call layout,flow/final.tcl,$$($(1)_DIR)/6_final.log,placement power_grid routed route_violations antennas)
+
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.def flow/merge_gds.py $$(CELL_GDS) $$($(1)_GDS) $$(KLAYOUT_TECH) $$(KLAYOUT_MAP)
+	$$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$$< -rd out=$$@ -rd tech=$$(KLAYOUT_TECH) -rd layer_map=$$(KLAYOUT_MAP) \
+	  -rd lefs="$$(TECH_LEF) $$(SC_LEF) $$($(1)_ADDITIONAL_LEFS)" -rd gds="$$(CELL_GDS) $$($(1)_GDS)" \
+	  -rd allow_empty="$$($(1)_GDS_ALLOW_EMPTY)" > $$($(1)_DIR)/6_gds.log 2>&1
+
+$$($(1)_DIR)/6_final.png: $$($(1)_DIR)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE=$$@ PICTURE_WIDTH=400 \
+	  $$(OPENROAD) -no_splash -threads $$(THREADS) -exit flow/picture.tcl > $$($(1)_DIR)/6_picture.log 2>&1
+
+$$($(1)_DIR)/4_cts.def: $$($(1)_DIR)/4_cts.odb
+$$($(1)_DIR)/5_1_grt.def: $$($(1)_DIR)/5_1_grt.odb
+$$($(1)_DIR)/5_2_route.def: $$($(1)_DIR)/5_2_route.odb
+$$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.sdc: $$($(1)_DIR)/6_final.odb
+
+# the hand-off views of the final layout, each timing view from a session with its corner alone
+$(1)_VIEWS := $$($(1)_DIR)/7_views
+$(1)_VIEW_DEPS = $$($(1)_DIR)/6_final.odb $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/write_views.tcl flow/load.tcl
+
+$$($(1)_VIEWS)/$(2).lef: $$($(1)_VIEW_DEPS)
+	$$(call final_view,$(1),abstract,slow_1p08V_125C)
+
+$$($(1)_VIEWS)/$(2)_%.lib: $$($(1)_VIEW_DEPS)
+	$$(call final_view,$(1),$$*,$$*)
+
+$$($(1)_VIEWS)/$(2)_%.spef: $$($(1)_DIR)/6_final.odb
+	mkdir -p $$(@D) && cp $$($(1)_DIR)/6_final_$$(call corner_speed,$$*).spef $$@
+
+$$($(1)_VIEWS)/$(2).v: $$($(1)_DIR)/6_final.v
+	mkdir -p $$(@D) && cp $$< $$@
+
+$$($(1)_VIEWS)/$(2).sdc: $$($(1)_DIR)/6_final.sdc
+	mkdir -p $$(@D) && cp $$< $$@
+
+.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-views $(1)-picture
+$(1)-cts: $$($(1)_DIR)/4_cts.odb
+$(1)-groute: $$($(1)_DIR)/5_1_grt.odb
+$(1)-route: $$($(1)_DIR)/6_final.gds
+$(1)-views: $$(addprefix $$($(1)_VIEWS)/$(2),.lef .v .sdc $$(foreach corner,$$(CORNERS),_$$(corner).lib _$$(corner).spef))
+$(1)-picture: $$($(1)_DIR)/6_final.png
 endef
+
+# the slow, typ or fast part of a corner's name
+corner_speed = $(firstword $(subst _, ,$(1)))
+
+# the view $(2) of the final layout of the level $(1), with the libraries and wires of the corner $(3)
+final_view = mkdir -p $($(1)_VIEWS) && DESIGN_NAME=$($(1)_DESIGN_NAME) FLOW_SETTINGS=$($(1)_SETTINGS) \
+  LEVEL_DIR=$($(1)_DIR) SDC_FILE=$($(1)_SDC_FILE) ADDITIONAL_LEFS="$($(1)_ADDITIONAL_LEFS)" \
+  LIB_FILES=$(call corner_cells,$(3)) ADDITIONAL_LIBS="$(call $(1)_corner_libs,$(3))" VIEW_DIR=$($(1)_VIEWS) VIEW=$(2) \
+  VIEW_ASYNC_INPUTS="$($(1)_ASYNC_INPUTS)" VIEW_STEP=6_final VIEW_SPEF=$($(1)_DIR)/6_final_$(call corner_speed,$(3)).spef \
+  $(call layout,flow/write_views.tcl,$($(1)_VIEWS)/$(2).log,)
 
 $(eval $(call level,lane,xpc_lane))
 
@@ -171,3 +257,19 @@ top_FLOORPLAN_SCRIPTS := flow/load.tcl flow/top_floorplan.tcl flow/tracks.tcl fl
 top_PLACE_SCRIPTS := $(PLACE_SCRIPTS) flow/top_regions.tcl
 
 $(eval $(call level,top,xpc_top))
+
+# checks of every landing: the model's tests, the function checks of both levels on the RTL, the lane's
+# flow through placement with its proof and floorplan check, and both levels' constraints on their layouts
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: model-test lane-function top-function ci
+model-test:
+	$(PYTHON) -m unittest discover -s model
+
+lane-function:
+	$(SIGNOFF) run $(lane_SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/xpc_lane.function -j $(THREADS)
+
+top-function:
+	$(SIGNOFF) run $(top_SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/xpc_top.function -j $(THREADS)
+
+ci: model-test lane-function top-function lane-place lane-eq lane-check lane-check-bad lane-early top-place top-check top-early
