@@ -66,16 +66,16 @@ endef
 define level
 $(1)_DIR := build/$(2)
 
-$(1)-%: export DESIGN_NAME := $$($(1)_DESIGN_NAME)
-$(1)-%: export VERILOG_FILES := $$($(1)_VERILOG_FILES)
-$(1)-%: export ADDITIONAL_LEFS := $$($(1)_ADDITIONAL_LEFS)
-$(1)-%: export ADDITIONAL_LIBS := $$($(1)_ADDITIONAL_LIBS)
-$(1)-%: export SDC_FILE := $$($(1)_SDC_FILE)
-$(1)-%: export FLOW_SETTINGS := $$($(1)_SETTINGS)
-$(1)-%: export LEVEL_DIR := $$($(1)_DIR)
-$(1)-%: export BLACKBOXES := $$($(1)_BLACKBOXES)
-$(1)-%: EQ_CLOCKS := $$($(1)_EQ_CLOCKS)
-$(1)-%: EQ_HINTS := $$(abspath $$($(1)_DIR)/1_synth/stages)
+$(1)-% $$($(1)_DIR)/%: export DESIGN_NAME := $$($(1)_DESIGN_NAME)
+$(1)-% $$($(1)_DIR)/%: export VERILOG_FILES := $$($(1)_VERILOG_FILES)
+$(1)-% $$($(1)_DIR)/%: export ADDITIONAL_LEFS := $$($(1)_ADDITIONAL_LEFS)
+$(1)-% $$($(1)_DIR)/%: export ADDITIONAL_LIBS := $$($(1)_ADDITIONAL_LIBS)
+$(1)-% $$($(1)_DIR)/%: export SDC_FILE := $$($(1)_SDC_FILE)
+$(1)-% $$($(1)_DIR)/%: export FLOW_SETTINGS := $$($(1)_SETTINGS)
+$(1)-% $$($(1)_DIR)/%: export LEVEL_DIR := $$($(1)_DIR)
+$(1)-% $$($(1)_DIR)/%: export BLACKBOXES := $$($(1)_BLACKBOXES)
+$(1)-% $$($(1)_DIR)/%: EQ_CLOCKS := $$($(1)_EQ_CLOCKS)
+$(1)-% $$($(1)_DIR)/%: EQ_HINTS := $$(abspath $$($(1)_DIR)/1_synth/stages)
 
 $(1)_KIT_FILES = $$(KIT_FILES) $$($(1)_ADDITIONAL_LEFS) $$($(1)_ADDITIONAL_LIBS)
 $(1)_FLOORPLAN_TCL ?= flow/floorplan.tcl
@@ -129,10 +129,10 @@ $(1)_ROUTED := $$(addprefix $$($(1)_DIR)/,4_cts.odb 5_1_grt.odb 5_2_route.odb 6_
 $$($(1)_ROUTED): private export FAST_LIB_FILES = $$(FAST_CELLS)
 $$($(1)_ROUTED): private export FAST_ADDITIONAL_LIBS = $$($(1)_FAST_LIBS)
 
-$(call stamp,$$($(1)_DIR)/4_cts.stamp,$$($(1)_DIR)/3_place.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/cts.tcl flow/shift_hold.tcl $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
+$(call stamp,$$($(1)_DIR)/4_cts.stamp,$$($(1)_DIR)/3_place.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/cts.tcl flow/shift_repair.tcl $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
 	$$(call layout,flow/cts.tcl,$$($(1)_DIR)/4_1_cts.log,placement)
-	$$(call layout,flow/shift_hold.tcl,$$($(1)_DIR)/4_2_shift_hold.log,placement)
+	$$(call layout,flow/shift_repair.tcl,$$($(1)_DIR)/4_2_shift_repair.log,placement)
 
 $(call stamp,$$($(1)_DIR)/5_1_grt.stamp,$$($(1)_DIR)/4_cts.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/global_route.tcl $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/5_1_grt.stamp
