@@ -1,0 +1,81 @@
+Runs
+====
+
+Every run that decided something, newest last. Setup figures are at the slow
+corner (1.08 V, 125 C) with 5% derates and 0.2 ns uncertainty; placed runs
+use estimated wires. Hold was not analysed before the clock tree. Area is the
+placement tool's design area, macros and lanes included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area, utilization
+   * - WEIGHT_BITS counts (``weight_bits``)
+     - ``aa4e9e6``
+     - lane
+     - synthesis, 12 to 16 bits
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20,004 to 21,782 cells
+   * - first lane placement (``lane_place_bist_compare``)
+     - ``aa4e9e6``
+     - lane
+     - detailed placement
+     - -0.152
+     - -0.718
+     - not run
+     - not run
+     - not run
+     - 21,101 cells, 52.8%
+   * - byte compare in the BIST collar (``lane_place_bist_compare``)
+     - ``1361c2a``
+     - lane
+     - detailed placement
+     - +0.281
+     - 0
+     - not run
+     - not run
+     - not run
+     - 20,864 cells, 632,603 um2, 53%
+   * - WEIGHT_BITS 12
+     - ``6cf1fa1``
+     - lane
+     - detailed placement
+     - +0.387
+     - 0
+     - not run
+     - not run
+     - not run
+     - 19,984 cells, 619,855 um2, 53%
+   * - first top placement (``top_place``)
+     - ``b80232f``
+     - top, on the 14-bit lane's views
+     - detailed placement
+     - +0.541
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,969 cells, 5,002,297 um2, 57.0%
+   * - top on the 12-bit lane's views (``top_place``)
+     - ``cbf2787``
+     - top
+     - detailed placement
+     - +0.619
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,973 cells, 4,897,909 um2, 57%
