@@ -129,12 +129,12 @@ $(1)_ROUTED := $$(addprefix $$($(1)_DIR)/,4_cts.odb 5_1_grt.odb 5_2_route.odb 6_
 $$($(1)_ROUTED): private export FAST_LIB_FILES = $$(FAST_CELLS)
 $$($(1)_ROUTED): private export FAST_ADDITIONAL_LIBS = $$($(1)_FAST_LIBS)
 
-$(call stamp,$$($(1)_DIR)/4_cts.stamp,$$($(1)_DIR)/3_place.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/cts.tcl flow/shift_repair.tcl $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
+$(call stamp,$$($(1)_DIR)/4_cts.stamp,$$($(1)_DIR)/3_place.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/cts.tcl flow/shift_repair.tcl $$(REPAIR_OPTIONS_TCL) $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
 	$$(call layout,flow/cts.tcl,$$($(1)_DIR)/4_1_cts.log,placement)
 	$$(call layout,flow/shift_repair.tcl,$$($(1)_DIR)/4_2_shift_repair.log,placement)
 
-$(call stamp,$$($(1)_DIR)/5_1_grt.stamp,$$($(1)_DIR)/4_cts.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/global_route.tcl $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
+$(call stamp,$$($(1)_DIR)/5_1_grt.stamp,$$($(1)_DIR)/4_cts.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/global_route.tcl $$(REPAIR_OPTIONS_TCL) $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/5_1_grt.stamp
 	$$(call layout,flow/global_route.tcl,$$($(1)_DIR)/5_1_grt.log,placement)
 

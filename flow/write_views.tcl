@@ -21,14 +21,25 @@ foreach path [glob [file dirname $::env(SDC_FILE)]/$::env(DESIGN_NAME)*.sdc] {
   close $copy
 }
 set ::env(SDC_FILE) $sdc_dir/[file tail $::env(SDC_FILE)]
-load_step 3_place
+
+# a routed step brings its built tree and the corner's extracted wires
+if {[info exists ::env(VIEW_SPEF)]} {
+  set ::clock_tree_built 1
+  load_step $::env(VIEW_STEP)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  load_step 3_place
+}
 
 if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
   return
 }
 
-estimate_parasitics -placement
+if {![info exists ::env(VIEW_SPEF)]} {
+  estimate_parasitics -placement
+}
 set lib $view_dir/$::env(DESIGN_NAME)_$view.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$view $lib
 

@@ -3,7 +3,8 @@ design = "designs/xpc_lane.json"
 
 [files]
 synth = "build/xpc_lane/1_synth/synth.v"
-def = "build/xpc_lane/3_place.def"
+def = "build/xpc_lane/6_final.def"
+gds = "build/xpc_lane/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -19,7 +19,7 @@ synthesis_summary = grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
 
 # a layout script $(1) with its log $(2), judged at its end by the checks $(3) of the place-and-route
 # tool. --no-guess ends the run on a name that matches nothing; the note stands for the step itself
-layout = $(LAYPNR) -threads $(THREADS) -no_splash --no-guess $(if $(LAYOUT_ALLOW),--allow '$(LAYOUT_ALLOW)') -log $(2) \
+layout = $(LAYPNR) -threads $(THREADS) -no_splash --no-guess $(if $(strip $(LAYOUT_ALLOW)),--allow '$(allowed)') -log $(2) \
   -exit <(printf 'source %s\ncheck_run -note {%s pass {step done}} {%s}\n' $(1) $(basename $(notdir $(1))) '$(3)') > /dev/null
 
 # The lanes' views hold every mode, and the top ties their test pins by case analysis in each of its own,
@@ -27,6 +27,18 @@ layout = $(LAYPNR) -threads $(THREADS) -no_splash --no-guess $(if $(LAYOUT_ALLOW
 # the lanes' configuration pins and the lanes' own reset at once, so a lane takes no sample while those
 # pins switch together (STA-3792).
 top-%: LAYOUT_ALLOW := STA-3792,STA-3793
+
+# The router and its check name the rules of the kit's LEF that none of their steps holds (DRT-9890): preferred via
+# enclosures, metal density and current density. Density is left to the sign-off decks, and current
+# density is not judged.
+%/5_2_route.odb %/6_final.odb: LAYOUT_ALLOW += DRT-9890
+
+# the allowed codes, parted by commas, as added up by several rules
+comma := ,
+allowed = $(subst $(eval) ,$(comma),$(strip $(LAYOUT_ALLOW)))
+
+# the place-and-route tool's own repair options, sourced by the stages from the clock tree on
+export REPAIR_OPTIONS_TCL := tools/repair_options.tcl
 
 # a Python script $(1) on DEF files, with its log $(2)
 layout_python = $(OPENROAD) -python -no_splash -threads $(THREADS) $(1) > $(2) 2>&1

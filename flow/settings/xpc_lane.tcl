@@ -50,6 +50,8 @@ set ::env(CTS_SETUP_MARGIN) 0.2
 # hold margin at both corners, with delay cells for the SRAMs' inputs
 set ::env(HOLD_SLACK_MARGIN) 0.1
 set ::env(HOLD_DELAY_CELLS) {sg13g2_dlygate4sd*}
+# scan shift gets a repair of its own, since mission mode holds the scan and test nets by case analysis
+set ::env(SHIFT_SDC_FILE) constraints/xpc_lane_shift.sdc
 
 # global route
 set ::env(GRT_LAYER_ADJUSTMENTS) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

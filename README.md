@@ -10,14 +10,14 @@ state in three two-port 256x32 SRAMs; the top holds the ingress and egress
 registers, the APB register file, the clock-domain crossings and the memory
 BIST for all twelve macros.
 
-![Placed top: four lanes about the spine, ingress west, egress east](doc/figures/xpc_top_placed.png)
+![Placed lane: w_hv at the north edge, the weight channel, w_vh and the power macro back to back, the south area and the east column](doc/figures/xpc_lane_placed.png)
 
 ## Status
 
 The design is **not signed off**. Both levels are placed at full size on
 their floorplans; the lane's back end (clock tree, routing, GDS) is in
 progress and no whole sign-off run has passed. Figures below come from commit
-`FIGURES_COMMIT` and the runs named in `runs/runs.rst`.
+`cbf2787` and the runs named in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -26,9 +26,9 @@ progress and no whole sign-off run has passed. Figures below come from commit
 | Top cells, first synthesis | about 11,000 | 1,973 | `make top-synth` |
 | State loop W - R | at most 12 cycles | 9 (RTL assertion, bench `+test=hazard`) | bench |
 | Lane placed setup, slow corner, OCV, 0.2 ns uncertainty | WNS at least -0.36 ns | +0.387 ns, TNS 0 | `make lane-place` |
-| Top placed setup, on the lane's views | WNS at least -0.36 ns | TOP_WNS | `make top-place` |
+| Top placed setup, on the lane's views | WNS at least -0.36 ns | +0.619 ns, TNS 0 | `make top-place` |
 | Lane utilization | 52% | 53% | `make lane-check` |
-| Top utilization counting lanes | 56% | TOP_UTIL | `make top-check` |
+| Top utilization counting lanes | 56% | 57% | `make top-check` |
 | Flops behind clock gates | at least 90% | lane 2,275 of 2,277 and top 1,033 of 1,109 registers at synthesis | synthesis reports |
 | Clock insertion and skew | 5.1 ns, 0.7 ns | not measured yet | |
 | Idle power, quarter-load power | 15%, 40% of full load | not measured yet | |
