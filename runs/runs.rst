@@ -70,7 +70,7 @@ placement tool's design area, macros and lanes included.
      - not run
      - 1,969 cells, 5,002,297 um2, 57.0%
    * - top on the 12-bit lane's views (``top_place``)
-     - ``cbf2787``
+     - ``b6af26a``
      - top
      - detailed placement
      - +0.619

@@ -22,6 +22,6 @@ lane's view keeps 2.65 ns of the 4.5 ns bound for itself. The worst
 register-to-register path starts inside lane 3 at ``bist_idle`` and ends at
 the BIST controller's state register after four gates (+0.98 ns).
 
-On the 12-bit lane (commit ``cbf2787``) the same flow gave +0.619 ns, TNS 0,
+On the 12-bit lane (commit ``b6af26a``) the same flow gave +0.619 ns, TNS 0,
 and 48 of 48 floorplan checks passed. Hold, the clock tree and routing were
 not run at this stage.

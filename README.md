@@ -17,7 +17,7 @@ BIST for all twelve macros.
 The design is **not signed off**. Both levels are placed at full size on
 their floorplans; the lane's back end (clock tree, routing, GDS) is in
 progress and no whole sign-off run has passed. Figures below come from commit
-`cbf2787` and the runs named in `runs/runs.rst`.
+`b6af26a` and the runs named in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
