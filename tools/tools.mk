@@ -3,6 +3,7 @@ THREADS ?= 8
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
+POPPY ?= poppy
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON ?= python3
@@ -56,3 +57,8 @@ signoff_early = $(SIGNOFF) run $(1) --early $(2)
 
 # the floorplan and scan check of a placed DEF $(1), against the level's settings $(2)
 check_floorplan = $(PYTHON) scripts/check_floorplan.py --def $(1) --settings $(2) $(foreach lef,$(TECH_LEF) $(SC_LEF) $(3),--lef $(lef))
+
+# A four-state simulation from all-X of the testbench top $(1) with the files listed in $(2), run from their
+# folder. The kit's cell models run without their specify blocks, and the memory's in its functional form.
+SIM_THREADS ?= 4
+simulation = $(POPPY) sim -nospecify -DFUNCTIONAL --threads $(SIM_THREADS) --top $(1) -f $(2)
