@@ -146,13 +146,13 @@ $(call stamp,$$($(1)_DIR)/6_final.stamp,$$($(1)_DIR)/5_2_route.def $$($(1)_SDC_D
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
 	$$(call layout,flow/final.tcl,$$($(1)_DIR)/6_final.log,placement power_grid routed route_violations antennas)
 
-$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.def flow/merge_gds.py $$(CELL_GDS) $$($(1)_GDS) $$(KLAYOUT_TECH) $$(KLAYOUT_MAP)
-	$$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$$< -rd out=$$@ -rd tech=$$(KLAYOUT_TECH) -rd layer_map=$$(KLAYOUT_MAP) \
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/merge_gds.py $$(CELL_GDS) $$($(1)_GDS) $$(KLAYOUT_TECH) $$(KLAYOUT_MAP)
+	$$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$$($(1)_DIR)/6_final.def -rd out=$$@ -rd tech=$$(KLAYOUT_TECH) -rd layer_map=$$(KLAYOUT_MAP) \
 	  -rd lefs="$$(TECH_LEF) $$(SC_LEF) $$($(1)_ADDITIONAL_LEFS)" -rd gds="$$(CELL_GDS) $$($(1)_GDS)" \
 	  -rd allow_empty="$$($(1)_GDS_ALLOW_EMPTY)" > $$($(1)_DIR)/6_gds.log 2>&1
 
-$$($(1)_DIR)/6_final.png: $$($(1)_DIR)/6_final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE=$$@ PICTURE_WIDTH=400 \
+$$($(1)_DIR)/6_final.png: $$($(1)_DIR)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_DIR)/6_final.def PICTURE=$$@ PICTURE_WIDTH=400 \
 	  $$(OPENROAD) -no_splash -threads $$(THREADS) -exit flow/picture.tcl > $$($(1)_DIR)/6_picture.log 2>&1
 
 $$($(1)_DIR)/4_cts.def: $$($(1)_DIR)/4_cts.odb
@@ -160,7 +160,8 @@ $$($(1)_DIR)/5_1_grt.def: $$($(1)_DIR)/5_1_grt.odb
 $$($(1)_DIR)/5_2_route.def: $$($(1)_DIR)/5_2_route.odb
 $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.sdc: $$($(1)_DIR)/6_final.odb
 
-# the hand-off views of the final layout, each timing view from a session with its corner alone
+# the hand-off views of the final layout, each timing view from a session with its corner alone; the
+# products of a stage hang on its database, whose recipe writes them all
 $(1)_VIEWS := $$($(1)_DIR)/7_views
 $(1)_VIEW_DEPS = $$($(1)_DIR)/6_final.odb $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/write_views.tcl flow/load.tcl
 
@@ -173,11 +174,11 @@ $$($(1)_VIEWS)/$(2)_%.lib: $$($(1)_VIEW_DEPS)
 $$($(1)_VIEWS)/$(2)_%.spef: $$($(1)_DIR)/6_final.odb
 	mkdir -p $$(@D) && cp $$($(1)_DIR)/6_final_$$(call corner_speed,$$*).spef $$@
 
-$$($(1)_VIEWS)/$(2).v: $$($(1)_DIR)/6_final.v
-	mkdir -p $$(@D) && cp $$< $$@
+$$($(1)_VIEWS)/$(2).v: $$($(1)_DIR)/6_final.odb
+	mkdir -p $$(@D) && cp $$($(1)_DIR)/6_final.v $$@
 
-$$($(1)_VIEWS)/$(2).sdc: $$($(1)_DIR)/6_final.sdc
-	mkdir -p $$(@D) && cp $$< $$@
+$$($(1)_VIEWS)/$(2).sdc: $$($(1)_DIR)/6_final.odb
+	mkdir -p $$(@D) && cp $$($(1)_DIR)/6_final.sdc $$@
 
 .PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-views $(1)-picture
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
@@ -213,29 +214,10 @@ lane-check-bad:
 	done
 	@echo "the floorplan check refuses the bad case"
 
-# the lane's views for the top: its abstract, and its timing at each corner from a session of its own
-LANE_VIEWS := build/xpc_top/lane_views
-LANE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-LANE_VIEW_DEPS = $(lane_DIR)/3_place.odb $(lane_SDC_DEPS) $(lane_SETTINGS) flow/write_views.tcl flow/load.tcl \
-  $(KIT_FILES) $(lane_ADDITIONAL_LEFS)
+# each corner's cells and memory
 corner_cells = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
 # the memory's fast view is taken at -55 C, the nearest to the cells' fast corner
 corner_sram = $(KIT)/sg13g2_sram/lib/$(SRAM)_$(subst m40C,m55C,$(1)).lib
-
-# the view $(1) of the placed lane, with the libraries of the corner $(2)
-lane_view = mkdir -p $(LANE_VIEWS) && DESIGN_NAME=$(lane_DESIGN_NAME) FLOW_SETTINGS=$(lane_SETTINGS) \
-  LEVEL_DIR=$(lane_DIR) SDC_FILE=$(lane_SDC_FILE) ADDITIONAL_LEFS="$(lane_ADDITIONAL_LEFS)" \
-  LIB_FILES=$(call corner_cells,$(2)) ADDITIONAL_LIBS=$(call corner_sram,$(2)) \
-  VIEW_DIR=$(LANE_VIEWS) VIEW=$(1) VIEW_ASYNC_INPUTS=rst_n $(call layout,flow/write_views.tcl,$(LANE_VIEWS)/$(1).log,)
-
-$(LANE_VIEWS)/xpc_lane.lef: $(LANE_VIEW_DEPS)
-	$(call lane_view,abstract,slow_1p08V_125C)
-
-$(LANE_VIEWS)/xpc_lane_%.lib: $(LANE_VIEW_DEPS)
-	$(call lane_view,$*,$*)
-
-.PHONY: top-views
-top-views: $(LANE_VIEWS)/xpc_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/xpc_lane_$(corner).lib)
 
 # top level, with the lanes as hardened blocks
 TOP_RTL ?= $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv rtl/top/*.v))
@@ -243,8 +225,12 @@ TOP_SIGNOFF ?= signoff/xpc_top.toml
 top_DESIGN_NAME := xpc_top
 top_VERILOG_FILES = $(TOP_RTL)
 top_BLACKBOXES := xpc_lane
-top_ADDITIONAL_LEFS := $(LANE_VIEWS)/xpc_lane.lef
-top_ADDITIONAL_LIBS := $(LANE_VIEWS)/xpc_lane_slow_1p08V_125C.lib
+# the routed lane's hand-off views and GDS
+top_ADDITIONAL_LEFS := $(lane_VIEWS)/xpc_lane.lef
+top_ADDITIONAL_LIBS := $(lane_VIEWS)/xpc_lane_slow_1p08V_125C.lib
+top_FAST_LIBS := $(lane_VIEWS)/xpc_lane_fast_1p32V_m40C.lib
+top_corner_libs = $(lane_VIEWS)/xpc_lane_$(1).lib
+top_GDS := $(lane_DIR)/6_final.gds
 top_SDC_FILE := constraints/xpc_top_func.sdc
 top_SDC_DEPS := $(wildcard constraints/xpc_top*.sdc)
 top_SETTINGS := flow/settings/xpc_top.tcl
@@ -273,3 +259,82 @@ top-function:
 	$(SIGNOFF) run $(top_SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/xpc_top.function -j $(THREADS)
 
 ci: model-test lane-function top-function lane-place lane-eq lane-check lane-check-bad lane-early top-place top-check top-early
+
+# own checks of a placed netlist: the scan shift through every chain, the control outputs from all-X through
+# the resets, and the share of flops behind clock gates
+LANE_NETLIST ?= $(lane_DIR)/3_place.v
+TOP_NETLIST ?= $(top_DIR)/3_place.v
+GATING_TARGET := 90
+SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(KIT)/sg13g2_sram/verilog/$(SRAM).v
+netlist_args = --netlist $(1) $(foreach lib,$(LIB_FILES) $(lane_ADDITIONAL_LIBS),--lib $(lib))
+simulation_args = $(foreach model,$(SIM_MODELS),--model $(model)) --out $(1) --simulate '$(call simulation,tb,files.f)'
+
+# shift with test_mode and scan_en high and the resets released, both clocks at the shift period
+lane_SCAN := --chains 4 --clock clk --hold test_mode=1 --hold scan_en=1 --hold rst_n=1
+top_SCAN := --chains 18 --clock clk --clock pclk --hold test_mode=1 --hold scan_en=1 --hold rst_n=1 --hold presetn=1
+scan_shift = $(PYTHON) scripts/scan_shift.py $(call netlist_args,$(1)) $(2) $(call simulation_args,$(3))
+
+# mission mode at the func periods, every other input at 0
+lane_XPROP := --clock clk=7.14 --reset rst_n --hold test_mode=0 --hold scan_en=0 \
+  $(foreach output,in_ready out_valid tel_busy bist_idle bist_fail scan_out,--control $(output))
+top_XPROP := --clock clk=7.14 --clock pclk=20 --reset rst_n --reset presetn --hold test_mode=0 --hold scan_en=0 \
+  $(foreach output,'in*_ready' 'out*_valid' apb_pready apb_pslverr scan_out 'u_lane*/tel_busy' 'u_lane*/bist_idle' \
+  'u_lane*/bist_fail',--control $(output))
+reset_xprop = $(PYTHON) scripts/reset_xprop.py $(call netlist_args,$(1)) $(2) $(call simulation_args,$(3))
+
+clock_gating = $(PYTHON) scripts/clock_gating.py $(call netlist_args,$(1)) $(2) --clock-gate $(CLOCK_GATE_CELL) \
+  --target $(GATING_TARGET)
+
+.PHONY: lane-scan top-scan lane-xprop top-xprop lane-gating top-gating
+lane-scan:
+	@mkdir -p $(lane_DIR)
+	$(call scan_shift,$(LANE_NETLIST),$(lane_SCAN),$(lane_DIR)/scan_shift) | tee $(lane_DIR)/scan_shift.log
+
+top-scan:
+	@mkdir -p $(top_DIR)
+	$(call scan_shift,$(TOP_NETLIST),--block $(LANE_NETLIST) $(top_SCAN),$(top_DIR)/scan_shift) | tee $(top_DIR)/scan_shift.log
+
+lane-xprop:
+	@mkdir -p $(lane_DIR)
+	$(call reset_xprop,$(LANE_NETLIST),$(lane_XPROP),$(lane_DIR)/reset_xprop) | tee $(lane_DIR)/reset_xprop.log
+
+top-xprop:
+	@mkdir -p $(top_DIR)
+	$(call reset_xprop,$(TOP_NETLIST),--block $(LANE_NETLIST) $(top_XPROP),$(top_DIR)/reset_xprop) | tee $(top_DIR)/reset_xprop.log
+
+lane-gating:
+	@mkdir -p $(lane_DIR)
+	$(call clock_gating,$(LANE_NETLIST),--clock clk) | tee $(lane_DIR)/clock_gating.log
+
+top-gating:
+	@mkdir -p $(top_DIR)
+	$(call clock_gating,$(TOP_NETLIST),--block $(LANE_NETLIST) --clock clk --clock pclk) | tee $(top_DIR)/clock_gating.log
+
+# each check must refuse its bad case: these pass only where the check $(1) exits 1 with its log $(2)
+# holding every line that starts as in $(3)
+refused = status=0; $(1) > $(2) || status=$$?; cat $(2); test $$status -eq 1 && \
+  for line in $(3); do grep -q "^$$line" $(2) || { echo "the bad case is not refused: $$line"; exit 1; }; done
+
+LANE_SCAN_BAD_CASE := tests/cases/xpc_lane_scan_bad.v
+LANE_SCAN_BAD_FINDINGS := "FAIL scan chain 2:" "FAIL scan stitched:" "FAIL scan shift 2:" "PASS scan shift 3:"
+LANE_XPROP_BAD_CASE := tests/cases/xpc_lane_xprop_bad.v
+LANE_XPROP_BAD_FINDINGS := "FAIL tel_busy: x under reset" "PASS in_ready:"
+LANE_GATING_BAD_CASE := tests/cases/xpc_lane_gating_bad.v
+LANE_GATING_BAD_FINDINGS := "FAIL clock gating: 8 flops, 5 gated"
+
+.PHONY: lane-scan-bad lane-xprop-bad lane-gating-bad
+lane-scan-bad:
+	@mkdir -p $(lane_DIR)
+	$(call refused,$(call scan_shift,$(LANE_SCAN_BAD_CASE),$(lane_SCAN),$(lane_DIR)/scan_shift_bad),$(lane_DIR)/scan_shift_bad.log,$(LANE_SCAN_BAD_FINDINGS))
+	@echo "the scan shift check refuses the bad case"
+
+lane-xprop-bad:
+	@mkdir -p $(lane_DIR)
+	$(call refused,$(call reset_xprop,$(LANE_XPROP_BAD_CASE),$(lane_XPROP),$(lane_DIR)/reset_xprop_bad),$(lane_DIR)/reset_xprop_bad.log,$(LANE_XPROP_BAD_FINDINGS))
+	@echo "the reset check refuses the bad case"
+
+lane-gating-bad:
+	@mkdir -p $(lane_DIR)
+	$(call refused,$(call clock_gating,$(LANE_GATING_BAD_CASE),--clock clk),$(lane_DIR)/clock_gating_bad.log,$(LANE_GATING_BAD_FINDINGS))
+	@echo "the clock gating check refuses the bad case"
