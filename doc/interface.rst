@@ -123,8 +123,8 @@ Top ports
      - in
      - 18
      - shift
-     - chains 0 to 15 enter lane ``i`` as its chains ``4i`` to ``4i+3``; 16 is
-       the top's ``clk`` chain and 17 its ``pclk`` chain
+     - chains ``4i`` to ``4i+3`` enter lane ``i`` as its chains 0 to 3; 16
+       is the top's ``clk`` chain and 17 its ``pclk`` chain
    * - ``scan_out``
      - out
      - 18

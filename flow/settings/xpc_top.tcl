@@ -62,3 +62,30 @@ set ::env(BUFFER_TREE_PORTS) {scan_en test_mode}
 
 # detailed placement
 set ::env(DPL_MAX_DISPLACEMENT) {500 100}
+
+# clock tree
+# the kit's fanout limit of 8 holds on clock nets too
+set ::env(CTS_CLUSTER_SIZE) 8
+set ::env(CTS_MAX_SKEW) 0.15
+set ::env(CTS_BUFFERS) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# the trunk by hand: the root at the spine's centre, a branch for each pair of lanes, and delay ahead of
+# the branches until the top's registers are within the tolerance of the lanes' mean arrival, which
+# must exceed half the delay buffer's step of about 0.13 ns
+set ::env(CTS_ROOT_BUFFER) sg13g2_buf_16
+set ::env(CTS_BRANCH_BUFFER) sg13g2_buf_16
+set ::env(CTS_DELAY_BUFFER) sg13g2_buf_2
+set ::env(CTS_BALANCE_TOLERANCE) 0.1
+set ::env(CTS_SETUP_MARGIN) 0.2
+set ::env(HOLD_SLACK_MARGIN) 0.1
+set ::env(HOLD_DELAY_CELLS) {sg13g2_dlygate4sd*}
+set ::env(SHIFT_SDC_FILE) constraints/xpc_top_shift.sdc
+
+# global route
+set ::env(GRT_LAYER_ADJUSTMENTS) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ::env(GRT_SETUP_MARGIN) 0.2
+set ::env(ANTENNA_DIODE) sg13g2_antennanp
+set ::env(ANTENNA_MARGIN) 10
+
+# final
+set ::env(FILL_CELLS) {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set ::env(WIRE_CAPACITANCE) {slow 1.12 typ 1.0 fast 0.88}
