@@ -282,7 +282,8 @@ drains. The data registers of each pipeline stage have their own gate, opened
 by the valid of the sample they take. The valid flops sit on the root branch,
 so a bubble clears them. The telemetry word register has its own gate on the
 ungated branch, opened by a telemetry request, so it answers while the root
-gate is closed.
+gate is closed. At least 90% of the flops of each level sit behind a clock
+gate.
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in each lane and in the top. In ``test_mode`` the reset
