@@ -24,7 +24,6 @@ sdc = ["constraints/xpc_lane_bist.sdc"]
 # every lane port is registered next to its pin; the spine and the top's register take 4.5 ns
 [[timing.port]]
 name = "*"
-modes = ["func", "bist"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver = "sg13g2_buf_4"
