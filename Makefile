@@ -128,10 +128,11 @@ $(1)_CORNER_FILES = $$($(1)_KIT_FILES) $$(FAST_CELLS) $$($(1)_FAST_LIBS)
 $(1)_ROUTED := $$(addprefix $$($(1)_DIR)/,4_cts.odb 5_1_grt.odb 5_2_route.odb 6_final.odb)
 $$($(1)_ROUTED): private export FAST_LIB_FILES = $$(FAST_CELLS)
 $$($(1)_ROUTED): private export FAST_ADDITIONAL_LIBS = $$($(1)_FAST_LIBS)
+$(1)_CTS_TCL ?= flow/cts.tcl
 
-$(call stamp,$$($(1)_DIR)/4_cts.stamp,$$($(1)_DIR)/3_place.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/cts.tcl flow/shift_repair.tcl $$(REPAIR_OPTIONS_TCL) $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
+$(call stamp,$$($(1)_DIR)/4_cts.stamp,$$($(1)_DIR)/3_place.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl $$($(1)_CTS_TCL) flow/shift_repair.tcl $$(REPAIR_OPTIONS_TCL) $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
-	$$(call layout,flow/cts.tcl,$$($(1)_DIR)/4_1_cts.log,placement)
+	$$(call layout,$$($(1)_CTS_TCL),$$($(1)_DIR)/4_1_cts.log,placement)
 	$$(call layout,flow/shift_repair.tcl,$$($(1)_DIR)/4_2_shift_repair.log,placement)
 
 $(call stamp,$$($(1)_DIR)/5_1_grt.stamp,$$($(1)_DIR)/4_cts.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/global_route.tcl $$(REPAIR_OPTIONS_TCL) $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
@@ -146,9 +147,11 @@ $(call stamp,$$($(1)_DIR)/6_final.stamp,$$($(1)_DIR)/5_2_route.def $$($(1)_SDC_D
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
 	$$(call layout,flow/final.tcl,$$($(1)_DIR)/6_final.log,placement power_grid routed route_violations antennas)
 
+# The DEF reader looks for a relative LEF path beside the DEF and, not finding it, makes a block of no
+# size, which puts a mirrored block a block's height off its place. The LEFs are therefore named in full.
 $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/merge_gds.py $$(CELL_GDS) $$($(1)_GDS) $$(KLAYOUT_TECH) $$(KLAYOUT_MAP)
 	$$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$$($(1)_DIR)/6_final.def -rd out=$$@ -rd tech=$$(KLAYOUT_TECH) -rd layer_map=$$(KLAYOUT_MAP) \
-	  -rd lefs="$$(TECH_LEF) $$(SC_LEF) $$($(1)_ADDITIONAL_LEFS)" -rd gds="$$(CELL_GDS) $$($(1)_GDS)" \
+	  -rd lefs="$$(abspath $$(TECH_LEF) $$(SC_LEF) $$($(1)_ADDITIONAL_LEFS))" -rd gds="$$(CELL_GDS) $$($(1)_GDS)" \
 	  -rd allow_empty="$$($(1)_GDS_ALLOW_EMPTY)" > $$($(1)_DIR)/6_gds.log 2>&1
 
 $$($(1)_DIR)/6_final.png: $$($(1)_DIR)/6_final.odb flow/picture.tcl
@@ -238,6 +241,7 @@ top_SIGNOFF := $(TOP_SIGNOFF)
 top_EQ_CLOCKS := clk pclk
 top_FLOORPLAN_TCL := flow/top_floorplan.tcl
 top_MACROS_PINS := flow/place_lanes_pins.py
+top_CTS_TCL := flow/top_cts.tcl
 top_FLOORPLAN_SCRIPTS := flow/load.tcl flow/top_floorplan.tcl flow/tracks.tcl flow/place_lanes_pins.py \
   flow/power_grid.tcl flow/scan_swap.tcl flow/top_pdn.tcl
 top_PLACE_SCRIPTS := $(PLACE_SCRIPTS) flow/top_regions.tcl

@@ -33,6 +33,9 @@ set ::env(PDN_TCL) flow/top_pdn.tcl
 set ::env(SUPPLY_PIN_LAYER) TopMetal1
 set ::env(SUPPLY_STRAP_PITCH) 50.4
 set ::env(SUPPLY_STRAP_OFFSET) 12.6
+# the taps of each rail on its outermost TopMetal2 straps, by edge and share of the die's width
+set ::env(SUPPLY_TAPS) {north {0.1667 0.5 0.8333} south {0.25 0.75}}
+set ::env(SUPPLY_TAP_LENGTH) 30
 
 # placement regions
 set ::env(REGIONS_TCL) flow/top_regions.tcl
@@ -81,7 +84,10 @@ set ::env(HOLD_DELAY_CELLS) {sg13g2_dlygate4sd*}
 set ::env(SHIFT_SDC_FILE) constraints/xpc_top_shift.sdc
 
 # global route
-set ::env(GRT_LAYER_ADJUSTMENTS) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The top's wires are sparse but for the spine's west end, where the ingress and control nets of all four
+# lanes enter 200 um of spine, so far less capacity is held back than in the lane. The lane's values left
+# 750 tracks over the adjusted capacity there.
+set ::env(GRT_LAYER_ADJUSTMENTS) {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.05}
 set ::env(GRT_SETUP_MARGIN) 0.2
 set ::env(ANTENNA_DIODE) sg13g2_antennanp
 set ::env(ANTENNA_MARGIN) 10
