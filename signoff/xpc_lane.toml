@@ -35,6 +35,12 @@ from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "the core reset, released through the lane's own synchronizer"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift test_mode takes the flops' resets straight from rst_n, which the tester holds inactive"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

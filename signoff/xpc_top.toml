@@ -3,7 +3,8 @@ design = "designs/xpc_top.json"
 
 [files]
 synth = "build/xpc_top/1_synth/synth.v"
-def = "build/xpc_top/3_place.def"
+def = "build/xpc_top/6_final.def"
+gds = "build/xpc_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -20,10 +21,17 @@ sdc = ["constraints/xpc_top_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the routed lane's hand-off views
 [[macro]]
 name = "xpc_lane"
-lef = "build/xpc_top/lane_views/xpc_lane.lef"
-lib = { slow = "build/xpc_top/lane_views/xpc_lane_slow_1p08V_125C.lib", typical = "build/xpc_top/lane_views/xpc_lane_typ_1p20V_25C.lib", fast = "build/xpc_top/lane_views/xpc_lane_fast_1p32V_m40C.lib" }
+lef = "build/xpc_lane/7_views/xpc_lane.lef"
+gds = "build/xpc_lane/6_final.gds"
+lib = { slow = "build/xpc_lane/7_views/xpc_lane_slow_1p08V_125C.lib", typical = "build/xpc_lane/7_views/xpc_lane_typ_1p20V_25C.lib", fast = "build/xpc_lane/7_views/xpc_lane_fast_1p32V_m40C.lib" }
+
+# the supply taps of each rail on its outermost TopMetal2 straps, three on the north edge and two on the south
+[power]
+sources.VDD = [["TopMetal2", 602.12, 2376.36], ["TopMetal2", 1806.0, 2376.36], ["TopMetal2", 3009.88, 2376.36], ["TopMetal2", 903.0, 57.96], ["TopMetal2", 2709.0, 57.96]]
+sources.VSS = [["TopMetal2", 602.12, 2351.16], ["TopMetal2", 1806.0, 2351.16], ["TopMetal2", 3009.88, 2351.16], ["TopMetal2", 903.0, 32.76], ["TopMetal2", 2709.0, 32.76]]
 
 # every port is driven by a buf_4 and loads 10 fF
 [[timing.port]]
@@ -66,6 +74,11 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func", "bist"]
 reason = "each reset is released through a synchronizer in its own domain, and in every lane for rst_n"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register holds a bit above ADAPT's freeze bit 16, so the upper write data is not read"
 
 [[inserted]]
 hold = { scan_en = 0 }
