@@ -379,7 +379,7 @@ Lane ports
    * - ``cfg_enable``
      - in
      - 16
-     - channel enables
+     - channel enables, registered on the ungated clock
    * - ``cfg_step``, ``cfg_leak``, ``cfg_avg``
      - in
      - 4 each

@@ -221,8 +221,10 @@ after its read.
 Channel enables, freeze and clear
 ---------------------------------
 
-A sample of a disabled channel is accepted and discarded at the lane ingress
-register. It reads and writes no macro, gives no egress sample and leaves every
+The channel enables are registered at the lane's pins on the ungated clock,
+because they also open the root gate, so a change of ``cfg_enable`` applies to
+samples offered from the next cycle on. A sample of a disabled channel is
+accepted and discarded at the lane ingress register. It reads and writes no macro, gives no egress sample and leaves every
 counter unchanged.
 
 A clear sweep writes the initial state to all 256 addresses through port B. It

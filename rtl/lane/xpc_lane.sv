@@ -66,6 +66,17 @@ module xpc_lane #(
     .rst_n_out (reset_n)
   );
 
+  // enables registered on the free clock, since they open the root gate
+  logic [15:0] enable;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      enable <= '0;
+    end else begin
+      enable <= cfg_enable;
+    end
+  end
+
   logic root_enable;
   logic root_clk;
 
@@ -136,7 +147,7 @@ module xpc_lane #(
     .in_chan              (in_chan),
     .in_dwell             (in_dwell),
     .in_ready             (in_ready),
-    .cfg_enable           (cfg_enable),
+    .cfg_enable           (enable),
     .cfg_step             (cfg_step),
     .cfg_leak             (cfg_leak),
     .cfg_avg              (cfg_avg),
