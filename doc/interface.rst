@@ -395,7 +395,7 @@ Lane ports
    * - ``cfg_clear``
      - in
      - 1
-     - one-cycle request for a clear sweep
+     - one-cycle request for a clear sweep, registered on the ungated clock
    * - ``tel_sel``
      - in
      - 3
@@ -417,7 +417,8 @@ Lane ports
    * - ``bist_req``
      - in
      - 1
-     - level; the lane stops, drains and hands its macros to the collar
+     - level, registered on the ungated clock; the lane stops, drains and
+       hands its macros to the collar
    * - ``bist_idle``
      - out
      - 1

@@ -221,9 +221,9 @@ after its read.
 Channel enables, freeze and clear
 ---------------------------------
 
-The channel enables are registered at the lane's pins on the ungated clock,
-because they also open the root gate, so a change of ``cfg_enable`` applies to
-samples offered from the next cycle on. A sample of a disabled channel is
+The channel enables, ``cfg_clear`` and ``bist_req`` are registered at the
+lane's pins on the ungated clock, because they also open the root gate, so a
+change of ``cfg_enable`` applies to samples offered from the next cycle on. A sample of a disabled channel is
 accepted and discarded at the lane ingress register. It reads and writes no macro, gives no egress sample and leaves every
 counter unchanged.
 

@@ -66,14 +66,20 @@ module xpc_lane #(
     .rst_n_out (reset_n)
   );
 
-  // enables registered on the free clock, since they open the root gate
+  // requests registered on the free clock, since they open the root gate
   logic [15:0] enable;
+  logic        clear;
+  logic        bist_request;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       enable <= '0;
+      clear <= 1'b0;
+      bist_request <= 1'b0;
     end else begin
       enable <= cfg_enable;
+      clear <= cfg_clear;
+      bist_request <= bist_req;
     end
   end
 
@@ -153,8 +159,8 @@ module xpc_lane #(
     .cfg_avg              (cfg_avg),
     .cfg_freeze           (cfg_freeze),
     .cfg_snap_addr        (cfg_snap_addr),
-    .cfg_clear            (cfg_clear),
-    .bist_req             (bist_req),
+    .cfg_clear            (clear),
+    .bist_req             (bist_request),
     .bist_idle            (bist_idle),
     .bist_start           (bist_start),
     .tel_busy             (tel_busy),
