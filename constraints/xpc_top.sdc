@@ -77,12 +77,13 @@ set_false_path -hold -from [get_ports presetn]
 # From pclk to clk cross the transfer request, the apb reset and the telemetry request, each through a
 # two-flop synchronizer, and the transfer word and the telemetry lane and word, which the handshakes
 # hold while clk takes them. Each path is bounded to one clk period instead of being timed against pclk.
-set_max_delay -ignore_clock_latency 7.14 -from [get_clocks pclk] -to [get_clocks clk]
+# In scan shift the bound is the shift period, and it also covers scan_en, which is timed from both clocks.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
 # hold between the asynchronous clocks is left to the synchronizers and handshakes
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # From clk to pclk cross the status bits and both acknowledges, each through a two-flop synchronizer,
 # and the telemetry word and the BIST fail bits, which stand still until their acknowledge or done has
 # crossed. Each path is bounded to one pclk period instead of being timed against clk.
-set_max_delay -ignore_clock_latency 20.0 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $pclk_period -from [get_clocks clk] -to [get_clocks pclk]
 # hold between the asynchronous clocks is left to the synchronizers and handshakes
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
