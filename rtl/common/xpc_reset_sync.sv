@@ -18,8 +18,7 @@ module xpc_reset_sync (
     end
   end
 
-  // the raw reset asserts the output at once, also before the flops have seen a clock
   // scan controls the flops' resets straight from the port
-  assign rst_n_out = test_mode ? rst_n : (synced & rst_n);
+  assign rst_n_out = test_mode ? rst_n : synced;
 
 endmodule
