@@ -250,7 +250,7 @@ $(eval $(call level,top,xpc_top))
 
 # checks of every landing: the model's tests, the function checks of both levels on the RTL, the lane's
 # flow through placement with its proof and floorplan check, and both levels' constraints on their layouts
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: model-test lane-function top-function ci
 model-test:
@@ -342,3 +342,6 @@ lane-gating-bad:
 	@mkdir -p $(lane_DIR)
 	$(call refused,$(call clock_gating,$(LANE_GATING_BAD_CASE),--clock clk),$(lane_DIR)/clock_gating_bad.log,$(LANE_GATING_BAD_FINDINGS))
 	@echo "the clock gating check refuses the bad case"
+
+# own checks of the routed design
+include $(wildcard mk/*.mk)
