@@ -39,7 +39,7 @@ reason = "the core reset, released through the lane's own synchronizer"
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "in scan shift test_mode takes the flops' resets straight from rst_n, which the tester holds inactive"
+reason = "in scan test, test_mode takes the flops' resets and the clock gates' reset terms straight from rst_n, which the tester holds inactive"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -70,10 +70,67 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_lane*.rst_n"]
+modes = ["func", "bist"]
+reason = "each lane releases rst_n through its own two-flop synchronizer, which the lane's sign-off checks as a reset crossing"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func", "bist"]
 reason = "each reset is released through a synchronizer in its own domain, and in every lane for rst_n"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in scan test, test_mode takes the resets of both domains straight from rst_n and presetn, which the tester holds inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.cfg_req", "u_regfile.tel_req"]
+reason = "the configuration and telemetry requests, each taken into clk by a two-flop synchronizer and held until its acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.cfg_ack", "u_crossing.tel_ack"]
+reason = "the acknowledges, each taken into pclk by a two-flop synchronizer that presetn leaves alone"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.apb_reset"]
+reason = "the APB side's reset level, taken into clk by a two-flop synchronizer so that the core side clears its command reference"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.core_in_reset", "u_crossing.lane_busy", "u_bist.running", "u_bist.done"]
+reason = "core status levels for STATUS, each taken into pclk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.word_enable", "u_regfile.word_step", "u_regfile.word_leak", "u_regfile.word_avg", "u_regfile.word_freeze", "u_regfile.word_snap_addr", "u_regfile.word_toggle"]
+to = ["u_crossing.cfg_enable", "u_crossing.cfg_step", "u_crossing.cfg_leak", "u_crossing.cfg_avg", "u_crossing.cfg_freeze", "u_crossing.cfg_snap_addr", "u_crossing.toggle_held"]
+reason = "the transfer word, loaded only while no transfer is pending and copied through a clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.tel_lane", "u_regfile.tel_word"]
+to = ["u_crossing.tel_lane_q", "u_crossing.tel_word_q"]
+reason = "the telemetry lane and word, held from before the request until its acknowledge is seen and copied on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.tel_value"]
+to = ["u_regfile.apb_prdata"]
+reason = "the telemetry word, held from the acknowledge to the next request and taken into the read data only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.fail"]
+to = ["u_regfile.bist_fail_q"]
+reason = "the BIST fail bits, held while BIST done is high and loaded on the rise of the synchronized done"
 
 [[allow]]
 what = "unread_input"
