@@ -1,0 +1,78 @@
+# flat timing of the routed top through the lanes' own netlists and parasitics, every mode at the slow and
+# the fast corner, one session each
+FLAT_DIR := build/checks/flat_timing
+FLAT_MODES := func shift bist
+FLAT_CORNERS := $(filter slow_% fast_%,$(CORNERS))
+FLAT_LANES := u_lane0 u_lane1 u_lane2 u_lane3
+FLAT_NETLISTS = $(top_DIR)/6_final.v $(lane_DIR)/6_final.v
+
+# each level's parasitics at the corner $(1)
+flat_top_spef = $(top_DIR)/6_final_$(call corner_speed,$(1)).spef
+flat_lane_spef = $(lane_DIR)/6_final_$(call corner_speed,$(1)).spef
+flat_lanes = $(foreach lane,$(FLAT_LANES),$(lane) $(call flat_lane_spef,$(1)))
+
+# A session in mode $(1) at corner $(2), named $(3), on the netlists $(4) and the lanes' parasitics $(5).
+# The inputs stay off the prerequisites, so that these checks never start a layout stage. The session
+# itself fails on a file that is missing or a loaded net without parasitics.
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(call corner_speed,$(2)) FLAT_DESIGN=$(top_DESIGN_NAME) \
+  FLAT_LIBS="$(call corner_cells,$(2)) $(call corner_sram,$(2))" FLAT_NETLISTS="$(4)" \
+  FLAT_SDC=constraints/xpc_top_$(1).sdc FLAT_SPEF=$(call flat_top_spef,$(2)) FLAT_BLOCK_SPEFS="$(5)" \
+  FLAT_REPORT=$(3).rpt $(call layout,scripts/flat_timing.tcl,$(3).log,)
+
+# every session runs and prints its figures before the target fails on any of them
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  run=$(FLAT_DIR)/$(mode)_$(call corner_speed,$(corner)); \
+	  $(call flat_session,$(mode),$(corner),$$run,$(FLAT_NETLISTS),$(call flat_lanes,$(corner))) || status=1; \
+	  grep -h "^PASS\|^FAIL" $$run.log || { echo "FAIL $(mode) $(corner): no figures in $$run.log"; status=1; };)) \
+	exit $$status
+
+# clock arrival at every clk register and SRAM clock pin, flat at the slow corner with the tree propagated
+INSERTION_DIR := build/checks/clock_insertion
+INSERTION_CORNER := $(filter slow_%,$(CORNERS))
+CLOCK_INSERTION_NS := 5.1
+CLOCK_SKEW_NS := 0.7
+
+# the arrivals $(1).txt on the netlists $(2), and their judgement
+flat_slow_lanes = $(call flat_lanes,$(INSERTION_CORNER))
+clock_arrivals = FLAT_ARRIVALS=$(1).txt FLAT_CLOCK=clk \
+  $(call flat_session,func,$(INSERTION_CORNER),$(1),$(2),$(flat_slow_lanes)) || { grep -h "^FAIL" $(1).log; exit 1; }
+clock_insertion = $(PYTHON) scripts/clock_insertion.py --arrivals $(1).txt --insertion $(CLOCK_INSERTION_NS) \
+  --skew $(CLOCK_SKEW_NS) --macro $(SRAM)
+
+.PHONY: clock-insertion
+clock-insertion:
+	@mkdir -p $(INSERTION_DIR)
+	@$(call clock_arrivals,$(INSERTION_DIR)/clock_arrivals,$(FLAT_NETLISTS))
+	@$(call clock_insertion,$(INSERTION_DIR)/clock_arrivals) | tee $(INSERTION_DIR)/clock_insertion.log
+
+# Both checks must refuse their bad cases: the parasitics of three lanes only, and a copy of the lane's
+# netlist whose clock tree is built of the smallest buffer. A case that no longer changes the netlist
+# fails here.
+FLAT_BAD_PARASITICS := tests/cases/xpc_top_lane_parasitics_bad.txt
+CLOCK_BAD_CASE := tests/cases/xpc_lane_clock_bad.sed
+flat_bad_netlist = sed -f $(CLOCK_BAD_CASE) $(lane_DIR)/6_final.v > $(1) && ! cmp -s $(lane_DIR)/6_final.v $(1) || \
+  { echo "$(CLOCK_BAD_CASE) changes nothing in $(lane_DIR)/6_final.v"; exit 1; }
+
+# passes only where the session $(1) fails with its log $(2) holding every line that starts as in $(3)
+flat_refused = status=0; $(1) || status=$$?; grep -h "^PASS\|^FAIL" $(2); test $$status -ne 0 && \
+  for line in $(3); do grep -q "^$$line" $(2) || { echo "the bad case is not refused: $$line"; exit 1; }; done
+
+.PHONY: flat-timing-bad clock-insertion-bad
+flat-timing-bad: flat_bad_lanes = $(strip $(file <$(FLAT_BAD_PARASITICS)))
+flat-timing-bad: flat_bad_netlists = $(top_DIR)/6_final.v $(FLAT_DIR)/xpc_lane_clock_bad.v
+flat-timing-bad:
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat_refused,$(call flat_session,func,$(INSERTION_CORNER),$(FLAT_DIR)/parasitics_bad,$(FLAT_NETLISTS),$(flat_bad_lanes)),$(FLAT_DIR)/parasitics_bad.log,"FAIL func slow annotation:")
+	@$(call flat_bad_netlist,$(FLAT_DIR)/xpc_lane_clock_bad.v)
+	@$(call flat_refused,$(call flat_session,func,$(INSERTION_CORNER),$(FLAT_DIR)/clock_bad,$(flat_bad_netlists),$(flat_slow_lanes)),$(FLAT_DIR)/clock_bad.log,"FAIL func slow setup:" "FAIL func slow hold:")
+	@echo "flat timing refuses both bad cases"
+
+clock-insertion-bad:
+	@mkdir -p $(INSERTION_DIR)
+	@$(call flat_bad_netlist,$(INSERTION_DIR)/xpc_lane_clock_bad.v)
+	@$(call clock_arrivals,$(INSERTION_DIR)/clock_bad,$(top_DIR)/6_final.v $(INSERTION_DIR)/xpc_lane_clock_bad.v)
+	@$(call refused,$(call clock_insertion,$(INSERTION_DIR)/clock_bad),$(INSERTION_DIR)/clock_bad.judged,"FAIL clock insertion:" "FAIL clock skew:")
+	@echo "the clock insertion check refuses the bad case"
