@@ -9,7 +9,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer $::env(SUPPLY_PIN_LAYER) -width 4.0 -pitch $::env(SUPPLY_STRAP_PITCH) \
   -offset $::env(SUPPLY_STRAP_OFFSET)
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 50.4 -offset 25.2
+add_pdn_stripe -grid core -layer TopMetal2 -width $::env(SUPPLY_TOP_STRAP_WIDTH) -pitch 50.4 -offset 25.2
 add_pdn_connect -grid core -layers [list Metal1 $::env(SUPPLY_PIN_LAYER)]
 add_pdn_connect -grid core -layers [list $::env(SUPPLY_PIN_LAYER) TopMetal2]
 

@@ -33,6 +33,9 @@ set ::env(PDN_TCL) flow/top_pdn.tcl
 set ::env(SUPPLY_PIN_LAYER) TopMetal1
 set ::env(SUPPLY_STRAP_PITCH) 50.4
 set ::env(SUPPLY_STRAP_OFFSET) 12.6
+# Straps of 4 um dropped 1.07% from the five taps of a rail at full load, over the 1.0% that the top may
+# take, most of it along the straps themselves.
+set ::env(SUPPLY_TOP_STRAP_WIDTH) 8.0
 # the taps of each rail on its outermost TopMetal2 straps, by edge and share of the die's width
 set ::env(SUPPLY_TAPS) {north {0.1667 0.5 0.8333} south {0.25 0.75}}
 set ::env(SUPPLY_TAP_LENGTH) 30
