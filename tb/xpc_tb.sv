@@ -38,8 +38,15 @@ module xpc_tb;
   real period_ns = 7.14;
   logic clk = 0;
   logic pclk = 0;
-  logic rst_n = 0;
-  logic presetn = 0;
+  // both resets fall just after time 0, so that every asynchronous clear acts from any start state
+  logic rst_n = 1;
+  logic presetn = 1;
+
+  initial begin
+    #0.5;
+    rst_n = 0;
+    presetn = 0;
+  end
 
   // design ports
 
