@@ -328,6 +328,10 @@ Meeting requests
    * - ``CLEAR`` or BIST start written while the core reset is asserted
      - dropped; the sweep after the core reset clears the lanes anyway, and
        a BIST must be started again
+   * - configuration transfer in flight when the core reset asserts
+     - the APB side withdraws its request once it sees the reset, and sends
+       the current word after release, which sets the core side's command
+       reference, so a command written before that word is dropped
    * - telemetry read pending when the core reset asserts
      - completes with ``apb_pslverr`` high and zero data, or with the word if
        the core side answered before the reset reached the APB side

@@ -373,7 +373,7 @@ module xpc_regfile (
     end else begin
       cfg_pending <= write_ok | resend | (cfg_pending & ~cfg_start);
       cfg_load <= cfg_start;
-      cfg_req <= cfg_load | (cfg_req & ~cfg_ack_seen);
+      cfg_req <= cfg_load | (cfg_req & ~cfg_ack_seen & ~core_in_reset_seen);
       cfg_drop <= (cfg_req | cfg_drop) & cfg_ack_seen;
     end
   end
