@@ -275,10 +275,14 @@ module xpc_tb;
         lane_model twin = c.copy();
         twin.stage = st;
         twin.switched_at = t;
-        twin.pending.push_back(twin.process(s, stages[lane][st], t));
+        twin.pending.push_back(twin.process(s, stages[lane][st], t, test_mode));
         grown.push_back(twin);
       end
-      c.pending.push_back(c.process(s, stages[lane][c.stage], t));
+      c.pending.push_back(c.process(s, stages[lane][c.stage], t, test_mode));
+    end
+    if (candidates[lane][0].fault != "") begin
+      fail($sformatf("bench: lane %0d: %s", lane, candidates[lane][0].fault));
+      foreach (candidates[lane][i]) candidates[lane][i].fault = "";
     end
     foreach (grown[i]) candidates[lane].push_back(grown[i]);
     if (grown.size() > 0) dedupe(lane);
@@ -354,7 +358,8 @@ module xpc_tb;
         first = e;
         first_has = has;
       end
-      if (has && e.present) ok = shown && data == pack_expected(e);
+      if (has && e.present && e.free) ok = shown && data[7:0] == {4'(e.chan), 4'(e.dwell)};
+      else if (has && e.present) ok = shown && data == pack_expected(e);
       else ok = !shown;
       if (ok) keep.push_back(c);
     end
@@ -381,7 +386,7 @@ module xpc_tb;
       if (!shown || data != want)
         fail($sformatf("lane %0d: vector file line %0d expects %s, egress %s%s", lane, f.line,
                        show(want), shown ? "" : "missing, last ", show(data)));
-      if (!first_has || !first.present || pack_expected(first) != want)
+      if (!first_has || !first.present || first.free || pack_expected(first) != want)
         fail($sformatf("model and vector file disagree at line %0d: model %s, file %s", f.line,
                        show(pack_expected(first)), show(want)));
     end
@@ -416,7 +421,10 @@ module xpc_tb;
   bit low[LANES] = '{default: 0};
   longint low_since[LANES] = '{default: 0};
   longint low_cycles[LANES] = '{default: 0};
+  longint opened_at[LANES] = '{default: 0};
   longint presetn_at = -1;
+  // after a core reset exactly one sweep runs, so in_ready must rise within two sweeps of it
+  longint core_reset_at = -1;
 
   function automatic void expect_sweep(int lane, int min_low, int limit);
     sweeps_expected[lane]++;
@@ -446,6 +454,10 @@ module xpc_tb;
       longint span = cycle - low_since[lane];
       low[lane] = 0;
       low_cycles[lane] = span;
+      opened_at[lane] = cycle;
+      if (core_reset_at >= 0 && cycle - core_reset_at >= 2 * SWEEP_CYCLES)
+        fail($sformatf("lane %0d: in_ready rose %0d cycles after the core reset, time for a second sweep where one is due",
+                       lane, cycle - core_reset_at));
       if (sweeps_expected[lane] > 0) begin
         if (span < sweep_min_low[lane]) begin
           fail($sformatf("lane %0d: in_ready low for %0d cycles, too short for the expected sweep (%0d)",
@@ -838,12 +850,16 @@ module xpc_tb;
     wait_cycles(12);
   endtask
 
-  task automatic check_telemetry(int lane, int sel);
-    logic [31:0] data;
+  task automatic read_telemetry(int lane, int sel, output logic [31:0] data);
     lane_model keep[$];
     tel_reading[lane] = 1;
     read_reg(lane_addr(lane, TEL_OFFSET + 4 * sel), data);
     tel_reading[lane] = 0;
+    // a word that samples on idle macros left undefined is taken as read
+    if (candidates[lane][0].unknown[sel]) begin
+      foreach (candidates[lane][i]) candidates[lane][i].learn(sel, data);
+      return;
+    end
     foreach (candidates[lane][i])
       if (candidates[lane][i].telemetry(sel) == data) keep.push_back(candidates[lane][i]);
     if (keep.size() == 0)
@@ -851,6 +867,11 @@ module xpc_tb;
                      candidates[lane][0].telemetry(sel)));
     else
       candidates[lane] = keep;
+  endtask
+
+  task automatic check_telemetry(int lane, int sel);
+    logic [31:0] data;
+    read_telemetry(lane, sel, data);
   endtask
 
   task automatic check_lane_telemetry(int lane);
@@ -874,6 +895,131 @@ module xpc_tb;
 
   // resets
 
+  // the lanes leave a core reset through identical synchronizers and sweeps
+  task automatic check_opened_together(string after);
+    for (int lane = 1; lane < LANES; lane++)
+      if (opened_at[lane] != opened_at[0])
+        fail($sformatf("lanes 0 and %0d opened %0d cycles apart after %s", lane, opened_at[lane] - opened_at[0],
+                       after));
+    core_reset_at = -1;
+  endtask
+
+  // test_mode changes only while no sample is in flight
+  task automatic set_test_mode(bit value);
+    for (int lane = 0; lane < LANES; lane++)
+      if (cycle - last_transfer[lane] < 12)
+        fail($sformatf("bench: test_mode changed %0d cycles after lane %0d took a sample", cycle - last_transfer[lane],
+                       lane));
+    test_mode = value;
+  endtask
+
+  // one scripted sample per lane, then until its egress is due
+  task automatic send_samples(sample_t samples[LANES]);
+    bit busy;
+    for (int lane = 0; lane < LANES; lane++) begin
+      queued_t q;
+      q.gap = 1;
+      q.s = samples[lane];
+      q.check = 0;
+      q.line = 0;
+      q.y = '{0, 0, 0, 0};
+      queue[lane].push_back(q);
+      queue_strict[lane] = 0;
+      queue_head_ready[lane] = 0;
+      source[lane] = SRC_QUEUE;
+    end
+    do begin
+      @(negedge clk);
+      busy = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (queue[lane].size() > 0) busy = 1;
+    end while (busy);
+    pause('1);
+  endtask
+
+  task automatic core_reset_pulse(longint at);
+    wait (cycle >= at);
+    @(negedge clk);
+    #0.8;
+    rst_n = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      flush_pending(lane);
+      last_out[lane] = '0;
+    end
+    #1.5;
+    rst_n = 1;
+    core_reset_at = cycle;
+  endtask
+
+  // A CLEAR of one lane, started at start_ps, with a core reset pulse pulse cycles after the
+  // start unless pulse is negative. It returns the cycle, counted from the start, at which
+  // in_ready fell.
+  task automatic clear_trial(int lane, longint start_ps, longint pulse, output longint fall);
+    longint now_ps, start;
+    now_ps = longint'($rtoi($realtime * 1000.0 + 0.5));
+    if (start_ps <= now_ps) begin
+      fail($sformatf("bench: trial due at %0d ps starts at %0d ps", start_ps, now_ps));
+      return;
+    end
+    #((start_ps - now_ps) / 1000.0);
+    start = cycle;
+    for (int other = 0; other < LANES; other++)
+      if (other == lane || pulse >= 0) expect_sweep(other, SWEEP_CYCLES, 4000);
+    if (pulse >= 0)
+      fork
+        core_reset_pulse(start + pulse);
+      join_none
+    write_reg(lane_addr(lane, CLEAR_OFFSET), 1);
+    wait_open('1);
+    fall = low_since[lane] - start;
+    if (pulse >= 0) begin
+      if (core_reset_at < 0) fail("bench: core reset pulse not applied in its trial");
+      check_opened_together($sformatf("a core reset pulse %0d cycles after the CLEARs started", pulse));
+    end
+  endtask
+
+  // In test_mode the reset port acts at once, so a core reset pulse shorter than a clk period
+  // can fall in any single cycle. For each lane, pulses are placed in each of the three cycles
+  // before in_ready falls for its CLEAR, which a first CLEAR without a pulse measures. The reset
+  // cancels the CLEAR wherever it meets it, and exactly one sweep follows. Every trial starts
+  // at the same phase of clk and pclk, so its CLEAR reaches the lane in the same cycle.
+  task automatic clear_meets_reset();
+    longint clk_ps, pclk_ps, a, b, common_ps, first_ps, trial;
+    longint fall, fell_at;
+    clk_ps = longint'($rtoi(period_ns * 1000.0 + 0.5));
+    pclk_ps = longint'($rtoi(PCLK_NS * 1000.0 + 0.5));
+    a = clk_ps;
+    b = pclk_ps;
+    while (b != 0) begin
+      longint r = a % b;
+      a = b;
+      b = r;
+    end
+    common_ps = clk_ps / a * pclk_ps;
+    if (common_ps > 20000000) begin
+      fail($sformatf("bench: clk and pclk realign only every %0d ps", common_ps));
+      return;
+    end
+
+    pause('1);
+    set_test_mode(1);
+    first_ps = (longint'($rtoi($realtime * 1000.0)) / common_ps + 1) * common_ps;
+    clear_trial(0, first_ps, -1, fell_at);
+    note($sformatf("in_ready fell %0d cycles after the CLEAR started", fell_at));
+
+    trial = 1;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int ahead = 1; ahead <= 3; ahead++) begin
+        clear_trial(lane, first_ps + trial * common_ps, fell_at - ahead, fall);
+        trial++;
+      end
+    set_test_mode(0);
+
+    // the sweeps in test_mode wrote nothing
+    for (int lane = 0; lane < LANES; lane++) clear_lane(lane);
+    wait_open('1);
+  endtask
+
   task automatic start_of_run();
     for (int lane = 0; lane < LANES; lane++) begin
       sweeps_expected[lane] = 1;
@@ -891,9 +1037,11 @@ module xpc_tb;
     wait_cycles(6);
     #1.9;
     rst_n = 1;
+    core_reset_at = cycle;
     for (int lane = 0; lane < LANES; lane++) sweep_deadline[lane] = cycle + 3000;
     wait_open('1);
-    note("lanes open after reset");
+    note($sformatf("lanes open %0d cycles after the core reset", opened_at[0] - core_reset_at));
+    check_opened_together("the first core reset");
   endtask
 
   task automatic finish_run();
@@ -1233,7 +1381,15 @@ module xpc_tb;
     end
     wait_cycles(700);
 
-    // rst_n alone
+    // lanes 1 and 3 keep an odd count of CLEARs through both resets
+    clear_lane(1);
+    clear_lane(3);
+    wait_open(4'b1010);
+    wait_cycles(300);
+
+    // rst_n alone, with a transfer in flight
+    set_enable(0, 16'hFFFF);
+    @(posedge pclk);
     @(posedge clk);
     #1.3;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1253,12 +1409,15 @@ module xpc_tb;
     apb_access(0, lane_addr(1, TEL_OFFSET), 0, data, err, waits);
     if (!err || data != 0 || waits != 0)
       fail($sformatf("telemetry read in core reset: pslverr %0d data 0x%08x after %0d waits", err, data, waits));
+    // dropped, so only the sweep after the reset follows
+    write_reg(lane_addr(2, CLEAR_OFFSET), 1);
     wait_cycles(30);
     read_reg(ADDR_STATUS, status);
     if (!status[6]) fail($sformatf("STATUS 0x%08x: core reset not shown", status));
     @(negedge clk);
     #2.2;
     rst_n = 1;
+    core_reset_at = cycle;
     note("core reset released");
     for (int lane = 0; lane < LANES; lane++) sweep_deadline[lane] = cycle + 3000;
     @(negedge clk);
@@ -1267,6 +1426,7 @@ module xpc_tb;
         fail($sformatf("lane %0d: first cycle after the core reset: ready %0b valid offered %0b",
                        lane, in_ready[lane], in_valid[lane]));
     wait_open('1);
+    check_opened_together("the core reset in mid-traffic");
     wait_cycles(10);
     read_reg(ADDR_STATUS, status);
     if (status[6]) fail($sformatf("STATUS 0x%08x: core reset still shown after reopening", status));
@@ -1303,6 +1463,10 @@ module xpc_tb;
     wait_open('1);
     for (int lane = 0; lane < LANES; lane++) ready_expected[lane] = 1;
     wait_cycles(600);
+
+    clear_meets_reset();
+    for (int lane = 0; lane < LANES; lane++) stream(lane, 6);
+    wait_cycles(200);
 
     // the lanes follow the register file again
     set_adapt(0, 2, 7, 3, 0);
@@ -1576,6 +1740,72 @@ module xpc_tb;
         fail($sformatf("lane %0d: stopped for %0d cycles, shorter than the March", lane, low_cycles[lane]));
   endtask
 
+  // With test_mode high the wrapper keeps every macro from being read or written. Two samples
+  // with the same data at two addresses that hold different words must then give the same
+  // outputs and write data, since neither reads its own address. Once test_mode is low, both
+  // addresses still hold the words from before.
+  task automatic idle_macros();
+    int pair[LANES][2];
+    sample_t samples[LANES];
+    logic [39:0] outputs[2][LANES];
+    logic [31:0] words[2][LANES][3];
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_model m = model_of(lane);
+      lane_cfg_t c = stages[lane][stages[lane].size() - 1];
+      bit apart = 0;
+      samples[lane] = make_sample(lane, 0, 0);
+      // a pair on which a read of either address would change the outputs and the power word
+      for (int step = 1; step < 256 && !apart; step += 37) begin
+        sample_t first = samples[lane], second = samples[lane];
+        update_t one, other;
+        pair[lane][0] = (16 * (lane + 2) + 5) % 256;
+        pair[lane][1] = (pair[lane][0] + step) % 256;
+        first.dwell = pair[lane][0] / 16;
+        first.chan = pair[lane][0] % 16;
+        second.dwell = pair[lane][1] / 16;
+        second.chan = pair[lane][1] % 16;
+        one = lane_update(first, m.mem[pair[lane][0]], c);
+        other = lane_update(second, m.mem[pair[lane][1]], c);
+        apart = one.y_h_re != other.y_h_re && one.next.power != other.next.power
+                && one.next.whv != other.next.whv && one.next.wvh != other.next.wvh;
+      end
+      if (!apart) fail($sformatf("bench: lane %0d: no address pair on which a macro read would show", lane));
+    end
+
+    set_test_mode(1);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_snap(lane, pair[lane][pass] / 16, pair[lane][pass] % 16);
+        samples[lane].dwell = pair[lane][pass] / 16;
+        samples[lane].chan = pair[lane][pass] % 16;
+      end
+      wait_config();
+      send_samples(samples);
+      for (int lane = 0; lane < LANES; lane++) begin
+        outputs[pass][lane] = last_out[lane][47:8];
+        for (int sel = 3; sel < 6; sel++) read_telemetry(lane, sel, words[pass][lane][sel - 3]);
+      end
+    end
+    set_test_mode(0);
+    for (int lane = 0; lane < LANES; lane++)
+      if (outputs[0][lane] != outputs[1][lane] || words[0][lane] != words[1][lane])
+        fail($sformatf("lane %0d: with test_mode high, like samples at 0x%02x and 0x%02x gave %s and %s, snapshot %08x %08x %08x and %08x %08x %08x",
+                       lane, pair[lane][0], pair[lane][1], show({outputs[0][lane], 8'h0}),
+                       show({outputs[1][lane], 8'h0}), words[0][lane][0], words[0][lane][1], words[0][lane][2],
+                       words[1][lane][0], words[1][lane][1], words[1][lane][2]));
+
+    // the scoreboard computes these from the words stored before test_mode
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        samples[lane] = make_sample(lane, pair[lane][pass] % 16, pair[lane][pass] / 16);
+      end
+      send_samples(samples);
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      for (int sel = 3; sel < 6; sel++) check_telemetry(lane, sel);
+  endtask
+
   // BIST runs first with test_mode high, where the wrapper keeps the macros idle and every
   // comparison fails. The second run starts in mid-traffic and must clear the fail bits.
   task automatic test_bist();
@@ -1593,11 +1823,13 @@ module xpc_tb;
       stream(lane, 0);
     end
     wait_cycles(300);
+    pause('1);
+    idle_macros();
 
     pause('1);
-    test_mode = 1;
+    set_test_mode(1);
     run_bist(32'h00FFFFFF);
-    test_mode = 0;
+    set_test_mode(0);
     wait_cycles(4);
     for (int lane = 0; lane < LANES; lane++) clear_lane(lane);
     wait_open('1);

@@ -32,9 +32,11 @@ package xpc_tb_model;
     bit saturated;
   } update_t;
 
+  // free: the outputs have no defined value, only the sample's presence, channel and dwell
   typedef struct {
     longint due;
     bit present;
+    bit free;
     int y_h_re, y_h_im, y_v_re, y_v_im;
     int chan, dwell;
   } egress_t;
@@ -199,9 +201,13 @@ package xpc_tb_model;
     state_t mem[256];
     state_t prior[256];
     longint last_write[256];
+    longint idle_at[256];
     bit written[256];
     int unsigned accepted, hazards, saturations;
     logic [31:0] snap[3];
+    // telemetry words that samples on idle macros left without a defined value
+    bit [5:0] unknown;
+    string fault;
     longint unsigned sig;
     int stage;
     longint switched_at;
@@ -232,7 +238,10 @@ package xpc_tb_model;
         prior[a] = mem[a];
         written[a] = 0;
         last_write[a] = 0;
+        idle_at[a] = -1000;
       end
+      unknown = '0;
+      fault = "";
       accepted = 0;
       hazards = 0;
       saturations = 0;
@@ -242,8 +251,10 @@ package xpc_tb_model;
       sig = 64'h6a09e667f3bcc908;
     endfunction
 
-    // a sample taken at edge t, which leaves after edge t + 7
-    function egress_t process(sample_t s, lane_cfg_t c, longint t);
+    // A sample taken at edge t, which leaves after edge t + 7. With idle set, test_mode keeps
+    // the macros from being read or written, so its outputs, its saturation and its write data
+    // have no defined value. Its write-back still counts for the hazard rule.
+    function egress_t process(sample_t s, lane_cfg_t c, longint t, bit idle);
       egress_t out;
       update_t u;
       int addr;
@@ -254,6 +265,7 @@ package xpc_tb_model;
       out.chan = s.chan;
       out.dwell = s.dwell;
       out.present = c.enable[s.chan];
+      out.free = 0;
       out.y_h_re = 0;
       out.y_h_im = 0;
       out.y_v_re = 0;
@@ -266,6 +278,28 @@ package xpc_tb_model;
       addr = s.dwell * 16 + s.chan;
       accepted++;
       dropped = written[addr] && (t - last_write[addr] >= 1) && (t - last_write[addr] < LOOP);
+
+      // a later read of this address could meet the undefined write data
+      if (t - idle_at[addr] <= LOOP)
+        fault = $sformatf("address 0x%02x taken again %0d cycles after a sample on idle macros", addr,
+                          t - idle_at[addr]);
+      if (idle) begin
+        out.free = 1;
+        idle_at[addr] = t;
+        if (dropped) begin
+          hazards++;
+        end else begin
+          unknown[2] = 1;
+          if (addr == c.snap_addr) unknown[5:3] = '1;
+          prior[addr] = mem[addr];
+          written[addr] = 1;
+          last_write[addr] = t;
+        end
+        mix({32'(addr), 31'(0), dropped});
+        mix(64'h1d1e);
+        return out;
+      end
+
       read = dropped ? prior[addr] : mem[addr];
       u = lane_update(s, read, c);
       out.y_h_re = u.y_h_re;
@@ -285,6 +319,7 @@ package xpc_tb_model;
           snap[0] = u.next.whv;
           snap[1] = u.next.wvh;
           snap[2] = u.next.power;
+          unknown[5:3] = '0;
         end
       end
       mix({32'(addr), 31'(0), dropped});
@@ -292,6 +327,13 @@ package xpc_tb_model;
       mix({u.next.power, 12'(0), 10'(out.y_h_re), 10'(out.y_h_im)});
       mix({44'(0), 10'(out.y_v_re), 10'(out.y_v_im)});
       return out;
+    endfunction
+
+    // the word as read, for a word that had no defined value
+    function void learn(int sel, logic [31:0] value);
+      if (sel == 2) saturations = value;
+      if (sel >= 3 && sel <= 5) snap[sel - 3] = value;
+      unknown[sel] = 0;
     endfunction
 
     function logic [31:0] telemetry(int sel);
@@ -308,7 +350,7 @@ package xpc_tb_model;
 
     function bit same_state(lane_model other);
       if (accepted != other.accepted || hazards != other.hazards
-          || saturations != other.saturations || snap != other.snap) return 0;
+          || saturations != other.saturations || snap != other.snap || unknown != other.unknown) return 0;
       foreach (mem[a])
         if (mem[a] != other.mem[a] || written[a] != other.written[a]) return 0;
       return 1;
