@@ -62,3 +62,7 @@ check_floorplan = $(PYTHON) scripts/check_floorplan.py --def $(1) --settings $(2
 # folder. The kit's cell models run without their specify blocks, and the memory's in its functional form.
 SIM_THREADS ?= 4
 simulation = $(POPPY) sim -nospecify -DFUNCTIONAL --threads $(SIM_THREADS) --top $(1) -f $(2)
+
+# A run $(3) of the testbench top $(1) with the files listed in $(2), from the project's root, that writes the
+# net activity of the instance $(4) (parted by /) to $(5) as SAIF
+activity_simulation = $(call simulation,$(1),$(2)) $(3) --activity $(5) --activity-scope $(subst /,.,$(4))
