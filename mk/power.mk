@@ -1,0 +1,119 @@
+# Standard-cell power at idle and power with macros at quarter load, each against full load, from the
+# testbench's full, quarter and idle runs on the final netlists at the typical corner
+POWER_DIR := build/checks/power
+POWER_THREADS := 4
+POWER_CORNER := typ_1p20V_25C
+POWER_BENCH := tb/xpc_tb_model.sv tb/xpc_tb.sv
+IDLE_POWER_LIMIT := 15
+QUARTER_POWER_LIMIT := 40
+# signoff's own power check asks the same share of its full run, below which the power tool's default
+# activity would stand in for too many pins
+POWER_ANNOTATED := 95
+POWER_LEFS = $(TECH_LEF) $(SC_LEF) $(lane_ADDITIONAL_LEFS)
+POWER_LIBS = $(call corner_cells,$(POWER_CORNER)) $(call corner_sram,$(POWER_CORNER))
+power_spef = $($(1)_DIR)/6_final_$(call corner_speed,$(POWER_CORNER)).spef
+
+# the flat top with each lane's netlist and parasitics, in the bench as it stands
+top_POWER_NETLISTS = $(top_DIR)/6_final.v $(lane_DIR)/6_final.v
+top_POWER_SIM_FILES = $(SIM_MODELS) $(top_POWER_NETLISTS) $(POWER_BENCH)
+top_POWER_SCOPE := xpc_tb/dut
+top_POWER_SDC := $(top_SDC_FILE)
+top_POWER_SDC_DEPS := $(top_SDC_DEPS)
+top_POWER_BLOCK_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
+top_POWER_LAYOUT = $(top_POWER_NETLISTS) $(call power_spef,top) $(call power_spef,lane)
+
+# a lane alone, as the lane's own sign-off takes it: u_lane0 of the bench with the top's RTL around it
+lane_POWER_NETLISTS = $(lane_DIR)/6_final.v
+lane_POWER_SIM_FILES = $(SIM_MODELS) $(lane_POWER_NETLISTS) $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) \
+  $(POWER_BENCH)
+lane_POWER_SCOPE := xpc_tb/dut/u_lane0
+lane_POWER_SDC := $(lane_SDC_FILE)
+lane_POWER_SDC_DEPS := $(lane_SDC_DEPS)
+lane_POWER_BLOCK_INSTANCES :=
+lane_POWER_LAYOUT = $(lane_POWER_NETLISTS) $(call power_spef,lane)
+
+power_check = $(PYTHON) scripts/power_ratio.py check $(foreach run,$(1),--workload $(run)) \
+  --idle-limit $(IDLE_POWER_LIMIT) --quarter-limit $(QUARTER_POWER_LIMIT) --annotated $(POWER_ANNOTATED)
+
+# the power check of one level: $(1) the level, $(2) the design
+define power_level
+$(1)_POWER_DIR := $(POWER_DIR)/$(2)
+$(1)_POWER_REPORTS = $$(foreach run,full quarter idle,$$(run)=$$($(1)_POWER_DIR)/$$(run))
+
+# The final netlists and parasitics are judged by content and not named as prerequisites, because their
+# rules would rebuild the layout. A missing one stops the check here.
+$$($(1)_POWER_DIR)/layout.stamp: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$($(1)_POWER_LAYOUT) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$$($(1)_POWER_DIR)/files.f: $$($(1)_POWER_DIR)/layout.stamp \
+  $$(filter-out $$($(1)_POWER_NETLISTS),$$($(1)_POWER_SIM_FILES))
+	printf '%s\n' $$($(1)_POWER_SIM_FILES) > $$@
+
+# each run's net activity, then the same on every cell pin
+$$($(1)_POWER_DIR)/%.nets.saif: $$($(1)_POWER_DIR)/files.f
+	$$(call activity_simulation,xpc_tb,$$<,+test=$$*,$$($(1)_POWER_SCOPE),$$@) > $$(@D)/$$*.sim.log 2>&1
+
+$$($(1)_POWER_DIR)/%.pins.saif: $$($(1)_POWER_DIR)/%.nets.saif scripts/power_ratio.py scripts/netlist.py
+	$$(PYTHON) scripts/power_ratio.py activity --workload $$* --saif $$< --log $$(@D)/$$*.sim.log \
+	  --scope $$($(1)_POWER_SCOPE) $$(foreach netlist,$$($(1)_POWER_NETLISTS),--netlist $$(netlist)) --top $(2) --out $$@
+
+# the top's and the blocks' parasitics without the nets that cross between them, and those nets' loads
+ifneq ($$($(1)_POWER_BLOCK_INSTANCES),)
+$(1)_POWER_SPEF := $$($(1)_POWER_DIR)/top.spef
+$(1)_POWER_BLOCKS = $$(foreach instance,$$($(1)_POWER_BLOCK_INSTANCES),$$(instance) $$($(1)_POWER_DIR)/block.spef)
+$(1)_POWER_WIRE_LOADS := $$($(1)_POWER_DIR)/wire_loads.txt
+
+$$($(1)_POWER_DIR)/wire_loads.txt: $$($(1)_POWER_DIR)/layout.stamp scripts/power_ratio.py
+	$$(PYTHON) scripts/power_ratio.py parasitics --spef $$(call power_spef,$(1)) --block-spef $$(call power_spef,lane) \
+	  $$(foreach instance,$$($(1)_POWER_BLOCK_INSTANCES),--instance $$(instance)) --out-spef $$($(1)_POWER_SPEF) \
+	  --out-block-spef $$($(1)_POWER_DIR)/block.spef --out-loads $$@ > $$(@D)/parasitics.log
+else
+$(1)_POWER_SPEF = $$(call power_spef,$(1))
+$(1)_POWER_BLOCKS :=
+$(1)_POWER_WIRE_LOADS :=
+endif
+
+$$($(1)_POWER_DIR)/%.json: $$($(1)_POWER_DIR)/%.pins.saif $$($(1)_POWER_DIR)/layout.stamp $$($(1)_POWER_WIRE_LOADS) \
+  scripts/power_ratio.tcl $$($(1)_POWER_SDC_DEPS)
+	POWER_LEFS="$$(POWER_LEFS)" POWER_LIBS="$$(POWER_LIBS)" POWER_NETLISTS="$$($(1)_POWER_NETLISTS)" \
+	  POWER_DESIGN=$(2) POWER_SDC=$$($(1)_POWER_SDC) POWER_SPEF=$$($(1)_POWER_SPEF) \
+	  POWER_BLOCK_SPEFS="$$($(1)_POWER_BLOCKS)" POWER_WIRE_LOADS="$$($(1)_POWER_WIRE_LOADS)" \
+	  POWER_ACTIVITY=$$< POWER_SCOPE=$$($(1)_POWER_SCOPE) POWER_REPORT=$$(basename $$@) \
+	  $$(OPENROAD) -no_splash -threads $$(POWER_THREADS) -exit scripts/power_ratio.tcl > $$(basename $$@).log 2>&1
+
+.SECONDARY: $$(foreach run,full quarter idle,$$($(1)_POWER_DIR)/$$(run).nets.saif $$($(1)_POWER_DIR)/$$(run).pins.saif)
+
+.PHONY: $(1)-power-ratio $(1)-power-ratio-bad
+$(1)-power-ratio: $$(foreach run,full quarter idle,$$($(1)_POWER_DIR)/$$(run).json)
+	$$(call power_check,$$($(1)_POWER_REPORTS)) | tee $$($(1)_POWER_DIR)/power_ratio.log
+
+# The check must refuse the full run's activity given as idle, where the pipeline still toggles, and an
+# activity file whose names are not the netlist's. Both pass through the same power run as the workloads.
+$$($(1)_POWER_DIR)/idle_bad.pins.saif: $$($(1)_POWER_DIR)/full.pins.saif
+	cp $$< $$@
+
+$$($(1)_POWER_DIR)/quarter_bad.pins.saif: $$(POWER_FOREIGN_CASE)
+	mkdir -p $$(@D) && cp $$< $$@
+
+$(1)-power-ratio-bad: $$(foreach run,full quarter_bad idle_bad,$$($(1)_POWER_DIR)/$$(run).json)
+	$$(call refused,$$(call power_check,full=$$($(1)_POWER_DIR)/full quarter=$$($(1)_POWER_DIR)/quarter_bad \
+	  idle=$$($(1)_POWER_DIR)/idle_bad),$$($(1)_POWER_DIR)/power_ratio_bad.log,$$(POWER_BAD_FINDINGS))
+	$$(call refused,$$(PYTHON) scripts/power_ratio.py activity --workload cut --saif $$(POWER_CUT_CASE) \
+	  --scope $$($(1)_POWER_SCOPE) $$(foreach netlist,$$($(1)_POWER_NETLISTS),--netlist $$(netlist)) --top $(2) \
+	  --out $$($(1)_POWER_DIR)/cut.pins.saif,$$($(1)_POWER_DIR)/power_cut_bad.log,$$(POWER_CUT_FINDINGS))
+	@echo "the power check refuses the bad cases"
+endef
+
+POWER_FOREIGN_CASE := tests/cases/xpc_power_foreign.saif
+POWER_CUT_CASE := tests/cases/xpc_power_cut.saif
+POWER_BAD_FINDINGS := "FAIL quarter activity:" "FAIL idle ratio:" "FAIL quarter ratio:" "PASS full activity:"
+POWER_CUT_FINDINGS := "FAIL cut activity:"
+
+$(eval $(call power_level,top,xpc_top))
+$(eval $(call power_level,lane,xpc_lane))
+
+.PHONY: power-ratio power-ratio-bad
+power-ratio: top-power-ratio
+power-ratio-bad: top-power-ratio-bad
