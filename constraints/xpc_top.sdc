@@ -64,8 +64,8 @@ set_input_delay {*}$apb_outside -min 0.0 -add_delay [get_ports scan_en]
 
 # resets
 # rst_n is asserted asynchronously and released through the synchronizers of the top and of each lane,
-# so it is bounded to the lane's outside share of the clk period rather than timed against clk
-set_max_delay -ignore_clock_latency 4.5 -from [get_ports rst_n]
+# so it is bounded rather than timed against clk
+set_max_delay -ignore_clock_latency $core_reset_bound -from [get_ports rst_n]
 # removal of the raw core reset is not checked, because the synchronizers release it on clk
 set_false_path -hold -from [get_ports rst_n]
 # presetn reaches only the pclk domain through its own synchronizer, so it gets the apb ports' budget
