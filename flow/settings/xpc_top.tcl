@@ -82,7 +82,10 @@ set ::env(CTS_BRANCH_BUFFER) sg13g2_buf_16
 set ::env(CTS_DELAY_BUFFER) sg13g2_buf_2
 set ::env(CTS_BALANCE_TOLERANCE) 0.1
 set ::env(CTS_SETUP_MARGIN) 0.2
-set ::env(HOLD_SLACK_MARGIN) 0.1
+# The port budgets count from the mean arrival over every clk register, the lanes' included, and the top's
+# own registers come up to 0.15 ns after it. The lanes' views do not show that, so flat timing read
+# hold on the ingress and scan inputs at +0.005 and -0.031 ns with a margin of 0.1.
+set ::env(HOLD_SLACK_MARGIN) 0.2
 set ::env(HOLD_DELAY_CELLS) {sg13g2_dlygate4sd*}
 set ::env(SHIFT_SDC_FILE) constraints/xpc_top_shift.sdc
 
