@@ -345,3 +345,16 @@ lane-gating-bad:
 
 # own checks of the routed design
 include $(wildcard mk/*.mk)
+
+# The whole sign-off from a clean checkout: both levels to GDS, the sign-off command on each level, the lane
+# first because the top reads its run, then the own checks on the final netlists. Every part runs, and the
+# target fails at the end if any of them failed.
+OWN_CHECKS := lane-scan top-scan lane-xprop top-xprop lane-gating top-gating flat-timing clock-insertion \
+  power-ratio lane-utilization top-utilization
+.PHONY: signoff
+signoff: lane-route lane-views top-route top-picture
+	status=0; \
+	$(SIGNOFF) run $(lane_SIGNOFF) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run $(top_SIGNOFF) -j $(THREADS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) LANE_NETLIST=$(lane_DIR)/6_final.v TOP_NETLIST=$(top_DIR)/6_final.v || status=1; \
+	exit $$status
