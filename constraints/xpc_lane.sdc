@@ -46,7 +46,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {bist_idle bist_fail*}]
 
 # reset
 # rst_n is asserted asynchronously and released through the lane's own synchronizer, so it is bounded
-# to the lane's inside share of the period rather than timed against clk.
-set_max_delay -ignore_clock_latency 2.6 -from [get_ports rst_n]
+# to the lane's inside share of its bound rather than timed against clk.
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
 # removal of the raw reset is not checked, because the synchronizer releases it on clk
 set_false_path -hold -from [get_ports rst_n]

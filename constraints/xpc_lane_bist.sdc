@@ -1,4 +1,6 @@
 set clk_period 7.14
+# the lane's inside share of the core reset's bound
+set reset_bound 2.6
 
 # memory test mode, with the test controls held
 set_case_analysis 0 [get_ports test_mode]

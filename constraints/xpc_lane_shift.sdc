@@ -1,4 +1,7 @@
 set clk_period 50.0
+# In scan test rst_n drives every flop's reset straight and the tester holds it inactive, so the lane
+# takes half of the top's 10 ns bound.
+set reset_bound 5.0
 
 # scan test, with resets taken straight from rst_n
 set_case_analysis 1 [get_ports test_mode]
