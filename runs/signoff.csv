@@ -1,0 +1,15 @@
+name,figure,value
+xpc_lane,bench_throughput_msps,560.2
+xpc_lane,cell_area_um2,354367
+xpc_lane,core_area_um2,1.16705e+06
+xpc_lane,die_area_um2,1.20021e+06
+xpc_lane,excepted_endpoints,792
+xpc_lane,exceptions,9
+xpc_lane,hold_slack_ns,0.055275
+xpc_lane,max_delays_ns,7.6
+xpc_lane,period_ns,7.14
+xpc_lane,power_mw,48.5115
+xpc_lane,setup_slack_ns,0.285851
+xpc_lane,synth_cells,19869
+xpc_lane,timed_endpoints,18160
+xpc_lane,wire_length_um,1.21656e+06
