@@ -249,7 +249,8 @@ top_PLACE_SCRIPTS := $(PLACE_SCRIPTS) flow/top_regions.tcl
 $(eval $(call level,top,xpc_top))
 
 # checks of every landing: the model's tests, the function checks of both levels on the RTL, the lane's
-# flow through placement with its proof and floorplan check, and both levels' constraints on their layouts
+# flow through placement with its proof and floorplan check, then through its hand-off views, which the
+# top's early run reads at every corner, and both levels' constraints on their layouts
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: model-test lane-function top-function ci
@@ -262,7 +263,7 @@ lane-function:
 top-function:
 	$(SIGNOFF) run $(top_SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/xpc_top.function -j $(THREADS)
 
-ci: model-test lane-function top-function lane-place lane-eq lane-check lane-check-bad lane-early top-place top-check top-early
+ci: model-test lane-function top-function lane-place lane-eq lane-check lane-check-bad lane-early lane-views top-place top-check top-early
 
 # own checks of a placed netlist: the scan shift through every chain, the control outputs from all-X through
 # the resets, and the share of flops behind clock gates
