@@ -79,3 +79,33 @@ placement tool's design area, macros and lanes included.
      - not run
      - not run
      - 1,973 cells, 4,897,909 um2, 57%
+   * - first routed lane and top, whole sign-off (``routed_signoff``)
+     - ``ca5f0ca``
+     - lane, top
+     - GDS, sign-off
+     - lane -0.429 (sign-off), top -9.79 (shift)
+     - 
+     - met
+     - 
+     - 0
+     - lane 19,984 cells; top IR 1.07%
+   * - routed lane after the fixes (``routed_signoff``)
+     - ``8670f53``
+     - lane
+     - GDS, whole sign-off: PASS
+     - +0.286 (sign-off)
+     - 0
+     - +0.055
+     - 27, cleared by the router
+     - 0
+     - 354,367 um2, 55.1%
+   * - routed top after the fixes (``routed_signoff``)
+     - ``8670f53``
+     - top
+     - GDS, whole sign-off: PASS
+     - +0.492 (sign-off)
+     - 0
+     - +0.101
+     - 2, cleared by the router
+     - 0
+     - 111,279 um2 of cells, 57.1% with the lanes

@@ -10,32 +10,41 @@ state in three two-port 256x32 SRAMs; the top holds the ingress and egress
 registers, the APB register file, the clock-domain crossings and the memory
 BIST for all twelve macros.
 
-![Placed lane: w_hv at the north edge, the weight channel, w_vh and the power macro back to back, the south area and the east column](doc/figures/xpc_lane_placed.png)
+![Routed lane: w_hv at the north edge, the weight channel, w_vh and the power macro back to back, the logic in the south area and the east column](doc/figures/xpc_lane.png)
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size on
-their floorplans; the lane's back end (clock tree, routing, GDS) is in
-progress and no whole sign-off run has passed. Figures below come from commit
-`b6af26a` and the runs named in `runs/runs.rst`.
+Both levels are routed to GDS and signed off: the whole `signoff run` of the
+lane and then of the top each ends in `SIGNOFF PASS` (records in
+`runs/routed_signoff.rst` and `runs/signoff.csv`). The RTL is frozen at
+commit `ed03f1c`: from there on an RTL change needs a reason from a report,
+a review or a failing test. Figures below come from the layouts of commit
+`8670f53` and the runs named in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput per polarization | at least 560 MS/s | 560.2 MS/s | bench `+test=full` on RTL |
-| Lane cells, first synthesis | about 19,000 | 19,984 (WEIGHT_BITS 12) | `make lane-synth` |
-| Top cells, first synthesis | about 11,000 | 1,973 | `make top-synth` |
+| Lane cells, synthesis | about 19,000 | 19,869 (WEIGHT_BITS 12) | lane sign-off, `size` |
+| Top cells, synthesis | about 11,000 | 1,963; the top holds only the registers, crossings, register file and BIST that the plan lists | top sign-off, `size` |
 | State loop W - R | at most 12 cycles | 9 (RTL assertion, bench `+test=hazard`) | bench |
-| Lane placed setup, slow corner, OCV, 0.2 ns uncertainty | WNS at least -0.36 ns | +0.387 ns, TNS 0 | `make lane-place` |
-| Top placed setup, on the lane's views | WNS at least -0.36 ns | +0.619 ns, TNS 0 | `make top-place` |
-| Lane utilization | 52% | 53% | `make lane-check` |
-| Top utilization counting lanes | 56% | 57% | `make top-check` |
-| Flops behind clock gates | at least 90% | lane 2,275 of 2,277 and top 1,033 of 1,109 registers at synthesis | synthesis reports |
-| Clock insertion and skew | 5.1 ns, 0.7 ns | not measured yet | |
-| Idle power, quarter-load power | 15%, 40% of full load | not measured yet | |
-| Static IR drop | 2% at 1.25 times full load | not measured yet | |
-| Memory BIST on all twelve macros | passes on the final netlist | passes on RTL (bench `+test=bist`) | bench |
+| Setup and hold, every mode, slow and fast corners | no negative slack | lane setup +0.286 ns, hold +0.055 ns; top +0.492 ns, +0.101 ns | sign-off, `slack` |
+| Flat setup and hold across the hierarchy | no negative slack | func setup +0.137 ns (slow), hold +0.047 ns (fast); shift and bist pass | `make flat-timing` |
+| Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 2.741 ns, 0.208 ns (0.69 ns to each lane's pin, 2.05 ns inside) | `make clock-insertion` |
+| Idle standard-cell power | at most 15% of full load | 6.2% (8.62 of 138.2 mW) | `make power-ratio` |
+| Quarter-load power with macros | at most 40% of full load | 21.7% (44.7 of 206.2 mW) | `make power-ratio` |
+| Static IR drop at full load | lane 0.6%, top 1.0% | lane 0.051% over its supply pins, top 0.735% from the five taps of each rail with 48.5 mW in each lane | sign-off, `ir` |
+| Full-load power | | 203.3 mW at the typical corner, lanes included | top sign-off, `power` |
+| Flops behind clock gates | at least 90% | lane 99.1%, top 93.2% | `make lane-gating top-gating` |
+| Lane utilization | 52% | 53.1% placed, 55.1% final | `make lane-utilization` |
+| Top utilization counting lanes | 56% | 56.9% placed, 57.1% final | `make top-utilization` |
+| Scan shift through every chain | every bit intact | 4 lane chains, 18 top chains pass | `make lane-scan top-scan` |
+| Control outputs after reset, four-state | none unknown | none | `make lane-xprop top-xprop` |
+| Memory BIST on all twelve macros | passes | passes on RTL and on both netlists | bench `+test=bist`, `gatesim` |
 
-Open items stand in `signoff/pending` and `tb/pending` with their figures.
+Figures from the power and flat timing scripts are the project's own checks,
+not the sign-off command's; `doc/verification.rst` says what each leaves out.
+`signoff/pending` holds no sign-off item. Its one row notes that the locked
+cell counts are twice the requirements' figures.
 
 ## Layout of the repository
 
@@ -61,9 +70,15 @@ sign-off. The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants` at
-both levels, the lane's flow through placement with the proof of the placed
-netlist against the RTL, the floorplan checks (including a bad case that must
-fail) and `signoff run --early` on both placed levels. `make lane-place` and
-`make top-place` build each level's layout; stages are redone only when their
-inputs' content changes.
+It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
+at both levels, the lane's flow through placement with the proof of the
+placed netlist against the RTL, the floorplan checks (including a bad case
+that must fail), the lane's hand-off views and `signoff run --early` on both
+placed levels. `make lane-route` and `make top-route` build each level's
+layout to GDS, and `make lane-views` the lane's LEF, Liberty for each corner,
+netlist, SPEF and SDC; stages are redone only when their inputs' content
+changes. `make signoff` rebuilds both levels from a clean checkout, runs the
+sign-off command on the lane and then the top, and then the own checks on the
+final netlists: scan shift, four-state reset, clock gating, flat timing, clock
+insertion, power ratios and utilization. The tools and the step each runs are
+listed in `tools/README.rst`.
