@@ -24,15 +24,18 @@ named in the tool notes (``tools/README.rst``).
    * - placed database and DEF
      - ``make lane-place``
      - ``make top-place``
-   * - LEF abstract and Liberty per corner (slow, typical, fast)
-     - ``make top-views``, from the lane's own database, one corner a session
+   * - routed database, GDS, netlist, SPEF per corner, SDC
+     - ``make lane-route``
+     - ``make top-route``
+   * - LEF abstract, Liberty per corner (slow, typical, fast), netlist, SPEF,
+       SDC of the routed layout
+     - ``make lane-views``, one corner a session
      - 
-   * - routed database, GDS, SPEF, SDC
-     - the stages after placement
-     - the stages after placement
 
-The runs table (``runs/runs.rst``) says which of these have been built and
-which commit they come from.
+The top's timing reads the lane's views, so ``make top-route`` builds the lane
+first. ``make signoff`` builds both levels and runs the sign-off command and
+the own checks. The runs table (``runs/runs.rst``) says which commit each
+result comes from.
 
 Clocks
 ------
@@ -43,6 +46,9 @@ centre. The top's tree then reaches the four lane clock pins, which sit at the
 centre of each lane's pin edge, so the four branches mirror each other.
 Insertion is budgeted at 2.3 ns from the ``clk`` port to a lane pin and 2.3 ns
 inside a lane at the slow corner, within the specification's 5.1 ns. The
+routed layout takes 0.69 ns to each lane pin and 2.05 ns inside, 2.74 ns in
+all, with a spread of 0.21 ns over every ``clk`` register and SRAM clock pin
+(``make clock-insertion``). The
 neighbours exchange data system-synchronously, so their own insertion must
 match the block's mean arrival, which the port budgets count from.
 
