@@ -106,3 +106,9 @@ and 0.665% (VDD) against 1.0%, and 203.3 mW at full load; both rest on the
 lanes' own power of 48.51 mW each, as the lane's sign-off run gave it. The
 lane reads 0.051% against 0.6%, fed over its supply pins. DRC ran with the
 kit's decks in full (1,391 s at the top); density was not checked.
+
+``make signoff`` in a fresh clone of commit ``6d330aa`` rebuilt both levels
+from the RTL to GDS, ran the sign-off command on the lane and then the top
+(``SIGNOFF PASS`` at both, with the lane's figures equal to those recorded in
+``runs/signoff.csv``) and every own check on the final netlists, in 37 minutes
+at 8 threads, with the figures above.
