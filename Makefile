@@ -277,7 +277,7 @@ simulation_args = $(foreach model,$(SIM_MODELS),--model $(model)) --out $(1) --s
 
 # shift with test_mode and scan_en high and the resets released, both clocks at the shift period
 lane_SCAN := --chains 4 --clock clk --hold test_mode=1 --hold scan_en=1 --hold rst_n=1
-top_SCAN := --chains 18 --clock clk --clock pclk --hold test_mode=1 --hold scan_en=1 --hold rst_n=1 --hold presetn=1
+top_SCAN := --chains 19 --clock clk --clock pclk --hold test_mode=1 --hold scan_en=1 --hold rst_n=1 --hold presetn=1
 scan_shift = $(PYTHON) scripts/scan_shift.py $(call netlist_args,$(1)) $(2) $(call simulation_args,$(3))
 
 # mission mode at the func periods, every other input at 0

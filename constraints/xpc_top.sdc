@@ -43,11 +43,11 @@ set_input_delay {*}$apb_outside -min 0.0 $apb_in
 set_output_delay {*}$apb_outside -max 9.0 $apb_out
 set_output_delay {*}$apb_outside -min 0.0 $apb_out
 
-# scan, with a fifth of the period for the tester: chains 0 to 15 pass through the lanes and 16 through
+# scan, with a fifth of the period for the tester: chains 0 to 15 pass through the lanes, 16 and 18 through
 # the top on clk, chain 17 shifts on pclk
 set clk_scan [expr {0.2 * $clk_period}]
 set pclk_scan [expr {0.2 * $pclk_period}]
-for {set chain 0} {$chain < 17} {incr chain} {
+foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 18} {
   set_input_delay {*}$core_outside -max $clk_scan [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$core_outside -min 0.0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$core_outside -max $clk_scan [get_ports "scan_out\[$chain\]"]

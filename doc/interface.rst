@@ -121,13 +121,13 @@ Top ports
      - scan shift enable
    * - ``scan_in``
      - in
-     - 18
+     - 19
      - shift
      - chains ``4i`` to ``4i+3`` enter lane ``i`` as its chains 0 to 3; 16
-       is the top's ``clk`` chain and 17 its ``pclk`` chain
+       and 18 are the top's ``clk`` chains and 17 its ``pclk`` chain
    * - ``scan_out``
      - out
-     - 18
+     - 19
      - shift
      - chain outputs, in the same order
 

@@ -77,8 +77,8 @@ module xpc_tb;
 
   logic test_mode = 0;
   logic scan_en = 0;
-  logic [17:0] scan_in = 0;
-  logic [17:0] scan_out;
+  logic [18:0] scan_in = 0;
+  logic [18:0] scan_out;
 
   xpc_top dut (
     .clk(clk), .rst_n(rst_n), .pclk(pclk), .presetn(presetn),

@@ -58,7 +58,7 @@ set ::env(GPL_ROUTABILITY_DRIVEN) 1
 
 # scan
 # chains of each clock domain, by their scan_in and scan_out bits; bits 0 to 15 pass through the lanes
-set ::env(DFT_CHAINS) {clk {16} pclk {17}}
+set ::env(DFT_CHAINS) {clk {16 18} pclk {17}}
 
 # repair
 set ::env(TNS_END_PERCENT) 100

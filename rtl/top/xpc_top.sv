@@ -83,8 +83,8 @@ module xpc_top (
 
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [17:0] scan_in,
-  output logic [17:0] scan_out
+  input  logic [18:0] scan_in,
+  output logic [18:0] scan_out
 );
 
   logic             rst_core_n;
@@ -519,7 +519,7 @@ module xpc_top (
     .bist_fail     (bist_fail[3])
   );
 
-  assign scan_out[17:16] = 2'b00;
+  assign scan_out[18:16] = 3'b000;
 
   // register file
   xpc_regfile u_regfile (
