@@ -49,8 +49,8 @@ lane_corner_libs = $(call corner_sram,$(1))
 lane_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 lane_ASYNC_INPUTS := rst_n
 
-FLOORPLAN_SCRIPTS := flow/load.tcl flow/floorplan.tcl flow/tracks.tcl flow/place_macros_pins.py flow/power_grid.tcl \
-  flow/scan_swap.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS := flow/load.tcl flow/floorplan.tcl flow/tracks.tcl flow/place_macros_pins.py flow/pin_table.py \
+  flow/settings/xpc_lane_pins.txt flow/power_grid.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/load.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/repair.tcl flow/buffer_tree.tcl \
   flow/detail_place.tcl
 
@@ -206,7 +206,7 @@ $(eval $(call level,lane,xpc_lane))
 # the floorplan check must refuse a layout that misses its targets: this passes only where it fails
 LANE_BAD_CASE := tests/cases/xpc_lane_bad.def
 LANE_BAD_FINDINGS := utilization "keep-out u_mem_pow.u_macro u_mem_wvh.u_macro" "orientation w_vh" \
-  "pins south" "ingress west" "scan chain 1" "scan stitched" "tracks Metal3"
+  "pins south" "ingress west" "scan chain 1" "scan stitched" "tracks Metal3" "outline frozen" "pins frozen"
 .PHONY: lane-check-bad
 lane-check-bad:
 	@mkdir -p $(lane_DIR)
@@ -242,8 +242,8 @@ top_EQ_CLOCKS := clk pclk
 top_FLOORPLAN_TCL := flow/top_floorplan.tcl
 top_MACROS_PINS := flow/place_lanes_pins.py
 top_CTS_TCL := flow/top_cts.tcl
-top_FLOORPLAN_SCRIPTS := flow/load.tcl flow/top_floorplan.tcl flow/tracks.tcl flow/place_lanes_pins.py \
-  flow/power_grid.tcl flow/scan_swap.tcl flow/top_pdn.tcl
+top_FLOORPLAN_SCRIPTS := flow/load.tcl flow/top_floorplan.tcl flow/tracks.tcl flow/place_lanes_pins.py flow/pin_table.py \
+  flow/settings/xpc_top_pins.txt flow/power_grid.tcl flow/scan_swap.tcl flow/top_pdn.tcl
 top_PLACE_SCRIPTS := $(PLACE_SCRIPTS) flow/top_regions.tcl
 
 $(eval $(call level,top,xpc_top))

@@ -7,6 +7,9 @@ from collections import Counter
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pin_table import place_from_table  # noqa: E402
+
 
 def read_settings(path):
     settings = {}
@@ -155,88 +158,90 @@ for box in (spine_box, channel_box):
     odb.dbBlockage_create(block, *box).setSoft()
 
 # pins
-horizontal = db_tech.findLayer(settings["IO_PLACER_H"])
-vertical = db_tech.findLayer(settings["IO_PLACER_V"])
-least_distance = microns(re.search(r"-min_distance\s+(\S+)", settings["PLACE_PINS_ARGS"])[1])
-signals = {b.getName(): b for b in block.getBTerms() if b.getSigType() not in ("POWER", "GROUND")}
-placed = set()
+def place_by_rules():
+    horizontal = db_tech.findLayer(settings["IO_PLACER_H"])
+    vertical = db_tech.findLayer(settings["IO_PLACER_V"])
+    least_distance = microns(re.search(r"-min_distance\s+(\S+)", settings["PLACE_PINS_ARGS"])[1])
+    signals = {b.getName(): b for b in block.getBTerms() if b.getSigType() not in ("POWER", "GROUND")}
+    placed = set()
+
+    def matching(pattern):
+        names = sorted((n for n in signals if n not in placed and fnmatch.fnmatchcase(n, pattern)), key=natural_key)
+        if not names:
+            fail(f"no port is left for {pattern}")
+        placed.update(names)
+        return [signals[n] for n in names]
+
+    def pin_shape(layer):
+        length = max(microns(1.0), -(-layer.getArea() * dbu * dbu // layer.getWidth()) if layer.getArea() else 0)
+        return layer.getWidth(), length
+
+    def place_pin(bterm, layer, edge, at):
+        width, length = pin_shape(layer)
+        for bpin in bterm.getBPins():
+            odb.dbBPin.destroy(bpin)
+        bpin = odb.dbBPin.create(bterm)
+        if edge == "west":
+            shape = (die.xMin(), at - width // 2, die.xMin() + length, at + width // 2)
+        elif edge == "east":
+            shape = (die.xMax() - length, at - width // 2, die.xMax(), at + width // 2)
+        else:
+            shape = (at - width // 2, die.yMin(), at + width // 2, die.yMin() + length)
+        odb.dbBox.create(bpin, layer, *shape)
+        bpin.setPlacementStatus("FIRM")
+
+    def place_row(bterms, layer, edge, low, high, centre):
+        """The pins in a row along an edge, centred on centre and kept within low and high."""
+        track = layer.getPitchY() if edge in ("west", "east") else layer.getPitchX()
+        track = track or layer.getPitch()
+        pitch = snap_up(least_distance, 0, track)
+        first = snap_down(centre - (len(bterms) - 1) * pitch // 2, 0, track)
+        last = first + (len(bterms) - 1) * pitch
+        if first < low or last > high:
+            fail(f"{len(bterms)} pins from {bterms[0].getName()} do not fit the {edge} edge between "
+                 f"{low / dbu:.1f} and {high / dbu:.1f} um")
+        for index, bterm in enumerate(bterms):
+            place_pin(bterm, layer, edge, first + index * pitch)
+        return first, last
+
+    # the west and east edges: each lane's group level with its lane, and of two groups in one row
+    # the far lane's nearer the spine
+    for edge, key in (("west", "IO_WEST_GROUPS"), ("east", "IO_EAST_GROUPS")):
+        words = settings[key].split()
+        groups = list(zip(words[0::2], words[1::2]))
+        for row in ("north", "south"):
+            in_row = [(lane, pattern) for lane, pattern in groups if lanes[lane].getBBox().yMin() == rows[row]]
+            in_row.sort(key=lambda group: abs(lanes[group[0]].getBBox().xMin() - columns[edge]))
+            if row == "north":
+                in_row.reverse()
+            low, high = rows[row], rows[row] + lane_height
+            slot = (high - low) // max(len(in_row), 1)
+            for index, (lane, pattern) in enumerate(in_row):
+                bterms = matching(pattern)
+                first, last = place_row(bterms, horizontal, edge, low + index * slot, low + (index + 1) * slot,
+                                        low + index * slot + slot // 2)
+                print(f"{len(bterms)} pins {pattern} on the {edge} edge from {first / dbu:.2f} to {last / dbu:.2f} um, "
+                      f"level with {lane}")
+
+    # the south edge: control, test and apb pins below the west zone, the clock under the channel
+    bterms = [b for pattern in settings["IO_SOUTH_WEST_PINS"].split() for b in matching(pattern)]
+    first, last = place_row(bterms, vertical, "south", core.xMin(), west, (core.xMin() + west) // 2)
+    print(f"{len(bterms)} pins on the south edge below the west zone, from {first / dbu:.2f} to {last / dbu:.2f} um")
+    for pattern in settings["IO_SOUTH_CENTRE_PINS"].split():
+        for bterm in matching(pattern):
+            track = vertical.getPitchX() or vertical.getPitch()
+            at = snap_down((west + lane_width + east) // 2, 0, track)
+            place_pin(bterm, vertical, "south", at)
+            print(f"{bterm.getName()} on the south edge at {at / dbu:.2f} um, under the channel")
+
+    missing = sorted(set(signals) - placed, key=natural_key)
+    if missing:
+        fail(f"the pin settings leave out {missing}")
 
 
-def matching(pattern):
-    names = sorted((n for n in signals if n not in placed and fnmatch.fnmatchcase(n, pattern)), key=natural_key)
-    if not names:
-        fail(f"no port is left for {pattern}")
-    placed.update(names)
-    return [signals[n] for n in names]
-
-
-def pin_shape(layer):
-    length = max(microns(1.0), -(-layer.getArea() * dbu * dbu // layer.getWidth()) if layer.getArea() else 0)
-    return layer.getWidth(), length
-
-
-def place_pin(bterm, layer, edge, at):
-    width, length = pin_shape(layer)
-    for bpin in bterm.getBPins():
-        odb.dbBPin.destroy(bpin)
-    bpin = odb.dbBPin.create(bterm)
-    if edge == "west":
-        shape = (die.xMin(), at - width // 2, die.xMin() + length, at + width // 2)
-    elif edge == "east":
-        shape = (die.xMax() - length, at - width // 2, die.xMax(), at + width // 2)
-    else:
-        shape = (at - width // 2, die.yMin(), at + width // 2, die.yMin() + length)
-    odb.dbBox.create(bpin, layer, *shape)
-    bpin.setPlacementStatus("FIRM")
-
-
-def place_row(bterms, layer, edge, low, high, centre):
-    """The pins in a row along an edge, centred on centre and kept within low and high."""
-    track = layer.getPitchY() if edge in ("west", "east") else layer.getPitchX()
-    track = track or layer.getPitch()
-    pitch = snap_up(least_distance, 0, track)
-    first = snap_down(centre - (len(bterms) - 1) * pitch // 2, 0, track)
-    last = first + (len(bterms) - 1) * pitch
-    if first < low or last > high:
-        fail(f"{len(bterms)} pins from {bterms[0].getName()} do not fit the {edge} edge between "
-             f"{low / dbu:.1f} and {high / dbu:.1f} um")
-    for index, bterm in enumerate(bterms):
-        place_pin(bterm, layer, edge, first + index * pitch)
-    return first, last
-
-
-# the west and east edges: each lane's group level with its lane, and of two groups in one row
-# the far lane's nearer the spine
-for edge, key in (("west", "IO_WEST_GROUPS"), ("east", "IO_EAST_GROUPS")):
-    words = settings[key].split()
-    groups = list(zip(words[0::2], words[1::2]))
-    for row in ("north", "south"):
-        in_row = [(lane, pattern) for lane, pattern in groups if lanes[lane].getBBox().yMin() == rows[row]]
-        in_row.sort(key=lambda group: abs(lanes[group[0]].getBBox().xMin() - columns[edge]))
-        if row == "north":
-            in_row.reverse()
-        low, high = rows[row], rows[row] + lane_height
-        slot = (high - low) // max(len(in_row), 1)
-        for index, (lane, pattern) in enumerate(in_row):
-            bterms = matching(pattern)
-            first, last = place_row(bterms, horizontal, edge, low + index * slot, low + (index + 1) * slot,
-                                    low + index * slot + slot // 2)
-            print(f"{len(bterms)} pins {pattern} on the {edge} edge from {first / dbu:.2f} to {last / dbu:.2f} um, "
-                  f"level with {lane}")
-
-# the south edge: control, test and apb pins below the west zone, the clock under the channel
-bterms = [b for pattern in settings["IO_SOUTH_WEST_PINS"].split() for b in matching(pattern)]
-first, last = place_row(bterms, vertical, "south", core.xMin(), west, (core.xMin() + west) // 2)
-print(f"{len(bterms)} pins on the south edge below the west zone, from {first / dbu:.2f} to {last / dbu:.2f} um")
-for pattern in settings["IO_SOUTH_CENTRE_PINS"].split():
-    for bterm in matching(pattern):
-        track = vertical.getPitchX() or vertical.getPitch()
-        at = snap_down((west + lane_width + east) // 2, 0, track)
-        place_pin(bterm, vertical, "south", at)
-        print(f"{bterm.getName()} on the south edge at {at / dbu:.2f} um, under the channel")
-
-missing = sorted(set(signals) - placed, key=natural_key)
-if missing:
-    fail(f"the pin settings leave out {missing}")
+if "PIN_TABLE" in settings:
+    place_from_table(block, settings["PIN_TABLE"])
+else:
+    place_by_rules()
 
 design.writeDef(f"{stage_dir}/2_2_macros_pins.def")

@@ -6,6 +6,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pin_table import place_from_table  # noqa: E402
+
 
 def read_settings(path):
     settings = {}
@@ -143,41 +146,46 @@ if east_column < halo_x:
     fail("no east column beside the macros")
 
 # pins: all on the south edge in the order of IO_SOUTH_PINS, the clock at the centre
-layer = tech.getDB().getTech().findLayer(settings["IO_PLACER_V"])
-track_pitch = layer.getPitchX() or layer.getPitch()
-pitch = snap_up(round(float(re.search(r"-min_distance\s+(\S+)", settings["PLACE_PINS_ARGS"])[1]) * dbu), 0, track_pitch)
-width = layer.getWidth()
-length = max(round(1.0 * dbu), -(-layer.getArea() * dbu * dbu // width) if layer.getArea() else 0)
+def place_by_rules():
+    layer = tech.getDB().getTech().findLayer(settings["IO_PLACER_V"])
+    track_pitch = layer.getPitchX() or layer.getPitch()
+    pitch = snap_up(round(float(re.search(r"-min_distance\s+(\S+)", settings["PLACE_PINS_ARGS"])[1]) * dbu), 0, track_pitch)
+    width = layer.getWidth()
+    length = max(round(1.0 * dbu), -(-layer.getArea() * dbu * dbu // width) if layer.getArea() else 0)
 
-signals = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
+    signals = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
+
+    def is_clock(bterm):
+        return any(re.search(r"CLK$", iterm.getMTerm().getName()) for iterm in bterm.getNet().getITerms())
+
+    order = []
+    for pattern in settings["IO_SOUTH_PINS"].split():
+        group = sorted((b for b in signals if b not in order and fnmatch.fnmatchcase(b.getName(), pattern)),
+                       key=lambda b: natural_key(b.getName()))
+        order.extend(group)
+    missing = [b.getName() for b in signals if b not in order]
+    if missing:
+        fail(f"IO_SOUTH_PINS leaves out {missing}")
+    clocks = [b for b in order if is_clock(b)]
+    if len(clocks) != 1:
+        fail(f"expected one clock port, found {[b.getName() for b in clocks]}")
+    centre = order.index(clocks[0])
+    middle = snap_down((core.xMin() + core.xMax()) // 2, 0, track_pitch)
+    for index, bterm in enumerate(order):
+        x = middle + (index - centre) * pitch
+        if x - width // 2 < core.xMin() or x + width // 2 > core.xMax():
+            fail(f"{len(order)} pins at {pitch / dbu} um do not fit the south edge")
+        for bpin in bterm.getBPins():
+            odb.dbBPin.destroy(bpin)
+        bpin = odb.dbBPin.create(bterm)
+        odb.dbBox.create(bpin, layer, x - width // 2, die.yMin(), x + width // 2, die.yMin() + length)
+        bpin.setPlacementStatus("FIRM")
+    print(f"{len(order)} pins on {layer.getName()}, {pitch / dbu} um apart, {clocks[0].getName()} at {middle / dbu} um")
 
 
-def is_clock(bterm):
-    return any(re.search(r"CLK$", iterm.getMTerm().getName()) for iterm in bterm.getNet().getITerms())
-
-
-order = []
-for pattern in settings["IO_SOUTH_PINS"].split():
-    group = sorted((b for b in signals if b not in order and fnmatch.fnmatchcase(b.getName(), pattern)),
-                   key=lambda b: natural_key(b.getName()))
-    order.extend(group)
-missing = [b.getName() for b in signals if b not in order]
-if missing:
-    fail(f"IO_SOUTH_PINS leaves out {missing}")
-clocks = [b for b in order if is_clock(b)]
-if len(clocks) != 1:
-    fail(f"expected one clock port, found {[b.getName() for b in clocks]}")
-centre = order.index(clocks[0])
-middle = snap_down((core.xMin() + core.xMax()) // 2, 0, track_pitch)
-for index, bterm in enumerate(order):
-    x = middle + (index - centre) * pitch
-    if x - width // 2 < core.xMin() or x + width // 2 > core.xMax():
-        fail(f"{len(order)} pins at {pitch / dbu} um do not fit the south edge")
-    for bpin in bterm.getBPins():
-        odb.dbBPin.destroy(bpin)
-    bpin = odb.dbBPin.create(bterm)
-    odb.dbBox.create(bpin, layer, x - width // 2, die.yMin(), x + width // 2, die.yMin() + length)
-    bpin.setPlacementStatus("FIRM")
-print(f"{len(order)} pins on {layer.getName()}, {pitch / dbu} um apart, {clocks[0].getName()} at {middle / dbu} um")
+if "PIN_TABLE" in settings:
+    place_from_table(block, settings["PIN_TABLE"])
+else:
+    place_by_rules()
 
 design.writeDef(f"{stage_dir}/2_2_macros_pins.def")

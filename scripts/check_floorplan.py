@@ -149,6 +149,31 @@ def pins_face(master, orient):
     return side if orient in ("N", "FS", "S", "FN") else "turned"
 
 
+def check_frozen(settings, design, core, report):
+    """Holds the outline and every signal pin to the numbers that the settings froze."""
+    die = design["die"]
+    frozen_die = [float(v) for v in settings["DIE_AREA"].split()]
+    frozen_core = [float(v) for v in settings["CORE_AREA"].split()]
+    report.check("outline frozen", all(abs(a - b) < 1e-3 for a, b in zip(die + list(core), frozen_die + frozen_core)),
+                 f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core from ({core[0]:.2f}, {core[1]:.2f}) "
+                 f"to ({core[2]:.2f}, {core[3]:.2f}) um (frozen die {frozen_die[2]:.2f} x {frozen_die[3]:.2f})")
+    table = {}
+    with open(settings["PIN_TABLE"]) as text:
+        for line in text:
+            words = line.split("#", 1)[0].split()
+            if words:
+                table[words[0]] = (words[1], *(float(v) for v in words[2:6]))
+    signals = {name: rects for name, (use, rects) in design["pins"].items() if use not in ("POWER", "GROUND")}
+    moved = sorted(name for name, rects in signals.items()
+                   if name not in table or len(rects) != 1 or rects[0][0] != table[name][0]
+                   or any(abs(a - b) > 1e-3 for a, b in zip(rects[0][1:], table[name][1:])))
+    unknown = sorted(set(table) - set(signals))
+    report.check("pins frozen", not moved and not unknown,
+                 f"{len(signals) - len(moved)} of {len(signals)} pins where {settings['PIN_TABLE']} has them"
+                 + (f", moved or not in the table: {moved[:4]}" if moved else "")
+                 + (f", in the table but not in the design: {unknown[:4]}" if unknown else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed lane or top and its flow settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -178,6 +203,7 @@ def main():
     report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                  f"{utilization:.1f}% of a {core_width:.0f} x {core_height:.0f} um core (target {target:g} +- {UTILIZATION_TOLERANCE:g})")
     report.check("outline", abs(core_width / core_height - 1) <= 0.1, f"core aspect {core_height / core_width:.3f}")
+    check_frozen(settings, design, core, report)
 
     # macros: roles, keep-outs, orientation
     macros = {name: c for name, c in components.items() if masters[c[0]]["block"]}
@@ -342,6 +368,7 @@ def check_top(settings, masters, sites, design, report):
     wanted = float(settings["DIE_ASPECT_RATIO"])
     report.check("outline", abs(aspect - wanted) <= 0.01 * wanted,
                  f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {aspect:.3f}:1 (wanted {wanted:g}:1)")
+    check_frozen(settings, design, core, report)
     area = sum(masters[m]["size"][0] * masters[m]["size"][1] for m, *_ in components.values())
     utilization = 100.0 * area / (core_width * core_height)
     target = float(settings["CORE_UTILIZATION"])

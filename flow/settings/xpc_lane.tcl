@@ -1,7 +1,9 @@
 # floorplan
+# The outline and the pins are frozen since RTL freeze, so that a netlist change moves neither. The
+# specification derives the outline from 52% on a square core, and the placed design is held to that.
+set ::env(DIE_AREA) {0 0 1094.88 1096.20}
+set ::env(CORE_AREA) {7.68 7.56 1087.20 1088.64}
 set ::env(CORE_UTILIZATION) 52
-set ::env(CORE_ASPECT_RATIO) 1
-set ::env(CORE_MARGIN) 7.56
 set ::env(PLACE_SITE) CoreSite
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
@@ -15,6 +17,8 @@ set ::env(MACRO_PLACE_CHANNEL) {40 400}
 set ::env(MACRO_BLOCKAGE_HALO) 10
 
 # pins
+# the table holds every pin's shape, as the rules below first placed them on the frozen outline
+set ::env(PIN_TABLE) flow/settings/xpc_lane_pins.txt
 set ::env(IO_PLACER_V) Metal4
 set ::env(PLACE_PINS_ARGS) {-min_distance 3}
 set ::env(IO_SOUTH_PINS) {in_* cfg_* tel_* rst_n clk bist_* test_mode scan_* out_*}

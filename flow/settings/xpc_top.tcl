@@ -1,10 +1,13 @@
 # floorplan
+# The outline and the pins are frozen since RTL freeze, so that a netlist change moves neither. The
+# specification derives the outline from two rows of lanes about the spine at 1.5:1, and the placed
+# design is held to 56%, lanes counted.
 set ::env(LANE_MASTER) xpc_lane
+set ::env(DIE_AREA) {0 0 3612.00 2407.86}
+set ::env(CORE_AREA) {7.68 7.56 3604.32 2400.30}
 set ::env(DIE_ASPECT_RATIO) 1.5
 set ::env(SPINE_WIDTH) 200
 set ::env(LANE_EDGE_GAP) 0
-set ::env(CORE_MARGIN) 7.56
-# the lanes' outline sizes the die, and the check holds utilization, lanes counted, near this
 set ::env(CORE_UTILIZATION) 56
 set ::env(PLACE_SITE) CoreSite
 set ::env(MIN_ROUTING_LAYER) Metal2
@@ -19,6 +22,8 @@ set ::env(LANE_CHANNEL) {5 30}
 set ::env(MACRO_BLOCKAGE_HALO) 10
 
 # pins
+# the table holds every pin's shape, as the rules below first placed them on the frozen outline
+set ::env(PIN_TABLE) flow/settings/xpc_top_pins.txt
 set ::env(IO_PLACER_H) Metal3
 set ::env(IO_PLACER_V) Metal4
 set ::env(PLACE_PINS_ARGS) {-min_distance 3}
