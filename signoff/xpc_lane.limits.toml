@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.2]
+
+# frozen outline: near-square at 52% of the frozen netlist's cells and macros
+[[goal]]
+figure = "die_area_um2"
+max = 1201000

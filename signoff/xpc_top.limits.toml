@@ -51,3 +51,8 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_throughput_msps"
 min = 560.0
+
+# frozen outline: 1.5:1 at 56% counting the four lanes' outlines
+[[goal]]
+figure = "die_area_um2"
+max = 8698000
