@@ -1,22 +1,27 @@
-# flat timing of the routed top through the lanes' own netlists and parasitics, every mode at the slow and
-# the fast corner, one session each
+# flat timing of the routed top through the lanes' own netlists, with each level's parasitics as its
+# sign-off run extracted them, every mode at every corner, one session each
 FLAT_DIR := build/checks/flat_timing
+# A sign-off folder of an earlier commit is timed with that commit's constraints, since port names may
+# have changed since.
+SIGNOFF_DIR ?= build/signoff
+FLAT_SDC_DIR ?= constraints
 FLAT_MODES := func shift bist
-FLAT_CORNERS := $(filter slow_% fast_%,$(CORNERS))
+FLAT_CORNERS := $(CORNERS)
 FLAT_LANES := u_lane0 u_lane1 u_lane2 u_lane3
-FLAT_NETLISTS = $(top_DIR)/6_final.v $(lane_DIR)/6_final.v
+flat_layout = $(SIGNOFF_DIR)/$($(1)_DESIGN_NAME)/layout/final.v
+FLAT_NETLISTS = $(call flat_layout,top) $(call flat_layout,lane)
 
-# each level's parasitics at the corner $(1)
-flat_top_spef = $(top_DIR)/6_final_$(call corner_speed,$(1)).spef
-flat_lane_spef = $(lane_DIR)/6_final_$(call corner_speed,$(1)).spef
-flat_lanes = $(foreach lane,$(FLAT_LANES),$(lane) $(call flat_lane_spef,$(1)))
+# the parasitics of the level $(1) at the corner $(2), maximum RC at slow and minimum at fast
+flat_spef = $(SIGNOFF_DIR)/$($(1)_DESIGN_NAME)/parasitics/$(2).spef
+flat_lanes = $(foreach lane,$(FLAT_LANES),$(lane) $(call flat_spef,lane,$(1)))
 
 # A session in mode $(1) at corner $(2), named $(3), on the netlists $(4) and the lanes' parasitics $(5).
-# The inputs stay off the prerequisites, so that these checks never start a layout stage. The session
-# itself fails on a file that is missing or a loaded net without parasitics.
+# The inputs stay off the prerequisites, so that these checks never start a layout stage or a sign-off
+# run. The session itself fails on a file that is missing, a parasitics file of another level or corner,
+# or a loaded net without parasitics.
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(call corner_speed,$(2)) FLAT_DESIGN=$(top_DESIGN_NAME) \
   FLAT_LIBS="$(call corner_cells,$(2)) $(call corner_sram,$(2))" FLAT_NETLISTS="$(4)" \
-  FLAT_SDC=constraints/xpc_top_$(1).sdc FLAT_SPEF=$(call flat_top_spef,$(2)) FLAT_BLOCK_SPEFS="$(5)" \
+  FLAT_SDC=$(FLAT_SDC_DIR)/xpc_top_$(1).sdc FLAT_SPEF=$(call flat_spef,top,$(2)) FLAT_BLOCK_SPEFS="$(5)" \
   FLAT_REPORT=$(3).rpt $(call layout,scripts/flat_timing.tcl,$(3).log,)
 
 # every session runs and prints its figures before the target fails on any of them
@@ -26,7 +31,7 @@ flat-timing:
 	@status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  run=$(FLAT_DIR)/$(mode)_$(call corner_speed,$(corner)); \
 	  $(call flat_session,$(mode),$(corner),$$run,$(FLAT_NETLISTS),$(call flat_lanes,$(corner))) || status=1; \
-	  grep -h "^PASS\|^FAIL" $$run.log || { echo "FAIL $(mode) $(corner): no figures in $$run.log"; status=1; };)) \
+	  grep -h "^PASS $(mode) [a-z]*:\|^FAIL" $$run.log || { echo "FAIL $(mode) $(corner): no figures in $$run.log"; status=1; };)) \
 	exit $$status
 
 # clock arrival at every clk register and SRAM clock pin, flat at the slow corner with the tree propagated
@@ -48,31 +53,33 @@ clock-insertion:
 	@$(call clock_arrivals,$(INSERTION_DIR)/clock_arrivals,$(FLAT_NETLISTS))
 	@$(call clock_insertion,$(INSERTION_DIR)/clock_arrivals) | tee $(INSERTION_DIR)/clock_insertion.log
 
-# Both checks must refuse their bad cases: the parasitics of three lanes only, and a copy of the lane's
-# netlist whose clock tree is built of the smallest buffer. A case that no longer changes the netlist
-# fails here.
+# Both checks must refuse their bad cases: the lanes' parasitics with one lane's of the fast corner and
+# another given the top's file, and a copy of the lane's netlist whose clock tree is built of the smallest
+# buffer. The files of the first case are named within the sign-off folder. A case that no longer changes
+# the netlist fails here. Flat timing must also fail on a parasitics file that is not there.
 FLAT_BAD_PARASITICS := tests/cases/xpc_top_lane_parasitics_bad.txt
 CLOCK_BAD_CASE := tests/cases/xpc_lane_clock_bad.sed
-flat_bad_netlist = sed -f $(CLOCK_BAD_CASE) $(lane_DIR)/6_final.v > $(1) && ! cmp -s $(lane_DIR)/6_final.v $(1) || \
-  { echo "$(CLOCK_BAD_CASE) changes nothing in $(lane_DIR)/6_final.v"; exit 1; }
+flat_bad_netlist = sed -f $(CLOCK_BAD_CASE) $(call flat_layout,lane) > $(1) && ! cmp -s $(call flat_layout,lane) $(1) || \
+  { echo "$(CLOCK_BAD_CASE) changes nothing in $(call flat_layout,lane)"; exit 1; }
 
 # passes only where the session $(1) fails with its log $(2) holding every line that starts as in $(3)
 flat_refused = status=0; $(1) || status=$$?; grep -h "^PASS\|^FAIL" $(2); test $$status -ne 0 && \
   for line in $(3); do grep -q "^$$line" $(2) || { echo "the bad case is not refused: $$line"; exit 1; }; done
 
 .PHONY: flat-timing-bad clock-insertion-bad
-flat-timing-bad: flat_bad_lanes = $(strip $(file <$(FLAT_BAD_PARASITICS)))
-flat-timing-bad: flat_bad_netlists = $(top_DIR)/6_final.v $(FLAT_DIR)/xpc_lane_clock_bad.v
+flat-timing-bad: flat_bad_lanes = $(foreach word,$(file <$(FLAT_BAD_PARASITICS)),$(if $(findstring /,$(word)),$(SIGNOFF_DIR)/)$(word))
+flat-timing-bad: flat_bad_netlists = $(call flat_layout,top) $(FLAT_DIR)/xpc_lane_clock_bad.v
 flat-timing-bad:
 	@mkdir -p $(FLAT_DIR)
-	@$(call flat_refused,$(call flat_session,func,$(INSERTION_CORNER),$(FLAT_DIR)/parasitics_bad,$(FLAT_NETLISTS),$(flat_bad_lanes)),$(FLAT_DIR)/parasitics_bad.log,"FAIL func slow annotation:")
+	@$(call flat_refused,$(call flat_session,func,$(INSERTION_CORNER),$(FLAT_DIR)/parasitics_bad,$(FLAT_NETLISTS),$(flat_bad_lanes)),$(FLAT_DIR)/parasitics_bad.log,"FAIL func slow annotation:" "FAIL func slow parasitics:")
+	@$(call flat_refused,$(call flat_session,func,$(INSERTION_CORNER),$(FLAT_DIR)/missing_bad,$(FLAT_NETLISTS),u_lane0 $(FLAT_DIR)/missing.spef),$(FLAT_DIR)/missing_bad.log,"FAIL func slow files:")
 	@$(call flat_bad_netlist,$(FLAT_DIR)/xpc_lane_clock_bad.v)
-	@$(call flat_refused,$(call flat_session,func,$(INSERTION_CORNER),$(FLAT_DIR)/clock_bad,$(flat_bad_netlists),$(flat_slow_lanes)),$(FLAT_DIR)/clock_bad.log,"FAIL func slow setup:" "FAIL func slow hold:")
-	@echo "flat timing refuses both bad cases"
+	@$(call flat_refused,$(call flat_session,func,$(INSERTION_CORNER),$(FLAT_DIR)/clock_bad,$(flat_bad_netlists),$(flat_slow_lanes)),$(FLAT_DIR)/clock_bad.log,"FAIL func slow setup:" "FAIL func slow hold:" "FAIL func slow:")
+	@echo "flat timing refuses the three bad cases"
 
 clock-insertion-bad:
 	@mkdir -p $(INSERTION_DIR)
 	@$(call flat_bad_netlist,$(INSERTION_DIR)/xpc_lane_clock_bad.v)
-	@$(call clock_arrivals,$(INSERTION_DIR)/clock_bad,$(top_DIR)/6_final.v $(INSERTION_DIR)/xpc_lane_clock_bad.v)
+	@$(call clock_arrivals,$(INSERTION_DIR)/clock_bad,$(call flat_layout,top) $(INSERTION_DIR)/xpc_lane_clock_bad.v)
 	@$(call refused,$(call clock_insertion,$(INSERTION_DIR)/clock_bad),$(INSERTION_DIR)/clock_bad.judged,"FAIL clock insertion:" "FAIL clock skew:")
 	@echo "the clock insertion check refuses the bad case"

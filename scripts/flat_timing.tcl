@@ -1,4 +1,5 @@
 set label "$::env(FLAT_MODE) $::env(FLAT_CORNER)"
+set worst_count 5
 
 # a check that can't be made fails as a miss does
 proc fail {text} {
@@ -6,8 +7,8 @@ proc fail {text} {
   error "FAIL $::label $text"
 }
 
-foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_SDC) $::env(FLAT_SPEF) \
-  [dict values $::env(FLAT_BLOCK_SPEFS)]] {
+set spefs [concat [list $::env(FLAT_DESIGN) $::env(FLAT_SPEF)] $::env(FLAT_BLOCK_SPEFS)]
+foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_SDC) [dict values $spefs]] {
   if {![file readable $file]} {
     fail "files: no $file"
   }
@@ -22,10 +23,60 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design $::env(FLAT_DESIGN)
 
+# design name and capacitance unit of a parasitics file, from its header
+proc spef_header {file} {
+  set channel [open $file]
+  set design ""
+  set unit ""
+  while {[gets $channel line] >= 0 && $line ne "*NAME_MAP"} {
+    regexp {^\*DESIGN "(.*)"} $line -> design
+    regexp {^\*C_UNIT (.*)} $line -> unit
+  }
+  close $channel
+  if {$design eq "" || $unit eq ""} {
+    fail "parasitics: no design or capacitance unit in the header of $file"
+  }
+  return [list $design [string trim $unit]]
+}
+
+# Each file must be of the level it is read for, and all of one corner. The sign-off run scales the
+# capacitance unit for each corner, so a file of another corner shows there. A file of another level is
+# left unread.
+set problems {}
+set units {}
+set matching {}
+foreach {instance file} $spefs {
+  lassign [spef_header $file] design unit
+  if {$instance eq $::env(FLAT_DESIGN)} {
+    set level $::env(FLAT_DESIGN)
+  } else {
+    set cell [get_cells -quiet $instance]
+    if {$cell eq ""} {
+      lappend problems "no instance $instance"
+      continue
+    }
+    set level [get_property $cell ref_name]
+  }
+  if {$design ne $level} {
+    lappend problems "$file is of $design, given for $instance of $level"
+    continue
+  }
+  dict lappend units $unit $instance
+  dict set matching $instance $file
+}
+set scales [join [lmap {unit instances} $units { format "%s for %s" $unit [join $instances ", "] }] "; "]
+puts "parasitics $label: C_UNIT $scales"
+if {[dict size $units] > 1} {
+  lappend problems "capacitance units differ, $scales"
+}
+
 # parasitics, one copy of the block's file for each instance of it
-read_spef $::env(FLAT_SPEF)
-dict for {instance spef} $::env(FLAT_BLOCK_SPEFS) {
-  read_spef -path $instance $spef
+dict for {instance spef} $matching {
+  if {$instance eq $::env(FLAT_DESIGN)} {
+    read_spef $spef
+  } else {
+    read_spef -path $instance $spef
+  }
 }
 
 # every driver of a loaded net annotated in full; the port buffers of unread inputs load nothing
@@ -49,8 +100,14 @@ set missing [lmap name [split [string trim $unannotated] \n] {
 set partial [split [string trim $partial] \n]
 if {[llength $missing] || [llength $partial]} {
   puts $annotation
-  fail [format "annotation: %d loaded nets without parasitics (%s), %d in part (%s)" [llength $missing] \
-    [lrange $missing 0 2] [llength $partial] [lrange $partial 0 2]]
+  puts [format "FAIL %s annotation: %d loaded nets without parasitics (%s), %d in part (%s)" $label \
+    [llength $missing] [lrange $missing 0 2] [llength $partial] [lrange $partial 0 2]]
+}
+if {[llength $problems]} {
+  puts "FAIL $label parasitics: [join $problems {; }]"
+}
+if {[llength $problems] || [llength $missing] || [llength $partial]} {
+  fail "inputs: parasitics missing or not of this corner and level, listed above"
 }
 
 # The constraints are read once the parasitics are in, so that the port budgets take their reference
@@ -95,22 +152,115 @@ if {[info exists ::env(FLAT_ARRIVALS)]} {
   return
 }
 
-# setup and hold, then the worst path of each group
+# the block instance that holds a pin, or top
+proc level_of {name} {
+  set first [lindex [split $name /] 0]
+  if {[string first / $name] > 0 && [dict exists $::env(FLAT_BLOCK_SPEFS) $first]} {
+    return $first
+  }
+  return top
+}
+
+# the instance of a pin's full name, empty for a port
+proc instance_of {name} {
+  set last [string last / $name]
+  if {$last < 0} {
+    return ""
+  }
+  return [string range $name 0 [expr {$last - 1}]]
+}
+
+proc cell_of {name} {
+  set instance [instance_of $name]
+  if {$instance eq ""} {
+    return port
+  }
+  return [get_property [get_cells $instance] ref_name]
+}
+
+# One line for a path: the check and its group, where it starts (the arrival at the startpoint holds the
+# launch clock and the cell's clock-to-output, or the input budget), the cells after it, the largest single
+# step, and the capture clock's arrival.
+proc describe {end} {
+  set start [get_full_name [get_property $end startpoint]]
+  set stop [get_full_name [get_property $end endpoint]]
+  set check [$end check_role]
+  if {[$end is_output_delay]} {
+    append check " (output budget)"
+  } elseif {[$end is_path_delay]} {
+    append check " (bound)"
+  }
+
+  set points [get_property $end points]
+  if {![llength $points]} {
+    fail "paths: no points from $start to $stop"
+  }
+  set names [lmap point $points { get_full_name [get_property $point pin] }]
+  set arrivals [lmap point $points { get_property $point arrival }]
+  set cells 0
+  set largest 0.0
+  set step "none"
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    set from [lindex $names [expr {$index - 1}]]
+    set to [lindex $names $index]
+    set delay [expr {[lindex $arrivals $index] - [lindex $arrivals [expr {$index - 1}]]}]
+    set instance [instance_of $to]
+    set through_cell [expr {$instance ne "" && $instance eq [instance_of $from]}]
+    incr cells $through_cell
+    if {$delay > $largest} {
+      set largest $delay
+      set step [expr {$through_cell ? "[cell_of $to] $instance" : "wire to $to"}]
+    }
+  }
+  set from_level [level_of $start]
+  set to_level [level_of $stop]
+  set levels [expr {$from_level eq $to_level ? $from_level : "$from_level to $to_level"}]
+  set limit [format "%s, %s, %s, start %s at %.3f ns, %d cells %.3f ns, largest %.3f ns %s, capture clock %.3f ns" \
+    $check [$end path_group_name] $levels [cell_of $start] [lindex $arrivals 0] $cells \
+    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] $largest $step [expr {[$end target_clk_delay] * 1e9}]]
+  return [format "%8.3f  %s -> %s  %s" [get_property $end slack] $start $stop $limit]
+}
+
+# setup and hold: totals, the worst paths to distinct endpoints over all groups, then the verdict
+set block_pins [get_pins -of_objects [get_cells [dict keys $::env(FLAT_BLOCK_SPEFS)]]]
 set report [open $::env(FLAT_REPORT) w]
+set verdict {}
 set negative 0
 foreach {check side} {setup max hold min} {
-  set paths [find_timing_paths -path_delay $side -group_path_count 1]
+  set paths [find_timing_paths -path_delay $side -group_path_count $worst_count -endpoint_path_count 1]
   if {![llength $paths]} {
     fail "$check: no paths"
   }
-  set worst [lindex [lsort -real -index 0 [lmap path $paths { list [$path slack] [get_full_name [$path pin]] }]] 0 1]
+  set ranked [lsort -real -index 0 [lmap path $paths { list [get_property $path slack] $path }]]
+  set worst [lrange $ranked 0 [expr {$worst_count - 1}]]
   set wns [worst_slack -$side]
   set line [format "%s %s %s: wns %.3f ns, tns %.3f ns, worst at %s" [expr {$wns < 0 ? "FAIL" : "PASS"}] $label \
-    $check $wns [total_negative_slack -$side] $worst]
+    $check $wns [total_negative_slack -$side] [get_full_name [get_property [lindex $worst 0 1] endpoint]]]
   puts $line
   puts $report $line
+  set title "worst $check paths $label: slack (ns), startpoint -> endpoint, what limits the path"
+  puts $title
+  puts $report $title
+  foreach pair $worst {
+    set text [describe [lindex $pair 1]]
+    puts $text
+    puts $report $text
+  }
+
+  # the worst path over a lane's edge, which neither level's own timing sees whole
+  set edge [find_timing_paths -path_delay $side -through $block_pins]
+  if {![llength $edge]} {
+    fail "$check: no path over a block's edge"
+  }
+  set text "worst $check path over a block's edge $label:\n[describe [lindex $edge 0]]"
+  puts $text
+  puts $report $text
+  lappend verdict [format "%s %.3f ns" $check $wns]
   incr negative [expr {$wns < 0}]
 }
+set line [format "%s %s: %s" [expr {$negative ? "FAIL" : "PASS"}] $label [join $verdict ", "]]
+puts $line
+puts $report $line
 close $report
 
 foreach side {max min} {
