@@ -197,11 +197,9 @@ signoff`` runs them on the final netlists.
    * - ``lane-gating``, ``top-gating``
      - share of flops behind a clock gate, at least 90%
    * - ``flat-timing``
-     - the routed top with each lane's own final netlist and extracted
-       parasitics (read once for each instance), every mode at the slow and
-       fast corners, one session each; fails on negative setup or hold slack,
-       a loaded net without parasitics, an unconstrained endpoint or a
-       missing file
+     - the routed top with each lane's own final netlist, from the sign-off
+       runs of both levels, every mode at the three corners (see Flat timing
+       below)
    * - ``clock-insertion``
      - from the same timing at the slow corner in ``func``, the ``clk``
        arrival at every register and SRAM clock pin, lanes included: at most
@@ -217,10 +215,131 @@ signoff`` runs them on the final netlists.
        macros over the core at the lane, lanes counted at the top), and the
        final figure reported
 
-The flat timing and power checks leave out the typical corner for timing,
-crosstalk and glitch power. The parasitics are one nominal extraction with the
+The flat timing and power checks leave out crosstalk and glitch power. The
+parasitics are one nominal extraction with the
 capacitance scaled for each corner. The power tool attaches no parasitics to
 a net that crosses from the top into a lane, so such a net is taken as the
 lumped capacitance of both sides and its resistance is left out. Nets that
 stay unknown for a whole run count as quiet. The fast SRAM view is the one at
 -55 C.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` links the top's final netlist to the lane's for all four
+instances and times the design flat. Netlists and parasitics are those that
+each level's sign-off run wrote: ``xpc_top/layout/final.v`` and
+``xpc_lane/layout/final.v``, with ``parasitics/CORNER.spef`` of each level,
+the lane's file read once for each instance. The sign-off folder is
+``SIGNOFF_DIR`` (``build/signoff`` by default) and the constraints folder is
+``FLAT_SDC_DIR`` (``constraints`` by default), so that an earlier sign-off
+run can be timed with the constraints of its own commit.
+
+The sign-off run extracts each level once with the kit's extraction rules and
+writes the three corners' files from that extraction. They differ only in
+the capacitance unit, which is 1.12 pF at the slow corner (maximum RC), 1 pF
+at the typical corner and 0.88 pF at the fast corner (minimum RC).
+Resistance is the same in all three.
+
+Each mode (``func``, ``shift`` and ``bist``) is timed at each corner in a
+session of its own, with only that corner's cell and SRAM views loaded. A
+session fails on any of the following:
+
+- a missing netlist, view, constraint or parasitics file
+- a parasitics file of another level than the instance it is read for, or
+  with a capacitance unit other than the rest of the session's
+- a loaded net without parasitics
+- an unconstrained endpoint
+- negative setup or hold slack
+
+The log and the report of each session (``MODE_CORNER.log`` and ``.rpt`` in
+``build/checks/flat_timing``) give the worst and total negative slack of
+setup and of hold, the five worst paths of each to distinct endpoints, and
+the worst path through a lane's pins. The last line is PASS or FAIL for the
+mode and corner. Each path is a line that gives its slack in ns, its
+startpoint and its endpoint, then these fields in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - check
+     - setup, hold, recovery or removal, marked ``(bound)`` under a
+       maximum or minimum delay and ``(output budget)`` at an output
+   * - group
+     - the path group (a clock, ``asynchronous`` or ``path delay``)
+   * - level
+     - ``top``, the lane instance, or where the path leaves and enters
+   * - start
+     - the startpoint's cell and the arrival there, which holds the launch
+       clock and the clock-to-output delay, or the input budget
+   * - cells
+     - cells between startpoint and endpoint, with their delay and the
+       wires'
+   * - largest
+     - the largest single step on the path, a cell or a wire
+   * - capture clock
+     - the capture clock's arrival at the endpoint
+
+``make flat-timing-bad`` runs three bad cases in ``func`` at the slow
+corner, and each is refused. In the first
+(``tests/cases/xpc_top_lane_parasitics_bad.txt``), one lane is given the fast
+corner's file, another the top's, and the fourth none. The second names a
+lane parasitics file that does not exist. The third is a copy of the lane's
+netlist with its clock tree built of the smallest buffer
+(``tests/cases/xpc_lane_clock_bad.sed``).
+
+Results
+^^^^^^^
+
+These figures came from ``make flat-timing THREADS=4`` at commit b27bbe2,
+with ``SIGNOFF_DIR`` on a copy of the sign-off folders of the last whole
+sign-off run and ``FLAT_SDC_DIR`` on the constraints of commit 65be5ba,
+whose layout that run signed off. The layout of later commits has not been
+timed flat. Slack is in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Setup, typical
+     - Setup, fast
+     - Hold, slow
+     - Hold, typical
+     - Hold, fast
+   * - ``func``
+     - 0.176
+     - 1.910
+     - 2.527
+     - 0.209
+     - 0.118
+     - 0.047
+   * - ``shift``
+     - 2.760
+     - 5.571
+     - 7.144
+     - 0.288
+     - 0.143
+     - 0.062
+   * - ``bist``
+     - 0.176
+     - 1.910
+     - 2.527
+     - 0.209
+     - 0.118
+     - 0.047
+
+Every session passed. The worst setup path at the slow corner in ``func``
+and ``bist`` is the same in all four lanes, from ``u_update.u_re.carry[2]``
+through 40 cells to ``u_update.step_re[1]``. At the typical and fast corners
+the top's output budget at ``out1_v_im[2]`` binds instead. The worst hold
+paths run from an SRAM collar register into the macro's BIST pins behind
+delay cells, except in ``shift``, where they are the lanes' scan links
+between adjacent flops. Alone, the lane signed off at 0.286 ns setup and
+0.055 ns hold, so the flat figures are 0.110 ns and 0.008 ns lower. Across a
+lane's pins the worst setup path is the bound on ``rst_n`` into the lanes'
+reset synchronizers (2.394 ns at slow in ``func``), and the worst hold path
+is a lane's ``out_v_im`` register into the top's egress register (0.298 ns
+at fast).
