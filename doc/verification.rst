@@ -214,6 +214,9 @@ signoff`` runs them on the final netlists.
      - utilization at placement within three points of the plan (cells and
        macros over the core at the lane, lanes counted at the top), and the
        final figure reported
+   * - ``bist-netlist``
+     - memory BIST over APB in a gate-level run of the final netlists of the
+       top and the lanes (see Memory BIST below)
 
 The flat timing and power checks leave out crosstalk and glitch power. The
 parasitics are one nominal extraction with the
@@ -343,3 +346,50 @@ lane's pins the worst setup path is the bound on ``rst_n`` into the lanes'
 reset synchronizers (2.394 ns at slow in ``func``), and the worst hold path
 is a lane's ``out_v_im`` register into the top's egress register (0.298 ns
 at fast).
+
+Memory BIST
+~~~~~~~~~~~
+
+``make bist-netlist`` simulates the top's final netlist with the lanes' final
+netlist and the kit's SRAM models in four states from all-X, with
+``test_mode`` and ``scan_en`` low and the ingress idle. Both resets are
+asserted for 20 ``pclk`` cycles and released between clock edges. Once
+``STATUS`` shows no lane busy and no transfer pending, BIST is started by a
+write of 1 to ``CTRL``, and ``STATUS`` is read until done is set and running
+is clear. The check passes only if all of the following hold:
+
+- ``ID`` reads 0x58504301, so the register file answers
+- done is set and running is clear
+- every bit of ``BIST_FAIL`` is clear (one line for each macro)
+- the pins of every lane see 1,280 writes and 1,280 reads on each port while
+  ``bist_en`` is high, and no unknown value
+- ``bist_req`` at the lanes' pins rises once and stays high for at most 5,200
+  ``clk`` cycles, which is the run from start to done in the core
+- every lane opens again after its sweep (``in{i}_ready`` high and ``STATUS``
+  0x20)
+
+The specification describes the March but gives no run length, so the limit
+is the one of *Erode-XPC integration notes*, *Test*. The March alone takes
+5,120 cycles. ``make bist-netlist-bad`` holds bit 9 of the port A read data of
+lane 2's ``w_vh`` macro at 0 and passes only if the check then fails with
+that macro's port A bit set, ``BIST_FAIL`` at 0x004000, and the run otherwise
+complete.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - run from start to done in the core
+     - 5,139 ``clk`` cycles
+   * - done read in ``STATUS`` after the ``CTRL`` write
+     - 5,159 ``clk`` cycles
+   * - ``BIST_FAIL``
+     - 0x000000
+   * - wall time of the check
+     - 2.2 s
+
+These came from ``make bist-netlist SIM_THREADS=4`` at commit b4e8dc6, with
+``TOP_NETLIST`` and ``LANE_NETLIST`` on the final netlists of the routed design
+from before the top's scan chains became 19 (``4df863e``). The netlists of
+later commits have not been run.
