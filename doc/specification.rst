@@ -293,8 +293,35 @@ ports drive the flops' resets directly.
 
 Scan is full, with mux-D scan flops inserted after the floorplan and stitched
 by placement. Each clock domain has chains of its own: four per lane, and at
-the top one for ``clk`` and one for ``pclk``. No chain ends on a
-synchronizer's first stage.
+the top two for ``clk`` and one for ``pclk``. No chain ends on a
+synchronizer's first stage. The top's ``clk`` flops are split west and east
+over two chains so that no top chain is longer than a lane chain, which sets
+the shift time: 570 shifts at 50 ns, 28.5 us for each load.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - lane chains 0, 1, 2 and 3
+     - ``clk``
+     - 570, 570, 570, 567
+   * - top chains 0 to 15, lane ``i`` as chains ``4i`` to ``4i+3``
+     - ``clk``
+     - as the lane's
+   * - top chain 16 (ingress, west zone)
+     - ``clk``
+     - 349
+   * - top chain 18 (egress, east zone)
+     - ``clk``
+     - 348
+   * - top chain 17 (register file, APB side of the crossings)
+     - ``pclk``
+     - 413
+
+The lengths are those of the placed netlists that ``make lane-check`` and
+``make top-check`` read.
 
 Clock insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -327,25 +354,84 @@ wiring of up to 1.8 mm and the top's register.
 Floorplan
 ---------
 
+Size
+~~~~
+
+The planned sizes are the cell counts of synthesis, before scan, the clock
+trees and repair. The lane is planned at about 19,000 cells and synthesizes
+to 19,869 at ``WEIGHT_BITS`` of 12. The top was first estimated at about
+11,000 cells without a breakdown. Its planned size is corrected to about
+2,000, since it synthesizes to 1,972 cells, 1,110 of them flops, with every
+function of the top present: the ingress and egress registers of four lanes,
+the APB register file, the crossings between ``pclk`` and ``clk``, and the
+BIST controller for the twelve macros. Four lanes and the top come to about
+81,400 cells at synthesis.
+
+.. list-table:: Flops of the top by function
+   :header-rows: 1
+
+   * - Function
+     - Flops
+   * - ingress registers, four lanes
+     - 200
+   * - egress registers, four lanes
+     - 196
+   * - register file
+     - 411
+   * - crossings
+     - 243
+   * - BIST controller
+     - 56
+   * - reset synchronizers
+     - 4
+
+A top of 11,000 cells would hold buffering and checking that this design
+keeps elsewhere or does without. Ingress and egress are one register stage
+per lane with the handshake passed through, because each lane's ``in_ready``
+already gives the back-pressure, so the top holds no FIFO. Telemetry crosses
+as one 32-bit word per lane, selected inside the lane (design review, R8).
+The BIST compare and the fail bits (six per lane) sit in each collar next to its
+macros, so the top's controller only sequences the March. No logic is added
+to reach a size.
+
+The sign-off size bar (``cells``: 38,000 for the lane and 22,000 for the
+top) is a ceiling on the synthesized count, not a planned size. It is twice
+the first estimates because the synthesis settings alone (mapping script,
+buffering, scan twins) move the count by up to half, and it only stops a
+synthesis that runs away. The planned sizes above are the figures that the
+floorplan and the power estimates use.
+
 Lane
 ~~~~
 
-The lane is near-square at 52% utilization, drawn with its pin edge to the
-south, and routes Metal1 to Metal5. Its grid is on Metal5 (horizontal straps
-that cross the macros' vertical Metal4 supply pins) and TopMetal1 (vertical
-straps, the lane's supply pins).
+The lane is near-square, drawn with its pin edge to the south, and routes
+Metal1 to Metal5. Its grid is on Metal5 (horizontal straps that cross the
+macros' vertical Metal4 supply pins) and TopMetal1 (vertical straps, the
+lane's supply pins).
 
-.. list-table:: Lane area
+The outline was derived once, at RTL freeze, from the synthesized netlist at
+52% utilization, and is frozen since then: the floorplan takes the die, the
+core and every pin position as numbers from the lane's settings, so that a
+later netlist change moves neither the boundary nor a pin. Flops are counted
+at the size of their scan twins.
+
+.. list-table:: Lane outline
    :header-rows: 1
 
    * - Item
-     - Area
-   * - standard cells (about 19,000), first estimate
-     - 360,000 um2
+     - Value
+   * - standard cells at synthesis, flops as scan flops
+     - 317,170 um2
    * - three macros of 702.83 x 136.97 um
      - 288,800 um2
    * - core at 52% of cells and macros
-     - about 1,120 x 1,120 um
+     - 1,165,300 um2, square side 1,079.5 um
+   * - core on the site and row grid (0.48 x 3.78 um)
+     - 1,079.52 x 1,081.08 um
+   * - margins to the die edge
+     - 7.68 um west and east, 7.56 um south and north
+   * - die
+     - 1,094.88 x 1,096.20 um, 1,200,208 um2
 
 From north to south the lane holds ``w_hv`` against the north edge with its
 pins down, a weight channel of about 400 um with both weight macros' capture
@@ -361,8 +447,28 @@ scan in between, with the clock at the centre.
 Top
 ~~~
 
-The top is a 1.5:1 rectangle of about 3,720 x 2,480 um, 56% utilized counting
-the lanes' outlines. The lanes form a 2x2 block about a west-east spine of
+The top is a 1.5:1 rectangle whose height holds two rows of lanes and the
+spine. Its outline, core and pins were derived once, at RTL freeze, and are
+frozen as numbers in the top's settings like the lane's.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core height, two lanes of 1,096.20 um and a spine of about 200 um on
+       the row grid
+     - 2,392.74 um (633 rows)
+   * - die height, with margins of 7.56 um
+     - 2,407.86 um
+   * - die width at 1.5:1, core on the site grid with margins of 7.68 um
+     - 3,612.00 um (core 3,596.64 um)
+   * - die
+     - 3,612.00 x 2,407.86 um, 8,697,190 um2
+   * - utilization at synthesis, four lane outlines and 78,970 um2 of cells
+     - 56.7%
+
+The lanes form a 2x2 block about a west-east spine of
 about 200 um: ``u_lane0`` (north-west) and ``u_lane1`` (north-east) R0, with
 pins south, and ``u_lane2`` (south-west) and ``u_lane3`` (south-east) MX, with
 pins north, so every pin edge faces the spine. The plain channel between the
