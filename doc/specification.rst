@@ -253,6 +253,11 @@ fail bit per macro and port (6 bits per lane, 24 in all). The fail bits are
 cleared at the start of a BIST. When the March is done, each lane sweeps and
 opens again.
 
+The March takes 10 operations on each of 256 addresses for each port, 5,120
+cycles. With the stop, the idle cycles around ``bist_en`` and the hand-over,
+a BIST takes at most 5,200 ``clk`` cycles from its start to done, about
+37 us.
+
 The SRAM wrapper holds ``MEN``, ``BIST_MEN`` and ``BIST_EN`` low while
 ``test_mode`` is high, so scan shift never accesses a macro. ``A_DLY`` and
 ``B_DLY`` are tied to 1.
