@@ -163,10 +163,11 @@ $$($(1)_DIR)/5_1_grt.def: $$($(1)_DIR)/5_1_grt.odb
 $$($(1)_DIR)/5_2_route.def: $$($(1)_DIR)/5_2_route.odb
 $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.sdc: $$($(1)_DIR)/6_final.odb
 
-# the hand-off views of the final layout, each timing view from a session with its corner alone; the
-# products of a stage hang on its database, whose recipe writes them all
+# the hand-off views of the final layout, each timing view and each mode's constraints from a session of its
+# own; the products of a stage hang on its database, whose recipe writes them all
 $(1)_VIEWS := $$($(1)_DIR)/7_views
 $(1)_VIEW_DEPS = $$($(1)_DIR)/6_final.odb $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/write_views.tcl flow/load.tcl
+$(1)_VIEW_MODES := func shift bist
 
 $$($(1)_VIEWS)/$(2).lef: $$($(1)_VIEW_DEPS)
 	$$(call final_view,$(1),abstract,slow_1p08V_125C)
@@ -174,32 +175,42 @@ $$($(1)_VIEWS)/$(2).lef: $$($(1)_VIEW_DEPS)
 $$($(1)_VIEWS)/$(2)_%.lib: $$($(1)_VIEW_DEPS)
 	$$(call final_view,$(1),$$*,$$*)
 
+# a corner's view also reads the blocks' views of that corner
+$$(foreach corner,$$(CORNERS),$$(eval $$($(1)_VIEWS)/$(2)_$$(corner).lib: $$(call $(1)_corner_libs,$$(corner))))
+
+# each mode's constraints as signed off, written out whole at the slow corner
+$$($(1)_VIEWS)/$(2)_%.sdc: $$($(1)_VIEW_DEPS)
+	$$(call final_view,$(1),$$*,slow_1p08V_125C,$$*)
+	! grep -n "^ *source" $$@
+
 $$($(1)_VIEWS)/$(2)_%.spef: $$($(1)_DIR)/6_final.odb
 	mkdir -p $$(@D) && cp $$($(1)_DIR)/6_final_$$(call corner_speed,$$*).spef $$@
 
 $$($(1)_VIEWS)/$(2).v: $$($(1)_DIR)/6_final.odb
 	mkdir -p $$(@D) && cp $$($(1)_DIR)/6_final.v $$@
 
-$$($(1)_VIEWS)/$(2).sdc: $$($(1)_DIR)/6_final.odb
-	mkdir -p $$(@D) && cp $$($(1)_DIR)/6_final.sdc $$@
+$$($(1)_VIEWS)/$(2).gds: $$($(1)_DIR)/6_final.gds
+	mkdir -p $$(@D) && cp $$< $$@
 
 .PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-views $(1)-picture
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
 $(1)-groute: $$($(1)_DIR)/5_1_grt.odb
 $(1)-route: $$($(1)_DIR)/6_final.gds
-$(1)-views: $$(addprefix $$($(1)_VIEWS)/$(2),.lef .v .sdc $$(foreach corner,$$(CORNERS),_$$(corner).lib _$$(corner).spef))
+$(1)-views: $$(addprefix $$($(1)_VIEWS)/$(2),.gds .lef .v $$(foreach corner,$$(CORNERS),_$$(corner).lib _$$(corner).spef) \
+  $$(foreach mode,$$($(1)_VIEW_MODES),_$$(mode).sdc))
 $(1)-picture: $$($(1)_DIR)/6_final.png
 endef
 
 # the slow, typ or fast part of a corner's name
 corner_speed = $(firstword $(subst _, ,$(1)))
 
-# the view $(2) of the final layout of the level $(1), with the libraries and wires of the corner $(3)
+# the view $(2) of the final layout of the level $(1), with the libraries and wires of the corner $(3), or
+# the constraints of the mode $(4)
 final_view = mkdir -p $($(1)_VIEWS) && DESIGN_NAME=$($(1)_DESIGN_NAME) FLOW_SETTINGS=$($(1)_SETTINGS) \
   LEVEL_DIR=$($(1)_DIR) SDC_FILE=$($(1)_SDC_FILE) ADDITIONAL_LEFS="$($(1)_ADDITIONAL_LEFS)" \
   LIB_FILES=$(call corner_cells,$(3)) ADDITIONAL_LIBS="$(call $(1)_corner_libs,$(3))" VIEW_DIR=$($(1)_VIEWS) VIEW=$(2) \
   VIEW_ASYNC_INPUTS="$($(1)_ASYNC_INPUTS)" VIEW_STEP=6_final VIEW_SPEF=$($(1)_DIR)/6_final_$(call corner_speed,$(3)).spef \
-  $(call layout,flow/write_views.tcl,$($(1)_VIEWS)/$(2).log,)
+  $(if $(4),VIEW_MODE=$(4)) $(call layout,flow/write_views.tcl,$($(1)_VIEWS)/$(2).log,)
 
 $(eval $(call level,lane,xpc_lane))
 
@@ -234,6 +245,7 @@ top_ADDITIONAL_LIBS := $(lane_VIEWS)/xpc_lane_slow_1p08V_125C.lib
 top_FAST_LIBS := $(lane_VIEWS)/xpc_lane_fast_1p32V_m40C.lib
 top_corner_libs = $(lane_VIEWS)/xpc_lane_$(1).lib
 top_GDS := $(lane_DIR)/6_final.gds
+top_ASYNC_INPUTS := rst_n presetn
 top_SDC_FILE := constraints/xpc_top_func.sdc
 top_SDC_DEPS := $(wildcard constraints/xpc_top*.sdc)
 top_SETTINGS := flow/settings/xpc_top.tcl
@@ -247,6 +259,10 @@ top_FLOORPLAN_SCRIPTS := flow/load.tcl flow/top_floorplan.tcl flow/tracks.tcl fl
 top_PLACE_SCRIPTS := $(PLACE_SCRIPTS) flow/top_regions.tcl
 
 $(eval $(call level,top,xpc_top))
+
+# the hand-off views of both levels
+.PHONY: views
+views: lane-views top-views
 
 # checks of every landing: the model's tests, the function checks of both levels on the RTL, the lane's
 # flow through placement with its proof and floorplan check, then through its hand-off views, which the

@@ -4,18 +4,38 @@ source flow/load.tcl
 set view $::env(VIEW)
 set view_dir $::env(VIEW_DIR)
 
+# A mode's constraints are read on the routed tree with its wires, so that the port budgets resolve to the
+# register that signed them off, and are written out whole. The file then sources neither the common
+# constraints nor the helper.
+if {[info exists ::env(VIEW_MODE)]} {
+  set ::clock_tree_built 1
+  read_db $stage_dir/$::env(VIEW_STEP).odb
+  source $::env(SET_RC_TCL)
+  read_spef $::env(VIEW_SPEF)
+  read_sdc [file dirname $::env(SDC_FILE)]/$::env(DESIGN_NAME)_$::env(VIEW_MODE).sdc
+  set_propagated_clock [all_clocks]
+  write_sdc $view_dir/$::env(DESIGN_NAME)_$::env(VIEW_MODE).sdc
+  return
+}
+
 # The block's constraints go without their driving cells, which the timing model would count into every
 # arc, and without case analysis, so that one view serves every mode of a parent that holds the test
-# controls itself. Each session keeps its copy apart, since corners run side by side.
+# controls itself. Exceptions with -to or -through go too: the model leaves them out and stops the run
+# to say so, and at the top they are only the bounds between clk and pclk, which change no arc at a
+# port. Each session keeps its copy apart, since corners run side by side.
 set sdc_dir $view_dir/${view}_sdc
 file mkdir $sdc_dir
 foreach path [glob [file dirname $::env(SDC_FILE)]/$::env(DESIGN_NAME)*.sdc] {
   set source [open $path]
   set copy [open $sdc_dir/[file tail $path] w]
   foreach line [split [read -nonewline $source] \n] {
-    if {![regexp {^\s*(set_driving_cell|set_case_analysis)\M} $line]} {
-      puts $copy $line
+    if {[regexp {^\s*(set_driving_cell|set_case_analysis)\M} $line]} {
+      continue
     }
+    if {[regexp {^\s*(set_max_delay|set_min_delay|set_false_path|set_multicycle_path)\M.*\s-(to|through)\M} $line]} {
+      continue
+    }
+    puts $copy $line
   }
   close $source
   close $copy
