@@ -7,7 +7,7 @@ foreach file [concat $::env(POWER_LEFS) $::env(POWER_LIBS) $::env(POWER_NETLISTS
     error "power: no $file"
   }
 }
-file delete $report.json $report.annotation $report.parasitics
+file delete $report.json $report.annotation $report.parasitics $report.instances
 
 # design, linked through the blocks' own netlists
 foreach lef $::env(POWER_LEFS) {
@@ -95,3 +95,15 @@ report_activity_annotation > $report.annotation
 
 report_power -digits 4
 report_power -format json -digits 6 > $report.json
+
+# each cell's power, for the tables and the grid analysis
+set file [open $report.instances w]
+puts $file "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+foreach instance [get_cells -hierarchical *] {
+  if {[get_property $instance is_hierarchical]} {
+    continue
+  }
+  set cell [get_property [get_property $instance liberty_cell] name]
+  puts $file [join [concat [get_full_name $instance] $cell [sta::instance_power $instance [sta::cmd_scene]]] \t]
+}
+close $file
