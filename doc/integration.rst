@@ -305,8 +305,10 @@ times its current.
 Power and IR
 ------------
 
-The power of the three workloads and the static IR drop of both levels are
-taken from the power and IR run record, whose tables belong in this section.
+The power of the three workloads and the static IR drop of each rail at both
+levels are measured in the run record *Power and static IR drop of both
+levels*. Its tables of power by workload and of drop by rail belong in this
+section, with the run that made them.
 
 Metal fill and density
 ----------------------
