@@ -367,9 +367,10 @@ include $(wildcard mk/*.mk)
 # first because the top reads its run, then the own checks on the final netlists. Every part runs, and the
 # target fails at the end if any of them failed.
 OWN_CHECKS := lane-scan top-scan lane-xprop top-xprop lane-gating top-gating flat-timing clock-insertion \
-  power-ratio lane-utilization top-utilization
+  power-ratio power-tables lane-utilization top-utilization bist-netlist top-antenna top-abstract-check \
+  top-views-compare
 .PHONY: signoff
-signoff: lane-route lane-views top-route top-picture
+signoff: lane-route lane-views top-route top-views top-picture
 	status=0; \
 	$(SIGNOFF) run $(lane_SIGNOFF) -j $(THREADS) || status=1; \
 	$(SIGNOFF) run $(top_SIGNOFF) -j $(THREADS) || status=1; \
