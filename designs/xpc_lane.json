@@ -9,10 +9,11 @@
     "files": ["rtl/top/*.sv", "tb/xpc_tb_model.sv", "tb/xpc_tb.sv"],
     "instance": "dut.u_lane0",
     "inc": [],
-    "data": ["tests/cases/lane_vectors.txt"],
+    "data": ["tests/cases/lane_vectors.txt", "tests/cases/lane_vectors_freeze.txt"],
     "seconds": 40,
     "plusargs": ["+test=full", "+test=quarter", "+test=idle", "+test=converge", "+test=powerstep", "+test=disable",
-                 "+test=clear", "+test=resets", "+test=hazard", "+test=apb", "+test=bist"]
+                 "+test=clear", "+test=resets", "+test=hazard", "+test=apb", "+test=bist",
+                 "+test=faults"]
   },
   "spec": "doc/specification.rst",
   "model": "model/xpc_model.py",

@@ -12,10 +12,11 @@
     "top": "xpc_tb",
     "files": ["tb/xpc_tb_model.sv", "tb/xpc_tb.sv"],
     "inc": [],
-    "data": ["tests/cases/lane_vectors.txt"],
+    "data": ["tests/cases/lane_vectors.txt", "tests/cases/lane_vectors_freeze.txt"],
     "seconds": 40,
     "plusargs": ["+test=full", "+test=quarter", "+test=idle", "+test=converge", "+test=powerstep", "+test=disable",
-                 "+test=clear", "+test=resets", "+test=hazard", "+test=apb", "+test=bist"]
+                 "+test=clear", "+test=resets", "+test=hazard", "+test=apb", "+test=bist",
+                 "+test=faults"]
   },
   "spec": "doc/specification.rst",
   "model": "model/xpc_model.py",

@@ -17,7 +17,7 @@ module xpc_tb;
   // in_ready falls within three cycles of the core side seeing the APB reset, which takes
   // up to three cycles through its synchronizer, plus the port register
   localparam int PRESET_STOP_CYCLES = 8;
-  localparam string VECTOR_FILE = "tests/cases/lane_vectors.txt";
+  localparam string VECTOR_FILES[2] = '{"tests/cases/lane_vectors.txt", "tests/cases/lane_vectors_freeze.txt"};
 
   localparam int ADDR_ID = 'h000;
   localparam int ADDR_CTRL = 'h004;
@@ -128,9 +128,14 @@ module xpc_tb;
   int window_cycles = 72;
   longint slowest_config = 0;
 
+  longint pclk_cycle = 0;
+  longint last_take = 0;
+
   always @(posedge clk) cycle++;
+  always @(posedge pclk) pclk_cycle++;
 
   function automatic void fail(string message);
+    if (errors >= MAX_ERRORS) return;
     errors++;
     $display("ERROR %0.1f ns cycle %0d: %s", $realtime, cycle, message);
     if (errors >= MAX_ERRORS) begin
@@ -173,6 +178,14 @@ module xpc_tb;
   longint egress_seen[LANES] = '{default: 0};
   longint last_transfer[LANES] = '{default: -1000};
   bit tel_reading[LANES] = '{default: 0};
+
+  // telemetry words after each transfer, for reads under traffic
+  typedef struct {
+    longint t;
+    logic [31:0] words[6];
+  } tel_history_t;
+  tel_history_t tel_history[LANES][$];
+  bit history_on = 0;
 
   // expected columns of the vector file, checked at egress
   typedef struct {
@@ -263,6 +276,13 @@ module xpc_tb;
     end
   endfunction
 
+  function automatic void record_telemetry(int lane, longint t);
+    tel_history_t h;
+    h.t = t;
+    for (int sel = 0; sel < 6; sel++) h.words[sel] = candidates[lane][0].telemetry(sel);
+    tel_history[lane].push_back(h);
+  endfunction
+
   function automatic void transfer(int lane, sample_t s, longint t);
     lane_model grown[$];
     int last;
@@ -286,6 +306,7 @@ module xpc_tb;
     end
     foreach (grown[i]) candidates[lane].push_back(grown[i]);
     if (grown.size() > 0) dedupe(lane);
+    if (history_on) record_telemetry(lane, t);
     if (tel_reading[lane] && stages[lane][last].enable[s.chan])
       fail($sformatf("bench: lane %0d took a sample during a telemetry read", lane));
   endfunction
@@ -495,7 +516,12 @@ module xpc_tb;
     bit check;
     int line;
     int y[4];
+    int block;
   } queued_t;
+
+  typedef struct {
+    int step, leak, avg, freeze;
+  } vector_config_t;
 
   source_t source[LANES] = '{default: SRC_OFF};
   int stream_chan[LANES] = '{default: 0};
@@ -711,6 +737,7 @@ module xpc_tb;
     apb_pwrite = write;
     apb_paddr = 12'(addr);
     apb_pwdata = wdata;
+    last_take = pclk_cycle + 1;
     @(negedge pclk);
     apb_penable = 1;
     waits = 0;
@@ -869,6 +896,33 @@ module xpc_tb;
       candidates[lane] = keep;
   endtask
 
+  // A word read under traffic is taken at some edge of the read, and the lane's counters and
+  // snapshot trail the transfers that change them by up to TEL_LAG cycles. The word must be one
+  // that the lane held between those bounds.
+  localparam int TEL_LAG = 12;
+
+  task automatic read_telemetry_live(int lane, int sel);
+    logic [31:0] data;
+    longint first, last;
+    bit found;
+    string seen;
+    first = cycle;
+    read_reg(lane_addr(lane, TEL_OFFSET + 4 * sel), data);
+    last = cycle;
+    found = 0;
+    seen = "";
+    foreach (tel_history[lane][i]) begin
+      bit current = i == tel_history[lane].size() - 1 || tel_history[lane][i + 1].t > first - TEL_LAG;
+      if (tel_history[lane][i].t <= last && current) begin
+        if (tel_history[lane][i].words[sel] == data) found = 1;
+        if (seen.len() < 60) seen = {seen, $sformatf(" %08x", tel_history[lane][i].words[sel])};
+      end
+    end
+    if (!found)
+      fail($sformatf("lane %0d telemetry word %0d read under traffic gives 0x%08x, held in cycles %0d to %0d:%s",
+                     lane, sel, data, first - TEL_LAG, last, seen));
+  endtask
+
   task automatic check_telemetry(int lane, int sel);
     logic [31:0] data;
     read_telemetry(lane, sel, data);
@@ -923,6 +977,7 @@ module xpc_tb;
       q.check = 0;
       q.line = 0;
       q.y = '{0, 0, 0, 0};
+      q.block = 0;
       queue[lane].push_back(q);
       queue_strict[lane] = 0;
       queue_head_ready[lane] = 0;
@@ -978,14 +1033,8 @@ module xpc_tb;
     end
   endtask
 
-  // In test_mode the reset port acts at once, so a core reset pulse shorter than a clk period
-  // can fall in any single cycle. For each lane, pulses are placed in each of the three cycles
-  // before in_ready falls for its CLEAR, which a first CLEAR without a pulse measures. The reset
-  // cancels the CLEAR wherever it meets it, and exactly one sweep follows. Every trial starts
-  // at the same phase of clk and pclk, so its CLEAR reaches the lane in the same cycle.
-  task automatic clear_meets_reset();
-    longint clk_ps, pclk_ps, a, b, common_ps, first_ps, trial;
-    longint fall, fell_at;
+  function automatic longint common_period_ps();
+    longint clk_ps, pclk_ps, a, b;
     clk_ps = longint'($rtoi(period_ns * 1000.0 + 0.5));
     pclk_ps = longint'($rtoi(PCLK_NS * 1000.0 + 0.5));
     a = clk_ps;
@@ -995,7 +1044,18 @@ module xpc_tb;
       a = b;
       b = r;
     end
-    common_ps = clk_ps / a * pclk_ps;
+    return clk_ps / a * pclk_ps;
+  endfunction
+
+  // In test_mode the reset port acts at once, so a core reset pulse shorter than a clk period
+  // can fall in any single cycle. For each lane, pulses are placed in each of the three cycles
+  // before in_ready falls for its CLEAR, which a first CLEAR without a pulse measures. The reset
+  // cancels the CLEAR wherever it meets it, and exactly one sweep follows. Every trial starts
+  // at the same phase of clk and pclk, so its CLEAR reaches the lane in the same cycle.
+  task automatic clear_meets_reset();
+    longint common_ps, first_ps, trial;
+    longint fall, fell_at;
+    common_ps = common_period_ps();
     if (common_ps > 20000000) begin
       fail($sformatf("bench: clk and pclk realign only every %0d ps", common_ps));
       return;
@@ -1096,6 +1156,13 @@ module xpc_tb;
     $display("FIGURE throughput_msps %0.1f", msps);
     if (msps < 0.999 * LANES * 1000.0 / period_ns)
       fail($sformatf("throughput %0.1f MS/s per polarization, below one sample per cycle and lane", msps));
+
+    // every word of every lane read while all channels stream
+    for (int lane = 0; lane < LANES; lane++) record_telemetry(lane, cycle);
+    history_on = 1;
+    for (int sel = 0; sel < 6; sel++)
+      for (int lane = 0; lane < LANES; lane++) read_telemetry_live(lane, sel);
+    history_on = 0;
     pause('1);
     for (int lane = 0; lane < LANES; lane++) check_lane_telemetry(lane);
   endtask
@@ -1492,6 +1559,7 @@ module xpc_tb;
       q.check = 0;
       q.line = 0;
       q.y = '{0, 0, 0, 0};
+      q.block = 0;
       if (hit) begin
         q.s = make_sample(lane, 0, dwell);
       end else begin
@@ -1502,37 +1570,34 @@ module xpc_tb;
     end
   endtask
 
-  task automatic load_vectors(output int step, output int leak, output int avg, output int freeze,
-                              output queued_t vectors[$]);
+  // a vector file holds blocks, each a configuration line (step leak avg freeze) and its samples
+  task automatic load_vectors(string path, output vector_config_t configs[$], output queued_t vectors[$]);
     int fd, count, line_no;
     string line;
-    bit header;
-    fd = $fopen(VECTOR_FILE, "r");
-    step = 8;
-    leak = 0;
-    avg = 4;
-    freeze = 0;
+    fd = $fopen(path, "r");
     if (fd == 0) begin
-      fail($sformatf("vector file %s cannot be opened", VECTOR_FILE));
+      fail($sformatf("vector file %s cannot be opened", path));
       return;
     end
-    header = 0;
     line_no = 0;
     while ($fgets(line, fd) != 0) begin
       int v[11];
       line_no++;
       while (line.len() > 0 && (line[0] == " " || line[0] == "\t")) line = line.substr(1, line.len() - 1);
       if (line.len() == 0 || line[0] == "#" || line[0] == "\n" || line[0] == "\r") continue;
-      if (!header) begin
-        count = $sscanf(line, "%d %d %d %d", step, leak, avg, freeze);
-        if (count != 4) fail($sformatf("vector file line %0d: bad header", line_no));
-        header = 1;
-        continue;
-      end
       count = $sscanf(line, "%d %d %d %d %d %d %d %d %d %d %d",
                       v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7], v[8], v[9], v[10]);
-      if (count != 11) begin
-        fail($sformatf("vector file line %0d: %0d fields, expected 11", line_no, count));
+      if (count != 11 && $sscanf(line, "%d %d %d %d", v[0], v[1], v[2], v[3]) == 4) begin
+        vector_config_t c;
+        c.step = v[0];
+        c.leak = v[1];
+        c.avg = v[2];
+        c.freeze = v[3];
+        configs.push_back(c);
+        continue;
+      end
+      if (count != 11 || configs.size() == 0) begin
+        fail($sformatf("%s line %0d: %0d fields, expected 11 after a configuration line", path, line_no, count));
         continue;
       end
       begin
@@ -1547,19 +1612,60 @@ module xpc_tb;
         q.y = '{v[7], v[8], v[9], v[10]};
         q.check = 1;
         q.line = line_no;
+        q.block = configs.size() - 1;
         vectors.push_back(q);
       end
     end
     $fclose(fd);
-    if (vectors.size() == 0) fail($sformatf("vector file %s holds no samples", VECTOR_FILE));
+    if (vectors.size() == 0) fail($sformatf("vector file %s holds no samples", path));
+  endtask
+
+  // Each file starts from a cleared state on all four lanes. Between its blocks every
+  // write-back lands before the configuration changes, and the next block starts at once.
+  task automatic play_vectors(string path);
+    vector_config_t configs[$];
+    queued_t vectors[$];
+    int checked_before;
+    load_vectors(path, configs, vectors);
+    if (vectors.size() == 0) return;
+    checked_before = file_lines_checked;
+    foreach (configs[b]) begin
+      vector_config_t c = configs[b];
+      int count = 0;
+      note($sformatf("%s block %0d: step %0d leak %0d avg %0d freeze %0d", path, b, c.step, c.leak, c.avg, c.freeze));
+      if (b > 0) pause('1);
+      for (int lane = 0; lane < LANES; lane++) set_adapt(lane, c.step, c.leak, c.avg, c.freeze != 0);
+      wait_config();
+      if (b == 0) begin
+        for (int lane = 0; lane < LANES; lane++) clear_lane(lane);
+        wait_open('1);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        foreach (vectors[i])
+          if (vectors[i].block == b) begin
+            queue[lane].push_back(vectors[i]);
+            if (lane == 0) count++;
+          end
+        queue_strict[lane] = 1;
+        queue_head_ready[lane] = 0;
+        last_transfer[lane] = -1;
+        source[lane] = SRC_QUEUE;
+      end
+      if (count == 0) fail($sformatf("%s block %0d holds no samples", path, b));
+      while (queue[0].size() > 0 || queue[LANES - 1].size() > 0) wait_cycles(16);
+    end
+    wait_cycles(16);
+    if (file_lines_checked - checked_before != LANES * vectors.size())
+      fail($sformatf("%s: %0d of %0d samples checked", path, file_lines_checked - checked_before,
+                     LANES * vectors.size()));
+    else
+      note($sformatf("%s: all %0d samples match on each lane", path, vectors.size()));
   endtask
 
   task automatic test_hazard();
-    int step, leak, avg, freeze;
     int steps[LANES] = '{1, 1, 2, 0};
     int leaks[LANES] = '{7, 7, 0, 5};
     int avgs[LANES] = '{3, 3, 0, 1};
-    queued_t vectors[$];
     int patterns[7][$];
     patterns[0] = '{0, 1};
     patterns[1] = '{0, 8, 16};
@@ -1602,28 +1708,8 @@ module xpc_tb;
       if (model_of(lane).hazards == 0) fail($sformatf("bench: lane %0d saw no hazard", lane));
     end
 
-    // reference vectors from a cleared state, on lane 0 and alongside on the other lanes
-    load_vectors(step, leak, avg, freeze, vectors);
-    if (vectors.size() == 0) return;
-    note($sformatf("vector file: %0d samples, step %0d leak %0d avg %0d freeze %0d",
-                   vectors.size(), step, leak, avg, freeze));
-    for (int lane = 0; lane < LANES; lane++) set_adapt(lane, step, leak, avg, freeze != 0);
-    wait_config();
-    for (int lane = 0; lane < LANES; lane++) clear_lane(lane);
-    wait_open('1);
-    for (int lane = 0; lane < LANES; lane++) begin
-      foreach (vectors[i]) queue[lane].push_back(vectors[i]);
-      queue_strict[lane] = 1;
-      queue_head_ready[lane] = 0;
-      last_transfer[lane] = -1;
-      source[lane] = SRC_QUEUE;
-    end
-    while (queue[0].size() > 0 || queue[LANES - 1].size() > 0) wait_cycles(16);
-    wait_cycles(16);
-    if (file_lines_checked != LANES * vectors.size())
-      fail($sformatf("vector file: %0d of %0d samples checked", file_lines_checked, LANES * vectors.size()));
-    else
-      note($sformatf("vector file: all %0d samples match on each lane", vectors.size()));
+    // reference vectors from the Python model on all four lanes
+    foreach (VECTOR_FILES[f]) play_vectors(VECTOR_FILES[f]);
   endtask
 
   // register map, reset values, refused accesses and writes while a transfer is pending
@@ -1670,10 +1756,10 @@ module xpc_tb;
     expect_reg(ADDR_ID, ID_VALUE);
     expect_reg(ADDR_BIST_FAIL, 0);
 
-    // unlisted and unaligned addresses
-    bad = '{'h010, 'h014, 'h040, 'h080, 'h0FC, 'h128, 'h12C, 'h13C, 'h1E8, 'h200, 'h204, 'h20C,
-            'h300, 'h7FC, 'h800, 'hFFC, 'h001, 'h002, 'h003, 'h005, 'h009, 'h101, 'h102, 'h103,
-            'h105, 'h106, 'h109, 'h10E, 'h14A, 'h1C1, 'h113};
+    // unlisted and unaligned addresses; 0x28 and 0x2C of each lane would select telemetry words 6 and 7
+    bad = '{'h010, 'h014, 'h040, 'h080, 'h0FC, 'h128, 'h12C, 'h13C, 'h168, 'h16C, 'h1A8, 'h1AC,
+            'h1E8, 'h1EC, 'h200, 'h204, 'h20C, 'h300, 'h7FC, 'h800, 'hFFC, 'h001, 'h002, 'h003,
+            'h005, 'h009, 'h101, 'h102, 'h103, 'h105, 'h106, 'h109, 'h10E, 'h14A, 'h1C1, 'h113};
     foreach (bad[i]) begin
       refused_access(0, bad[i], 0);
       refused_access(1, bad[i], 32'hFFFFFFFF);
@@ -1806,8 +1892,149 @@ module xpc_tb;
       for (int sel = 3; sel < 6; sel++) check_telemetry(lane, sel);
   endtask
 
+  // A BIST started at a fixed phase of clk and pclk, with STATUS and BIST_FAIL read in turn
+  // until both show its end. It returns the first take edge, counted from the CTRL write's,
+  // at which STATUS showed done and at which BIST_FAIL showed the new bits once cleared.
+  task automatic bist_trial(longint start_ps, int polls_after, logic [31:0] old_bits, logic [31:0] new_bits,
+                            output longint status_at, output longint fail_at);
+    logic [31:0] status, data;
+    longint now_ps, start;
+    int reads;
+    bit cleared;
+    now_ps = longint'($rtoi($realtime * 1000.0 + 0.5));
+    status_at = -1;
+    fail_at = -1;
+    if (start_ps <= now_ps) begin
+      fail($sformatf("bench: BIST trial due at %0d ps starts at %0d ps", start_ps, now_ps));
+      return;
+    end
+    #((start_ps - now_ps) / 1000.0);
+    for (int lane = 0; lane < LANES; lane++) expect_sweep(lane, MARCH_CYCLES + SWEEP_CYCLES, 20000);
+    write_reg(ADDR_CTRL, 1);
+    start = last_take;
+    repeat (polls_after) @(posedge pclk);
+    reads = 0;
+    cleared = 0;
+    while ((status_at < 0 || fail_at < 0) && reads < 4000) begin
+      read_reg(ADDR_STATUS, status);
+      if (status_at < 0 && status[5] && !status[4]) status_at = last_take - start;
+      read_reg(ADDR_BIST_FAIL, data);
+      if (data !== old_bits && data !== new_bits && data !== 0)
+        fail($sformatf("BIST_FAIL reads 0x%08x during a BIST that turns 0x%08x into 0x%08x", data, old_bits, new_bits));
+      if (data === 0) cleared = 1;
+      if (fail_at < 0 && cleared && data === new_bits) fail_at = last_take - start;
+      reads += 2;
+    end
+    if (status_at < 0 || fail_at < 0) fail("bench: BIST trial saw no end");
+    wait_open('1);
+  endtask
+
+  // BIST_FAIL is cleared when a BIST starts and loaded when BIST done rises, so it holds the
+  // new bits by the pclk cycle after STATUS first shows done. Reads alternate every two pclk
+  // cycles, so four trials, each shifted by one cycle, sample every phase of both registers.
+  // All four run with test_mode high, where every fail bit is set.
+  task automatic bist_fail_timing();
+    longint common_ps, first_ps, status_at[4], fail_at[4], status_first, fail_first;
+    bit [3:0] phases;
+    int polls_after;
+    logic [31:0] words[5];
+    words = '{32'h0, 32'h00FFFFFF, 32'h00FFFFFF, 32'h00FFFFFF, 32'h00FFFFFF};
+    common_ps = common_period_ps();
+    pause('1);
+    phases = '0;
+    polls_after = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      set_test_mode(1);
+      first_ps = (longint'($rtoi($realtime * 1000.0)) / common_ps + 1) * common_ps;
+      bist_trial(first_ps, polls_after, words[trial], words[trial + 1], status_at[trial], fail_at[trial]);
+      phases[status_at[trial] % 4] = 1;
+      // later trials read only around the end, each one cycle later than the one before
+      if (trial == 0) polls_after = int'((status_at[0] - 64) / 4 * 4);
+      polls_after++;
+    end
+    set_test_mode(0);
+    status_first = status_at[0];
+    fail_first = fail_at[0];
+    for (int trial = 1; trial < 4; trial++) begin
+      if (status_at[trial] < status_first) status_first = status_at[trial];
+      if (fail_at[trial] < fail_first) fail_first = fail_at[trial];
+    end
+    note($sformatf("BIST done shown %0d pclk cycles after the CTRL write, the new BIST_FAIL %0d cycles after it",
+                   status_first, fail_first));
+    if (phases != 4'hF) fail($sformatf("bench: BIST trials sampled phases %04b only", phases));
+    if (fail_first > status_first + 1)
+      fail($sformatf("BIST_FAIL took the new bits %0d pclk cycles after STATUS showed done", fail_first - status_first));
+    if (fail_first < status_first)
+      fail($sformatf("BIST_FAIL took the new bits %0d pclk cycles before STATUS showed done", status_first - fail_first));
+
+    // the sweeps in test_mode wrote nothing
+    for (int lane = 0; lane < LANES; lane++) clear_lane(lane);
+    wait_open('1);
+  endtask
+
+  // One fault in one macro per BIST, in every lane, macro and port: a read data bit held at a
+  // value shows on that port's fail bit alone, a stuck cell on both ports of its macro.
+  typedef struct {
+    int lane, macro, port, address, bit_index;
+    bit value;
+  } fault_t;
+
+  task automatic bist_faults();
+    fault_t faults[4];
+    faults = '{'{0, 0, FAULT_PORT_A, 0, 3, 1}, '{1, 2, FAULT_CELL, 'h5A, 12, 0},
+               '{2, 1, FAULT_PORT_B, 0, 20, 0}, '{3, 0, FAULT_CELL, 'hC3, 7, 1}};
+    if (fault_models != 12'hFFF) begin
+      fail($sformatf("macro models with fault injection found at %03x of the twelve macros", fault_models));
+      return;
+    end
+    foreach (faults[i]) begin
+      logic [31:0] expected;
+      int first;
+      first = 6 * faults[i].lane + 2 * faults[i].macro;
+      expected = '0;
+      if (faults[i].port != FAULT_PORT_B) expected[first] = 1;
+      if (faults[i].port != FAULT_PORT_A) expected[first + 1] = 1;
+      note($sformatf("BIST with a fault in lane %0d macro %0d, %s bit %0d at %0d", faults[i].lane, faults[i].macro,
+                     faults[i].port == FAULT_CELL ? $sformatf("cell 0x%02x", faults[i].address)
+                     : faults[i].port == FAULT_PORT_A ? "port A" : "port B", faults[i].bit_index, faults[i].value));
+      fault_port = faults[i].port;
+      fault_address = faults[i].address;
+      fault_bit = faults[i].bit_index;
+      fault_value = faults[i].value;
+      fault_place = 3 * faults[i].lane + faults[i].macro;
+      run_bist(expected);
+      // a stuck cell outlives the sweep after BIST, so the lanes sweep once more without it
+      fault_place = -1;
+      for (int lane = 0; lane < LANES; lane++) clear_lane(lane);
+      wait_open('1);
+    end
+  endtask
+
+  // traffic before and after the faulty BISTs, which must leave every macro as the model has it
+  task automatic test_faults();
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_leakage(lane, -10.0);
+      set_adapt(lane, 4, 8, 3, 0);
+      set_snap(lane, 12, 3);
+      stream_dwell_advance[lane] = 1;
+    end
+    enable_all(16'hFFFF);
+    wait_config();
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_expected[lane] = 1;
+      stream(lane, 0);
+    end
+    wait_cycles(300);
+    pause('1);
+    bist_faults();
+    for (int lane = 0; lane < LANES; lane++) stream(lane, 10);
+    wait_cycles(16 * 16 * 2);
+    pause('1);
+    for (int lane = 0; lane < LANES; lane++) check_lane_telemetry(lane);
+  endtask
+
   // BIST runs first with test_mode high, where the wrapper keeps the macros idle and every
-  // comparison fails. The second run starts in mid-traffic and must clear the fail bits.
+  // comparison fails. The last run starts in mid-traffic and must clear the fail bits.
   task automatic test_bist();
     logic [31:0] status;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1826,13 +2053,7 @@ module xpc_tb;
     pause('1);
     idle_macros();
 
-    pause('1);
-    set_test_mode(1);
-    run_bist(32'h00FFFFFF);
-    set_test_mode(0);
-    wait_cycles(4);
-    for (int lane = 0; lane < LANES; lane++) clear_lane(lane);
-    wait_open('1);
+    bist_fail_timing();
     for (int lane = 0; lane < LANES; lane++) stream(lane, 0);
     wait_cycles(300);
 
@@ -1865,7 +2086,8 @@ module xpc_tb;
                    test_name, seed, period_ns, window_cycles));
     case (test_name)
       "converge": limit_us = 300.0;
-      "bist": limit_us = 250.0;
+      "bist": limit_us = 500.0;
+      "faults": limit_us = 400.0;
       default: limit_us = 200.0;
     endcase
     fork
@@ -1895,6 +2117,7 @@ module xpc_tb;
       "hazard": test_hazard();
       "apb": test_apb();
       "bist": test_bist();
+      "faults": test_faults();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

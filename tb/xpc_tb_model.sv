@@ -41,6 +41,30 @@ package xpc_tb_model;
     int chan, dwell;
   } egress_t;
 
+  // one fault in one macro's model, at lane * 3 + macro; -1 is none
+  localparam int FAULT_PORT_A = 0;
+  localparam int FAULT_PORT_B = 1;
+  localparam int FAULT_CELL = 2;
+  int fault_place = -1;
+  int fault_port = 0;
+  int fault_bit = 0;
+  int fault_address = 0;
+  bit fault_value = 0;
+  bit [11:0] fault_models = '0;
+
+  function automatic int fault_register(string path);
+    int lane, macro;
+    lane = -1;
+    macro = -1;
+    for (int i = 0; i + 8 < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_lane" && path[i + 6] >= "0" && path[i + 6] <= "3") lane = path[i + 6] - "0";
+      if (path.substr(i, i + 7) == "g_macro[" && path[i + 8] >= "0" && path[i + 8] <= "2") macro = path[i + 8] - "0";
+    end
+    if (lane < 0 || macro < 0) return -1;
+    fault_models[lane * 3 + macro] = 1;
+    return lane * 3 + macro;
+  endfunction
+
   // arithmetic of the specification
 
   function automatic longint rnd(longint x, int s);
