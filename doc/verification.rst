@@ -37,7 +37,11 @@ transfers as the interface gives them, and is exact outside it.
      - Checks
    * - ``full``
      - all 64 channels, Gaussian samples at about 128 rms with -20 dB leakage
-       through a general complex matrix; prints ``FIGURE throughput_msps``
+       through a general complex matrix; prints ``FIGURE throughput_msps``;
+       every telemetry word of every lane read under full traffic, which must
+       be a value that the lane held between 12 ``clk`` cycles before the
+       read started and its end, since the counters and the snapshot trail
+       the transfers that change them by up to 12 cycles
    * - ``quarter``
      - 4 of 16 channels per lane, all traffic offered, enables changed in
        mid-run
@@ -65,18 +69,48 @@ transfers as the interface gives them, and is exact outside it.
        four lanes open in the same cycle, within two sweeps of the release
    * - ``hazard``
      - same-address samples at distances 1, 8, 9, 10 and 16 on all lanes, two
-       with freeze; the model's vector file on all four lanes
+       with freeze; both vector files of the model on all four lanes
    * - ``apb``
-     - reset values, every read-write register, read-only writes, 31 bad and
-       unaligned addresses, ``pready``, writes while a transfer is pending
+     - reset values, every read-write register, read-only writes, 36 bad and
+       unaligned addresses (``0x28`` and ``0x2C`` of every lane among them,
+       where telemetry words 6 and 7 would be), ``pready``, writes while a
+       transfer is pending
    * - ``bist``
-     - BIST with ``test_mode`` high (every fail bit set, since the wrapper
-       keeps the macros idle), then in mid-traffic (every fail bit clear),
-       the sweep after it and traffic afterwards; with ``test_mode`` high,
-       like samples at two addresses that hold different words must give the
-       same egress and snapshot words, since no macro is read
+     - with ``test_mode`` high, like samples at two addresses that hold
+       different words must give the same egress and snapshot words, since
+       no macro is read; four BISTs with ``test_mode`` high (every fail bit
+       set, since the wrapper keeps the macros idle), each started at the
+       same phase of ``clk`` and ``pclk``, with ``STATUS`` and ``BIST_FAIL``
+       read in turn and each trial one ``pclk`` cycle later than the one
+       before: ``BIST_FAIL`` is cleared when the BIST starts and holds the new
+       bits no later than one ``pclk`` cycle after ``STATUS`` first shows
+       done; then BIST in mid-traffic (every fail bit clear), the sweep after
+       it and traffic afterwards
+   * - ``faults``
+     - four BISTs, each with one fault in one macro's model: a read data bit
+       held on port A of ``w_hv`` in lane 0, a stuck cell of the power macro
+       in lane 1, a read data bit held on port B of ``w_vh`` in lane 2 and a
+       stuck cell of ``w_hv`` in lane 3; ``BIST_FAIL`` must hold exactly the
+       fail bit of that macro and port, or both ports of the macro for a
+       cell, and all others clear; traffic before and after, with the
+       telemetry of every lane
 
-The eleven runs take about 2 s of simulation together; building the bench
+The vector files come from ``model/make_vectors.py``. The first,
+``tests/cases/lane_vectors.txt``, holds one configuration. The second,
+``tests/cases/lane_vectors_freeze.txt``, holds 2,698 samples in two blocks,
+each after its own configuration line: step 3, leakage 7 and averaging 2,
+then freeze with averaging 6 on the weights the first block reached, both
+with same-address returns at every distance from 1 to 12 and 16. Each file
+starts from a cleared state, and the bench lets every write-back land before
+it changes the configuration between blocks.
+
+The ``faults`` run needs ``tb/xpc_sram_fault.sv`` as the model of the SRAM
+macro, given as the macro's ``model`` in each level's sign-off
+configuration. It wraps the kit's behavioural model and adds hooks through
+which the bench holds one read data bit of one port, or one cell, at a
+value. With the kit's model alone the run fails, since it finds no hooks.
+
+The twelve runs take about 2.3 s of simulation together; building the bench
 takes most of the bench check's time. Both resets fall 0.5 ns after time 0,
 so that every asynchronous clear acts from whatever state a gate-level run
 starts in.
@@ -96,9 +130,10 @@ Function checks
 
 ``make lane-function`` and ``make top-function`` run
 ``signoff run --only lock,design,bench,coverage,mutants`` at each level, and
-CI runs both. The top's figures are from a run on commit ``8e1f888``
-(``--only coverage,mutants``), and the lane's from the lane's whole sign-off
-run on the layout of commit ``8670f53``.
+CI runs both. The figures below are from commit ``93d4ecb``, with each
+level's sign-off configuration taking ``tb/xpc_sram_fault.sv`` as the SRAM
+macro's model: ``--only lock,design,bench,coverage`` and ``--only mutants``
+at each level, with the default draw.
 
 .. list-table::
    :header-rows: 1
@@ -109,71 +144,95 @@ run on the layout of commit ``8670f53``.
      - Mutants caught, all
      - Mutants caught, control
    * - lane
-     - 11 runs pass
+     - 12 runs pass
      - 98.3%, 96.2%
      - 30 of 30 (1 set aside by rule, 2 equivalent)
      - 17 of 20 (1 equivalent)
    * - top
-     - 11 runs pass
+     - 12 runs pass
      - 98.8%, 97.1%
      - 27 of 30 (4 set aside by rule, 1 equivalent)
-     - 16 of 20
+     - 18 of 20
+
+Of the survivors of the previous bench, the read turned into a write-through
+in a collar (``a_write``) is now caught by the ``faults`` run, and the
+inverted BIST done edge (``done_last``) by the ``bist`` run.
 
 Survivors and known weaknesses
 ------------------------------
 
-The surviving mutants of the last draw at each level are listed below. They
-want a better test where the ports can show them; most change only power or
-the inside of a macro that the ideal SRAM model hides.
+The surviving mutants of the draw at each level are listed below. None
+changes a port, a register or a telemetry word that the bench can reach, for
+the reasons given.
 
 .. list-table::
    :header-rows: 1
 
    * - Place
      - Mutant
-     - Why the bench does not see it
-   * - ``xpc_lane_update.sv``, clip of ``b_re`` (lane)
-     - the high clip of one weight component lost
-     - no run drives that component into positive saturation
+     - Why no port, register or telemetry word shows it
+   * - ``xpc_lane_update.sv``, saturation flag of ``b_re`` (lane)
+     - a high clip of ``b_re`` no longer raises the saturation flag; the
+       clipped value is still written
+     - The real parts of both cross weights take the same step and the same
+       leakage, and every sweep clears both, so ``b_re`` equals ``a_re`` at
+       every address after every write-back. Whenever ``b_re`` clips high,
+       ``a_re`` clips high in the same update and raises the flag.
    * - ``xpc_lane_sequencer.sv``, ``pipeline_empty`` (lane)
      - the ingress valid left out of the drain condition
-     - no run places a sample in the ingress register on the cycle the drain
-       ends
+     - The top's ingress register takes the lane's registered ``in_ready``
+       one edge late, so the last sample reaches the lane ingress register
+       on the second edge after ``in_ready`` falls, while the lane still
+       stops. The ingress register is therefore empty whenever the drain
+       condition is evaluated. The lane alone would show it, since it takes
+       samples for three cycles after lowering ``in_ready``.
    * - ``xpc_lane_sequencer.sv``, egress gate enable (lane)
      - reset term inverted in the gate enable
-     - changes only when the gate opens during reset
+     - The egress register then loads the held cross-weight outputs on every
+       edge out of reset, which differs only after a core reset, while
+       ``out_valid`` is low. The top's egress register loads the lane's data
+       only with the lane's ``out_valid``, so no top port changes.
    * - ``xpc_lane_bist.sv``, background
      - background inverted on one collar
-     - inverted alike on write and compare; on a fault-free macro no fault
-       can be injected from the ports
-   * - ``xpc_lane_bist.sv``, ``a_write``
-     - a read turned into a write-through
-     - the same data is written back on a fault-free macro
+     - It is inverted alike on write and compare, and March C- runs both
+       backgrounds, so a stuck or transition fault fails the same macro and
+       port either way. The sweep after every BIST rewrites each word the
+       March wrote.
    * - ``xpc_lane_sequencer.sv``, ``read_weight``
      - reads issued without a valid sample
-     - reads that no output uses; power only
-   * - ``xpc_lane_sequencer.sv``, root gate enable
-     - stage valids stuck at 1
-     - keeps the root gate open; power only
+     - The extra reads go to the held ingress address, and their data is
+       captured only with a sample's stage valid; power only. They break the
+       datasheet rule on accesses next to a change of ``BIST_EN``, which the
+       SRAM wrapper's assertion reports in the ``bist`` run on a copy of the
+       RTL with this change, but the mutant runs leave assertions out.
    * - ``xpc_crossing.sv``, ``apb_reset_seen``
      - command taken in the cycle of an APB reset
-     - needs ``presetn`` to fall in the one ``clk`` cycle in which a
-       transfer carrying a command is captured; the specification gives no
-       outcome for a command whose transfer ``presetn`` cuts off
+     - A ``CLEAR`` in a transfer that ``presetn`` cuts off would then be
+       served. This needs ``presetn`` to fall in the one ``clk`` cycle in
+       which the transfer is captured, and the interface gives no outcome
+       for that command, so no test is written.
    * - ``xpc_sram.sv``, ``bist_en_q``
      - the BIST enable register without reset
-     - hidden by the ``test_mode`` hold of the macro enables
-   * - ``xpc_regfile.sv``, ``done_last``
-     - BIST done edge inverted
-     - ``BIST_FAIL`` loads one ``pclk`` cycle later, which the spacing of
-       APB accesses hides
+     - The register takes ``bist_en`` on every edge and the root gate is open
+       in reset, so ``BIST_EN`` stays high for at most the first edge of a
+       core reset, while the collar's enables are already reset and no
+       access is made either way. Under ``test_mode`` the wrapper holds
+       ``BIST_EN`` low.
+   * - ``xpc_lane_sequencer.sv``, root gate enable
+     - stage valids stuck at 1
+     - The root gate stays open while the lane is idle. Every register
+       behind it holds by its own enable or reloads its value, so only
+       power changes.
 
-Other known weaknesses: fail bits are tested only all clear and all set;
-telemetry is read only while the lane is quiet; telemetry selects 6 and 7,
-counter wrap and ``apb_prdata`` outside an access are not tested; the XPD
-check is statistical (lowest seen 9.3 dB against a bar of 6 dB); the bench's
-model is checked against the Python model on one configuration only, without
-freeze.
+Other known weaknesses: the telemetry counters wrap at 2**32, which needs
+2**32 samples of one lane and is out of reach of a simulation, and no port
+can preset a counter, so the wrap is not tested. Telemetry words 6 and 7 of
+the lane cannot be selected from the top, since the register file refuses
+offsets ``0x28`` and ``0x2C``, and only that refusal is tested. The interface
+gives no value of ``apb_prdata`` outside a read's completing cycle, so none
+is checked. The XPD check is statistical (lowest seen 9.3 dB against a bar of
+6 dB). The injected faults are read data bits and stuck cells, one macro at a
+time, in four of the twelve macros.
 
 Own checks of the netlists and the layout
 -----------------------------------------
