@@ -110,7 +110,7 @@ configuration. It wraps the kit's behavioural model and adds hooks through
 which the bench holds one read data bit of one port, or one cell, at a
 value. With the kit's model alone the run fails, since it finds no hooks.
 
-The twelve runs take about 2.3 s of simulation together; building the bench
+The twelve runs take 2 to 3 s of simulation together; building the bench
 takes most of the bench check's time. Both resets fall 0.5 ns after time 0,
 so that every asynchronous clear acts from whatever state a gate-level run
 starts in.
@@ -133,7 +133,9 @@ Function checks
 CI runs both. The figures below are from commit ``93d4ecb``, with each
 level's sign-off configuration taking ``tb/xpc_sram_fault.sv`` as the SRAM
 macro's model: ``--only lock,design,bench,coverage`` and ``--only mutants``
-at each level, with the default draw.
+at each level, with the default draw. ``--only gatesim`` with the same
+configuration passes all twelve runs at both levels, on the synthesized and
+the final netlists then in the build folders.
 
 .. list-table::
    :header-rows: 1
