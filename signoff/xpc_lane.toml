@@ -8,6 +8,8 @@ gds = "build/xpc_lane/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+# the kit's model with the hooks through which the faults run breaks one macro
+model = ["tb/xpc_sram_fault.sv"]
 
 [[mode]]
 name = "func"

@@ -20,6 +20,8 @@ sdc = ["constraints/xpc_top_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+# the kit's model with the hooks through which the faults run breaks one macro
+model = ["tb/xpc_sram_fault.sv"]
 
 # the routed lane's hand-off views
 [[macro]]
