@@ -10,14 +10,17 @@ Reference model
 ---------------
 
 ``model/xpc_model.py`` implements the specification's arithmetic, the hazard
-table, the telemetry and the register map. Its 40 unit tests run with
+table, the telemetry and the register map. Its 42 unit tests run with
 ``make model-test``. The convergence test (R1) drives Gaussian samples at
 128 rms per component with -20 dB of conjugate-symmetric leakage and gives an
 XPD of 19.95 dB at the input and 33.46 dB at the output after 800 to 1,000
 visits at ``WEIGHT_BITS = 12``, with no weight at saturation.
-``model/make_vectors.py`` writes ``tests/cases/lane_vectors.txt`` (3,027
-samples with a power step, a silent interval, a return and same-address
-bursts at every distance from 1 to 16), which the bench replays.
+``model/make_vectors.py`` writes the two vector files that the bench replays:
+``tests/cases/lane_vectors.txt`` (3,027 samples with a power step, a silent
+interval, a return and same-address bursts at every distance from 1 to 16)
+and ``tests/cases/lane_vectors_freeze.txt`` (2,698 samples in a second
+configuration, step 3, leak 7 and averaging 2, then freeze with averaging 6 on
+the weights it reached). Two model tests hold both files to the generator.
 
 Testbench runs
 --------------
