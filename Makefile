@@ -370,9 +370,11 @@ OWN_CHECKS := lane-scan top-scan lane-xprop top-xprop lane-gating top-gating fla
   power-ratio power-tables lane-utilization top-utilization bist-netlist top-antenna top-abstract-check \
   top-views-compare
 .PHONY: signoff
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 signoff: lane-route lane-views top-route top-views top-picture
 	status=0; \
-	$(SIGNOFF) run $(lane_SIGNOFF) -j $(THREADS) || status=1; \
-	$(SIGNOFF) run $(top_SIGNOFF) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run $(lane_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(top_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) LANE_NETLIST=$(lane_DIR)/6_final.v TOP_NETLIST=$(top_DIR)/6_final.v || status=1; \
 	exit $$status

@@ -438,6 +438,13 @@ at the size of their scan twins.
    * - die
      - 1,094.88 x 1,096.20 um, 1,200,208 um2
 
+.. figure:: figures/xpc_lane.png
+   :width: 400
+
+   The routed lane: ``w_hv`` at the north edge, the weight channel, ``w_vh``
+   and the power macro back to back, the logic in the south area and the east
+   column, the pins on the south edge.
+
 From north to south the lane holds ``w_hv`` against the north edge with its
 pins down, a weight channel of about 400 um with both weight macros' capture
 and write registers, the cross-weight multipliers, the correlator and the
@@ -487,6 +494,13 @@ over a lane, and carries power on TopMetal1 (vertical, outside the lanes) and
 TopMetal2 (horizontal, across the die, joined to the lanes' TopMetal1 pins).
 Supply enters at five TopMetal2 taps per rail, three on the north edge and two
 on the south.
+
+.. figure:: figures/xpc_top.png
+   :width: 400
+
+   The routed top: four lanes about the spine, the ingress and control logic
+   in the west zone, the egress logic in the east zone, ``clk`` entering under
+   the channel.
 
 IR drop budget
 ~~~~~~~~~~~~~~

@@ -10,7 +10,7 @@ state in three two-port 256x32 SRAMs; the top holds the ingress and egress
 registers, the APB register file, the clock-domain crossings and the memory
 BIST for all twelve macros.
 
-![Routed lane: w_hv at the north edge, the weight channel, w_vh and the power macro back to back, the logic in the south area and the east column](doc/figures/xpc_lane.png)
+![Routed top: four lanes two by two about the west-east spine, ingress and control logic in the west zone, egress logic in the east zone](doc/figures/xpc_top.png)
 
 ## Status
 
