@@ -8,22 +8,22 @@ xpc_lane,exceptions,9
 xpc_lane,hold_slack_ns,0.055275
 xpc_lane,max_delays_ns,7.6
 xpc_lane,period_ns,7.14
-xpc_lane,power_mw,48.5115
+xpc_lane,power_mw,50.2461
 xpc_lane,setup_slack_ns,0.285851
 xpc_lane,synth_cells,19869
 xpc_lane,timed_endpoints,18160
 xpc_lane,wire_length_um,1.21656e+06
 xpc_top,bench_throughput_msps,560.2
-xpc_top,cell_area_um2,111279
+xpc_top,cell_area_um2,114583
 xpc_top,core_area_um2,8.60582e+06
 xpc_top,die_area_um2,8.69719e+06
 xpc_top,excepted_endpoints,5572
 xpc_top,exceptions,15
-xpc_top,hold_slack_ns,0.100839
+xpc_top,hold_slack_ns,0.099319
 xpc_top,max_delays_ns,100.64
 xpc_top,period_ns,7.14
-xpc_top,power_mw,203.349
-xpc_top,setup_slack_ns,0.491747
-xpc_top,synth_cells,1963
-xpc_top,timed_endpoints,12630
-xpc_top,wire_length_um,1.73089e+06
+xpc_top,power_mw,210.568
+xpc_top,setup_slack_ns,0.712339
+xpc_top,synth_cells,1968
+xpc_top,timed_endpoints,12629
+xpc_top,wire_length_um,1.70063e+06
