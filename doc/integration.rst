@@ -7,10 +7,9 @@ of the top, one per feeder link, and connects their supply taps, ports and
 test controls. This document says what the block expects of its neighbours
 and how its views are built.
 
-The figures below come from the layout of commit ``8670f53`` (run
-``routed_signoff``), which has 18 scan chains. The RTL has since gained chain
-18, and its layout is being rebuilt. Every view and table named here must be
-built again from that layout before hand-off (see *Views*).
+The figures below come from the layouts of commit ``d1c5e2a``, signed off
+at both levels in the whole runs of run ``closure`` (run record *Closure
+after RTL freeze*), and from the own checks on those layouts.
 
 Views
 -----
@@ -63,13 +62,14 @@ the own checks, and the runs table (*Runs*) says which commit each result
 comes from. The tools that build each view are named in the tool notes
 (*Tools*, in the ``tools`` folder).
 
-The views for the figures of this document were built by ``make views`` at
-commit ``d1f04ec`` from the layout of ``8670f53``. No sign-off level reads
-the top's own LEF and Liberty. They were compared once with the routed top
-(run record *The top's hand-off views against its routed layout*):
+The views for the figures of this document were built by ``make views`` from
+the layouts of commit ``d1c5e2a``. No sign-off level reads the top's own LEF
+and Liberty, so ``make signoff`` compares them with the routed top (run
+record *The top's hand-off views against its routed layout*, first run on
+the layout of ``8670f53``). On the layout of ``d1c5e2a``,
 ``make top-abstract-check`` found the outline and all 521 pins of the LEF
 equal to the final DEF, and ``make top-views-compare`` found every port's
-setup, hold and clock-to-output arc of each corner's model within 13 ps of
+setup, hold and clock-to-output arc of each corner's model within 10 ps of
 the routed top's own timing.
 
 The model's clock-to-output arcs hold no on-chip variation, while its setup
@@ -113,28 +113,28 @@ inside a lane at the slow corner, within the specification's 5.1 ns.
      - Last
    * - each lane
      - 2,283
-     - 0.709 to 0.711 ns
-     - 2.617 ns
-     - 2.711 ns
-     - 2.817 ns
+     - 0.694 to 0.696 ns
+     - 2.601 ns
+     - 2.694 to 2.698 ns
+     - 2.803 ns
    * - top's own registers
      - 697
      - 
-     - 2.620 ns
-     - 2.684 ns
-     - 2.752 ns
+     - 2.659 ns
+     - 2.708 ns
+     - 2.740 ns
 
-Insertion is 2.817 ns, 0.71 ns to a lane pin and 2.11 ns inside the lane, and
-the spread is 0.200 ns over all 9,829 ``clk`` register and SRAM clock pins.
-These figures come from ``make clock-insertion`` at commit ``589057b`` on the
-sign-off netlists and parasitics of run ``routed_signoff``.
+Insertion is 2.803 ns, 0.70 ns to a lane pin and 2.11 ns inside the lane, and
+the spread is 0.202 ns over all 9,829 ``clk`` register and SRAM clock pins.
+These figures come from ``make clock-insertion`` on the sign-off netlists and
+parasitics of the layouts of ``d1c5e2a``.
 
 The neighbours exchange data system-synchronously, so the insertion of their
 own clock must match the arrival at the block's port registers, which the
 port budgets count from. The top's sign-off gives the mean arrival over its
 own registers at each corner:
 
-.. list-table:: Mean clock arrival at the top's registers (sign-off of run ``routed_signoff``)
+.. list-table:: Mean clock arrival at the top's registers (sign-off of the layout of ``d1c5e2a``)
    :header-rows: 1
 
    * - Clock
@@ -142,13 +142,13 @@ own registers at each corner:
      - Typical
      - Fast
    * - ``clk``
-     - 2.685 ns
-     - 1.684 ns
-     - 1.129 ns
+     - 2.709 ns
+     - 1.699 ns
+     - 1.137 ns
    * - ``pclk``
-     - 1.185 ns
-     - 0.739 ns
-     - 0.487 ns
+     - 1.203 ns
+     - 0.756 ns
+     - 0.503 ns
 
 ``pclk`` is asynchronous to ``clk``. All crossings are inside the top, bounded
 to one period of the receiving clock.
@@ -270,10 +270,9 @@ scan test, so that the resets come straight from ``rst_n`` and ``presetn``
      - ``pclk``
      - 413
 
-These lengths are those of the placed netlist in the specification
-(*Erode-XPC specification*, *Clocks, gating and reset*). The exact lengths of
-the final netlist come from ``make top-scan``. The longest chain sets the load
-time, 570 shifts or 28.5 us.
+These are the lengths of the final netlists, from ``make top-scan`` on the
+layouts of ``d1c5e2a``, where every chain shifts intact. The longest chain
+sets the load time, 570 shifts or 28.5 us.
 
 Memory BIST tests all twelve macros at 140 MHz in mission mode (``test_mode``
 low). It is started by writing 1 to bit 0 of ``CTRL``. ``STATUS`` bit 4 shows
@@ -297,18 +296,155 @@ TopMetal2 over the block.
 
 .. include:: top_taps.rst
 
-The currents are those of full-load power (203 mW at 1.2 V) in the top's
-sign-off run of run ``routed_signoff``, and they add up to 169 mA per rail.
+The currents are those of full-load power (211 mW at 1.2 V) in the top's
+sign-off run on the layout of ``d1c5e2a``, and they add up to 175.5 mA per
+rail.
 The IR limit applies at 1.25 times full load, where each tap carries 1.25
 times its current.
 
 Power and IR
 ------------
 
-The power of the three workloads and the static IR drop of each rail at both
-levels are measured in the run record *Power and static IR drop of both
-levels*. Its tables of power by workload and of drop by rail belong in this
-section, with the run that made them.
+The tables come from ``make power-tables`` on the layouts of ``d1c5e2a``,
+after their sign-off runs, at the typical corner (1.20 V, 25 C). The method is
+described in the run record *Power and static IR drop of both levels*. Each
+workload's activity comes from a gate-level run of the bench on the final
+netlists, and the power from those netlists with their extracted wires. The
+drops other than the sign-off's come from the router's own static analysis on
+the same grid and taps. Figures marked as estimates rest on the SRAMs' Liberty
+or, at the top, on the lane's abstract.
+
+.. list-table:: Lane power at the typical corner
+   :header-rows: 1
+
+   * - Workload
+     - Total (mW, estimate)
+     - Standard cells (mW)
+     - SRAMs (mW, estimate)
+     - Clock network (mW)
+     - Standard-cell leakage (µW)
+   * - full
+     - 51.438
+     - 33.546
+     - 17.892
+     - 6.701
+     - 4.59
+   * - quarter
+     - 10.855
+     - 9.496
+     - 1.359
+     - 2.574
+     - 4.60
+   * - idle
+     - 0.842
+     - 0.831
+     - 0.011
+     - 0.345
+     - 4.39
+
+.. list-table:: Top power at the typical corner
+   :header-rows: 1
+
+   * - Workload
+     - Total (mW, estimate)
+     - Top's standard cells (mW)
+     - Lanes as blocks (mW, estimate)
+     - SRAMs in the lanes (mW, estimate)
+     - Clock network, both levels (mW)
+     - Standard-cell leakage, both levels (µW)
+   * - full
+     - 214.523
+     - 9.659
+     - 204.864
+     - 71.489
+     - 28.992
+     - 19.89
+   * - quarter
+     - 44.656
+     - 5.695
+     - 38.962
+     - 4.537
+     - 11.248
+     - 19.92
+   * - idle
+     - 8.750
+     - 5.502
+     - 3.248
+     - 0.043
+     - 2.965
+     - 19.09
+
+.. list-table:: Static IR drop, at most 24 mV per rail for both levels together at 1.25 times full load
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Full, sign-off
+     - Full
+     - Quarter
+     - Idle
+     - 1.25 times full
+   * - lane
+     - power (mW)
+     - 50.246
+     - 51.438
+     - 10.855
+     - 0.842
+     - 64.297
+   * - lane
+     - VDD (mV)
+     - 0.492
+     - 0.712
+     - 0.850
+     - 0.467
+     - 0.890
+   * - lane
+     - VSS (mV)
+     - 0.622
+     - 0.786
+     - 0.718
+     - 0.390
+     - 0.983
+   * - top (estimate)
+     - power (mW)
+     - 210.568
+     - 214.527
+     - 44.657
+     - 8.750
+     - 268.159
+   * - top (estimate)
+     - VDD (mV)
+     - 8.230
+     - 9.306
+     - 2.395
+     - 1.166
+     - 11.633
+   * - top (estimate)
+     - VSS (mV)
+     - 9.130
+     - 9.173
+     - 2.217
+     - 1.182
+     - 11.467
+   * - lane and top
+     - VDD (mV)
+     - 8.722
+     - 
+     - 
+     - 
+     - 12.523
+   * - lane and top
+     - VSS (mV)
+     - 9.752
+     - 
+     - 
+     - 
+     - 12.450
+
+At 1.25 times full load the lane's and the top's drops add up to 12.52 mV on
+VDD and 12.45 mV on VSS, against 24 mV per rail. The sign-off's full-load drops
+times 1.25 give 10.90 mV and 12.19 mV. The router's analysis reads the lane
+higher than the sign-off does, as the run record explains.
 
 Metal fill and density
 ----------------------
@@ -321,8 +457,6 @@ block's timing was extracted without fill.
 Not checked
 -----------
 
-- the views of the rebuilt layout with 19 scan chains, and the tables of this
-  document from it
 - the abstract in a router at a parent level, and the chip's connection to
   the supply taps
 - the recovery arcs of ``rst_n`` and ``presetn`` in the top's Liberty against

@@ -360,11 +360,8 @@ netlist with its clock tree built of the smallest buffer
 Results
 ^^^^^^^
 
-These figures came from ``make flat-timing THREADS=4`` at commit b27bbe2,
-with ``SIGNOFF_DIR`` on a copy of the sign-off folders of the last whole
-sign-off run and ``FLAT_SDC_DIR`` on the constraints of commit 65be5ba,
-whose layout that run signed off. The layout of later commits has not been
-timed flat. Slack is in ns.
+These figures come from ``make flat-timing`` on the layouts of commit
+``d1c5e2a`` and their whole sign-off runs (run ``closure``). Slack is in ns.
 
 .. list-table::
    :header-rows: 1
@@ -378,22 +375,22 @@ timed flat. Slack is in ns.
      - Hold, fast
    * - ``func``
      - 0.176
-     - 1.910
-     - 2.527
+     - 2.017
+     - 2.526
      - 0.209
      - 0.118
      - 0.047
    * - ``shift``
-     - 2.760
-     - 5.571
-     - 7.144
+     - 4.898
+     - 6.778
+     - 7.850
      - 0.288
      - 0.143
      - 0.062
    * - ``bist``
      - 0.176
-     - 1.910
-     - 2.527
+     - 2.017
+     - 2.526
      - 0.209
      - 0.118
      - 0.047
@@ -401,15 +398,15 @@ timed flat. Slack is in ns.
 Every session passed. The worst setup path at the slow corner in ``func``
 and ``bist`` is the same in all four lanes, from ``u_update.u_re.carry[2]``
 through 40 cells to ``u_update.step_re[1]``. At the typical and fast corners
-the top's output budget at ``out1_v_im[2]`` binds instead. The worst hold
+the top's output budgets at the egress ports bind instead. The worst hold
 paths run from an SRAM collar register into the macro's BIST pins behind
 delay cells, except in ``shift``, where they are the lanes' scan links
 between adjacent flops. Alone, the lane signed off at 0.286 ns setup and
 0.055 ns hold, so the flat figures are 0.110 ns and 0.008 ns lower. Across a
 lane's pins the worst setup path is the bound on ``rst_n`` into the lanes'
-reset synchronizers (2.394 ns at slow in ``func``), and the worst hold path
-is a lane's ``out_v_im`` register into the top's egress register (0.298 ns
-at fast).
+reset synchronizers (3.047 ns at slow in ``func``), and the worst hold path
+runs from the crossing's configuration register into a lane's sequencer
+(0.302 ns at fast).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -432,9 +429,8 @@ is clear. The check passes only if all of the following hold:
 - every lane opens again after its sweep (``in{i}_ready`` high and ``STATUS``
   0x20)
 
-The specification describes the March but gives no run length, so the limit
-is the one of *Erode-XPC integration notes*, *Test*. The March alone takes
-5,120 cycles. ``make bist-netlist-bad`` holds bit 9 of the port A read data of
+The limit is the specification's (*Erode-XPC specification*, *Memory
+BIST*). The March alone takes 5,120 cycles. ``make bist-netlist-bad`` holds bit 9 of the port A read data of
 lane 2's ``w_vh`` macro at 0 and passes only if the check then fails with
 that macro's port A bit set, ``BIST_FAIL`` at 0x004000, and the run otherwise
 complete.
@@ -453,7 +449,6 @@ complete.
    * - wall time of the check
      - 2.2 s
 
-These came from ``make bist-netlist SIM_THREADS=4`` at commit b4e8dc6, with
-``TOP_NETLIST`` and ``LANE_NETLIST`` on the final netlists of the routed design
-from before the top's scan chains became 19 (``4df863e``). The netlists of
-later commits have not been run.
+These came from ``make bist-netlist`` with ``TOP_NETLIST`` and
+``LANE_NETLIST`` on the final netlists of the layouts of commit ``d1c5e2a``,
+which gave the same figures as the netlists of ``8670f53`` before them.

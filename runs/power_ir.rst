@@ -210,10 +210,23 @@ report is one of an earlier lane layout
 (``tests/cases/xpc_lane_signoff_foreign.json``), which the check refuses
 because its DEF is not the analysed one.
 
+Run on the final layouts
+------------------------
+
+``make power-tables`` was run again on the layouts of commit ``d1c5e2a``
+after their whole sign-off runs (run ``closure``), with the bench of that
+commit, whose full run now also reads telemetry under traffic. Full-load
+power rose to 51.44 mW for the lane and 214.52 mW for the top (sign-off
+50.25 mW and 210.57 mW). At 1.25 times full load the lane's and the top's
+drops add up to 12.52 mV on VDD and 12.45 mV on VSS, and the sign-off's
+full-load drops times 1.25 to 10.90 mV and 12.19 mV, against 24 mV. The
+router's analysis again reads the lane's full-load drop higher than the
+sign-off (0.712 against 0.492 mV on VDD). The tables of that run are those of
+*Erode-XPC integration notes*, *Power and IR*.
+
 Not covered
 -----------
 
 Only the typical corner was analysed, and only static drop. Current density
-was not judged. The runs used the signed-off layouts, not the level folders
-that are being rebuilt, and the sign-off's figures are those of its run on
-the same layouts.
+was not judged. The sign-off's figures are those of its run on the same
+layouts.

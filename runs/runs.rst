@@ -109,3 +109,43 @@ placement tool's design area, macros and lanes included.
      - 2, cleared by the router
      - 0
      - 111,279 um2 of cells, 57.1% with the lanes
+   * - top with the scan split and the frozen outline
+     - ``94c9074``
+     - top
+     - GDS, flow report
+     - +0.720
+     - 0
+     - +0.078
+     - 1, cleared by the router
+     - 0
+     - 56.9% placed with the lanes
+   * - closure, whole sign-off with ``--record`` (``closure``)
+     - ``d1c5e2a``
+     - lane
+     - GDS, whole sign-off: PASS
+     - +0.286 (sign-off)
+     - 0
+     - +0.055
+     - 27, cleared by the router
+     - 0
+     - 354,367 um2, 55.1%
+   * - closure, whole sign-off with ``--record`` (``closure``)
+     - ``d1c5e2a``
+     - top
+     - GDS, whole sign-off: PASS
+     - +0.712 (sign-off)
+     - 0
+     - +0.099
+     - 1, cleared by the router
+     - 0
+     - 114,583 um2 of cells, 57.1% with the lanes
+   * - the top's views against its layout (``top_views``)
+     - ``589057b``
+     - top
+     - views of the layout of ``8670f53``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - LEF equal to the DEF, Liberty within 13 ps
