@@ -462,6 +462,7 @@ Not checked
 - the recovery arcs of ``rst_n`` and ``presetn`` in the top's Liberty against
   the layout
 - metal fill and density, and the fill's effect on timing
+- the kit's extra DRC rules, which the sign-off leaves out above 10,000 cells
 
 Figures that rest on the macros' Liberty are estimates where that Liberty is
 the kit's only view: the macro timing is characterized at the three corners,

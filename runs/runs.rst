@@ -149,3 +149,13 @@ placement tool's design area, macros and lanes included.
      - 
      - 
      - LEF equal to the DEF, Liberty within 13 ps
+   * - release 1.0, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone (``release``)
+     - ``8deb82a``
+     - lane and top
+     - GDS, release sign-off: PASS at both levels, every own check passes
+     - +0.286, +0.712 (sign-off)
+     - 0
+     - +0.055, +0.099
+     - 
+     - 0
+     - 2,432 s in all

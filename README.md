@@ -14,7 +14,10 @@ BIST for all twelve macros.
 
 ## Status
 
-Release 1.0. Both levels are routed to GDS and signed off: the whole
+Release 1.0 is commit `8deb82a`: `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone of it gave `SIGNOFF PASS` at both levels with the release bars
+and passed every own check in 40.5 minutes (`runs/release.rst`). Later
+commits add only that record. Both levels are routed to GDS and signed off: the whole
 `signoff run --record` of the lane and then of the top each ends in
 `SIGNOFF PASS` on the layouts of commit `d1c5e2a` (run `closure`, record
 `runs/closure.rst`, check tables in `runs/signoff_xpc_lane.rst` and
@@ -55,7 +58,9 @@ what each leaves out. Still open: the top's mutant `apb_reset_seen` (a
 command whose transfer `presetn` cuts off, for which the interface gives no
 outcome), counter wrap and `apb_prdata` outside an access are not tested, the
 flat and power figures rest on one nominal extraction scaled per corner, and
-metal fill and density are left to the chip.
+metal fill and density are left to the chip. The release run notes that it
+ran none of the kit's extra DRC rules, which it leaves out above 10,000 cells,
+and checked no density.
 
 ## Layout of the repository
 
