@@ -28,6 +28,10 @@ link_design $::env(DESIGN_NAME)
 # an always-open gate would go unless held
 set_dont_touch [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CELL)"]
 
+# tie cells written into the RTL stand for a metal-programmable value, which synthesis must neither
+# remove nor propagate
+set_dont_touch [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_tie*"]
+
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 
 synthesize -stages $out/stages
