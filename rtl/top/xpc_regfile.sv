@@ -36,8 +36,9 @@ module xpc_regfile (
   input  logic [23:0]      bist_fail
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5850_4301;
+  localparam logic [23:0] ID_BASE = 24'h58_5043;
 
+  logic [7:0]       revision;
   logic [3:0][15:0] enable_q;
   logic [3:0][3:0]  step_q;
   logic [3:0][3:0]  leak_q;
@@ -207,6 +208,13 @@ module xpc_regfile (
 
   assign command = {ctrl_write, clear_write} & {5{apb_pwdata[0]}};
 
+  // the identification's low byte is the metal revision
+  xpc_metal_revision #(
+    .VALUE (8'h01)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // read data
   assign status[3:0] = command_wait[3:0] | lane_busy_seen;
   assign status[4] = command_wait[4] | running_seen;
@@ -218,7 +226,7 @@ module xpc_regfile (
     read_data = '0;
     if (global_space) begin
       case (apb_paddr[3:2])
-        2'd0: read_data = ID_VALUE;
+        2'd0: read_data = {ID_BASE, revision};
         2'd2: read_data = {24'd0, status};
         2'd3: read_data = {8'd0, bist_fail_q};
         default: read_data = '0;
