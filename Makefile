@@ -50,8 +50,8 @@ lane_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 lane_ASYNC_INPUTS := rst_n
 
 FLOORPLAN_SCRIPTS := flow/load.tcl flow/floorplan.tcl flow/tracks.tcl flow/place_macros_pins.py flow/pin_table.py \
-  flow/settings/xpc_lane_pins.txt flow/power_grid.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/load.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/repair.tcl flow/buffer_tree.tcl \
+  flow/settings/xpc_lane_pins.txt flow/power_grid.tcl flow/scan_swap.tcl flow/supplies.tcl flow/pdn.tcl
+PLACE_SCRIPTS := flow/load.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.py flow/repair.tcl flow/buffer_tree.tcl \
   flow/detail_place.tcl
 
 # a stamp $(1) whose date moves only when the content of the files $(2) or the words $(3) change
@@ -99,6 +99,7 @@ $(call stamp,$$($(1)_DIR)/3_place.stamp,$$($(1)_DIR)/2_floorplan.def $$($(1)_SDC
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.stamp
 	$$(call layout,flow/global_place.tcl,$$($(1)_DIR)/3_1_global_place.log,clocked)
 	$$(call layout,flow/scan_stitch.tcl,$$($(1)_DIR)/3_2_scan_stitch.log,clocked)
+	$$(call layout_python,flow/spare_cells.py,$$($(1)_DIR)/3_2_spare_cells.log)
 	$$(call layout,flow/repair.tcl,$$($(1)_DIR)/3_3_repair.log,clocked)
 	$$(call layout,flow/detail_place.tcl,$$($(1)_DIR)/3_4_detail_place.log,placement)
 
@@ -217,7 +218,7 @@ $(eval $(call level,lane,xpc_lane))
 # the floorplan check must refuse a layout that misses its targets: this passes only where it fails
 LANE_BAD_CASE := tests/cases/xpc_lane_bad.def
 LANE_BAD_FINDINGS := utilization "keep-out u_mem_pow.u_macro u_mem_wvh.u_macro" "orientation w_vh" \
-  "pins south" "ingress west" "scan chain 1" "scan stitched" "tracks Metal3" "outline frozen" "pins frozen"
+  "pins south" "ingress west" "scan chain 1" "scan stitched" "spare cells" "tracks Metal3" "outline frozen" "pins frozen"
 .PHONY: lane-check-bad
 lane-check-bad:
 	@mkdir -p $(lane_DIR)
@@ -255,7 +256,7 @@ top_FLOORPLAN_TCL := flow/top_floorplan.tcl
 top_MACROS_PINS := flow/place_lanes_pins.py
 top_CTS_TCL := flow/top_cts.tcl
 top_FLOORPLAN_SCRIPTS := flow/load.tcl flow/top_floorplan.tcl flow/tracks.tcl flow/place_lanes_pins.py flow/pin_table.py \
-  flow/settings/xpc_top_pins.txt flow/power_grid.tcl flow/scan_swap.tcl flow/top_pdn.tcl
+  flow/settings/xpc_top_pins.txt flow/power_grid.tcl flow/scan_swap.tcl flow/supplies.tcl flow/top_pdn.tcl
 top_PLACE_SCRIPTS := $(PLACE_SCRIPTS) flow/top_regions.tcl
 
 $(eval $(call level,top,xpc_top))
@@ -294,7 +295,8 @@ simulation_args = $(foreach model,$(SIM_MODELS),--model $(model)) --out $(1) --s
 # shift with test_mode and scan_en high and the resets released, both clocks at the shift period
 lane_SCAN := --chains 4 --clock clk --hold test_mode=1 --hold scan_en=1 --hold rst_n=1
 top_SCAN := --chains 19 --clock clk --clock pclk --hold test_mode=1 --hold scan_en=1 --hold rst_n=1 --hold presetn=1
-scan_shift = $(PYTHON) scripts/scan_shift.py $(call netlist_args,$(1)) $(2) $(call simulation_args,$(3))
+SPARE_PREFIX := spare
+scan_shift = $(PYTHON) scripts/scan_shift.py $(call netlist_args,$(1)) $(2) $(call simulation_args,$(3)) --spare-prefix $(SPARE_PREFIX)
 
 # mission mode at the func periods, every other input at 0
 lane_XPROP := --clock clk=7.14 --reset rst_n --hold test_mode=0 --hold scan_en=0 \
@@ -305,7 +307,7 @@ top_XPROP := --clock clk=7.14 --clock pclk=20 --reset rst_n --reset presetn --ho
 reset_xprop = $(PYTHON) scripts/reset_xprop.py $(call netlist_args,$(1)) $(2) $(call simulation_args,$(3))
 
 clock_gating = $(PYTHON) scripts/clock_gating.py $(call netlist_args,$(1)) $(2) --clock-gate $(CLOCK_GATE_CELL) \
-  --target $(GATING_TARGET)
+  --target $(GATING_TARGET) --spare-prefix $(SPARE_PREFIX)
 
 .PHONY: lane-scan top-scan lane-xprop top-xprop lane-gating top-gating
 lane-scan:

@@ -30,6 +30,31 @@ proc load_step {name} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# a step that a Python stage wrote as DEF, which keeps neither dont_touch nor the supply rules
+proc load_def_step {name} {
+  read_def $::stage_dir/$name.def
+  read_sdc $::env(SDC_FILE)
+  source $::env(SET_RC_TCL)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  source flow/supplies.tcl
+  keep_cells
+}
+
+# spare logic, its ties and the level's other kept cells stay as placed; spare flops stay free for the tree
+proc keep_cells {} {
+  set patterns $::env(KEPT_CELLS)
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set spare [expr {[string match "$::env(SPARE_PREFIX)*" $name] && ![[$inst getMaster] isSequential]}]
+    if {$spare || [lsearch -exact [lmap pattern $patterns { string match $pattern $name }] 1] >= 0} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "$kept cells kept"
+}
+
 proc save_step {name} {
   write_db $::stage_dir/$name.odb
   write_def $::stage_dir/$name.def

@@ -1,9 +1,4 @@
-# supplies of cells and macros
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
+source flow/supplies.tcl
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 

@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_step 3_2_scan_stitch
+load_def_step 3_2_spare_cells
 set_dont_use $::env(DONT_USE_CELLS)
 
 # repair leaves the nets of ports under case analysis alone, so any still over the fanout limit gets a tree here

@@ -1,6 +1,4 @@
-# supplies of cells and lanes
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+source flow/supplies.tcl
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 

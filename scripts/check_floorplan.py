@@ -174,6 +174,19 @@ def check_frozen(settings, design, core, report):
                  + (f", in the table but not in the design: {unknown[:4]}" if unknown else ""))
 
 
+def spare_cells(report, components, masters, settings):
+    """The scan flops that chains must hold: all but the spare flops, which no chain may hold."""
+    scan_flops = {n for n, c in components.items() if "SCD" in masters[c[0]]["pins"]}
+    prefix = settings.get("SPARE_PREFIX")
+    islands = int(settings.get("SPARE_ISLANDS", 0))
+    island = sum(int(entry.split(":")[1]) for entry in settings.get("SPARE_ISLAND", "").split())
+    spares = {n for n in components if prefix and n.startswith(prefix)}
+    logic = {n for n in spares if "_tie" not in n}
+    report.check("spare cells", islands > 0 and len(logic) == islands * island,
+                 f"{len(spares)} spare cells, {len(logic)} of them logic and flops, in {islands} islands of {island}")
+    return scan_flops - spares
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed lane or top and its flow settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -296,7 +309,7 @@ def main():
         report.check("clock centre", False, f"no pin {CLOCK}")
 
     # scan chains
-    scan_flops = {n for n, c in components.items() if "SCD" in masters[c[0]]["pins"]}
+    scan_flops = spare_cells(report, components, masters, settings)
     sequential = scan_flops | {n for n, c in components.items() if masters[c[0]]["block"]}
 
     def next_link(net, chain):
@@ -518,7 +531,7 @@ def check_top(settings, masters, sites, design, report):
             net = at.get((source[0], "CLK")) if "CLK" in pins else next(iter(inputs(source[0])), None)
         return None
 
-    scan_flops = {n for n, c in components.items() if "SCD" in masters[c[0]]["pins"]}
+    scan_flops = spare_cells(report, components, masters, settings)
     stops = scan_flops | {n for n, c in components.items() if masters[c[0]]["block"]}
 
     def follow(net, ends):

@@ -5,10 +5,13 @@ import sys
 import netlist
 
 
-def count(design, clocks, gate):
-    """Flops by clock port, and those whose clock passes a clock gate's GCLK on its way from that port."""
+def count(design, clocks, gate, spare_prefix=None):
+    """Flops by clock port, and those whose clock passes a clock gate's GCLK on its way from that port. Spare
+    flops, which hold no state until a change uses them, are left out."""
     flops, gated, plain, stray = {}, {}, [], []
     for flop in design.flops():
+        if spare_prefix and flop.startswith(spare_prefix):
+            continue
         port, gates = design.clock_source(design.pin(flop, "CLK"))
         if port not in clocks:
             stray.append(flop)
@@ -28,10 +31,11 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--clock-gate", required=True)
     parser.add_argument("--target", type=float, required=True, help="least share of gated flops, in percent")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare cells")
     args = parser.parse_args()
 
     design = netlist.load(args.netlist, args.lib, args.block)
-    flops, gated, plain, stray = count(design, args.clock, args.clock_gate)
+    flops, gated, plain, stray = count(design, args.clock, args.clock_gate, args.spare_prefix)
     total, behind = sum(flops.values()) + len(stray), sum(gated.values())
     for port in args.clock:
         print(f"clock {port}: {flops.get(port, 0)} flops, {gated.get(port, 0)} gated")
@@ -50,6 +54,8 @@ def main():
             continue
         block = design.blocks[cell]
         for flop in block.flops():
+            if args.spare_prefix and flop.startswith(args.spare_prefix):
+                continue
             pin, inner = block.clock_source(block.pin(flop, "CLK"))
             port, outer = design.clock_source(pins.get(pin)) if pin else (None, [])
             blocks += 1

@@ -167,6 +167,7 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held during the shift")
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulate", required=True, help="simulator command, run in the output folder")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare cells")
     args = parser.parse_args()
 
     design = netlist.load(args.netlist, args.lib, args.block)
@@ -192,14 +193,17 @@ def main():
             risky = first_stage(last_design, last)
             report.check(f"scan chain {chain} end", not risky,
                          f"ends on {last_path}, which {'may be a' if risky else 'is no'} synchronizer's first stage")
-    own = {f for f in design.flops() if design.pin(f, "SCD") is not None}
+    # spare flops stay off the chains until a change uses them
+    spare = args.spare_prefix or "\0"
+    own = {f for f in design.flops() if design.pin(f, "SCD") is not None and not f.startswith(spare)}
     loose = own - chained
     report.check("scan stitched", bool(own) and not loose,
                  f"{len(own) - len(loose)} of {len(own)} own scan flops on the chains" +
                  (f", not {', '.join(sorted(loose)[:4])}" if loose else ""))
     for inst, (cell, _) in design.module.instances.items():
         if cell in design.blocks:
-            inner = {f for f in design.blocks[cell].flops() if design.blocks[cell].pin(f, "SCD") is not None}
+            inner = {f for f in design.blocks[cell].flops()
+                     if design.blocks[cell].pin(f, "SCD") is not None and not f.startswith(spare)}
             passed = {path.split("/", 1)[1] for path in chained if path.startswith(f"{inst}/")}
             report.check(f"scan stitched {inst}", bool(inner) and inner == passed,
                          f"{len(inner & passed)} of {len(inner)} scan flops on the chains through it")

@@ -11,12 +11,13 @@ def core_of(design, sites):
     return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + height)
 
 
-def figures(design, masters, sites, fill):
-    """Areas of the standard cells (fill left out) and of the blocks, the core, and the rows' area."""
+def figures(design, masters, sites, fill, spare_prefix):
+    """Areas of the standard cells (fill left out), of the spare cells among them and of the blocks, the core,
+    and the rows' area."""
     core = core_of(design, sites)
-    cells = blocks = 0.0
+    cells = blocks = spares = 0.0
     filler = 0
-    for master, *_ in design["components"].values():
+    for name, (master, *_) in design["components"].items():
         width, height = masters[master]["size"]
         if masters[master]["block"]:
             blocks += width * height
@@ -24,10 +25,13 @@ def figures(design, masters, sites, fill):
             filler += 1
         else:
             cells += width * height
+            if spare_prefix and name.startswith(spare_prefix):
+                spares += width * height
     rows = sum((x2 - x1) * sites[site][1] for x1, _, x2, site in design["rows"])
     area = (core[2] - core[0]) * (core[3] - core[1])
     return {"core": core, "core_area": area, "cells": cells, "blocks": blocks, "rows": rows, "fill": filler,
-            "utilization": 100.0 * (cells + blocks) / area, "density": 100.0 * cells / rows}
+            "spares": spares, "utilization": 100.0 * (cells + blocks) / area, "density": 100.0 * cells / rows,
+            "without_spares": 100.0 * (cells - spares + blocks) / area}
 
 
 def blocks_of(design, masters):
@@ -54,7 +58,7 @@ def main():
         unplaced = [name for name, (_, x, _, _) in design["components"].items() if x is None]
         report.check(f"instances {stage}", not unplaced, f"{len(unplaced)} of {len(design['components'])} instances unplaced in {path}"
                      + (f", such as {unplaced[:3]}" if unplaced else ""))
-        stages[stage] = (design, figures(design, masters, sites, fill))
+        stages[stage] = (design, figures(design, masters, sites, fill, settings.get("SPARE_PREFIX")))
     (placed, at_place), (final, at_final) = stages["placement"], stages["final"]
 
     # the plan's figure holds where the floorplan sized the core, at placement
@@ -79,6 +83,8 @@ def main():
           f"blocks {at_final['blocks']:.0f} um2, core {at_final['core_area']:.0f} um2")
     print(f"utilization final {at_final['utilization']:.1f}%, at placement {at_place['utilization']:.1f}%, "
           f"planned {target:g} +- {UTILIZATION_TOLERANCE:g}")
+    print(f"spare cells {at_final['spares']:.0f} um2, utilization without them final {at_final['without_spares']:.1f}%, "
+          f"at placement {at_place['without_spares']:.1f}%")
     # the rows leave out the blocks and their keep-outs
     print(f"cell density in the rows final {at_final['density']:.1f}%, at placement {at_place['density']:.1f}%, "
           f"rows {at_final['rows']:.0f} um2")

@@ -61,6 +61,18 @@ set ::env(PLACE_DENSITY) 0.55
 set ::env(GPL_TIMING_DRIVEN) 0
 set ::env(GPL_ROUTABILITY_DRIVEN) 1
 
+# spare cells
+# islands spread over the logic by its area, each with what a small change needs; the specification
+# derives the kinds and counts
+set ::env(SPARE_ISLANDS) 2
+set ::env(SPARE_PREFIX) spare
+set ::env(SPARE_ISLAND) {sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_inv_2:2 sg13g2_mux2_1:1 sg13g2_a21o_1:1 sg13g2_xor2_1:1 sg13g2_sdfrbp_1:1}
+set ::env(SPARE_FREE_TIES) 1
+# a channel wider than this share of the core parts two zones of logic
+set ::env(SPARE_ZONE_GAP) 0.2
+# cells that keep their place and connections besides the spares
+set ::env(KEPT_CELLS) {u_regfile.u_revision.*}
+
 # scan
 # chains of each clock domain, by their scan_in and scan_out bits; bits 0 to 15 pass through the lanes
 set ::env(DFT_CHAINS) {clk {16 18} pclk {17}}
