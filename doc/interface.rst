@@ -172,7 +172,7 @@ with ``apb_pslverr`` high, changes nothing and reads zero.
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x58504301``
+     - ``0x58504301``: ``[31:8]`` ``0x585043``, ``[7:0]`` the metal revision
    * - ``0x004``
      - ``CTRL``
      - W

@@ -502,6 +502,69 @@ on the south.
    in the west zone, the egress logic in the east zone, ``clk`` entering under
    the channel.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a change made after the base layers
+are fixed needs new metal only. The kinds follow the changes that this design
+is likely to need. A counter's hold or enable term is a NAND or NOR of a
+carry and an event, and it joins a clock gate's enable through an AND-OR. A
+register-file decode takes two-input NAND and NOR gates and inverters, a read
+selection takes a mux, and a comparison of a word takes XOR gates and a NAND
+and NOR tree. A scan flop gives one more state bit. Every spare input is tied,
+and the ties left free take the inputs of logic that a change leaves unused.
+
+.. list-table:: Spare island
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - tied low
+   * - ``sg13g2_inv_2``
+     - 2
+     - tied low
+   * - ``sg13g2_mux2_1``, ``sg13g2_a21o_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - tied low
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - data and scan inputs low, reset high, clock on the clock port of the
+       nearest flop
+   * - ``sg13g2_tielo``
+     - 4
+     - three hold the inputs above, one is free
+   * - ``sg13g2_tiehi``
+     - 2
+     - one holds the flop's reset, one is free
+
+An island of 16 cells holds what a change of up to about 30 gates needs when
+two or three islands share it. The lane has 16 islands (256 cells, 1.2% of
+its 21,282 cells at placement), one for each sixteenth of its logic by cell
+area, so that islands stand about 270 um apart and no cell is more than about
+200 um from one. The top has two (32 cells), one in the west zone and one in
+the east zone, because a channel wider than a fifth of the core parts two
+zones of logic and each zone gets an island of its own.
+
+A stage after global placement and scan stitching finds the standard cells
+by query, splits them across the longer side into parts of equal cell area
+and puts an island at the cell nearest each part's median point. Legalization
+then spreads the island's cells. Logic spares and ties are ``dont_touch``, so
+that repair neither sizes nor removes them. Spare flops are left free, so that
+the tree builder clocks them, and no scan chain holds them. The spares add
+3,222 um2 to the lane (53.3% utilization at placement, 53.1% without them) and
+403 um2 to the top.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+The low byte of ``ID`` is the metal revision. Each of its bits has a
+tie-high and a tie-low cell side by side (``xpc_metal_revision``), and metal
+connects one of them to the read path, so that a metal-only change can set
+the byte. Base layers carry revision ``0x01``.
+
 IR drop budget
 ~~~~~~~~~~~~~~
 
