@@ -146,10 +146,5 @@ stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by placement"
 
 # the flow reads the kit's own LEFs, whose via rules differ from the copy in the stock flow's platform
-# the revision byte's tie cells are constant by design until a metal change moves a bit
-[[coverage.exclude]]
-module = "xpc_metal_revision"
-reason = "its outputs come from tie cells, whose value only a metal change alters"
-
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
