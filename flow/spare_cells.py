@@ -141,6 +141,14 @@ def nearest_clock(point):
     fail("no flop reaches a clock port")
 
 
+# An idle tie still gets a net on its output, so that every netlist of the base lists it and a change that
+# uses it later connects a cell that was there.
+def hold_output(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() is None:
+            iterm.connect(odb.dbNet_create(block, f"{inst.getName()}_out"))
+
+
 def place(inst, point):
     inst.setLocation(point[0] - inst.getMaster().getWidth() // 2, point[1] - inst.getMaster().getHeight() // 2)
     inst.setPlacementStatus("PLACED")
@@ -191,6 +199,7 @@ for number, part in enumerate(parts):
         for level, master in (("low", tie_low), ("high", tie_high)):
             tie = odb.dbInst_create(block, master, f"{name}_tie{level}_free{index}")
             place(tie, point)
+            hold_output(tie)
             created[master.getName()] = created.get(master.getName(), 0) + 1
 
     print(f"island {name} at ({point[0] / dbu:.1f}, {point[1] / dbu:.1f}) um near {near.getName()}, "
@@ -213,6 +222,7 @@ for parent, members in sorted(kept.items()):
     for inst in members:
         if not loaded(inst) and used:
             place(inst, centre(used[0]))
+            hold_output(inst)
 if kept:
     print(f"{sum(len(members) for members in kept.values())} kept cells in {len(kept)} groups, unloaded ones beside their twins")
 
