@@ -32,7 +32,7 @@ top-%: LAYOUT_ALLOW := STA-3792,STA-3793
 # The router and its check name the rules of the kit's LEF that none of their steps holds (DRT-9890): preferred via
 # enclosures, metal density and current density. Density is left to the sign-off decks, and current
 # density is not judged.
-%/5_2_route.odb %/6_final.odb: LAYOUT_ALLOW += DRT-9890
+%/5_2_route.odb %/6_final.odb %/7_eco.odb: LAYOUT_ALLOW += DRT-9890
 
 # the allowed codes, parted by commas, as added up by several rules
 comma := ,
@@ -66,3 +66,11 @@ simulation = $(POPPY) sim -nospecify -DFUNCTIONAL --threads $(SIM_THREADS) --top
 # A run $(3) of the testbench top $(1) with the files listed in $(2), from the project's root, that writes the
 # net activity of the instance $(4) (parted by /) to $(5) as SAIF
 activity_simulation = $(call simulation,$(1),$(2)) $(3) --activity $(5) --activity-scope $(subst /,.,$(4))
+
+# The patch $(1) of a metal-only change, with its constraints $(2), mapped into $(4) onto the cells that the file
+# $(3) lists and no others. Synthesis refuses a library without a buffer, so the list holds one, and the step
+# that places the patch refuses any cell that is not a free spare.
+map_to_spares = dont_use=$$(sed -n 's/^ *cell *( *"\{0,1\}\(sg13g2_[a-z0-9_]*\).*/\1/p' $(LIB_FILES) | sort -u | \
+  grep -v -x -F -f $(3) | sed 's/^/--dont-use /'); \
+  $(GATESYN) --top eco_patch $(foreach lib,$(LIB_FILES),--lib $(lib)) --sdc $(2) $$dont_use \
+  --tie-cells $(TIELO_CELL_AND_PORT) $(TIEHI_CELL_AND_PORT) -o $(4) $(1) > $(basename $(4)).log 2>&1
