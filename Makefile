@@ -78,6 +78,10 @@ $(1)-% $$($(1)_DIR)/%: EQ_CLOCKS := $$($(1)_EQ_CLOCKS)
 $(1)-% $$($(1)_DIR)/%: EQ_HINTS := $$(abspath $$($(1)_DIR)/1_synth/stages)
 
 $(1)_KIT_FILES = $$(KIT_FILES) $$($(1)_ADDITIONAL_LEFS) $$($(1)_ADDITIONAL_LIBS)
+# the level's final layout and its placed one, which a metal-only change takes from another build
+$(1)_FINAL ?= $$($(1)_DIR)/6_final
+$(1)_PLACED ?= $$($(1)_DIR)/3_place
+$(1)_PROOF_NETLIST ?= $$($(1)_PLACED).v
 $(1)_FLOORPLAN_TCL ?= flow/floorplan.tcl
 $(1)_MACROS_PINS ?= flow/place_macros_pins.py
 $(1)_FLOORPLAN_SCRIPTS ?= $$(FLOORPLAN_SCRIPTS)
@@ -103,11 +107,11 @@ $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.stamp
 	$$(call layout,flow/repair.tcl,$$($(1)_DIR)/3_3_repair.log,clocked)
 	$$(call layout,flow/detail_place.tcl,$$($(1)_DIR)/3_4_detail_place.log,placement)
 
-$(call stamp,$$($(1)_DIR)/4_eq.stamp,$$($(1)_DIR)/3_place.v $$($(1)_VERILOG_FILES) tools/equivalence_job.py $$($(1)_KIT_FILES),$$(THREADS))
+$(call stamp,$$($(1)_DIR)/4_eq.stamp,$$($(1)_PROOF_NETLIST) $$($(1)_VERILOG_FILES) tools/equivalence_job.py $$($(1)_KIT_FILES),$$(THREADS))
 $$($(1)_DIR)/4_eq/proof.done: $$($(1)_DIR)/4_eq.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)/in
 	$$(call reference,$$(@D)/in)
-	$$(call equivalence_job,$$($(1)_DIR)/3_place.v,$$(@D)/job.yaml)
+	$$(call equivalence_job,$$($(1)_PROOF_NETLIST),$$(@D)/job.yaml)
 	$$(call equivalence,$$(@D)/job.yaml)
 	touch $$@
 
@@ -119,9 +123,9 @@ $(1)-synth: $$($(1)_DIR)/1_synth/synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-place: $$($(1)_DIR)/3_place.odb
 $(1)-eq: $$($(1)_DIR)/4_eq/proof.done
-$(1)-early: $$($(1)_DIR)/3_place.def
+$(1)-early: $$($(1)_PLACED).def
 	$$(call signoff_early,$$($(1)_SIGNOFF),$$<)
-$(1)-check: $$($(1)_DIR)/3_place.def
+$(1)-check: $$($(1)_PLACED).def
 	$$(call check_floorplan,$$<,$$($(1)_SETTINGS),$$($(1)_ADDITIONAL_LEFS)) | tee $$($(1)_DIR)/check_floorplan.log
 
 # from the clock tree on, every stage repairs and times at the slow and the fast corner together
@@ -150,13 +154,13 @@ $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
 
 # The DEF reader looks for a relative LEF path beside the DEF and, not finding it, makes a block of no
 # size, which puts a mirrored block a block's height off its place. The LEFs are therefore named in full.
-$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/merge_gds.py $$(CELL_GDS) $$($(1)_GDS) $$(KLAYOUT_TECH) $$(KLAYOUT_MAP)
-	$$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$$($(1)_DIR)/6_final.def -rd out=$$@ -rd tech=$$(KLAYOUT_TECH) -rd layer_map=$$(KLAYOUT_MAP) \
+$$($(1)_FINAL).gds: $$($(1)_FINAL).odb flow/merge_gds.py $$(CELL_GDS) $$($(1)_GDS) $$(KLAYOUT_TECH) $$(KLAYOUT_MAP)
+	$$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$$($(1)_FINAL).def -rd out=$$@ -rd tech=$$(KLAYOUT_TECH) -rd layer_map=$$(KLAYOUT_MAP) \
 	  -rd lefs="$$(abspath $$(TECH_LEF) $$(SC_LEF) $$($(1)_ADDITIONAL_LEFS))" -rd gds="$$(CELL_GDS) $$($(1)_GDS)" \
-	  -rd allow_empty="$$($(1)_GDS_ALLOW_EMPTY)" > $$($(1)_DIR)/6_gds.log 2>&1
+	  -rd allow_empty="$$($(1)_GDS_ALLOW_EMPTY)" > $$($(1)_FINAL)_gds.log 2>&1
 
-$$($(1)_DIR)/6_final.png: $$($(1)_DIR)/6_final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_DIR)/6_final.def PICTURE=$$@ PICTURE_WIDTH=400 \
+$$($(1)_FINAL).png: $$($(1)_FINAL).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_FINAL).def PICTURE=$$@ PICTURE_WIDTH=400 \
 	  $$(OPENROAD) -no_splash -threads $$(THREADS) -exit flow/picture.tcl > $$($(1)_DIR)/6_picture.log 2>&1
 
 $$($(1)_DIR)/4_cts.def: $$($(1)_DIR)/4_cts.odb
@@ -164,10 +168,35 @@ $$($(1)_DIR)/5_1_grt.def: $$($(1)_DIR)/5_1_grt.odb
 $$($(1)_DIR)/5_2_route.def: $$($(1)_DIR)/5_2_route.odb
 $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.sdc: $$($(1)_DIR)/6_final.odb
 
+# A metal-only change on the routed base $(1)_ECO_BASE: the new RTL's synthesis against the base's netlist,
+# the difference mapped onto spare cells, then only the touched nets routed again.
+ifneq ($$($(1)_ECO_BASE),)
+$(1)_ECO := $$($(1)_DIR)/7_eco
+$(call stamp,$$($(1)_DIR)/7_eco.stamp,$$($(1)_ECO_BASE).def $$($(1)_ECO_BASE).v $$($(1)_DIR)/1_synth/synth.v $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/eco_patch.py flow/eco_route.tcl scripts/netlist.py tools/tools.mk $$($(1)_CORNER_FILES) $$(RCX_RULES),$$(THREADS) $$(KIT_WORDS))
+$$($(1)_DIR)/7_eco.odb: private export FAST_LIB_FILES = $$(FAST_CELLS)
+$$($(1)_DIR)/7_eco.odb: private export FAST_ADDITIONAL_LIBS = $$($(1)_FAST_LIBS)
+$$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/7_eco.stamp
+	rm -rf $$($(1)_ECO) && mkdir -p $$($(1)_ECO)
+	$$(PYTHON) flow/eco_patch.py find --base $$($(1)_ECO_BASE).v --new $$($(1)_DIR)/1_synth/synth.v \
+	  --settings $$($(1)_SETTINGS) $$(foreach lib,$$(LIB_FILES) $$($(1)_ADDITIONAL_LIBS),--lib $$(lib)) --out $$($(1)_ECO) \
+	  --skip-port 'scan_out*' --period $$(ECO_PERIOD) --buffer $$(ECO_BUFFER) | tee $$($(1)_ECO)/find.log
+	$$(call map_to_spares,$$($(1)_ECO)/patch.v,$$($(1)_ECO)/patch.sdc,$$($(1)_ECO)/cells.txt,$$($(1)_ECO)/mapped.v)
+	$$(PYTHON) flow/eco_patch.py place --base $$($(1)_ECO_BASE).v --new $$($(1)_DIR)/1_synth/synth.v \
+	  --base-def $$($(1)_ECO_BASE).def --settings $$($(1)_SETTINGS) $$(foreach lib,$$(LIB_FILES) $$($(1)_ADDITIONAL_LIBS),--lib $$(lib)) \
+	  --mapped $$($(1)_ECO)/mapped.v --skip-port 'scan_out*' --out $$($(1)_ECO) | tee $$($(1)_ECO)/place.log
+	ECO_BASE=$$($(1)_ECO_BASE) ECO_EDITS=$$($(1)_ECO)/edits.tcl \
+	  $$(call layout,flow/eco_route.tcl,$$($(1)_DIR)/7_eco.log,placement power_grid routed route_violations antennas)
+
+$$($(1)_DIR)/7_eco.def $$($(1)_DIR)/7_eco.v $$($(1)_DIR)/7_eco.sdc: $$($(1)_DIR)/7_eco.odb
+
+.PHONY: $(1)-eco
+$(1)-eco: $$($(1)_DIR)/7_eco.gds
+endif
+
 # the hand-off views of the final layout, each timing view and each mode's constraints from a session of its
 # own; the products of a stage hang on its database, whose recipe writes them all
 $(1)_VIEWS := $$($(1)_DIR)/7_views
-$(1)_VIEW_DEPS = $$($(1)_DIR)/6_final.odb $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/write_views.tcl flow/load.tcl
+$(1)_VIEW_DEPS = $$($(1)_FINAL).odb $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/write_views.tcl flow/load.tcl
 $(1)_VIEW_MODES := func shift bist
 
 $$($(1)_VIEWS)/$(2).lef: $$($(1)_VIEW_DEPS)
@@ -184,22 +213,22 @@ $$($(1)_VIEWS)/$(2)_%.sdc: $$($(1)_VIEW_DEPS)
 	$$(call final_view,$(1),$$*,slow_1p08V_125C,$$*)
 	! grep -n "^ *source" $$@
 
-$$($(1)_VIEWS)/$(2)_%.spef: $$($(1)_DIR)/6_final.odb
-	mkdir -p $$(@D) && cp $$($(1)_DIR)/6_final_$$(call corner_speed,$$*).spef $$@
+$$($(1)_VIEWS)/$(2)_%.spef: $$($(1)_FINAL).odb
+	mkdir -p $$(@D) && cp $$($(1)_FINAL)_$$(call corner_speed,$$*).spef $$@
 
-$$($(1)_VIEWS)/$(2).v: $$($(1)_DIR)/6_final.odb
-	mkdir -p $$(@D) && cp $$($(1)_DIR)/6_final.v $$@
+$$($(1)_VIEWS)/$(2).v: $$($(1)_FINAL).odb
+	mkdir -p $$(@D) && cp $$($(1)_FINAL).v $$@
 
-$$($(1)_VIEWS)/$(2).gds: $$($(1)_DIR)/6_final.gds
+$$($(1)_VIEWS)/$(2).gds: $$($(1)_FINAL).gds
 	mkdir -p $$(@D) && cp $$< $$@
 
 .PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-views $(1)-picture
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
 $(1)-groute: $$($(1)_DIR)/5_1_grt.odb
-$(1)-route: $$($(1)_DIR)/6_final.gds
+$(1)-route: $$($(1)_FINAL).gds
 $(1)-views: $$(addprefix $$($(1)_VIEWS)/$(2),.gds .lef .v $$(foreach corner,$$(CORNERS),_$$(corner).lib _$$(corner).spef) \
   $$(foreach mode,$$($(1)_VIEW_MODES),_$$(mode).sdc))
-$(1)-picture: $$($(1)_DIR)/6_final.png
+$(1)-picture: $$($(1)_FINAL).png
 endef
 
 # the slow, typ or fast part of a corner's name
@@ -210,8 +239,43 @@ corner_speed = $(firstword $(subst _, ,$(1)))
 final_view = mkdir -p $($(1)_VIEWS) && DESIGN_NAME=$($(1)_DESIGN_NAME) FLOW_SETTINGS=$($(1)_SETTINGS) \
   LEVEL_DIR=$($(1)_DIR) SDC_FILE=$($(1)_SDC_FILE) ADDITIONAL_LEFS="$($(1)_ADDITIONAL_LEFS)" \
   LIB_FILES=$(call corner_cells,$(3)) ADDITIONAL_LIBS="$(call $(1)_corner_libs,$(3))" VIEW_DIR=$($(1)_VIEWS) VIEW=$(2) \
-  VIEW_ASYNC_INPUTS="$($(1)_ASYNC_INPUTS)" VIEW_STEP=6_final VIEW_SPEF=$($(1)_DIR)/6_final_$(call corner_speed,$(3)).spef \
+  VIEW_ASYNC_INPUTS="$($(1)_ASYNC_INPUTS)" VIEW_STEP=$(notdir $($(1)_FINAL)) VIEW_SPEF=$($(1)_FINAL)_$(call corner_speed,$(3)).spef \
   $(if $(4),VIEW_MODE=$(4)) $(call layout,flow/write_views.tcl,$($(1)_VIEWS)/$(2).log,)
+
+# Release 1.1 is a metal-only change on the base layouts of BASE_COMMIT. The base is rebuilt from that commit's
+# own sources with its own Makefile, in a folder of its own, and each level's final layout is the change on it.
+BASE_COMMIT := 44d56b54a3b4b508c2f99bc9059d8e4283bc3021
+BASE_DIR := build/base
+BASE_LANE := $(BASE_DIR)/build/xpc_lane
+BASE_TOP := $(BASE_DIR)/build/xpc_top
+base_make = cd $(BASE_DIR) && env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) --no-print-directory THREADS=$(THREADS)
+
+$(BASE_DIR)/commit: FORCE
+	@if [ "$$(cat $@ 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+	  rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR) && git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR) && \
+	  echo $(BASE_COMMIT) > $@; fi
+
+$(BASE_LANE)/6_final.def $(BASE_LANE)/6_final.v $(BASE_LANE)/3_place.def &: $(BASE_DIR)/commit FORCE
+	$(base_make) lane-route lane-views
+
+$(BASE_TOP)/6_final.def $(BASE_TOP)/6_final.v $(BASE_TOP)/3_place.def &: $(BASE_DIR)/commit FORCE
+	$(base_make) top-route
+
+.PHONY: base
+base: $(BASE_LANE)/6_final.def $(BASE_TOP)/6_final.def
+
+# the patch is timed at the core clock, and synthesis of it needs a buffer, which no spare is
+ECO_PERIOD := 7.14
+ECO_BUFFER := sg13g2_buf_1
+
+lane_ECO_BASE := $(BASE_LANE)/6_final
+lane_FINAL = $(lane_DIR)/7_eco
+lane_PLACED := $(BASE_LANE)/3_place
+lane_PROOF_NETLIST = $(lane_DIR)/7_eco.v
+top_ECO_BASE := $(BASE_TOP)/6_final
+top_FINAL = $(top_DIR)/7_eco
+top_PLACED := $(BASE_TOP)/3_place
+top_PROOF_NETLIST = $(top_DIR)/7_eco.v
 
 $(eval $(call level,lane,xpc_lane))
 
@@ -245,7 +309,7 @@ top_ADDITIONAL_LEFS := $(lane_VIEWS)/xpc_lane.lef
 top_ADDITIONAL_LIBS := $(lane_VIEWS)/xpc_lane_slow_1p08V_125C.lib
 top_FAST_LIBS := $(lane_VIEWS)/xpc_lane_fast_1p32V_m40C.lib
 top_corner_libs = $(lane_VIEWS)/xpc_lane_$(1).lib
-top_GDS := $(lane_DIR)/6_final.gds
+top_GDS = $(lane_FINAL).gds
 top_ASYNC_INPUTS := rst_n presetn
 top_SDC_FILE := constraints/xpc_top_func.sdc
 top_SDC_DEPS := $(wildcard constraints/xpc_top*.sdc)
@@ -265,9 +329,10 @@ $(eval $(call level,top,xpc_top))
 .PHONY: views
 views: lane-views top-views
 
-# checks of every landing: the model's tests, the function checks of both levels on the RTL, the lane's
-# flow through placement with its proof and floorplan check, then through its hand-off views, which the
-# top's early run reads at every corner, and both levels' constraints on their layouts
+# checks of every landing: the model's tests, the function checks of both levels on the RTL, the base
+# layouts and the metal-only change of both levels with the proof of each changed netlist against the RTL,
+# the floorplan checks of the base placement, the lane's hand-off views, which the top's early run reads at
+# every corner, both levels' constraints on their layouts, and the current density check's bad cases
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: model-test lane-function top-function ci
@@ -280,12 +345,13 @@ lane-function:
 top-function:
 	$(SIGNOFF) run $(top_SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/xpc_top.function -j $(THREADS)
 
-ci: model-test lane-function top-function lane-place lane-eq lane-check lane-check-bad lane-early lane-views top-place top-check top-early
+ci: model-test lane-function top-function lane-eco lane-eq lane-check lane-check-bad lane-early lane-views top-eco top-eq \
+  top-check top-early current-density-bad
 
 # own checks of a placed netlist: the scan shift through every chain, the control outputs from all-X through
 # the resets, and the share of flops behind clock gates
-LANE_NETLIST ?= $(lane_DIR)/3_place.v
-TOP_NETLIST ?= $(top_DIR)/3_place.v
+LANE_NETLIST ?= $(lane_PLACED).v
+TOP_NETLIST ?= $(top_PLACED).v
 GATING_TARGET := 90
 SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(KIT)/sg13g2_sram/verilog/$(SRAM).v
@@ -370,7 +436,7 @@ include $(wildcard mk/*.mk)
 # target fails at the end if any of them failed.
 OWN_CHECKS := lane-scan top-scan lane-xprop top-xprop lane-gating top-gating flat-timing clock-insertion \
   power-ratio power-tables lane-utilization top-utilization bist-netlist top-antenna top-abstract-check \
-  top-views-compare
+  top-views-compare current-density
 .PHONY: signoff
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
@@ -378,5 +444,5 @@ signoff: lane-route lane-views top-route top-views top-picture
 	status=0; \
 	$(SIGNOFF) run $(lane_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(top_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) LANE_NETLIST=$(lane_DIR)/6_final.v TOP_NETLIST=$(top_DIR)/6_final.v || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) LANE_NETLIST=$(lane_FINAL).v TOP_NETLIST=$(top_FINAL).v || status=1; \
 	exit $$status

@@ -21,8 +21,8 @@ antenna_ratios = $(PYTHON) scripts/antenna_ratios.py --report $(1) --listed-shar
 # the top's GDS, read as it stands: its rules would rebuild the layout
 .PHONY: top-antenna top-antenna-bad
 top-antenna: $(ANTENNA_DIR)/strict.drc
-	test -f $(top_DIR)/6_final.gds
-	$(KLAYOUT) -b -r $< -rd input=$(abspath $(top_DIR)/6_final.gds) -rd topcell=$(top_DESIGN_NAME) \
+	test -f $(top_FINAL).gds
+	$(KLAYOUT) -b -r $< -rd input=$(abspath $(top_FINAL).gds) -rd topcell=$(top_DESIGN_NAME) \
 	  -rd report=$(abspath $(ANTENNA_DIR))/top.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/top.log 2>&1
 	$(call antenna_ratios,$(ANTENNA_DIR)/top.lyrdb) | tee $(ANTENNA_DIR)/top_ratios.log
 

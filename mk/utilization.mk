@@ -9,12 +9,12 @@ utilization = $(PYTHON) scripts/utilization.py --placed $(1) --final $(2) --sett
 .PHONY: lane-utilization top-utilization
 lane-utilization:
 	@mkdir -p $(UTILIZATION_DIR)
-	$(call utilization,$(lane_DIR)/3_place.def,$(lane_DIR)/6_final.def,$(lane_SETTINGS),$(lane_ADDITIONAL_LEFS)) \
+	$(call utilization,$(lane_PLACED).def,$(lane_FINAL).def,$(lane_SETTINGS),$(lane_ADDITIONAL_LEFS)) \
 	  | tee $(UTILIZATION_DIR)/lane.log
 
 top-utilization:
 	@mkdir -p $(UTILIZATION_DIR)
-	$(call utilization,$(top_DIR)/3_place.def,$(top_DIR)/6_final.def,$(top_SETTINGS),$(top_ADDITIONAL_LEFS)) \
+	$(call utilization,$(top_PLACED).def,$(top_FINAL).def,$(top_SETTINGS),$(top_ADDITIONAL_LEFS)) \
 	  | tee $(UTILIZATION_DIR)/top.log
 
 # the floorplan check's bad lane as the placed layout, and a final layout on another core, with a moved macro

@@ -18,7 +18,7 @@ view_session = VIEW_DESIGN=$(top_DESIGN_NAME) VIEW_CLOCKS="$(VIEW_CLOCKS)" VIEW_
 # the routed top at the corner $(1) with its wires and the lanes' views, and the model $(2) of that corner
 view_layout = $(call view_session,$(VIEWS_CHECK_DIR)/layout_$(1),VIEW_SIDE=layout \
   VIEW_LIBS="$(call corner_cells,$(1)) $(call top_corner_libs,$(1))" VIEW_LEFS="$(top_ADDITIONAL_LEFS)" \
-  VIEW_DB=$(top_DIR)/6_final.odb VIEW_SPEF=$(top_DIR)/6_final_$(call corner_speed,$(1)).spef)
+  VIEW_DB=$(top_FINAL).odb VIEW_SPEF=$(top_FINAL)_$(call corner_speed,$(1)).spef)
 view_model = $(call view_session,$(VIEWS_CHECK_DIR)/model_$(1),VIEW_SIDE=model \
   VIEW_LIBS="$(call corner_cells,$(1)) $(2)" VIEW_NETLIST=$(top_VIEWS)/$(top_DESIGN_NAME).v \
   VIEW_WRAPPER=$(VIEWS_CHECK_DIR)/$(top_DESIGN_NAME)_model_$(1).v)
@@ -36,13 +36,13 @@ top-views-compare:
 	exit $$status
 
 top-abstract-check:
-	$(PYTHON) scripts/pin_table.py abstract --def $(top_DIR)/6_final.def --lef $(top_VIEWS)/$(top_DESIGN_NAME).lef \
+	$(PYTHON) scripts/pin_table.py abstract --def $(top_FINAL).def --lef $(top_VIEWS)/$(top_DESIGN_NAME).lef \
 	  --design $(top_DESIGN_NAME)
 
 # the committed tables of doc/, from the final DEF and the sign-off run's IR analysis
 top-pin-table:
-	$(PYTHON) scripts/pin_table.py table --def $(top_DIR)/6_final.def --design $(top_DESIGN_NAME) --out $(TOP_PIN_TABLE)
-	$(PYTHON) scripts/pin_table.py taps --def $(top_DIR)/6_final.def --design $(top_DESIGN_NAME) \
+	$(PYTHON) scripts/pin_table.py table --def $(top_FINAL).def --design $(top_DESIGN_NAME) --out $(TOP_PIN_TABLE)
+	$(PYTHON) scripts/pin_table.py taps --def $(top_FINAL).def --design $(top_DESIGN_NAME) \
 	  --config $(top_SIGNOFF) --ir-dir $(SIGNOFF_DIR)/$(top_DESIGN_NAME)/ir --out $(TOP_TAP_TABLE)
 
 # Each must refuse its bad case: a slow model with one input's setup arc turned to hold and one output
@@ -71,15 +71,15 @@ top-views-compare-bad:
 top-abstract-check-bad:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@$(call bad_copy,$(VIEW_LEF_BAD_CASE),$(top_VIEWS)/$(top_DESIGN_NAME).lef,$(VIEWS_CHECK_DIR)/bad.lef)
-	@$(call refused,$(PYTHON) scripts/pin_table.py abstract --def $(top_DIR)/6_final.def --lef $(VIEWS_CHECK_DIR)/bad.lef \
+	@$(call refused,$(PYTHON) scripts/pin_table.py abstract --def $(top_FINAL).def --lef $(VIEWS_CHECK_DIR)/bad.lef \
 	  --design $(top_DESIGN_NAME),$(VIEWS_CHECK_DIR)/abstract_bad.log,$(VIEW_LEF_BAD_FINDINGS))
 	@echo "the abstract check refuses the bad case"
 
 top-pin-table-bad:
 	@mkdir -p $(VIEWS_CHECK_DIR)
-	@$(call bad_copy,$(PIN_TABLE_BAD_CASE),$(top_DIR)/6_final.def,$(VIEWS_CHECK_DIR)/bad.def)
+	@$(call bad_copy,$(PIN_TABLE_BAD_CASE),$(top_FINAL).def,$(VIEWS_CHECK_DIR)/bad.def)
 	@$(call refused,$(PYTHON) scripts/pin_table.py table --def $(VIEWS_CHECK_DIR)/bad.def --design $(top_DESIGN_NAME) \
 	  --out $(VIEWS_CHECK_DIR)/pins_bad.rst,$(VIEWS_CHECK_DIR)/pins_bad.log,$(PIN_TABLE_BAD_FINDINGS))
-	@$(call refused,$(PYTHON) scripts/pin_table.py taps --def $(top_DIR)/6_final.def --design $(top_DESIGN_NAME) \
+	@$(call refused,$(PYTHON) scripts/pin_table.py taps --def $(top_FINAL).def --design $(top_DESIGN_NAME) \
 	  --config $(TAP_TABLE_BAD_CASE) --out $(VIEWS_CHECK_DIR)/taps_bad.rst,$(VIEWS_CHECK_DIR)/taps_bad.log,$(TAP_TABLE_BAD_FINDINGS))
 	@echo "the pin and tap tables refuse the bad cases"

@@ -3,8 +3,14 @@ design = "designs/xpc_lane.json"
 
 [files]
 synth = "build/xpc_lane/1_synth/synth.v"
-def = "build/xpc_lane/6_final.def"
-gds = "build/xpc_lane/6_final.gds"
+def = "build/xpc_lane/7_eco.def"
+gds = "build/xpc_lane/7_eco.gds"
+
+# the layout is the base of release 1.1 with a change in metal alone
+[frozen]
+start = "build/base/build/xpc_lane/6_final.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "the change of release 1.1 reconnects spare cells and ties of the base layout in metal, and moves, adds or removes no cell, pin or outline"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -3,8 +3,14 @@ design = "designs/xpc_top.json"
 
 [files]
 synth = "build/xpc_top/1_synth/synth.v"
-def = "build/xpc_top/6_final.def"
-gds = "build/xpc_top/6_final.gds"
+def = "build/xpc_top/7_eco.def"
+gds = "build/xpc_top/7_eco.gds"
+
+# the layout is the base of release 1.1 with a change in metal alone
+[frozen]
+start = "build/base/build/xpc_top/6_final.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "the change of release 1.1 reconnects spare cells and ties of the base layout in metal, and moves, adds or removes no cell, pin or outline"
 
 [[mode]]
 name = "func"
@@ -27,7 +33,7 @@ model = ["tb/xpc_sram_fault.sv"]
 [[macro]]
 name = "xpc_lane"
 lef = "build/xpc_lane/7_views/xpc_lane.lef"
-gds = "build/xpc_lane/6_final.gds"
+gds = "build/xpc_lane/7_eco.gds"
 lib = { slow = "build/xpc_lane/7_views/xpc_lane_slow_1p08V_125C.lib", typical = "build/xpc_lane/7_views/xpc_lane_typ_1p20V_25C.lib", fast = "build/xpc_lane/7_views/xpc_lane_fast_1p32V_m40C.lib" }
 
 # the supply taps of each rail on its outermost TopMetal2 straps, three on the north edge and two on the south
