@@ -10,26 +10,30 @@ QUARTER_POWER_LIMIT := 40
 # activity would stand in for too many pins
 POWER_ANNOTATED := 95
 POWER_LEFS = $(TECH_LEF) $(SC_LEF) $(lane_ADDITIONAL_LEFS)
-POWER_LIBS = $(call corner_cells,$(POWER_CORNER)) $(call corner_sram,$(POWER_CORNER))
-power_spef = $($(1)_DIR)/6_final_$(call corner_speed,$(POWER_CORNER)).spef
+power_libs = $(call corner_cells,$(1)) $(call corner_sram,$(1))
+POWER_LIBS = $(call power_libs,$(POWER_CORNER))
+corner_spef = $($(1)_FINAL)_$(call corner_speed,$(2)).spef
+power_spef = $(call corner_spef,$(1),$(POWER_CORNER))
 
 # the flat top with each lane's netlist and parasitics, in the bench as it stands
-top_POWER_NETLISTS = $(top_DIR)/6_final.v $(lane_DIR)/6_final.v
+top_POWER_NETLISTS = $(top_FINAL).v $(lane_FINAL).v
 top_POWER_SIM_FILES = $(SIM_MODELS) $(top_POWER_NETLISTS) $(POWER_BENCH)
 top_POWER_SCOPE := xpc_tb/dut
 top_POWER_SDC := $(top_SDC_FILE)
 top_POWER_SDC_DEPS := $(top_SDC_DEPS)
 top_POWER_BLOCK_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
+top_POWER_LEVELS := top lane
 top_POWER_LAYOUT = $(top_POWER_NETLISTS) $(call power_spef,top) $(call power_spef,lane)
 
 # a lane alone, as the lane's own sign-off takes it: u_lane0 of the bench with the top's RTL around it
-lane_POWER_NETLISTS = $(lane_DIR)/6_final.v
+lane_POWER_NETLISTS = $(lane_FINAL).v
 lane_POWER_SIM_FILES = $(SIM_MODELS) $(lane_POWER_NETLISTS) $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) \
   $(POWER_BENCH)
 lane_POWER_SCOPE := xpc_tb/dut/u_lane0
 lane_POWER_SDC := $(lane_SDC_FILE)
 lane_POWER_SDC_DEPS := $(lane_SDC_DEPS)
 lane_POWER_BLOCK_INSTANCES :=
+lane_POWER_LEVELS := lane
 lane_POWER_LAYOUT = $(lane_POWER_NETLISTS) $(call power_spef,lane)
 
 power_check = $(PYTHON) scripts/power_ratio.py check $(foreach run,$(1),--workload $(run)) \
@@ -117,3 +121,51 @@ $(eval $(call power_level,lane,xpc_lane))
 .PHONY: power-ratio power-ratio-bad
 power-ratio: top-power-ratio
 power-ratio-bad: top-power-ratio-bad
+
+# Full load at the slow and fast corners, on the full run's activity at the typical corner, with each corner's
+# cells, memory and parasitics: $(1) the level, $(2) the design, $(3) the corner, $(4) its speed
+POWER_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+define power_corner
+$(1)_POWER_$(4) := $$($(1)_POWER_DIR)/full_$(4)
+$(1)_POWER_LIBS_$(4) := $$(call power_libs,$(3))
+$(1)_POWER_LAYOUT_$(4) = $$($(1)_POWER_NETLISTS) $$(foreach level,$$($(1)_POWER_LEVELS),$$(call corner_spef,$$(level),$(3)))
+
+# a missing library or parasitics file stops the run here
+$$($(1)_POWER_DIR)/$(4).stamp: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$($(1)_POWER_LAYOUT_$(4)) $$($(1)_POWER_LIBS_$(4)) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+ifneq ($$($(1)_POWER_BLOCK_INSTANCES),)
+$(1)_POWER_SPEF_$(4) := $$($(1)_POWER_DIR)/top_$(4).spef
+$(1)_POWER_BLOCKS_$(4) = $$(foreach instance,$$($(1)_POWER_BLOCK_INSTANCES),$$(instance) $$($(1)_POWER_DIR)/block_$(4).spef)
+$(1)_POWER_WIRE_LOADS_$(4) := $$($(1)_POWER_DIR)/wire_loads_$(4).txt
+
+$$($(1)_POWER_WIRE_LOADS_$(4)): $$($(1)_POWER_DIR)/$(4).stamp scripts/power_ratio.py
+	$$(PYTHON) scripts/power_ratio.py parasitics --spef $$(call corner_spef,$(1),$(3)) --block-spef $$(call corner_spef,lane,$(3)) \
+	  $$(foreach instance,$$($(1)_POWER_BLOCK_INSTANCES),--instance $$(instance)) --out-spef $$($(1)_POWER_SPEF_$(4)) \
+	  --out-block-spef $$($(1)_POWER_DIR)/block_$(4).spef --out-loads $$@ > $$(@D)/parasitics_$(4).log
+else
+$(1)_POWER_SPEF_$(4) = $$(call corner_spef,$(1),$(3))
+$(1)_POWER_BLOCKS_$(4) :=
+$(1)_POWER_WIRE_LOADS_$(4) :=
+endif
+
+$$($(1)_POWER_$(4)).json: $$($(1)_POWER_DIR)/full.pins.saif $$($(1)_POWER_DIR)/$(4).stamp $$($(1)_POWER_WIRE_LOADS_$(4)) \
+  scripts/power_ratio.tcl $$($(1)_POWER_SDC_DEPS)
+	POWER_LEFS="$$(POWER_LEFS)" POWER_LIBS="$$($(1)_POWER_LIBS_$(4))" POWER_NETLISTS="$$($(1)_POWER_NETLISTS)" \
+	  POWER_DESIGN=$(2) POWER_SDC=$$($(1)_POWER_SDC) POWER_SPEF=$$($(1)_POWER_SPEF_$(4)) \
+	  POWER_BLOCK_SPEFS="$$($(1)_POWER_BLOCKS_$(4))" POWER_WIRE_LOADS="$$($(1)_POWER_WIRE_LOADS_$(4))" \
+	  POWER_ACTIVITY=$$< POWER_SCOPE=$$($(1)_POWER_SCOPE) POWER_REPORT=$$($(1)_POWER_$(4)) \
+	  $$(OPENROAD) -no_splash -threads $$(POWER_THREADS) -exit scripts/power_ratio.tcl > $$($(1)_POWER_$(4)).log 2>&1
+endef
+
+$(foreach corner,$(POWER_CORNERS),$(eval $(call power_corner,top,xpc_top,$(corner),$(call corner_speed,$(corner)))))
+$(foreach corner,$(POWER_CORNERS),$(eval $(call power_corner,lane,xpc_lane,$(corner),$(call corner_speed,$(corner)))))
+
+# the parasitics that the power run of the level $(1) reads, with $(2) empty at the typical corner or the
+# speed of another, as the corner check expects them
+power_parasitics = $($(1)_POWER_SPEF$(if $(2),_$(2))) \
+  $(sort $(filter-out $($(1)_POWER_BLOCK_INSTANCES),$($(1)_POWER_BLOCKS$(if $(2),_$(2))))) \
+  $($(1)_POWER_WIRE_LOADS$(if $(2),_$(2)))

@@ -7,7 +7,7 @@ foreach file [concat $::env(POWER_LEFS) $::env(POWER_LIBS) $::env(POWER_NETLISTS
     error "power: no $file"
   }
 }
-file delete $report.json $report.annotation $report.parasitics $report.instances
+file delete $report.json $report.annotation $report.parasitics $report.instances $report.inputs
 
 # design, linked through the blocks' own netlists
 foreach lef $::env(POWER_LEFS) {
@@ -35,10 +35,28 @@ dict for {instance spef} $blocks {
 read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
 
+proc capacitance_unit {spef} {
+  set file [open $spef]
+  while {[gets $file line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+PF\s*$} $line -> scale]} {
+      close $file
+      return $scale
+    }
+  }
+  close $file
+  error "power: no *C_UNIT in PF in the header of $spef"
+}
+
 # A net that crosses into a block is taken as the lumped capacitance of the top's wire and the block's
 # wire behind the pin, because parasitics read for each level reach no driver across the boundary.
+# The loads are in the raw units of both levels' parasitics, whose *C_UNIT scales each corner's
+# capacitance, so they take that scale here.
 set lumped {}
 if {$::env(POWER_WIRE_LOADS) ne ""} {
+  set scales [lsort -unique -real [lmap spef [concat $::env(POWER_SPEF) [dict values $blocks]] {capacitance_unit $spef}]]
+  if {[llength $scales] != 1} {
+    error "power: the top's and the blocks' parasitics differ in their capacitance unit ($scales PF)"
+  }
   set file [open $::env(POWER_WIRE_LOADS)]
   while {[gets $file line] >= 0} {
     set drivers [lassign $line name capacitance]
@@ -46,7 +64,7 @@ if {$::env(POWER_WIRE_LOADS) ne ""} {
     if {[llength $net] != 1} {
       error "power: no net $name"
     }
-    set_load $capacitance $net
+    set_load [expr {$capacitance * [lindex $scales 0]}] $net
     foreach driver $drivers {
       dict set lumped $driver 1
     }
@@ -92,6 +110,17 @@ close $found
 # activity of the run
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
 report_activity_annotation > $report.annotation
+
+# the libraries as linked, and the parasitics and activity read, for the check of each corner
+set inputs [open $report.inputs w]
+foreach lib [get_libs *] {
+  puts $inputs "liberty [get_name $lib] [get_property $lib filename]"
+}
+foreach file [lsort -unique [concat $::env(POWER_SPEF) [dict values $blocks] $::env(POWER_WIRE_LOADS)]] {
+  puts $inputs "parasitics $file"
+}
+puts $inputs "activity $::env(POWER_ACTIVITY)"
+close $inputs
 
 report_power -digits 4
 report_power -format json -digits 6 > $report.json

@@ -17,6 +17,9 @@ SCALED = "full_125"
 CASES = WORKLOADS + (SCALED,)
 # the power groups match within this share, as the power report rounds them
 POWER_TOLERANCE = 1e-3
+CORNER_NAME = re.compile(r"([a-z]+)_(\d+)p(\d+)V_(m?)(\d+)C")
+LIBERTY_NOMINAL = re.compile(r"\s*nom_(voltage|temperature)\s*:\s*(-?[\d.]+)\s*;")
+LIBERTY_HEADER_LINES = 200
 
 
 def read_instances(prefix):
@@ -131,6 +134,23 @@ def power_row(power, blocks, instances):
             "leakage": power["Total"]["leakage"] - power["Macro"]["leakage"]}
 
 
+def read_run(prefix, blocks, annotated):
+    """The power groups, annotation counts and table row of one power run, on enough activity and with
+    the instances adding up to the total."""
+    groups, counts, _ = read_power(prefix)
+    instances = read_instances(prefix)
+    pins = sum(counts.values())
+    share = 100.0 * counts.get("saif", 0) / pins if pins else 0.0
+    if share < annotated:
+        raise ValueError(f"{share:.1f}% of {pins} pins annotated from the run "
+                         f"(at least {annotated:g}%)")
+    listed = sum(watts for _, watts in instances.values())
+    if abs(listed - groups["Total"]["total"]) > POWER_TOLERANCE * groups["Total"]["total"]:
+        raise ValueError(f"the instances add up to {1e3 * listed:.3f} mW, not the total "
+                         f"{1e3 * groups['Total']['total']:.3f} mW")
+    return groups, counts, power_row(groups, blocks, instances)
+
+
 def list_table(title, header, rows):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
@@ -157,19 +177,9 @@ def check(args):
         for workload in WORKLOADS:
             prefix = os.path.join(getattr(args, f"{level}_power"), workload)
             try:
-                groups, counts, _ = read_power(prefix)
-                instances = read_instances(prefix)
-                pins = sum(counts.values())
-                share = 100.0 * counts.get("saif", 0) / pins if pins else 0.0
-                if share < args.annotated:
-                    raise ValueError(f"{share:.1f}% of {pins} pins annotated from the run "
-                                     f"(at least {args.annotated:g}%)")
-                listed = sum(watts for _, watts in instances.values())
-                if abs(listed - groups["Total"]["total"]) > POWER_TOLERANCE * groups["Total"]["total"]:
-                    raise ValueError(f"the instances add up to {1e3 * listed:.3f} mW, not the total "
-                                     f"{1e3 * groups['Total']['total']:.3f} mW")
+                groups, _, row = read_run(prefix, blocks, args.annotated)
                 power[level, workload] = groups["Total"]["total"]
-                rows[level, workload] = power_row(groups, blocks, instances)
+                rows[level, workload] = row
             except (OSError, ValueError, KeyError, TypeError) as error:
                 fail(f"{level} {workload} power", error)
 
@@ -283,6 +293,186 @@ def write_tables(args, rows, drops, loads, signoff, limit):
         out.write("\n".join(text))
 
 
+def corner_conditions(corner):
+    """The speed, supply and temperature in a corner's name, such as slow_1p08V_125C."""
+    found = CORNER_NAME.fullmatch(corner)
+    if not found:
+        raise ValueError(f"the corner {corner} is not named as speed_1p20V_25C")
+    speed, units, fraction, minus, degrees = found.groups()
+    return speed, float(f"{units}.{fraction}"), -float(degrees) if minus else float(degrees)
+
+
+def liberty_conditions(path):
+    """The nominal supply and temperature in the header of a Liberty file."""
+    found = {}
+    with open(path) as file:
+        for number, line in enumerate(file):
+            match = LIBERTY_NOMINAL.match(line)
+            if match:
+                found[match.group(1)] = float(match.group(2))
+            if len(found) == 2 or number >= LIBERTY_HEADER_LINES:
+                break
+    if len(found) != 2:
+        raise ValueError(f"{path}: no nom_voltage or nom_temperature in the first {LIBERTY_HEADER_LINES} lines")
+    return found["voltage"], found["temperature"]
+
+
+def read_inputs(prefix):
+    """The libraries as the power run linked them, and the parasitics and activity that it read."""
+    libraries, parasitics, activity = {}, set(), []
+    for line in open(prefix + ".inputs"):
+        words = line.split()
+        if len(words) == 3 and words[0] == "liberty":
+            libraries[os.path.normpath(words[2])] = words[1]
+        elif len(words) == 2 and words[0] == "parasitics":
+            parasitics.add(os.path.normpath(words[1]))
+        elif len(words) == 2 and words[0] == "activity":
+            activity.append(os.path.normpath(words[1]))
+        elif words:
+            raise ValueError(f"{prefix}.inputs: unread line {line.strip()!r}")
+    if not libraries or not parasitics or len(activity) != 1:
+        raise ValueError(f"{prefix}.inputs: not one activity file, or no library or parasitics")
+    return libraries, parasitics, activity[0]
+
+
+def keyed(entries, what):
+    """KEY=VALUE arguments as {KEY: [VALUE, ...]}, in their order."""
+    found = {}
+    for entry in entries:
+        key, equals, value = entry.partition("=")
+        if not equals or not value:
+            raise ValueError(f"{what} {entry!r} is not KEY=VALUE")
+        found.setdefault(key, []).append(value)
+    return found
+
+
+def corners(args):
+    """Full-load power of each level at each corner, from runs on the reference corner's activity with the
+    corner's libraries and parasitics."""
+    failed = 0
+
+    def fail(label, error):
+        nonlocal failed
+        failed += 1
+        print(f"FAIL {label}: {error}")
+
+    try:
+        reports = keyed(args.report, "--report")
+        libraries = keyed(args.lib, "--lib")
+        parasitics = keyed(args.parasitics, "--parasitics")
+        conditions = {}
+        for key in reports:
+            level, _, corner = key.partition(":")
+            if level not in LEVELS or len(reports[key]) != 1:
+                raise ValueError(f"--report {key} is not one report of a level and corner")
+            conditions[corner] = corner_conditions(corner)
+        if args.reference not in conditions:
+            raise ValueError(f"no report at the reference corner {args.reference}")
+    except ValueError as error:
+        fail("corner arguments", error)
+        return 1
+
+    # the reference first, whose activity the other corners share
+    order = sorted(conditions, key=lambda corner: (corner != args.reference, conditions[corner][1]))
+    rows, reference = {}, {}
+    for level in LEVELS:
+        blocks = getattr(args, f"{level}_block") or []
+        for corner in order:
+            key = f"{level}:{corner}"
+            if key not in reports:
+                fail(f"{level} {conditions[corner][0]} report", f"no report of the level at {corner}")
+                continue
+            prefix = reports[key][0]
+            speed, volts, degrees = conditions[corner]
+            label = f"{level} {speed}"
+            stage = "library"
+            try:
+                expected = {os.path.normpath(path) for path in libraries.get(corner, [])}
+                if not expected:
+                    raise ValueError(f"no library given for {corner}")
+                views = []
+                for path in sorted(expected):
+                    if not os.path.isfile(path):
+                        raise ValueError(f"no {path}")
+                    supply, temperature = liberty_conditions(path)
+                    if abs(supply - volts) > 1e-6:
+                        raise ValueError(f"{path} is characterized at {supply:g} V, not at the {volts:g} V of {corner}")
+                    views.append(f"{os.path.basename(path)} ({supply:g} V, {temperature:g} C)")
+
+                stage = "parasitics"
+                files = {os.path.normpath(path) for path in parasitics.get(key, [])}
+                if not files:
+                    raise ValueError(f"no parasitics given for {key}")
+                for path in sorted(files):
+                    if not os.path.isfile(path):
+                        raise ValueError(f"no {path}")
+
+                stage = "report"
+                linked, read, activity = read_inputs(prefix)
+                if set(linked) != expected:
+                    raise ValueError(f"the run linked {' '.join(sorted(linked))}, not {' '.join(sorted(expected))}")
+                if read != files:
+                    raise ValueError(f"the run read the parasitics {' '.join(sorted(read))}, "
+                                     f"not {' '.join(sorted(files))}")
+                groups, counts, row = read_run(prefix, blocks, args.annotated)
+                if corner == args.reference:
+                    reference[level] = (activity, counts)
+                elif level not in reference:
+                    raise ValueError(f"no report at the reference corner {args.reference} to share its activity")
+                elif (activity, counts) != reference[level]:
+                    raise ValueError(f"the run read {activity} and annotated {counts}, where the run at "
+                                     f"{args.reference} read {reference[level][0]} and annotated {reference[level][1]}")
+            except (OSError, ValueError, KeyError, TypeError) as error:
+                fail(f"{label} {stage}", error)
+                continue
+
+            total = groups["Total"]
+            row.update(internal=total["internal"], switching=total["switching"], all_leakage=total["leakage"])
+            rows[level, corner] = row
+            pins = sum(counts.values())
+            print(f"{label} libraries: {', '.join(views)}")
+            print(f"PASS {label} power: {1e3 * row['total']:.3f} mW at {volts:g} V and {degrees:g} C, internal "
+                  f"{1e3 * row['internal']:.3f}, switching {1e3 * row['switching']:.3f}, leakage "
+                  f"{1e3 * row['all_leakage']:.3f}, standard cells {1e3 * row['cells']:.3f}, SRAMs "
+                  f"{1e3 * row['macros']:.3f}, clock network {1e3 * row['clock']:.3f} mW, "
+                  f"{100.0 * counts.get('saif', 0) / pins:.1f}% of {pins} pins annotated from {activity}")
+
+    if args.out:
+        write_corner_tables(args.out, rows, conditions)
+    return 1 if failed else 0
+
+
+def write_corner_tables(path, rows, conditions):
+    def mw(value):
+        return "" if value is None else f"{1e3 * value:.3f}"
+
+    def uw(value):
+        return "" if value is None else f"{1e6 * value:.2f}"
+
+    names = {"slow": "slow", "typ": "typical", "fast": "fast"}
+    order = sorted(conditions, key=lambda corner: conditions[corner][1])
+
+    def table(level, title, columns):
+        header = ["Corner", "Total (mW, estimate)", "Internal (mW)", "Switching (mW)", "Leakage (µW)"]
+        body = []
+        for corner in order:
+            speed, volts, degrees = conditions[corner]
+            row = rows.get((level, corner), {})
+            body.append([f"{names.get(speed, speed)} ({volts:.2f} V, {degrees:g} C)"]
+                        + [mw(row.get(key)) for key in ("total", "internal", "switching")] + [uw(row.get("all_leakage"))]
+                        + [mw(row.get(key)) for key, _ in columns])
+        return list_table(title, header + [name for _, name in columns], body)
+
+    text = [table("lane", "Lane power at full load at each corner",
+                  [("cells", "Standard cells (mW)"), ("macros", "SRAMs (mW, estimate)"),
+                   ("clock", "Clock network (mW)")]),
+            table("top", "Top power at full load at each corner",
+                  [("own_cells", "Top's standard cells (mW)"), ("blocks", "Lanes as blocks (mW, estimate)"),
+                   ("macros", "SRAMs in the lanes (mW, estimate)"), ("clock", "Clock network, both levels (mW)")])]
+    with open(path, "w") as out:
+        out.write("\n".join(text))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Power of each level and workload, and the static IR drop of "
                                      "each rail, against the limit for both levels together.")
@@ -310,8 +500,19 @@ def main():
     judge.add_argument("--annotated", type=float, required=True, help="least share of annotated pins, in percent")
     judge.add_argument("--out", help="reStructuredText tables")
 
+    at_corners = commands.add_parser("corners", help="judge the full-load runs at each corner, and write the tables")
+    at_corners.add_argument("--report", action="append", required=True, help="LEVEL:CORNER=REPORT_PREFIX")
+    at_corners.add_argument("--lib", action="append", required=True, help="CORNER=LIBERTY, each library of the corner")
+    at_corners.add_argument("--parasitics", action="append", required=True,
+                            help="LEVEL:CORNER=FILE, each parasitics file that the run reads")
+    at_corners.add_argument("--reference", required=True, help="the corner whose activity every run shares")
+    for level in LEVELS:
+        at_corners.add_argument(f"--{level}-block", action="append", help="a block instance")
+    at_corners.add_argument("--annotated", type=float, required=True, help="least share of annotated pins, in percent")
+    at_corners.add_argument("--out", help="reStructuredText tables")
+
     args = parser.parse_args()
-    return {"prepare": prepare, "check": check}[args.command](args)
+    return {"prepare": prepare, "check": check, "corners": corners}[args.command](args)
 
 
 if __name__ == "__main__":
