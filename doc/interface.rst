@@ -321,7 +321,9 @@ Meeting requests
        transfer registers keep their contents, and the lanes hold their
        configuration; the core side lowers ``in_ready`` within three ``clk``
        cycles of seeing the reset, samples in flight complete, and after
-       release the reset values are sent and ``in_ready`` rises
+       release the reset values are sent and ``in_ready`` rises; a command in
+       flight is carried out or dropped as *APB reset against a command*
+       gives
    * - access in the first cycle after ``presetn`` is released
      - served normally, after up to two wait states while the APB side's
        reset synchronizer releases
@@ -338,6 +340,71 @@ Meeting requests
    * - sample offered in the first cycle after ``rst_n`` is released
      - not transferred, since ``in_ready`` is low until the sweep and the
        re-send are done
+
+APB reset against a command
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``CLEAR`` or BIST start is carried out only if the core side has taken it
+before it sees the APB reset. Three edges of the write decide the outcome.
+Edge A ends the setup phase, and the register file takes the write there.
+Edge B ends the access phase. Edge C is the second rising edge of ``clk``
+after the request of the transfer that carries the command rises. With no
+transfer pending, the request rises at the ``pclk`` edge after B, so C comes
+more than one and at most two ``clk`` periods after that edge. A write of
+``CTRL`` or ``CLEAR`` has no wait states, except up to two in the first
+cycles after a release of ``presetn``.
+
+The table assumes an APB master that ``presetn`` resets as well, which
+leaves the bus idle as soon as ``presetn`` falls.
+
+.. list-table:: Command cut off by presetn
+   :header-rows: 1
+
+   * - ``presetn`` falls
+     - Command
+     - Registers after the release
+     - Core side
+   * - before the setup phase, or in it before A
+     - not carried out
+     - reset values
+     - ``in_ready`` low until the reset values have been sent, no sweep
+   * - between A and B, with ``apb_pready`` high
+     - not carried out, since the reset undoes the write taken at A
+     - reset values
+     - as above
+   * - in a wait state after a release of ``presetn``
+     - not carried out, since the register file takes the write only at the
+       end of the last wait state
+     - reset values
+     - as above
+   * - between B and C
+     - not carried out
+     - reset values
+     - as above; if ``presetn`` falls in the ``clk`` cycle before C, the
+       lanes take the register values sent with the command until the reset
+       values arrive
+   * - after C
+     - carried out once
+     - reset values; ``STATUS`` shows the lane busy, or BIST running, until
+       the sweep or BIST ends
+     - ``in_ready`` low as above, and for one sweep of the lane, or for BIST
+       and the sweep after it
+
+After every release ``STATUS`` bit 7 is set until the reset values have been
+sent. A read that starts after the fourth ``pclk`` edge following the release
+finds ``STATUS`` and ``BIST_FAIL`` following the core side again.
+``BIST_FAIL`` then holds the bits of the last BIST that finished, or zero
+while one runs. The reset clears the command toggles on both sides, so no
+command is carried out twice. A fall of ``presetn`` close to C can give
+either outcome in silicon, because the request and the reset each pass
+through a synchronizer.
+
+A master that ``presetn`` does not reset may keep its transfer up through the
+reset. A write cut off before B is then served again after the release, with
+the wait states of an access that starts in the first cycle after the
+release. The command is carried out once, by the transfer that sends the
+reset values, and ``in_ready`` can open for a few cycles before the lane
+stops for the sweep.
 
 Lane ports
 ----------

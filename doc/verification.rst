@@ -69,7 +69,18 @@ transfers as the interface gives them, and is exact outside it.
        reset while a transfer is in flight, which must be dropped; twelve
        reset pulses shorter than a ``clk`` period under ``test_mode`` against
        a ``CLEAR``, each giving exactly one sweep; after every core reset all
-       four lanes open in the same cycle, within two sweeps of the release
+       four lanes open in the same cycle, within two sweeps of the release;
+       ``presetn`` against a ``CLEAR`` and a BIST start, one ``clk`` cycle
+       later in each trial, from before the setup phase to the end of the
+       handshake for the ``CLEAR`` and to three cycles past edge C for the
+       BIST start (*Erode-XPC interface*, *APB reset against a command*),
+       then in both wait states of a release and with a master that holds
+       its transfer through the reset; every trial starts at the same phase
+       of ``clk`` and ``pclk`` and must give the outcome of that section in
+       the sweeps and ``in_ready`` of every lane, in ``STATUS`` and
+       ``BIST_FAIL`` read from the fourth ``pclk`` edge after the release,
+       and in the lane registers; a read data bit held in one macro keeps
+       ``BIST_FAIL`` non-zero, so that its reload after each release shows
    * - ``hazard``
      - same-address samples at distances 1, 8, 9, 10 and 16 on all lanes, two
        with freeze; both vector files of the model on all four lanes
@@ -113,10 +124,10 @@ configuration. It wraps the kit's behavioural model and adds hooks through
 which the bench holds one read data bit of one port, or one cell, at a
 value. With the kit's model alone the run fails, since it finds no hooks.
 
-The twelve runs take 2 to 3 s of simulation together; building the bench
-takes most of the bench check's time. Both resets fall 0.5 ns after time 0,
-so that every asynchronous clear acts from whatever state a gate-level run
-starts in.
+The twelve runs take about 4 s of simulation together, 1.1 s of it in
+``resets``; building the bench takes most of the bench check's time. Both
+resets fall 0.5 ns after time 0, so that every asynchronous clear acts from
+whatever state a gate-level run starts in.
 
 Assertions
 ----------
@@ -133,12 +144,16 @@ Function checks
 
 ``make lane-function`` and ``make top-function`` run
 ``signoff run --only lock,design,bench,coverage,mutants`` at each level, and
-CI runs both. The figures below are from commit ``93d4ecb``, with each
+CI runs both. The lane's figures are from commit ``93d4ecb``, with each
 level's sign-off configuration taking ``tb/xpc_sram_fault.sv`` as the SRAM
 macro's model: ``--only lock,design,bench,coverage`` and ``--only mutants``
-at each level, with the default draw. ``--only gatesim`` with the same
-configuration passes all twelve runs at both levels, on the synthesized and
-the final netlists then in the build folders.
+at each level, with the default draw. The top's figures come from
+``--only bench``, ``--only coverage`` and ``--only mutants`` on the bench
+with the trials of ``presetn`` against a command, which also passes
+``--only bench`` at the lane. ``--only gatesim`` with the same configuration
+passed all twelve runs at both levels at commit ``93d4ecb``, on the
+synthesized and the final netlists then in the build folders, and has not
+been repeated with those trials.
 
 .. list-table::
    :header-rows: 1
@@ -156,12 +171,17 @@ the final netlists then in the build folders.
    * - top
      - 12 runs pass
      - 98.8%, 97.1%
-     - 27 of 30 (4 set aside by rule, 1 equivalent)
+     - 27 of 30 (3 set aside by rule, 1 equivalent)
      - 18 of 20
 
 Of the survivors of the previous bench, the read turned into a write-through
-in a collar (``a_write``) is now caught by the ``faults`` run, and the
-inverted BIST done edge (``done_last``) by the ``bist`` run.
+in a collar (``a_write``) is now caught by the ``faults`` run, the inverted
+BIST done edge (``done_last``) by the ``bist`` run, and the command taken in
+the cycle of an APB reset (``apb_reset_seen``) by the ``resets`` run, at the
+fall of ``presetn`` in the ``clk`` cycle before C. The missing reset of
+``cfg_avg`` in the crossing was set aside by rule in the earlier draw and
+survives in this one, since the sign-off's analysis did not finish in its
+time.
 
 Survivors and known weaknesses
 ------------------------------
@@ -210,12 +230,12 @@ the reasons given.
        datasheet rule on accesses next to a change of ``BIST_EN``, which the
        SRAM wrapper's assertion reports in the ``bist`` run on a copy of the
        RTL with this change, but the mutant runs leave assertions out.
-   * - ``xpc_crossing.sv``, ``apb_reset_seen``
-     - command taken in the cycle of an APB reset
-     - A ``CLEAR`` in a transfer that ``presetn`` cuts off would then be
-       served. This needs ``presetn`` to fall in the one ``clk`` cycle in
-       which the transfer is captured, and the interface gives no outcome
-       for that command, so no test is written.
+   * - ``xpc_crossing.sv``, ``cfg_avg`` (top)
+     - the copied averaging shifts without reset
+     - Every core reset clears the copied enables, and a lane reads the
+       shifts into its ingress register only with a sample of an enabled
+       channel. The first capture after the reset loads the enables and the
+       shifts together, so no sample meets the shifts from before the reset.
    * - ``xpc_sram.sv``, ``bist_en_q``
      - the BIST enable register without reset
      - The register takes ``bist_en`` on every edge and the root gate is open
@@ -237,7 +257,11 @@ offsets ``0x28`` and ``0x2C``, and only that refusal is tested. The interface
 gives no value of ``apb_prdata`` outside a read's completing cycle, so none
 is checked. The XPD check is statistical (lowest seen 9.3 dB against a bar of
 6 dB). The injected faults are read data bits and stuck cells, one macro at a
-time, in four of the twelve macros.
+time, in four of the twelve macros. The trials of ``presetn`` against a
+command run without traffic, so the register values that the lanes take from
+a word copied in the ``clk`` cycle before C are not checked at egress. A fall
+of ``presetn`` close enough to C for a synchronizer to resolve either way
+cannot be simulated at the RTL.
 
 Own checks of the netlists and the layout
 -----------------------------------------

@@ -1080,6 +1080,313 @@ module xpc_tb;
     wait_open('1);
   endtask
 
+  // commands cut off by presetn
+
+  typedef enum {CUT_BEFORE_SETUP, CUT_SETUP, CUT_ACCESS, CUT_FIRST_WAIT, CUT_SECOND_WAIT, CUT_AFTER, CUT_CROSSING,
+                CUT_LAST_CYCLE, CUT_TAKEN} cut_timing_t;
+
+  localparam string CUT_NAMES[9] = '{"before the setup phase", "in the setup phase", "in the access cycle",
+                                     "in the first wait state of a release", "in the second wait state of a release",
+                                     "after the transfer, before the request", "while the request crosses",
+                                     "in the clk cycle before C", "after C"};
+
+  // BIST_FAIL with the fault that the cut-off BIST starts meet
+  localparam logic [31:0] CUT_FAIL_BITS = 32'h00000800;
+
+  typedef struct {
+    longint setup, take, done, request, taken;
+  } cut_edges_t;
+
+  bit bist_done_held = 0;
+  logic [31:0] bist_fail_held = '0;
+
+  // $realtime inside a product is taken in whole ns by Verilator, so it is read into a real first
+  function automatic longint time_ps();
+    real now_ns = $realtime;
+    return longint'($rtoi(now_ns * 1000.0 + 0.5));
+  endfunction
+
+  function automatic longint clk_period_ps();
+    return longint'($rtoi(period_ns * 1000.0 + 0.5));
+  endfunction
+
+  function automatic longint pclk_period_ps();
+    return longint'($rtoi(PCLK_NS * 1000.0 + 0.5));
+  endfunction
+
+  // Edges of a write that starts its setup phase at the fourth falling pclk edge after a start
+  // on the common period, in ps from that start. After a release just before the setup phase,
+  // the register file takes the write two cycles later. C (taken) is the second rising clk edge
+  // after the request rises.
+  function automatic cut_edges_t cut_edges(bit early);
+    cut_edges_t e;
+    longint clk_ps, pclk_ps, rise;
+    clk_ps = clk_period_ps();
+    pclk_ps = pclk_period_ps();
+    e.setup = longint'($rtoi(PCLK_PHASE_NS * 1000.0 + 0.5)) + 3 * pclk_ps;
+    e.take = e.setup + pclk_ps / 2 + (early ? 2 * pclk_ps : 0);
+    e.done = e.take + pclk_ps;
+    e.request = e.done + pclk_ps;
+    rise = clk_ps / 2 + ((e.request - clk_ps / 2) / clk_ps + 1) * clk_ps;
+    e.taken = rise + clk_ps;
+    return e;
+  endfunction
+
+  function automatic cut_timing_t cut_timing(longint fall, bit early);
+    cut_edges_t e;
+    longint pclk_ps;
+    e = cut_edges(early);
+    pclk_ps = pclk_period_ps();
+    if (fall < e.setup) return CUT_BEFORE_SETUP;
+    if (early && fall > e.setup + pclk_ps / 2 && fall < e.take)
+      return fall < e.take - pclk_ps ? CUT_FIRST_WAIT : CUT_SECOND_WAIT;
+    if (fall < e.take) return CUT_SETUP;
+    if (fall < e.done) return CUT_ACCESS;
+    if (fall < e.request) return CUT_AFTER;
+    if (fall < e.taken - clk_period_ps()) return CUT_CROSSING;
+    if (fall < e.taken) return CUT_LAST_CYCLE;
+    return CUT_TAKEN;
+  endfunction
+
+  function automatic void apb_reset_fall(bit hold);
+    presetn = 0;
+    presetn_at = cycle;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_expected[lane] = 0;
+      reg_enable[lane] = 0;
+      reg_adapt[lane] = ADAPT_RESET;
+      reg_snap[lane] = 0;
+    end
+    // a master that the same reset clears leaves the bus idle
+    if (!hold) begin
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_pwrite = 0;
+    end
+  endfunction
+
+  function automatic void apb_reset_release();
+    presetn = 1;
+    presetn_at = -1;
+    for (int lane = 0; lane < LANES; lane++) push_stage(lane);
+  endfunction
+
+  // A CLEAR of one lane, or a BIST start, written at the same phase of clk and pclk in every
+  // trial, with presetn falling 1 ns after the step-th falling clk edge of the trial. With hold
+  // set the master keeps its transfer up through the reset. With early set, a first presetn
+  // pulse ends just before the setup phase, so that the write meets the wait states of the
+  // release.
+  task automatic cut_trial(bit bist, int lane, int step, bit hold, bit early);
+    cut_edges_t e;
+    cut_timing_t timing;
+    longint clk_ps, pclk_ps, start_ps, fall_ps, start_cycle, released;
+    bit carried, served, err;
+    int waits, addr;
+    logic [31:0] status, data, expected;
+    string what, outcome;
+
+    clk_ps = clk_period_ps();
+    pclk_ps = pclk_period_ps();
+    e = cut_edges(early);
+    fall_ps = step * clk_ps + 1000;
+    timing = cut_timing(fall_ps, early);
+    carried = fall_ps > e.taken || (hold && fall_ps < e.done);
+    addr = bist ? ADDR_CTRL : lane_addr(lane, CLEAR_OFFSET);
+    what = $sformatf("CLEAR of lane %0d", lane);
+    if (bist) what = "BIST start";
+    if ((e.request - clk_ps / 2) % clk_ps == 0) fail("bench: the request rises on a clk edge");
+    // the master below takes pready 1 ns after the falling edge that starts the access phase
+    if (hold && fall_ps > e.setup + pclk_ps + 1000 && fall_ps < e.done)
+      fail("bench: a held transfer is cut after its master has seen pready");
+
+    // a register value that the reset must undo
+    set_adapt(lane, 6, 3, 5, 1);
+    wait_config();
+    start_ps = (time_ps() / common_period_ps() + 1) * common_period_ps();
+    #((start_ps - time_ps()) / 1000.0);
+    start_cycle = cycle;
+    if (carried && !hold)
+      for (int other = 0; other < LANES; other++)
+        if (bist) expect_sweep(other, MARCH_CYCLES + SWEEP_CYCLES, 20000);
+        else if (other == lane) expect_sweep(other, SWEEP_CYCLES, 4000);
+
+    served = 0;
+    err = 0;
+    waits = 0;
+    fork
+      begin
+        if (early) begin
+          apb_reset_fall(0);
+          repeat (3) @(negedge pclk);
+          @(posedge pclk);
+          #2;
+          apb_reset_release();
+          @(negedge pclk);
+        end else begin
+          repeat (4) @(negedge pclk);
+        end
+        if (time_ps() != start_ps + e.setup)
+          fail($sformatf("bench: setup phase at %0d ps, planned at %0d ps", time_ps() - start_ps, e.setup));
+        if (presetn || hold) begin
+          apb_psel = 1;
+          apb_penable = 0;
+          apb_pwrite = 1;
+          apb_paddr = 12'(addr);
+          apb_pwdata = 1;
+          @(negedge pclk);
+          if (apb_psel) begin
+            apb_penable = 1;
+            #1;
+            while (apb_psel && apb_pready !== 1'b1 && waits <= APB_TIMEOUT) begin
+              @(negedge pclk);
+              #1;
+              waits++;
+            end
+            served = apb_psel && apb_pready === 1'b1;
+            err = apb_pslverr;
+            @(posedge pclk);
+            #1;
+            apb_psel = 0;
+            apb_penable = 0;
+            apb_pwrite = 0;
+          end
+        end
+      end
+      begin
+        #((start_ps + fall_ps - time_ps()) / 1000.0);
+        apb_reset_fall(hold);
+        repeat (3) @(posedge pclk);
+        #4.1;
+        apb_reset_release();
+        released = pclk_cycle;
+      end
+    join
+
+    outcome = carried ? "carried out" : "dropped";
+    if (hold) outcome = {outcome, ", transfer held through the reset"};
+    note($sformatf("presetn %s, %0d ps after the setup phase starts: %s %s", CUT_NAMES[timing], fall_ps - e.setup,
+                   what, outcome));
+    if ((hold || fall_ps > e.done) && (!served || err))
+      fail($sformatf("%s: transfer not served (pready %0b, pslverr %0b, %0d wait states)", what, served, err, waits));
+    if (!hold && !early && fall_ps > e.done && waits != 0)
+      fail($sformatf("%s: %0d wait states before presetn fell", what, waits));
+
+    fork
+      begin
+        // STATUS and BIST_FAIL follow the core side again from the fourth pclk edge after the release
+        wait (pclk_cycle >= released + 4);
+        expected = 32'h80;
+        if (carried && bist) begin
+          expected[4:0] = 5'h1F;
+        end else begin
+          if (carried) expected[lane] = 1;
+          expected[5] = bist_done_held;
+        end
+        read_reg(ADDR_STATUS, status);
+        if (status !== expected)
+          fail($sformatf("%s, presetn %s: STATUS 0x%08x after the release, expected 0x%08x", what, CUT_NAMES[timing],
+                         status, expected));
+        expected = bist_done_held && !(carried && bist) ? bist_fail_held : '0;
+        read_reg(ADDR_BIST_FAIL, data);
+        if (data !== expected)
+          fail($sformatf("%s, presetn %s: BIST_FAIL 0x%08x after the release, expected 0x%08x", what,
+                         CUT_NAMES[timing], data, expected));
+      end
+      begin
+        // A held transfer is served after the release, so the word sent again carries the CLEAR.
+        // in_ready then opens for a few cycles before the lane stops for the sweep.
+        if (hold && carried) begin
+          do @(negedge clk); while (in_ready[lane] !== 1'b1);
+          @(negedge clk);
+          if (in_ready[lane] !== 1'b1)
+            fail($sformatf("lane %0d: in_ready open for one cycle only before the sweep", lane));
+          expect_sweep(lane, SWEEP_CYCLES, 4000);
+        end
+      end
+    join
+
+    // the spans of the rise that wait_open saw are recorded on the same edge
+    wait_open('1);
+    wait_cycles(1);
+    if (carried && bist) begin
+      bist_done_held = 1;
+      bist_fail_held = CUT_FAIL_BITS;
+    end
+    for (int other = 0; other < LANES; other++) begin
+      bit swept = carried && (bist || other == lane);
+      int once = bist ? MARCH_CYCLES + SWEEP_CYCLES : SWEEP_CYCLES;
+      if (low_since[other] < start_cycle)
+        fail($sformatf("lane %0d: in_ready did not fall for presetn %s", other, CUT_NAMES[timing]));
+      else if (!swept && low_cycles[other] >= SWEEP_CYCLES)
+        fail($sformatf("lane %0d: in_ready low for %0d cycles after a %s dropped by presetn %s", other,
+                       low_cycles[other], what, CUT_NAMES[timing]));
+      else if (swept && low_cycles[other] >= 2 * once)
+        fail($sformatf("lane %0d: in_ready low for %0d cycles after a %s with presetn %s, time for a second one",
+                       other, low_cycles[other], what, CUT_NAMES[timing]));
+    end
+    check_lane_registers();
+    expect_reg(ADDR_STATUS, bist_done_held ? 32'h20 : 32'h0);
+    expect_reg(ADDR_BIST_FAIL, bist_done_held ? bist_fail_held : 32'h0);
+  endtask
+
+  // The CLEAR steps cover every clk cycle from before the setup phase to the end of the
+  // handshake, the BIST starts every cycle up to three past C and the last step. Then the two
+  // wait states of a release, and a master that holds its transfer through the reset.
+  task automatic command_meets_apb_reset();
+    cut_edges_t e;
+    longint clk_ps, pclk_ps;
+    int first, last;
+    bit [8:0] seen, wanted;
+
+    clk_ps = clk_period_ps();
+    pclk_ps = pclk_period_ps();
+    e = cut_edges(0);
+    first = int'((e.setup - 2000) / clk_ps);
+    last = int'((e.request + 8 * pclk_ps) / clk_ps);
+    pause('1);
+
+    seen = '0;
+    for (int step = first; step <= last; step++) begin
+      seen[cut_timing(step * clk_ps + 1000, 0)] = 1;
+      cut_trial(0, step % LANES, step, 0, 0);
+    end
+    wanted = '0;
+    foreach (wanted[i])
+      if (i != CUT_FIRST_WAIT && i != CUT_SECOND_WAIT) wanted[i] = 1;
+    if (seen != wanted) fail($sformatf("bench: presetn steps met the timings %09b only", seen));
+
+    if (fault_models != 12'hFFF) begin
+      fail($sformatf("macro models with fault injection found at %03x of the twelve macros", fault_models));
+      return;
+    end
+    // port B of lane 1's power macro reads bit 9 as 1
+    fault_port = FAULT_PORT_B;
+    fault_address = 0;
+    fault_bit = 9;
+    fault_value = 1;
+    fault_place = 3 * 1 + 2;
+    for (int step = first; step <= last; step++)
+      if (step * clk_ps + 1000 < e.taken + 3 * clk_ps || step == last) cut_trial(1, step % LANES, step, 0, 0);
+    fault_place = -1;
+
+    for (int wait_state = CUT_FIRST_WAIT; wait_state <= CUT_SECOND_WAIT; wait_state++) begin
+      int step = first;
+      while (cut_timing(step * clk_ps + 1000, 1) != cut_timing_t'(wait_state) && step < last) step++;
+      if (cut_timing(step * clk_ps + 1000, 1) != cut_timing_t'(wait_state))
+        fail($sformatf("bench: no presetn step %s", CUT_NAMES[wait_state]));
+      else
+        cut_trial(0, 1, step, 0, 1);
+    end
+    for (int held = CUT_SETUP; held <= CUT_ACCESS; held++) begin
+      int step = first;
+      while (cut_timing(step * clk_ps + 1000, 0) != cut_timing_t'(held) && step < last) step++;
+      if (cut_timing(step * clk_ps + 1000, 0) != cut_timing_t'(held))
+        fail($sformatf("bench: no presetn step %s", CUT_NAMES[held]));
+      else
+        cut_trial(0, 2, step, 1, 0);
+    end
+  endtask
+
   task automatic start_of_run();
     for (int lane = 0; lane < LANES; lane++) begin
       sweeps_expected[lane] = 1;
@@ -1532,6 +1839,9 @@ module xpc_tb;
     wait_cycles(600);
 
     clear_meets_reset();
+    command_meets_apb_reset();
+    set_enable(2, 16'h5A5A);
+    wait_config();
     for (int lane = 0; lane < LANES; lane++) stream(lane, 6);
     wait_cycles(200);
 
@@ -2086,6 +2396,7 @@ module xpc_tb;
                    test_name, seed, period_ns, window_cycles));
     case (test_name)
       "converge": limit_us = 300.0;
+      "resets": limit_us = 900.0;
       "bist": limit_us = 500.0;
       "faults": limit_us = 400.0;
       default: limit_us = 200.0;
