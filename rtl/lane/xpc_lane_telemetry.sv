@@ -20,6 +20,10 @@ module xpc_lane_telemetry (
 
   // counters, each gated by its increment
   // like the root gate, these gates open in reset
+  // A wrapped event counter would read as a few events after a storm of
+  // them, so the hazard and saturation counters hold at all ones instead.
+  localparam logic [2:0] HOLDS = 3'b110;
+
   logic [2:0]  count_event;
   logic [2:0]  count_clk;
   logic [31:0] count [0:2];
@@ -27,14 +31,17 @@ module xpc_lane_telemetry (
   assign count_event = {saturated, dropped, accepted};
 
   for (genvar index = 0; index < 3; index++) begin : g_counter
+    logic [31:0] value;
+    logic        held;
+
+    assign held = HOLDS[index] && &value;
+
     xpc_clock_gate u_gate (
       .clk         (root_clk),
-      .enable      (count_event[index] | clear | !rst_n),
+      .enable      ((count_event[index] && !held) | clear | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (count_clk[index])
     );
-
-    logic [31:0] value;
 
     always_ff @(posedge count_clk[index] or negedge rst_n) begin
       if (!rst_n) begin

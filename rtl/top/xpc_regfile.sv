@@ -210,7 +210,7 @@ module xpc_regfile (
 
   // the identification's low byte is the metal revision
   xpc_metal_revision #(
-    .VALUE (8'h01)
+    .VALUE (8'h02)
   ) u_revision (
     .revision (revision)
   );
