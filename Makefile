@@ -329,7 +329,8 @@ $(eval $(call level,top,xpc_top))
 .PHONY: views
 views: lane-views top-views
 
-# checks of every landing: the model's tests, the function checks of both levels on the RTL, the base
+# checks of every landing: the model's tests, the function checks of both levels on the RTL, the counter
+# bench on the RTL with its bad case, the base
 # layouts and the metal-only change of both levels with the proof of each changed netlist against the RTL,
 # the floorplan checks of the base placement, the lane's hand-off views, which the top's early run reads at
 # every corner, both levels' constraints on their layouts, and the current density check's bad cases
@@ -345,8 +346,8 @@ lane-function:
 top-function:
 	$(SIGNOFF) run $(top_SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/xpc_top.function -j $(THREADS)
 
-ci: model-test lane-function top-function lane-eco lane-eq lane-check lane-check-bad lane-early lane-views top-eco top-eq \
-  top-check top-early current-density-bad
+ci: model-test lane-function top-function counter-hold counter-hold-bad lane-eco lane-eq lane-check lane-check-bad lane-early \
+  lane-views top-eco top-eq top-check top-early current-density-bad
 
 # own checks of a placed netlist: the scan shift through every chain, the control outputs from all-X through
 # the resets, and the share of flops behind clock gates
@@ -436,7 +437,7 @@ include $(wildcard mk/*.mk)
 # target fails at the end if any of them failed.
 OWN_CHECKS := lane-scan top-scan lane-xprop top-xprop lane-gating top-gating flat-timing clock-insertion \
   power-ratio power-tables lane-utilization top-utilization bist-netlist top-antenna top-abstract-check \
-  top-views-compare current-density
+  top-views-compare current-density counter-hold-netlist
 .PHONY: signoff
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=

@@ -172,7 +172,7 @@ with ``apb_pslverr`` high, changes nothing and reads zero.
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x58504301``: ``[31:8]`` ``0x585043``, ``[7:0]`` the metal revision
+     - ``0x58504302``: ``[31:8]`` ``0x585043``, ``[7:0]`` the metal revision
    * - ``0x004``
      - ``CTRL``
      - W
@@ -249,9 +249,11 @@ with ``apb_pslverr`` high, changes nothing and reads zero.
      - 
      - power word last written at ``SNAP_ADDR``
 
-The counters wrap at 2**32. The snapshot words are zero after a sweep starts
-and take the write data of the next sample at ``SNAP_ADDR`` whose write-back
-is not dropped. With freeze set, the weight words of the snapshot are the
+``TEL_ACCEPTED`` wraps at 2**32. ``TEL_HAZARDS`` and ``TEL_SATURATIONS``
+hold at ``0xFFFFFFFF`` once they reach it, until the next sweep starts, so a
+storm of events never reads as a small count. The snapshot words are zero
+after a sweep starts and take the write data of the next sample at
+``SNAP_ADDR`` whose write-back is not dropped. With freeze set, the weight words of the snapshot are the
 weights read, which are the weights kept.
 
 Crossings

@@ -146,7 +146,11 @@ Leakage of another form is reduced only in its conjugate-symmetric part.
 
 A sample saturates when any of the four weight components was clipped in its
 update. The saturation counter counts such samples whether or not freeze is
-set, and only when the write-back is not dropped.
+set, and only when the write-back is not dropped. The saturation and hazard
+counters hold at all ones rather than wrap, because a wrapped event counter
+would read as a few events after a storm of them. The count of accepted
+samples wraps. Each counter's clock gate takes the hold, so a held counter's
+flops do not switch.
 
 Pipeline and state loop
 -----------------------
@@ -563,7 +567,8 @@ Metal revision
 The low byte of ``ID`` is the metal revision. Each of its bits has a
 tie-high and a tie-low cell side by side (``xpc_metal_revision``), and metal
 connects one of them to the read path, so that a metal-only change can set
-the byte. Base layers carry revision ``0x01``.
+the byte. The base layers of release 1.1 carry revision ``0x01``, and the
+metal-only change of that release sets ``0x02``.
 
 IR drop budget
 ~~~~~~~~~~~~~~

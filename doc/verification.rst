@@ -10,7 +10,7 @@ Reference model
 ---------------
 
 ``model/xpc_model.py`` implements the specification's arithmetic, the hazard
-table, the telemetry and the register map. Its 42 unit tests run with
+table, the telemetry and the register map. Its 47 unit tests run with
 ``make model-test``. The convergence test (R1) drives Gaussian samples at
 128 rms per component with -20 dB of conjugate-symmetric leakage and gives an
 XPD of 19.95 dB at the input and 33.46 dB at the output after 800 to 1,000
@@ -249,9 +249,9 @@ the reasons given.
        behind it holds by its own enable or reloads its value, so only
        power changes.
 
-Other known weaknesses: the telemetry counters wrap at 2**32, which needs
-2**32 samples of one lane and is out of reach of a simulation, and no port
-can preset a counter, so the wrap is not tested. Telemetry words 6 and 7 of
+Other known weaknesses: the sign-off's bench reaches no counter near all
+ones, so a mutant of the counters' hold survives there and only the counter
+bench below catches it. Telemetry words 6 and 7 of
 the lane cannot be selected from the top, since the register file refuses
 offsets ``0x28`` and ``0x2C``, and only that refusal is tested. The interface
 gives no value of ``apb_prdata`` outside a read's completing cycle, so none
@@ -262,6 +262,51 @@ command run without traffic, so the register values that the lanes take from
 a word copied in the ``clk`` cycle before C are not checked at egress. A fall
 of ``presetn`` close enough to C for a synchronizer to resolve either way
 cannot be simulated at the RTL.
+
+Telemetry counters near all ones
+--------------------------------
+
+``TEL_HAZARDS`` and ``TEL_SATURATIONS`` hold at 0xFFFFFFFF and ``TEL_ACCEPTED``
+wraps at 2**32. Reaching all ones with samples alone would take 2**32 of them
+and no port can preset a counter, so ``make counter-hold`` runs a bench of its
+own, ``tb/xpc_counter_tb.sv``, that deposits a value into the three counter
+registers of every lane a few events below all ones. The deposit is the bench's
+one white-box step. Each register is forced and released within one low phase
+of ``clk``, where no edge of its gated clock falls, and the deposit is read back
+over APB. Every later event comes through the ports. Bursts of one address on
+consecutive cycles drop write-backs, and with step 0, no leakage, averaging
+shift 15 and freeze every write-back that is not dropped saturates, so the
+expected counts follow from the transfers alone.
+
+.. list-table:: Counter bench
+   :header-rows: 1
+
+   * - Counter
+     - Checked over APB
+   * - ``TEL_HAZARDS``
+     - reaches 0xFFFFFFFF and reads it again after 16 and 32 further hazards
+   * - ``TEL_SATURATIONS``
+     - reaches 0xFFFFFFFF and reads it again after 32 and 18 further
+       saturations
+   * - ``TEL_ACCEPTED``
+     - reads 0xFFFFFFFF, 0x00000000 and 0x00000001 on single samples, then
+       counts on
+   * - all three
+     - zero after a ``CLEAR``, then counting again
+
+The bench also reads ``ID`` as 0x58504302. ``make counter-hold-bad`` runs it on
+a copy of the RTL whose hazard and saturation counters wrap, and passes only if
+the bench fails there at the held steps while ``ID`` and the accepted counter
+pass. ``make counter-hold-netlist`` runs the same bench on the final netlists of
+the top and the lanes. The kit's flop models keep their state in a primitive
+that force and release cannot set, so at gate level each counter flop instead
+takes its bit through its D pin on one edge of its own clock gate, held open
+for that edge. The gate-level run therefore checks the hold, the wrap, the
+telemetry path and ``ID`` of the netlists, but it loads the deposit through the
+flops' data path and not into their state. ``make counter-hold-netlist-bad``
+runs it on the base layouts, which must fail on ``ID`` and on the wrap. The
+sign-off command runs neither bench, and the bench runs in the simulator only,
+not in Verilator.
 
 Own checks of the netlists and the layout
 -----------------------------------------
@@ -443,7 +488,7 @@ asserted for 20 ``pclk`` cycles and released between clock edges. Once
 write of 1 to ``CTRL``, and ``STATUS`` is read until done is set and running
 is clear. The check passes only if all of the following hold:
 
-- ``ID`` reads 0x58504301, so the register file answers
+- ``ID`` reads 0x58504302, so the register file answers
 - done is set and running is clear
 - every bit of ``BIST_FAIL`` is clear (one line for each macro)
 - the pins of every lane see 1,280 writes and 1,280 reads on each port while

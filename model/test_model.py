@@ -441,18 +441,71 @@ class LaneTest(unittest.TestCase):
         lane.transfer(2, *leaky_pair(rng, 128)[2:], 0, 0, config)
         self.assertEqual(lane.telemetry(5), pack_power(*first.result.power))
 
-    def test_counters_wrap(self):
+
+class CounterTest(unittest.TestCase):
+    # frozen zero weights, a power word that stays clear and a full-scale reciprocal, so every
+    # sample whose write-back is not dropped clips its update
+    saturating = LaneConfig(step=0, leak=0, avg=15, freeze=True)
+    h = (100, 100)
+    v = (100, 100)
+
+    def test_accepted_wraps(self):
         lane = Lane()
-        lane.accepted = 0xFFFFFFFF
-        lane.transfer(0, (1, 1), (1, 1), 0, 0, LaneConfig())
-        self.assertEqual(lane.telemetry(0), 0)
+        lane.accepted = 0xFFFFFFFE
+        counts = []
+        for cycle in range(4):
+            lane.transfer(16 * cycle, self.h, self.v, cycle, 0, LaneConfig())
+            counts.append(lane.telemetry(0))
+        self.assertEqual(counts, [0xFFFFFFFF, 0, 1, 2])
+
+    def test_hazards_hold_at_all_ones(self):
+        lane = Lane()
+        lane.hazards = 0xFFFFFFFD
+        records = [lane.transfer(cycle, self.h, self.v, 5, 1, LaneConfig()) for cycle in range(9)]
+        self.assertEqual([r.dropped for r in records], [False] + [True] * 8)
+        self.assertEqual(lane.telemetry(1), 0xFFFFFFFF)
+        lane.transfer(9, self.h, self.v, 5, 1, LaneConfig())
+        lane.transfer(10, self.h, self.v, 5, 1, LaneConfig())
+        self.assertEqual(lane.telemetry(1), 0xFFFFFFFF)
+        self.assertEqual(lane.accepted, 11)
+
+    def test_saturating_stimulus(self):
+        lane = Lane()
+        for cycle in range(64):
+            record = lane.transfer(cycle, self.h, self.v, cycle % 16, 2, self.saturating)
+            self.assertTrue(record.result.saturated, cycle)
+            self.assertEqual(record.result.power, (0, 0, 255), cycle)
+        self.assertEqual(lane.saturations, 64)
+        self.assertEqual(lane.stored_state(0x20), ((0, 0), (0, 0), (0, 0, 255)))
+
+    def test_saturations_hold_at_all_ones(self):
+        lane = Lane()
+        lane.saturations = 0xFFFFFFFC
+        counts = []
+        for cycle in range(6):
+            lane.transfer(cycle, self.h, self.v, cycle, 0, self.saturating)
+            counts.append(lane.telemetry(2))
+        self.assertEqual(counts, [0xFFFFFFFD, 0xFFFFFFFE] + [0xFFFFFFFF] * 4)
+
+    def test_dropped_write_back_is_not_a_saturation(self):
+        lane = Lane()
+        lane.saturations = 0xFFFFFFF0
+        for cycle in range(10):
+            lane.transfer(cycle, self.h, self.v, 0, 0, self.saturating)
+        self.assertEqual((lane.accepted, lane.hazards, lane.saturations), (10, 8, 0xFFFFFFF2))
+
+    def test_sweep_clears_held_counters(self):
+        lane = Lane()
+        lane.hazards = lane.saturations = 0xFFFFFFFF
+        lane.sweep()
+        self.assertEqual([lane.telemetry(select) for select in range(3)], [0, 0, 0])
 
 
 class TopTest(unittest.TestCase):
 
     def test_register_reset_values(self):
         top = Top()
-        self.assertEqual(top.apb_read(0x000), (0x58504301, False))
+        self.assertEqual(top.apb_read(0x000), (0x58504302, False))
         self.assertEqual(top.apb_read(0x004), (0, False))
         self.assertEqual(top.apb_read(0x008), (0, False))
         self.assertEqual(top.apb_read(0x00C), (0, False))
@@ -473,7 +526,7 @@ class TopTest(unittest.TestCase):
             self.assertTrue(top.apb_write(address, 0xFFFFFFFF), hex(address))
         for address in (0x000, 0x008, 0x00C, 0x110, 0x114, 0x118, 0x11C, 0x120, 0x124):
             self.assertTrue(top.apb_write(address, 0xFFFFFFFF), hex(address))
-        self.assertEqual(top.apb_read(0x000), (0x58504301, False))
+        self.assertEqual(top.apb_read(0x000), (0x58504302, False))
         self.assertEqual(top.apb_read(0x100), (0x1234, False))
 
     def test_register_fields(self):

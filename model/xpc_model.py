@@ -12,13 +12,14 @@ WRITE_DISTANCE = 9
 LANE_LATENCY = 5
 TOP_LATENCY = 7
 
-ID_VALUE = 0x58504301
+ID_VALUE = 0x58504302
 ADAPT_RESET = 0x00000408
 ADAPT_MASK = 0x00010FFF
 LANE_BASE = 0x100
 LANE_STRIDE = 0x40
 TELEMETRY_OFFSET = 0x10
 TELEMETRY_WORDS = 6
+COUNTER_MASK = 0xFFFFFFFF
 
 
 def rnd(x, s):
@@ -30,6 +31,11 @@ def rnd(x, s):
 
 def sat(x, m):
     return max(-m, min(m, x))
+
+
+def held_count(count):
+    # event counters stop at all ones, since a wrapped one would read as a few events
+    return min(count + 1, COUNTER_MASK)
 
 
 def to_signed(value, bits):
@@ -248,7 +254,7 @@ class Lane:
         if not (config.enable >> chan) & 1:
             return None
 
-        self.accepted = (self.accepted + 1) & 0xFFFFFFFF
+        self.accepted = (self.accepted + 1) & COUNTER_MASK
         self.land_writes(cycle)
         address = state_address(chan, dwell)
         whv_read = self.whv[address]
@@ -264,7 +270,7 @@ class Lane:
         writer = self.last_writer.get(address)
         dropped = writer is not None and cycle - writer < WRITE_DISTANCE
         if dropped:
-            self.hazards = (self.hazards + 1) & 0xFFFFFFFF
+            self.hazards = held_count(self.hazards)
         else:
             self.last_writer[address] = cycle
             self.write_back(cycle, address, result, config, whv_read, wvh_read)
@@ -275,7 +281,7 @@ class Lane:
 
     def write_back(self, cycle, address, result, config, whv_read, wvh_read):
         if result.saturated:
-            self.saturations = (self.saturations + 1) & 0xFFFFFFFF
+            self.saturations = held_count(self.saturations)
         power_word = pack_power(*result.power)
         if config.freeze:
             whv, wvh = None, None

@@ -6,7 +6,7 @@ import sys
 import netlist
 import simulation
 
-ID_VALUE = 0x58504301
+ID_VALUE = 0x58504302
 ADDRESSES = {"ID": 0x000, "CTRL": 0x004, "STATUS": 0x008, "BIST_FAIL": 0x00C}
 MACROS = ["w_hv", "w_vh", "power"]
 PORTS = ["A", "B"]

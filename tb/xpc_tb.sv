@@ -30,7 +30,7 @@ module xpc_tb;
   localparam int CLEAR_OFFSET = 'h08;
   localparam int SNAP_OFFSET = 'h0C;
   localparam int TEL_OFFSET = 'h10;
-  localparam logic [31:0] ID_VALUE = 32'h58504301;
+  localparam logic [31:0] ID_VALUE = 32'h58504302;
   localparam logic [31:0] ADAPT_RESET = 32'h00000408;
 
   // clocks and resets

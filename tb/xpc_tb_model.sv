@@ -311,7 +311,7 @@ package xpc_tb_model;
         out.free = 1;
         idle_at[addr] = t;
         if (dropped) begin
-          hazards++;
+          if (hazards != '1) hazards++;
         end else begin
           unknown[2] = 1;
           if (addr == c.snap_addr) unknown[5:3] = '1;
@@ -332,9 +332,9 @@ package xpc_tb_model;
       out.y_v_im = u.y_v_im;
 
       if (dropped) begin
-        hazards++;
+        if (hazards != '1) hazards++;
       end else begin
-        if (u.saturated) saturations++;
+        if (u.saturated && saturations != '1) saturations++;
         prior[addr] = mem[addr];
         mem[addr] = u.next;
         written[addr] = 1;
