@@ -282,6 +282,59 @@ BIST takes at most 5,200 ``clk`` cycles (about 37 us) from the start to done,
 and the gate-level run of the final netlists took 5,139 (*Erode-XPC
 verification*, *Memory BIST*).
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare islands (*Erode-XPC specification*, *Spare cells*):
+16 in the lane (256 cells) and two in the top (32 cells). Each island holds
+two NAND2, two NOR2 and two inverters, a mux, an AND-OR, an XOR, a scan flop
+and its ties. Spare flops take the clock of the nearest flop's domain and sit
+on no scan chain. The low byte of ``ID`` is the metal revision.
+
+Release 1.1 was built as a change in metal on the base layouts of commit
+``44d56b5``. The Makefile fetches that commit's sources with ``git archive``
+into ``build/base`` and builds the base there with its own Makefile, so a
+clone with the project's history rebuilds both the base and the change. Each
+level's final layout (``build/xpc_lane/7_eco`` and ``build/xpc_top/7_eco``)
+is the change on the base's routed database, and every view is written from
+it.
+
+``make lane-eco`` and ``make top-eco`` run the stage. It synthesizes the
+current RTL, compares it with the base's netlist at every register, clock
+gate, macro and port, and rebuilds only the difference. The difference is
+expressed over nets that the base already has, synthesized onto the spare
+cells' kinds alone and placed on the nearest islands. Logic that no longer
+drives anything is cut from its inputs, which go to free ties, and the
+revision's ties are reconnected where their value changes. The patched base
+is checked against the new netlist before any routing. Only the touched nets
+are then routed again. A later change on these layouts can take the same
+stage with ``build/xpc_lane/7_eco`` and ``build/xpc_top/7_eco`` as its base.
+
+.. list-table:: The change of release 1.1
+   :header-rows: 1
+
+   * - Level
+     - Change
+     - Cells used
+     - Cells tied off
+     - Nets routed again
+   * - lane
+     - hazard and saturation counters hold at all ones (their clock
+       gates' enables)
+     - 8 spares (6 NAND2, 1 NOR2, 1 AND-OR) from islands 3, 5 and 6
+     - 4
+     - 30
+   * - top
+     - ``ID`` revision 0x01 to 0x02
+     - 2 revision ties moved
+     - 0
+     - 2
+
+No cell was added, moved, resized or removed at either level. Base layers,
+pins and outline are those of the base, as the sign-off's frozen check holds.
+Spares left after the change: lane 248 (26 NAND2, 31 NOR2, 32 inverters,
+16 muxes, 15 AND-OR, 16 XOR, 16 flops and the ties), top all 32.
+
 Power
 -----
 

@@ -159,3 +159,23 @@ placement tool's design area, macros and lanes included.
      - 
      - 0
      - 2,432 s in all
+   * - base of release 1.1, whole sign-off with ``--record`` (``base_1_1``)
+     - ``44d56b5``
+     - lane
+     - GDS, whole sign-off: PASS
+     - +0.322 (sign-off)
+     - 0
+     - +0.063
+     - 
+     - 0
+     - 357,321 um2, 55.4%, 256 spare cells
+   * - base of release 1.1, whole sign-off with ``--record`` (``base_1_1``)
+     - ``44d56b5``
+     - top
+     - GDS, whole sign-off: PASS
+     - +1.368 (sign-off)
+     - 0
+     - +0.086
+     - 
+     - 0
+     - 115,209 um2 of cells, 57.1% with the lanes, 32 spare cells
