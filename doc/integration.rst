@@ -7,14 +7,17 @@ of the top, one per feeder link, and connects their supply taps, ports and
 test controls. This document says what the block expects of its neighbours
 and how its views are built.
 
-The figures below come from the layouts of commit ``d1c5e2a``, signed off
-at both levels in the whole runs of run ``closure`` (run record *Closure
-after RTL freeze*), and from the own checks on those layouts.
+This is release 1.1, whose layouts are a change in metal on the base layouts
+of commit ``44d56b5`` (*Spare cells and metal-only changes* below). The
+figures below come from the layouts built from commit ``ebba203``, signed off
+at both levels in the whole runs of run ``eco_1_1`` (run record *Release 1.1:
+the metal-only change*), and from the own checks on those layouts.
 
 Views
 -----
 
-``make views`` builds the views of both levels from the final layout, in
+``make views`` builds the views of both levels from the final layout (the
+change of release 1.1 on the base), in
 ``build/xpc_lane/7_views`` and ``build/xpc_top/7_views``. ``make lane-views``
 and ``make top-views`` build one level each. The views are built, not
 committed.
@@ -63,14 +66,18 @@ comes from. The tools that build each view are named in the tool notes
 (*Tools*, in the ``tools`` folder).
 
 The views for the figures of this document were built by ``make views`` from
-the layouts of commit ``d1c5e2a``. No sign-off level reads the top's own LEF
+the layouts of commit ``ebba203``. No sign-off level reads the top's own LEF
 and Liberty, so ``make signoff`` compares them with the routed top (run
 record *The top's hand-off views against its routed layout*, first run on
-the layout of ``8670f53``). On the layout of ``d1c5e2a``,
+the layout of ``8670f53``). On the layout of ``ebba203``,
 ``make top-abstract-check`` found the outline and all 521 pins of the LEF
 equal to the final DEF, and ``make top-views-compare`` found every port's
-setup, hold and clock-to-output arc of each corner's model within 10 ps of
-the routed top's own timing.
+setup, hold and clock-to-output arc of each corner's model within 8 ps of
+the routed top's own timing. The model's ``clk`` latency at the slow corner,
+2.137 to 2.439 ns, falls short of the latest register arrival of the layout,
+2.561 ns, by 122 ps, more than the check's 0.1 ns, so that check fails. The
+arrival serves only latency reports, since every port arc holds the arrival
+of its own register. The typical and fast corners and ``pclk`` pass.
 
 The model's clock-to-output arcs hold no on-chip variation, while its setup
 and hold checks hold the layout's 5% derates. The parent must therefore
@@ -112,29 +119,29 @@ inside a lane at the slow corner, within the specification's 5.1 ns.
      - Mean
      - Last
    * - each lane
-     - 2,283
-     - 0.694 to 0.696 ns
-     - 2.601 ns
-     - 2.694 to 2.698 ns
-     - 2.803 ns
+     - 2,299
+     - 0.713 to 0.720 ns
+     - 2.408 to 2.417 ns
+     - 2.549 to 2.558 ns
+     - 2.617 to 2.627 ns
    * - top's own registers
-     - 697
+     - 699
      - 
-     - 2.659 ns
-     - 2.708 ns
-     - 2.740 ns
+     - 2.486 ns
+     - 2.594 ns
+     - 2.669 ns
 
-Insertion is 2.803 ns, 0.70 ns to a lane pin and 2.11 ns inside the lane, and
-the spread is 0.202 ns over all 9,829 ``clk`` register and SRAM clock pins.
-These figures come from ``make clock-insertion`` on the sign-off netlists and
-parasitics of the layouts of ``d1c5e2a``.
+Insertion is 2.669 ns, 0.72 ns to a lane pin and 1.91 ns inside the lane, and
+the spread is 0.261 ns over all 9,895 ``clk`` register and SRAM clock pins,
+the spare flops included. These figures come from ``make clock-insertion`` on
+the sign-off netlists and parasitics of the layouts of ``ebba203``.
 
 The neighbours exchange data system-synchronously, so the insertion of their
 own clock must match the arrival at the block's port registers, which the
 port budgets count from. The top's sign-off gives the mean arrival over its
 own registers at each corner:
 
-.. list-table:: Mean clock arrival at the top's registers (sign-off of the layout of ``d1c5e2a``)
+.. list-table:: Mean clock arrival at the top's registers (sign-off of the layout of ``ebba203``)
    :header-rows: 1
 
    * - Clock
@@ -142,13 +149,13 @@ own registers at each corner:
      - Typical
      - Fast
    * - ``clk``
-     - 2.709 ns
-     - 1.699 ns
-     - 1.137 ns
+     - 2.595 ns
+     - 1.634 ns
+     - 1.094 ns
    * - ``pclk``
-     - 1.203 ns
-     - 0.756 ns
-     - 0.503 ns
+     - 1.082 ns
+     - 0.682 ns
+     - 0.457 ns
 
 ``pclk`` is asynchronous to ``clk``. All crossings are inside the top, bounded
 to one period of the receiving clock.
@@ -271,7 +278,8 @@ scan test, so that the resets come straight from ``rst_n`` and ``presetn``
      - 413
 
 These are the lengths of the final netlists, from ``make top-scan`` on the
-layouts of ``d1c5e2a``, where every chain shifts intact. The longest chain
+layouts of ``ebba203``, where every chain shifts intact. No chain holds a
+spare flop. The longest chain
 sets the load time, 570 shifts or 28.5 us.
 
 Memory BIST tests all twelve macros at 140 MHz in mission mode (``test_mode``
@@ -349,8 +357,8 @@ TopMetal2 over the block.
 
 .. include:: top_taps.rst
 
-The currents are those of full-load power (211 mW at 1.2 V) in the top's
-sign-off run on the layout of ``d1c5e2a``, and they add up to 175.5 mA per
+The currents are those of full-load power (212 mW at 1.2 V) in the top's
+sign-off run on the layout of ``ebba203``, and they add up to 176.6 mA per
 rail.
 The IR limit applies at 1.25 times full load, where each tap carries 1.25
 times its current.
@@ -358,7 +366,7 @@ times its current.
 Power and IR
 ------------
 
-The tables come from ``make power-tables`` on the layouts of ``d1c5e2a``,
+The tables come from ``make power-tables`` on the layouts of ``ebba203``,
 after their sign-off runs, at the typical corner (1.20 V, 25 C). The method is
 described in the run record *Power and static IR drop of both levels*. Each
 workload's activity comes from a gate-level run of the bench on the final
@@ -377,23 +385,23 @@ or, at the top, on the lane's abstract.
      - Clock network (mW)
      - Standard-cell leakage (µW)
    * - full
-     - 51.438
-     - 33.546
+     - 51.809
+     - 33.917
      - 17.892
-     - 6.701
-     - 4.59
+     - 6.993
+     - 4.61
    * - quarter
-     - 10.855
-     - 9.496
+     - 11.540
+     - 10.181
      - 1.359
-     - 2.574
-     - 4.60
+     - 3.150
+     - 4.61
    * - idle
-     - 0.842
-     - 0.831
+     - 1.298
+     - 1.288
      - 0.011
-     - 0.345
-     - 4.39
+     - 0.720
+     - 4.41
 
 .. list-table:: Top power at the typical corner
    :header-rows: 1
@@ -406,26 +414,26 @@ or, at the top, on the lane's abstract.
      - Clock network, both levels (mW)
      - Standard-cell leakage, both levels (µW)
    * - full
-     - 214.523
-     - 9.659
-     - 204.864
+     - 215.837
+     - 9.486
+     - 206.351
      - 71.489
-     - 28.992
-     - 19.89
+     - 29.719
+     - 19.95
    * - quarter
-     - 44.656
-     - 5.695
-     - 38.962
+     - 47.283
+     - 5.592
+     - 41.690
      - 4.537
-     - 11.248
-     - 19.92
+     - 13.354
+     - 19.97
    * - idle
-     - 8.750
-     - 5.502
-     - 3.248
+     - 10.465
+     - 5.386
+     - 5.078
      - 0.043
-     - 2.965
-     - 19.09
+     - 4.223
+     - 19.14
 
 .. list-table:: Static IR drop, at most 24 mV per rail for both levels together at 1.25 times full load
    :header-rows: 1
@@ -439,65 +447,167 @@ or, at the top, on the lane's abstract.
      - 1.25 times full
    * - lane
      - power (mW)
-     - 50.246
-     - 51.438
-     - 10.855
-     - 0.842
-     - 64.297
+     - 50.627
+     - 51.809
+     - 11.540
+     - 1.298
+     - 64.761
    * - lane
      - VDD (mV)
-     - 0.492
-     - 0.712
-     - 0.850
-     - 0.467
-     - 0.890
+     - 0.558
+     - 0.786
+     - 0.693
+     - 0.367
+     - 0.983
    * - lane
      - VSS (mV)
-     - 0.622
-     - 0.786
-     - 0.718
-     - 0.390
-     - 0.983
+     - 0.604
+     - 0.784
+     - 0.774
+     - 0.312
+     - 0.980
    * - top (estimate)
      - power (mW)
-     - 210.568
-     - 214.527
-     - 44.657
-     - 8.750
-     - 268.159
+     - 211.929
+     - 215.841
+     - 47.284
+     - 10.464
+     - 269.801
    * - top (estimate)
      - VDD (mV)
-     - 8.230
-     - 9.306
-     - 2.395
-     - 1.166
-     - 11.633
+     - 8.290
+     - 9.371
+     - 2.542
+     - 1.185
+     - 11.714
    * - top (estimate)
      - VSS (mV)
-     - 9.130
-     - 9.173
-     - 2.217
-     - 1.182
-     - 11.467
+     - 9.200
+     - 9.237
+     - 2.361
+     - 1.082
+     - 11.546
    * - lane and top
      - VDD (mV)
-     - 8.722
+     - 8.848
      - 
      - 
      - 
-     - 12.523
+     - 12.697
    * - lane and top
      - VSS (mV)
-     - 9.752
+     - 9.804
      - 
      - 
      - 
-     - 12.450
+     - 12.526
 
-At 1.25 times full load the lane's and the top's drops add up to 12.52 mV on
-VDD and 12.45 mV on VSS, against 24 mV per rail. The sign-off's full-load drops
-times 1.25 give 10.90 mV and 12.19 mV. The router's analysis reads the lane
+At 1.25 times full load the lane's and the top's drops add up to 12.70 mV on
+VDD and 12.53 mV on VSS, against 24 mV per rail. The sign-off's full-load drops
+times 1.25 give 11.06 mV and 12.26 mV. The router's analysis reads the lane
 higher than the sign-off does, as the run record explains.
+
+Power at the corners
+--------------------
+
+The chip's supply budget takes the worst corner, so ``make power-tables`` also
+gives full-load power at the slow and fast corners, with the full-load
+activity of the typical run. Each corner's run reads that corner's cell and
+SRAM Liberty and the extracted parasitics, whose wire capacitance is scaled by
+1.12 at the slow corner and 0.88 at the fast one. The SRAM's fast view is
+characterized at -55 C. The fast corner sets the supply budget.
+
+.. list-table:: Lane power at full load at each corner
+   :header-rows: 1
+
+   * - Corner
+     - Total (mW, estimate)
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (µW)
+     - Standard cells (mW)
+     - SRAMs (mW, estimate)
+     - Clock network (mW)
+   * - slow (1.08 V, 125 C)
+     - 43.173
+     - 32.460
+     - 10.690
+     - 23.34
+     - 28.166
+     - 15.007
+     - 5.702
+   * - typical (1.20 V, 25 C)
+     - 51.809
+     - 38.867
+     - 12.937
+     - 5.09
+     - 33.917
+     - 17.892
+     - 6.993
+   * - fast (1.32 V, -40 C)
+     - 64.263
+     - 48.779
+     - 15.473
+     - 11.56
+     - 41.370
+     - 22.893
+     - 8.502
+
+.. list-table:: Top power at full load at each corner
+   :header-rows: 1
+
+   * - Corner
+     - Total (mW, estimate)
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (µW)
+     - Top's standard cells (mW)
+     - Lanes as blocks (mW, estimate)
+     - SRAMs in the lanes (mW, estimate)
+     - Clock network, both levels (mW)
+   * - slow (1.08 V, 125 C)
+     - 180.210
+     - 133.006
+     - 47.104
+     - 100.26
+     - 8.254
+     - 171.955
+     - 59.971
+     - 24.220
+   * - typical (1.20 V, 25 C)
+     - 215.837
+     - 159.224
+     - 56.591
+     - 21.86
+     - 9.486
+     - 206.351
+     - 71.489
+     - 29.719
+   * - fast (1.32 V, -40 C)
+     - 266.938
+     - 199.766
+     - 67.122
+     - 49.35
+     - 11.112
+     - 255.826
+     - 91.416
+     - 36.142
+
+Current density
+---------------
+
+``make current-density`` takes the sign-off ``ir`` run's currents in every
+grid wire and via at full load, times 1.25, and holds each against the
+technology LEF's DC limit of its layer (per um of width) or cut (per cut). The
+tables of the worst wire and via of each layer, and of the top's ten taps, are
+generated into ``runs/current_density_xpc_lane.rst`` and
+``runs/current_density_xpc_top.rst``. On the layouts of ``ebba203`` the worst
+ratio is 0.218 in the lane (a Metal1 rail) and 0.210 in the top (TopMetal2
+beside a VSS tap), and the worst tap carries 55.5 mA, 0.433 of the limit of
+its 8 um strap. Metal2 to Metal4 carry no grid wire, only stacked vias. The
+lane's TopMetal1 straps are the sources of its own run, so they are judged
+only at the top, where the lanes' current enters by their pins. Peak and RMS
+currents and the temperature of the limits are not checked.
 
 Metal fill and density
 ----------------------
@@ -516,6 +626,7 @@ Not checked
   the layout
 - metal fill and density, and the fill's effect on timing
 - the kit's extra DRC rules, which the sign-off leaves out above 10,000 cells
+- peak and RMS current density
 
 Figures that rest on the macros' Liberty are estimates where that Liberty is
 the kit's only view: the macro timing is characterized at the three corners,

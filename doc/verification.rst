@@ -144,16 +144,11 @@ Function checks
 
 ``make lane-function`` and ``make top-function`` run
 ``signoff run --only lock,design,bench,coverage,mutants`` at each level, and
-CI runs both. The lane's figures are from commit ``93d4ecb``, with each
-level's sign-off configuration taking ``tb/xpc_sram_fault.sv`` as the SRAM
-macro's model: ``--only lock,design,bench,coverage`` and ``--only mutants``
-at each level, with the default draw. The top's figures come from
-``--only bench``, ``--only coverage`` and ``--only mutants`` on the bench
-with the trials of ``presetn`` against a command, which also passes
-``--only bench`` at the lane. ``--only gatesim`` with the same configuration
-passed all twelve runs at both levels at commit ``93d4ecb``, on the
-synthesized and the final netlists then in the build folders, and has not
-been repeated with those trials.
+CI runs both. The figures below come from the whole sign-off runs of release
+1.1 (*Release 1.1: the metal-only change*), on the RTL with the held counters
+and with each level's sign-off configuration taking ``tb/xpc_sram_fault.sv``
+as the SRAM macro's model. Gate-level simulation of all twelve runs passed
+there at both levels, on the synthesized and the final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -166,22 +161,21 @@ been repeated with those trials.
    * - lane
      - 12 runs pass
      - 98.3%, 96.2%
-     - 30 of 30 (1 set aside by rule, 2 equivalent)
-     - 17 of 20 (1 equivalent)
+     - 30 of 30
+     - 17 of 20
    * - top
      - 12 runs pass
      - 98.8%, 97.1%
-     - 27 of 30 (3 set aside by rule, 1 equivalent)
+     - 27 of 30
      - 18 of 20
 
-Of the survivors of the previous bench, the read turned into a write-through
-in a collar (``a_write``) is now caught by the ``faults`` run, the inverted
-BIST done edge (``done_last``) by the ``bist`` run, and the command taken in
-the cycle of an APB reset (``apb_reset_seen``) by the ``resets`` run, at the
-fall of ``presetn`` in the ``clk`` cycle before C. The missing reset of
-``cfg_avg`` in the crossing was set aside by rule in the earlier draw and
-survives in this one, since the sign-off's analysis did not finish in its
-time.
+Of the survivors of earlier draws, the read turned into a write-through in a
+collar (``a_write``) is caught by the ``faults`` run, the inverted BIST done
+edge (``done_last``) by the ``bist`` run, and the command taken in the cycle
+of an APB reset (``apb_reset_seen``) by the ``resets`` run, at the fall of
+``presetn`` in the ``clk`` cycle before C. The missing reset of ``cfg_avg`` in
+the crossing survived the draw of the base of release 1.1 and is not drawn in
+release 1.1's.
 
 Survivors and known weaknesses
 ------------------------------
@@ -230,7 +224,15 @@ the reasons given.
        datasheet rule on accesses next to a change of ``BIST_EN``, which the
        SRAM wrapper's assertion reports in the ``bist`` run on a copy of the
        RTL with this change, but the mutant runs leave assertions out.
-   * - ``xpc_crossing.sv``, ``cfg_avg`` (top)
+   * - ``xpc_bist.sv``, ``element`` (top)
+     - the start condition inverted in the logic of ``element``, so that
+       ``element`` is cleared while the controller waits and not when a
+       March starts
+     - ``element`` is already zero whenever the controller waits: reset
+       clears it, and every March ends by wrapping it to zero at the last
+       element of port B. Clearing it again at the start, or on every idle
+       edge instead, leaves it zero either way.
+   * - ``xpc_crossing.sv``, ``cfg_avg`` (top, base's draw)
      - the copied averaging shifts without reset
      - Every core reset clears the copied enables, and a lane reads the
        shifts into its ingress register only with a sample of an enabled

@@ -179,3 +179,23 @@ placement tool's design area, macros and lanes included.
      - 
      - 0
      - 115,209 um2 of cells, 57.1% with the lanes, 32 spare cells
+   * - release 1.1, metal-only change, whole sign-off with ``--record`` (``eco_1_1``)
+     - ``ebba203``
+     - lane
+     - GDS, whole sign-off: PASS, frozen base layers
+     - +0.322 (sign-off)
+     - 0
+     - +0.063
+     - 
+     - 0
+     - 8 spares used, 30 nets routed again
+   * - release 1.1, metal-only change, whole sign-off with ``--record`` (``eco_1_1``)
+     - ``ebba203``
+     - top
+     - GDS, whole sign-off: PASS, frozen base layers
+     - +1.142 (sign-off)
+     - 0
+     - +0.086
+     - 
+     - 0
+     - 2 revision ties moved, 2 nets routed again

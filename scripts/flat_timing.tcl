@@ -79,7 +79,8 @@ dict for {instance spef} $matching {
   }
 }
 
-# every driver of a loaded net annotated in full; the port buffers of unread inputs load nothing
+# every driver of a loaded net annotated in full; the port buffers of unread inputs and the outputs of
+# unused spare cells, which have no net, load nothing
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found \d+ unannotated drivers.\n(.*)Found \d+ partially unannotated drivers.\n(.*)$} $annotation \
   -> unannotated partial]} {
@@ -90,7 +91,10 @@ set missing [lmap name [split [string trim $unannotated] \n] {
   if {$driver eq ""} {
     set driver [get_ports $name]
   }
-  set net [get_nets -of_objects $driver]
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} {
+    continue
+  }
   set loads [expr {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
   if {$loads == 0} {
     continue
