@@ -331,7 +331,8 @@ views: lane-views top-views
 
 # checks of every landing: the model's tests, the function checks of both levels on the RTL, the counter
 # bench on the RTL with its bad case, the base
-# layouts and the metal-only change of both levels with the proof of each changed netlist against the RTL,
+# layouts and the metal-only change of both levels with the change's bad case and the proof of each changed
+# netlist against the RTL,
 # the floorplan checks of the base placement, the lane's hand-off views, which the top's early run reads at
 # every corner, both levels' constraints on their layouts, and the current density check's bad cases
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -346,8 +347,8 @@ lane-function:
 top-function:
 	$(SIGNOFF) run $(top_SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/xpc_top.function -j $(THREADS)
 
-ci: model-test lane-function top-function counter-hold counter-hold-bad lane-eco lane-eq lane-check lane-check-bad lane-early \
-  lane-views top-eco top-eq top-check top-early current-density-bad
+ci: model-test lane-function top-function counter-hold counter-hold-bad lane-eco lane-eco-bad lane-eq lane-check lane-check-bad \
+  lane-early lane-views top-eco top-eq top-check top-early current-density-bad
 
 # own checks of a placed netlist: the scan shift through every chain, the control outputs from all-X through
 # the resets, and the share of flops behind clock gates

@@ -313,9 +313,14 @@ gate, macro and port, and rebuilds only the difference. The difference is
 expressed over nets that the base already has, synthesized onto the spare
 cells' kinds alone and placed on the nearest islands. Logic that no longer
 drives anything is cut from its inputs, which go to free ties, and the
-revision's ties are reconnected where their value changes. The patched base
-is checked against the new netlist before any routing. Only the touched nets
-are then routed again. A later change on these layouts can take the same
+revision's ties are reconnected where their value changes. Before any
+routing, the patched base is simulated against the new netlist on 5,120 random
+patterns, with biased blocks so that wide ANDs take both values, at every
+register, clock gate, macro and port, and a difference stops the stage
+(``make lane-eco-bad`` shows it on a broken patch). Only the touched nets are
+then routed again. ``make lane-eq`` and ``make top-eq`` prove each changed
+netlist against the RTL, and the sign-off's ``equiv`` and ``rtl`` checks
+compare it with the new synthesis and the RTL. A later change on these layouts can take the same
 stage with ``build/xpc_lane/7_eco`` and ``build/xpc_top/7_eco`` as its base.
 
 .. list-table:: The change of release 1.1
