@@ -1,5 +1,83 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``a831f6d``. A fresh clone of it ran
+``make signoff SIGNOFF_FLAGS=--release`` with an empty build folder. The
+Makefile fetched the sources of the base commit ``44d56b5`` into
+``build/base`` and built both base layouts there with that commit's own
+Makefile. It then made the metal-only change on each level, built every view,
+applied the release bars to the lane and then the top, and ran every own
+check on the final netlists. The sign-off passed at both levels, and one own
+check failed, so the target ended with exit status 2 after 2,788 s
+(46.5 minutes).
+
+.. list-table:: Verdicts of the release run of 1.1
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks
+     - Main figures
+   * - lane
+     - ``SIGNOFF PASS``
+     - 30 passed; not applicable: lock, rebuilt, levels, faults
+     - setup +0.322 ns, hold +0.063 ns, 50.63 mW, IR 0.050%, frozen with 0
+       cells added, removed, resized or moved and 30 nets routed again, drc
+       271 s
+   * - top
+     - ``SIGNOFF PASS``
+     - 31 passed; not applicable: lock, rebuilt, faults
+     - setup +1.142 ns, hold +0.086 ns, 211.93 mW, IR 0.767%, frozen with 0
+       cells added, removed, resized or moved and 2 nets routed again, drc
+       1,314 s
+
+The figures equal those of the ``--record`` runs of run ``eco_1_1``, and the
+record check passed at both levels. ``lock`` is not applicable in a clone that
+stands alone. The sign-off command noted that it ran none of the kit's extra
+DRC rules, since the design has over 10,000 cells, and checked no density.
+
+.. list-table:: Own checks of the release run of 1.1
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``lane-scan``, ``top-scan``
+     - 4 and 19 chains shift intact, longest 570 flops, no spare on a chain
+   * - ``lane-xprop``, ``top-xprop``
+     - no control output unknown after reset
+   * - ``lane-gating``, ``top-gating``
+     - 99.1% and 93.2% of flops behind clock gates
+   * - ``flat-timing``, ``clock-insertion``
+     - every mode passes at three corners, func setup +0.167 ns (slow), hold
+       +0.054 ns (fast); insertion 2.669 ns, skew 0.261 ns
+   * - ``power-ratio``, ``power-tables``
+     - idle 7.2%, quarter 21.9% of full load; 12.70 mV (VDD) and 12.53 mV
+       (VSS) for lane and top at 1.25 times full load; corner power lane
+       43.2 / 51.8 / 64.3 mW, top 180.2 / 215.8 / 266.9 mW
+   * - ``current-density``
+     - every layer and tap within its limit, worst 0.218, worst tap 0.433
+   * - ``lane-utilization``, ``top-utilization``
+     - 53.4% and 56.9% at placement
+   * - ``bist-netlist``, ``counter-hold-netlist``
+     - all twelve macros pass in 5,139 cycles; the counter bench passes on
+       the final netlists
+   * - ``top-antenna``
+     - worst ratio 199.8 against 200
+   * - ``top-abstract-check``
+     - LEF equal to the final DEF
+   * - ``top-views-compare``
+     - every port arc within 8 ps; fails on the model's ``clk`` latency at
+       the slow corner, 2.137 to 2.439 ns against the layout's 2.111 to
+       2.561 ns, 122 ps over the check's 0.1 ns
+
+The failing item is open, as the integration notes and *Release 1.1: the
+metal-only change* say.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit ``8deb82a``. A fresh clone of it ran
 ``make signoff SIGNOFF_FLAGS=--release`` with an empty build folder: both
@@ -8,7 +86,7 @@ applied the release bars to the lane and then the top, and every own check
 ran on the final netlists. The target ended with exit status 0 after
 2,432 s (40.5 minutes).
 
-.. list-table:: Verdicts of the release run
+.. list-table:: Verdicts of the release run of 1.0
    :header-rows: 1
 
    * - Level
@@ -34,7 +112,7 @@ extra DRC rules were not run, since the design has over 10,000 cells, and
 metal density was not checked. Both are left to the chip, as the integration
 notes say (*Erode-XPC integration notes*, *Metal fill and density*).
 
-.. list-table:: Own checks of the release run
+.. list-table:: Own checks of the release run of 1.0
    :header-rows: 1
 
    * - Check

@@ -199,3 +199,13 @@ placement tool's design area, macros and lanes included.
      - 
      - 0
      - 2 revision ties moved, 2 nets routed again
+   * - release 1.1, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone (``release``)
+     - ``a831f6d``
+     - lane and top
+     - base and change to GDS, release sign-off: PASS at both levels; own checks pass but one item of ``top-views-compare``
+     - +0.322, +1.142 (sign-off)
+     - 0
+     - +0.063, +0.086
+     - 
+     - 0
+     - 2,788 s in all

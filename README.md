@@ -27,8 +27,12 @@ spare cells and routes only the touched nets. Whole runs of
 (run `eco_1_1`, `runs/eco_1_1.rst`, check tables in
 `runs/signoff_xpc_lane.rst` and `runs/signoff_xpc_top.rst`, figures in
 `runs/signoff.csv`), with base layers, pins and outline frozen: no cell added,
-moved, resized or removed. The release run is recorded in
-`runs/release.rst`. Release 1.0 is commit `8deb82a` and still builds from
+moved, resized or removed. Release 1.1 is commit `a831f6d`: `make signoff SIGNOFF_FLAGS=--release` in
+a fresh clone of it built base and change and gave `SIGNOFF PASS` at both
+levels with the release bars in 46.5 minutes, and every own check passed
+but one item of `make top-views-compare`, named below (`runs/release.rst`).
+Later commits add only that record, pictures, a bad case of the ECO stage's
+check and documents. Release 1.0 is commit `8deb82a` and still builds from
 that commit. The figures below come from the record runs of release 1.1 and
 from the own checks on the same layouts. `signoff/pending` is empty.
 
