@@ -154,3 +154,7 @@ reason = "scan flops are swapped after the floorplan and stitched by placement"
 # the flow reads the kit's own LEFs, whose via rules differ from the copy in the stock flow's platform
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# the kit's extra rules run at every release, as the main deck does
+[decks]
+extra_rules = true
