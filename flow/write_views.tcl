@@ -60,6 +60,9 @@ if {$view eq "abstract"} {
 if {![info exists ::env(VIEW_SPEF)]} {
   estimate_parasitics -placement
 }
+
+# The model's delay arcs and clock tree paths come out nominal, while its checks hold the constraints'
+# derates. A parent's own cell delay derate then counts the block's variation once.
 set lib $view_dir/$::env(DESIGN_NAME)_$view.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$view $lib
 

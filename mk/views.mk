@@ -45,11 +45,12 @@ top-pin-table:
 	$(PYTHON) scripts/pin_table.py taps --def $(top_FINAL).def --design $(top_DESIGN_NAME) \
 	  --config $(top_SIGNOFF) --ir-dir $(SIGNOFF_DIR)/$(top_DESIGN_NAME)/ir --out $(TOP_TAP_TABLE)
 
-# Each must refuse its bad case: a slow model with one input's setup arc turned to hold and one output
-# moved to pclk, an abstract with a smaller outline and a moved pin, a DEF with a pin off the edge, and
-# taps of which one is moved and one is missing.
+# Each must refuse its bad case: a slow model with one input's setup arc turned to hold, one output moved
+# to pclk and the latest clk arrival at 4 ns, an abstract with a smaller outline and a moved pin, a DEF
+# with a pin off the edge, and taps of which one is moved and one is missing.
 VIEW_LIB_BAD_CASE := tests/cases/xpc_top_lib_bad.sed
-VIEW_LIB_BAD_FINDINGS := "FAIL slow_1p08V_125C in0_valid: setup" "FAIL slow_1p08V_125C output setup:"
+VIEW_LIB_BAD_FINDINGS := "FAIL slow_1p08V_125C in0_valid: setup" "FAIL slow_1p08V_125C output setup:" \
+  "FAIL slow_1p08V_125C clk arrival:" "PASS slow_1p08V_125C pclk arrival:"
 VIEW_LEF_BAD_CASE := tests/cases/xpc_top_lef_bad.sed
 VIEW_LEF_BAD_FINDINGS := "FAIL outline:" "FAIL pins whose direction, layer or shape differ: 1: test_mode"
 PIN_TABLE_BAD_CASE := tests/cases/xpc_top_pins_bad.sed

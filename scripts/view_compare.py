@@ -4,7 +4,7 @@ import sys
 
 
 def read_report(path):
-    """The side, the slacks of each port and the clock arrivals of a view_timing.tcl report."""
+    """The side, the slacks of each port and the nominal clock arrivals of a view_timing.tcl report."""
     ports, latencies, side = {}, {}, None
     with open(path) as file:
         for number, line in enumerate(file, 1):
@@ -15,8 +15,8 @@ def read_report(path):
                 elif words[0] == "port" and len(words) == 5:
                     slacks = [None if word == "none" else float(word) for word in words[3:]]
                     ports[words[1]] = (words[2], slacks[0], slacks[1])
-                elif words[0] == "latency" and len(words) == 4:
-                    latencies[words[1]] = (float(words[2]), float(words[3]))
+                elif words[0] == "latency" and len(words) == 5 and words[2] == "nominal":
+                    latencies[words[1]] = (float(words[3]), float(words[4]))
                 else:
                     raise ValueError
             except (IndexError, ValueError):
@@ -33,7 +33,7 @@ def main():
     parser.add_argument("--corner", required=True)
     parser.add_argument("--tolerance", type=float, required=True, help="largest slack difference at a port, in ns")
     parser.add_argument("--latency-tolerance", type=float, required=True,
-                        help="largest difference of the earliest or latest clock arrival, in ns")
+                        help="largest difference of the earliest or latest nominal clock arrival, in ns")
     args = parser.parse_args()
 
     layout_side, layout, layout_latency = read_report(args.layout)
@@ -91,8 +91,9 @@ def main():
         difference = max(abs(model_early - early), abs(model_late - late))
         verdict = "PASS" if difference <= args.latency_tolerance else "FAIL"
         status |= verdict == "FAIL"
-        print(f"{verdict} {args.corner} {clock} arrival: layout {early:.3f} to {late:.3f} ns, model {model_early:.3f} "
-              f"to {model_late:.3f} ns, tolerance {args.latency_tolerance} ns")
+        print(f"{verdict} {args.corner} {clock} arrival: nominal, layout {early:.3f} to {late:.3f} ns, model "
+              f"{model_early:.3f} to {model_late:.3f} ns, largest difference {difference:.3f} ns, "
+              f"tolerance {args.latency_tolerance} ns")
     return status
 
 

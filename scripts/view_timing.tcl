@@ -41,8 +41,8 @@ if {$side eq "layout"} {
   error "VIEW_SIDE must be layout or model, not $side"
 }
 
-# The on-chip variation of the parent's constraints. The model's clock-to-output arcs carry none of the
-# layout's, and its checks hold them already, which a cell delay derate leaves alone.
+# The on-chip variation of the parent's constraints. The model's delay arcs carry none of the layout's,
+# and its checks hold them already, which a cell delay derate leaves alone.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -88,12 +88,14 @@ foreach port [concat $data_inputs [all_outputs]] {
     [expr {abs($setup) > 1e6 ? "none" : $setup}] [expr {abs($hold) > 1e6 ? "none" : $hold}]]
 }
 
-# the earliest and latest clock arrival at a register, the model's counted inside it
+# The earliest and latest clock arrival at a register, the model's counted inside it, are nominal. The
+# model's clock tree arcs carry no derate, and the parent's timer reads them as given.
+unset_timing_derate
 foreach clock $clocks {
   with_output_to_variable text { report_clock_latency -clock $clock -include_internal_latency -digits 4 }
   if {![regexp {rise -> rise.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency} $text -> early late]} {
     error "no latency of $clock in:\n$text"
   }
-  puts $file "latency $clock $early $late"
+  puts $file "latency $clock nominal $early $late"
 }
 close $file
