@@ -334,7 +334,8 @@ views: lane-views top-views
 # layouts and the metal-only change of both levels with the change's bad case and the proof of each changed
 # netlist against the RTL,
 # the floorplan checks of the base placement, the lane's hand-off views, which the top's early run reads at
-# every corner, both levels' constraints on their layouts, and the current density check's bad cases
+# every corner, with their comparison against the lane's layout and its bad case, both levels' constraints on
+# their layouts, and the current density check's bad cases
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: model-test lane-function top-function ci
@@ -348,7 +349,7 @@ top-function:
 	$(SIGNOFF) run $(top_SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/xpc_top.function -j $(THREADS)
 
 ci: model-test lane-function top-function counter-hold counter-hold-bad lane-eco lane-eco-bad lane-eq lane-check lane-check-bad \
-  lane-early lane-views top-eco top-eq top-check top-early current-density-bad
+  lane-early lane-views lane-views-compare lane-views-compare-bad top-eco top-eq top-check top-early current-density-bad
 
 # own checks of a placed netlist: the scan shift through every chain, the control outputs from all-X through
 # the resets, and the share of flops behind clock gates
@@ -438,7 +439,7 @@ include $(wildcard mk/*.mk)
 # target fails at the end if any of them failed.
 OWN_CHECKS := lane-scan top-scan lane-xprop top-xprop lane-gating top-gating flat-timing clock-insertion \
   power-ratio power-tables lane-utilization top-utilization bist-netlist top-antenna top-abstract-check \
-  top-views-compare current-density counter-hold-netlist
+  lane-views-compare top-views-compare current-density counter-hold-netlist
 .PHONY: signoff
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=

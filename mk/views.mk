@@ -1,39 +1,45 @@
-# the top's hand-off views against its routed layout, and the tables of its pins and supply taps
+# each level's hand-off views against its routed layout, and the tables of the top's pins and supply taps
 VIEWS_CHECK_DIR ?= build/checks/views
 SIGNOFF_DIR ?= build/signoff
 VIEW_PORT_TOLERANCE := 0.02
 VIEW_LATENCY_TOLERANCE := 0.1
 VIEW_TRANSITION := 0.1
 VIEW_LOAD := 0.01
-VIEW_CLOCKS := clk 7.14 pclk 20.0
+lane_VIEW_CLOCKS := clk 7.14
+top_VIEW_CLOCKS := clk 7.14 pclk 20.0
 TOP_PIN_TABLE := doc/top_pins.rst
 TOP_TAP_TABLE := doc/top_taps.rst
 
 # The inputs stay off the prerequisites, so that these targets never start a layout stage; a missing
-# one stops its session.
-view_session = VIEW_DESIGN=$(top_DESIGN_NAME) VIEW_CLOCKS="$(VIEW_CLOCKS)" VIEW_ASYNC_INPUTS="$(top_ASYNC_INPUTS)" \
-  VIEW_TRANSITION=$(VIEW_TRANSITION) VIEW_LOAD=$(VIEW_LOAD) VIEW_REPORT=$(1).txt $(2) \
-  $(call layout,scripts/view_timing.tcl,$(1).log,)
+# one stops its session. $(1) is the level, $(2) the report without its extension.
+view_session = VIEW_DESIGN=$($(1)_DESIGN_NAME) VIEW_CLOCKS="$($(1)_VIEW_CLOCKS)" VIEW_ASYNC_INPUTS="$($(1)_ASYNC_INPUTS)" \
+  VIEW_TRANSITION=$(VIEW_TRANSITION) VIEW_LOAD=$(VIEW_LOAD) VIEW_REPORT=$(2).txt $(3) \
+  $(call layout,scripts/view_timing.tcl,$(2).log,)
 
-# the routed top at the corner $(1) with its wires and the lanes' views, and the model $(2) of that corner
-view_layout = $(call view_session,$(VIEWS_CHECK_DIR)/layout_$(1),VIEW_SIDE=layout \
-  VIEW_LIBS="$(call corner_cells,$(1)) $(call top_corner_libs,$(1))" VIEW_LEFS="$(top_ADDITIONAL_LEFS)" \
-  VIEW_DB=$(top_FINAL).odb VIEW_SPEF=$(top_FINAL)_$(call corner_speed,$(1)).spef)
-view_model = $(call view_session,$(VIEWS_CHECK_DIR)/model_$(1),VIEW_SIDE=model \
-  VIEW_LIBS="$(call corner_cells,$(1)) $(2)" VIEW_NETLIST=$(top_VIEWS)/$(top_DESIGN_NAME).v \
-  VIEW_WRAPPER=$(VIEWS_CHECK_DIR)/$(top_DESIGN_NAME)_model_$(1).v)
-view_compare = $(PYTHON) scripts/view_compare.py --layout $(VIEWS_CHECK_DIR)/layout_$(1).txt \
-  --model $(VIEWS_CHECK_DIR)/model_$(1).txt --corner $(1) --tolerance $(VIEW_PORT_TOLERANCE) \
-  --latency-tolerance $(VIEW_LATENCY_TOLERANCE)
+# the routed level $(1) at the corner $(2) with its wires and its macros' views, and the model $(3) of that
+# corner, reported under the name $(4) (model by default)
+view_layout = $(call view_session,$(1),$(VIEWS_CHECK_DIR)/$($(1)_DESIGN_NAME)/layout_$(2),VIEW_SIDE=layout \
+  VIEW_LIBS="$(call corner_cells,$(2)) $(call $(1)_corner_libs,$(2))" VIEW_LEFS="$($(1)_ADDITIONAL_LEFS)" \
+  VIEW_DB=$($(1)_FINAL).odb VIEW_SPEF=$($(1)_FINAL)_$(call corner_speed,$(2)).spef)
+view_model = $(call view_session,$(1),$(VIEWS_CHECK_DIR)/$($(1)_DESIGN_NAME)/$(or $(4),model)_$(2),VIEW_SIDE=model \
+  VIEW_LIBS="$(call corner_cells,$(2)) $(3)" VIEW_NETLIST=$($(1)_VIEWS)/$($(1)_DESIGN_NAME).v \
+  VIEW_WRAPPER=$(VIEWS_CHECK_DIR)/$($(1)_DESIGN_NAME)/$(or $(4),model)_$(2).v)
+view_compare = $(PYTHON) scripts/view_compare.py --layout $(VIEWS_CHECK_DIR)/$($(1)_DESIGN_NAME)/layout_$(2).txt \
+  --model $(VIEWS_CHECK_DIR)/$($(1)_DESIGN_NAME)/$(or $(3),model)_$(2).txt --corner $(2) \
+  --tolerance $(VIEW_PORT_TOLERANCE) --latency-tolerance $(VIEW_LATENCY_TOLERANCE)
 
 # every corner runs and prints its figures before the target fails on any of them
-.PHONY: top-views-compare top-abstract-check top-pin-table
+views_compare = mkdir -p $(VIEWS_CHECK_DIR)/$($(1)_DESIGN_NAME); status=0; $(foreach corner,$(CORNERS),\
+  { $(call view_layout,$(1),$(corner)) && $(call view_model,$(1),$(corner),$($(1)_VIEWS)/$($(1)_DESIGN_NAME)_$(corner).lib) && \
+  $(call view_compare,$(1),$(corner)); } || { echo "FAIL $($(1)_DESIGN_NAME) $(corner): see $(VIEWS_CHECK_DIR)/$($(1)_DESIGN_NAME)"; status=1; };) \
+  exit $$status
+
+.PHONY: lane-views-compare top-views-compare top-abstract-check top-pin-table
+lane-views-compare:
+	@$(call views_compare,lane)
+
 top-views-compare:
-	@mkdir -p $(VIEWS_CHECK_DIR)
-	@status=0; $(foreach corner,$(CORNERS),\
-	  { $(call view_layout,$(corner)) && $(call view_model,$(corner),$(top_VIEWS)/$(top_DESIGN_NAME)_$(corner).lib) && \
-	  $(call view_compare,$(corner)); } || { echo "FAIL $(corner): see $(VIEWS_CHECK_DIR)"; status=1; };) \
-	exit $$status
+	@$(call views_compare,top)
 
 top-abstract-check:
 	$(PYTHON) scripts/pin_table.py abstract --def $(top_FINAL).def --lef $(top_VIEWS)/$(top_DESIGN_NAME).lef \
@@ -45,11 +51,14 @@ top-pin-table:
 	$(PYTHON) scripts/pin_table.py taps --def $(top_FINAL).def --design $(top_DESIGN_NAME) \
 	  --config $(top_SIGNOFF) --ir-dir $(SIGNOFF_DIR)/$(top_DESIGN_NAME)/ir --out $(TOP_TAP_TABLE)
 
-# Each must refuse its bad case: a slow model with one input's setup arc turned to hold, one output moved
-# to pclk and the latest clk arrival at 4 ns, an abstract with a smaller outline and a moved pin, a DEF
-# with a pin off the edge, and taps of which one is moved and one is missing.
-VIEW_LIB_BAD_CASE := tests/cases/xpc_top_lib_bad.sed
-VIEW_LIB_BAD_FINDINGS := "FAIL slow_1p08V_125C in0_valid: setup" "FAIL slow_1p08V_125C output setup:" \
+# Each must refuse its bad case: a slow model of each level with one input's setup arc turned to hold, one
+# output moved to another clock or edge and the latest clk arrival at 4 ns, an abstract with a smaller
+# outline and a moved pin, a DEF with a pin off the edge, and taps of which one is moved and one is missing.
+lane_VIEW_LIB_BAD_CASE := tests/cases/xpc_lane_lib_bad.sed
+lane_VIEW_LIB_BAD_FINDINGS := "FAIL slow_1p08V_125C in_valid: setup" "FAIL slow_1p08V_125C output setup:" \
+  "FAIL slow_1p08V_125C clk arrival:"
+top_VIEW_LIB_BAD_CASE := tests/cases/xpc_top_lib_bad.sed
+top_VIEW_LIB_BAD_FINDINGS := "FAIL slow_1p08V_125C in0_valid: setup" "FAIL slow_1p08V_125C output setup:" \
   "FAIL slow_1p08V_125C clk arrival:" "PASS slow_1p08V_125C pclk arrival:"
 VIEW_LEF_BAD_CASE := tests/cases/xpc_top_lef_bad.sed
 VIEW_LEF_BAD_FINDINGS := "FAIL outline:" "FAIL pins whose direction, layer or shape differ: 1: test_mode"
@@ -59,14 +68,14 @@ TAP_TABLE_BAD_CASE := tests/cases/xpc_top_taps_bad.toml
 TAP_TABLE_BAD_FINDINGS := "FAIL tap VDD 2:" "FAIL tap VSS:"
 bad_copy = sed -f $(1) $(2) > $(3) && ! cmp -s $(2) $(3) || { echo "$(1) changes nothing in $(2)"; exit 1; }
 
-.PHONY: top-views-compare-bad top-abstract-check-bad top-pin-table-bad
-top-views-compare-bad: corner = $(firstword $(CORNERS))
-top-views-compare-bad:
-	@mkdir -p $(VIEWS_CHECK_DIR)
-	@$(call bad_copy,$(VIEW_LIB_BAD_CASE),$(top_VIEWS)/$(top_DESIGN_NAME)_$(corner).lib,$(VIEWS_CHECK_DIR)/bad.lib)
-	@$(call view_layout,$(corner))
-	@$(call view_model,$(corner),$(VIEWS_CHECK_DIR)/bad.lib)
-	@$(call refused,$(call view_compare,$(corner)),$(VIEWS_CHECK_DIR)/compare_bad.log,$(VIEW_LIB_BAD_FINDINGS))
+.PHONY: lane-views-compare-bad top-views-compare-bad top-abstract-check-bad top-pin-table-bad
+lane-views-compare-bad top-views-compare-bad: corner = $(firstword $(CORNERS))
+lane-views-compare-bad top-views-compare-bad: %-views-compare-bad:
+	@mkdir -p $(VIEWS_CHECK_DIR)/$($*_DESIGN_NAME)
+	@$(call bad_copy,$($*_VIEW_LIB_BAD_CASE),$($*_VIEWS)/$($*_DESIGN_NAME)_$(corner).lib,$(VIEWS_CHECK_DIR)/$($*_DESIGN_NAME)/bad.lib)
+	@$(call view_layout,$*,$(corner))
+	@$(call view_model,$*,$(corner),$(VIEWS_CHECK_DIR)/$($*_DESIGN_NAME)/bad.lib,bad_model)
+	@$(call refused,$(call view_compare,$*,$(corner),bad_model),$(VIEWS_CHECK_DIR)/$($*_DESIGN_NAME)/compare_bad.log,$($*_VIEW_LIB_BAD_FINDINGS))
 	@echo "the view comparison refuses the bad case"
 
 top-abstract-check-bad:
