@@ -1,1 +1,1 @@
-/^    - test_mode + NET/,/;/ s/FIXED ( 435360 500 ) N/FIXED ( 435360 90500 ) N/
+/^    - test_mode + NET/,/;/ s/FIXED ( 432000 500 ) N/FIXED ( 432000 90500 ) N/
