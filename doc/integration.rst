@@ -65,25 +65,88 @@ the own checks, and the runs table (*Runs*) says which commit each result
 comes from. The tools that build each view are named in the tool notes
 (*Tools*, in the ``tools`` folder).
 
-The views for the figures of this document were built by ``make views`` from
-the layouts of commit ``ebba203``. No sign-off level reads the top's own LEF
-and Liberty, so ``make signoff`` compares them with the routed top (run
-record *The top's hand-off views against its routed layout*, first run on
-the layout of ``8670f53``). On the layout of ``ebba203``,
-``make top-abstract-check`` found the outline and all 521 pins of the LEF
-equal to the final DEF, and ``make top-views-compare`` found every port's
-setup, hold and clock-to-output arc of each corner's model within 8 ps of
-the routed top's own timing. The model's ``clk`` latency at the slow corner,
-2.137 to 2.439 ns, falls short of the latest register arrival of the layout,
-2.561 ns, by 122 ps, more than the check's 0.1 ns, so that check fails. The
-arrival serves only latency reports, since every port arc holds the arrival
-of its own register. The typical and fast corners and ``pclk`` pass.
+Each Liberty model gives its delays without on-chip variation and its checks
+with the block's own, at every corner and at both levels:
 
-The model's clock-to-output arcs hold no on-chip variation, while its setup
-and hold checks hold the layout's 5% derates. The parent must therefore
-derate cell delays by 5% (``set_timing_derate -cell_delay``, early 0.95 and
-late 1.05), as the top does for the lanes. Without that derate the outputs
-read up to 0.30 ns optimistic at the slow corner in both setup and hold.
+.. list-table:: On-chip variation in each Liberty model
+   :header-rows: 1
+
+   * - Part of the model
+     - Liberty timing types
+     - The block's 5% derates
+     - At the parent
+   * - clock-to-output and combinational arcs
+     - ``rising_edge``, ``combinational``
+     - not held, nominal
+     - the parent's cell delay derate applies
+   * - clock latency inside the block
+     - ``min_clock_tree_path``, ``max_clock_tree_path``
+     - not held, nominal
+     - read as given, with no derate
+   * - setup, hold and recovery checks, minimum period and pulse width
+     - ``setup_rising``, ``hold_rising``, ``recovery_rising``,
+       ``minimum_period``, ``min_pulse_width``
+     - held, early 0.95 and late 1.05 on cells and wires
+     - left alone by a cell delay derate
+
+The parent must derate cell delays by 5% (``set_timing_derate -cell_delay``,
+early 0.95 and late 1.05), as the top does for the lanes and as the sign-off
+requires at every level. The delays are nominal so that this derate counts
+the block's variation once. A model that held it would be derated twice at
+the parent, at the slow corner up to 0.17 ns too pessimistic at the lane's
+outputs and 0.34 ns at the top's, and without the parent's derate the same
+outputs read optimistic by as much. A check holds the block's derates
+because it joins a late and an early path inside the block into one figure,
+which no derate at the parent can rebuild. The latency is the layout's
+nominal clock arrival at its earliest and latest register, macros included.
+It serves latency reports only, since every port arc holds the arrival of
+its own register, and a parent that needs a derated insertion must derate
+the block's share itself.
+
+The sign-off command does not judge a block's Liberty against its layout, and
+no sign-off level reads the top's own LEF and Liberty, so ``make signoff``
+compares each level's views with its routed layout (run records *The top's
+hand-off views against its routed layout* and *On-chip variation in the
+views*). ``make lane-views-compare`` and ``make top-views-compare`` time the
+routed level at each corner with its extracted wires and its macros' views,
+and then the model of that corner alone in a wrapper. Both sessions apply
+the parent's 5% derates to cells and wires and give every port a zero delay,
+a 0.1 ns input transition and a 10 fF load. Every port's setup, hold and
+clock-to-output arc must agree within 20 ps, and the earliest and latest
+clock arrival at a register, taken without derates, within 0.1 ns.
+
+The views for the figures of this document were built by ``make views`` from
+the layouts of commit ``ebba203``. On them, ``make top-abstract-check`` found
+the outline and all 523 pins of the top's LEF equal to the final DEF, and both
+levels' models agree with their layouts at every corner:
+
+.. list-table:: Models against layouts, largest port arc difference and nominal clock arrival (layout and model within 1 ps)
+   :header-rows: 1
+
+   * - Corner
+     - Lane port arcs
+     - Lane ``clk``
+     - Top port arcs
+     - Top ``clk``
+     - Top ``pclk``
+   * - slow
+     - 11 ps
+     - 1.650 to 1.918 ns
+     - 8 ps
+     - 2.137 to 2.439 ns
+     - 0.943 to 1.060 ns
+   * - typical
+     - 10 ps
+     - 1.071 to 1.229 ns
+     - 7 ps
+     - 1.383 to 1.558 ns
+     - 0.608 to 0.686 ns
+   * - fast
+     - 9 ps
+     - 0.728 to 0.838 ns
+     - 6 ps
+     - 0.941 to 1.065 ns
+     - 0.418 to 0.473 ns
 
 Outline and pins
 ----------------
@@ -627,8 +690,8 @@ Not checked
 
 - the abstract in a router at a parent level, and the chip's connection to
   the supply taps
-- the recovery arcs of ``rst_n`` and ``presetn`` in the top's Liberty against
-  the layout
+- the recovery arcs of ``rst_n`` and ``presetn`` in both levels' Liberty
+  against the layouts
 - metal fill and density, and the fill's effect on timing
 - the kit's extra DRC rules, which the sign-off leaves out above 10,000 cells
 - peak and RMS current density

@@ -352,6 +352,11 @@ signoff`` runs them on the final netlists.
    * - ``bist-netlist``
      - memory BIST over APB in a gate-level run of the final netlists of the
        top and the lanes (see Memory BIST below)
+   * - ``lane-views-compare``, ``top-views-compare``
+     - each corner's Liberty model against the routed level: every port's
+       setup, hold and clock-to-output arc within 20 ps under the parent's 5%
+       derates, and the earliest and latest clock arrival at a register,
+       without derates, within 0.1 ns (integration notes, *Views*)
 
 The flat timing and power checks leave out crosstalk and glitch power. The
 parasitics are one nominal extraction with the
