@@ -209,3 +209,13 @@ placement tool's design area, macros and lanes included.
      - 
      - 0
      - 2,788 s in all
+   * - on-chip variation in the views (``views_derate``)
+     - ``d0de13c``
+     - lane and top
+     - views of the layouts of ``ebba203``, compared at three corners
+     - 
+     - 
+     - 
+     - 
+     - 
+     - port arcs within 11 ps, nominal clock arrival within 1 ps

@@ -30,11 +30,16 @@ spare cells and routes only the touched nets. Whole runs of
 moved, resized or removed. Release 1.1 is commit `a831f6d`: `make signoff SIGNOFF_FLAGS=--release` in
 a fresh clone of it built base and change and gave `SIGNOFF PASS` at both
 levels with the release bars in 46.5 minutes, and every own check passed
-but one item of `make top-views-compare`, named below (`runs/release.rst`).
-Later commits add only that record, pictures, a bad case of the ECO stage's
-check and documents. Release 1.0 is commit `8deb82a` and still builds from
-that commit. The figures below come from the record runs of release 1.1 and
-from the own checks on the same layouts. `signoff/pending` is empty.
+but one item of `make top-views-compare` (`runs/release.rst`): the model's
+slow-corner `clk` latency was 122 ps short of the layout's. The check had
+set the layout's arrival under the 5% derate against the model's nominal
+one. It now reads both nominal, as the model gives them by design, and passes
+at every corner, and the lane's views get the same check (run record
+*On-chip variation in the views*). Later commits add only these records,
+that correction, pictures, bad cases of the own checks and documents.
+Release 1.0 is commit `8deb82a` and still builds from that commit. The
+figures below come from the record runs of release 1.1 and from the own
+checks on the same layouts. `signoff/pending` is empty.
 
 Spare cells: islands of two NAND2, two NOR2, two inverters, a mux, an AND-OR,
 an XOR, a scan flop and six ties, spread over the logic by area, 16 in each
@@ -65,19 +70,17 @@ lane (256 cells, 1.2%) and one in each logic zone of the top (32 cells).
 | Memory BIST on all twelve macros, final netlists | passes | passes in 5,139 cycles (at most 5,200), one injected fault gives exactly its fail bit | `make bist-netlist`, sign-off `bench` (`+test=faults`) |
 | Event counters near all ones, final netlists | hazards and saturations hold, accepted wraps | 145 checks pass (deposit through the flops' data path) | `make counter-hold-netlist` |
 | Antenna ratio across the lane edge, strict deck | 200, up to 220 may stand | worst 199.8 | `make top-antenna` |
-| Top's Liberty against its layout | port arcs within 20 ps, clock arrival within 0.1 ns | port arcs within 8 ps; `clk` arrival at the slow corner off by 122 ps (fails) | `make top-views-compare` |
+| Each level's Liberty against its layout | port arcs within 20 ps, nominal clock arrival within 0.1 ns | port arcs within 11 ps (lane) and 8 ps (top), clock arrival within 1 ps at every corner | `make lane-views-compare top-views-compare` |
 | Coverage, lines and branches | | lane 98.3%, 96.2%; top 98.8%, 97.1% | sign-off, `coverage` |
 | Mutants caught | | lane 30 of 30, 17 of 20 control; top 27 of 30, 18 of 20 control | sign-off, `mutants` |
 
 Figures from the power, flat timing, current density, antenna, counter and
 BIST scripts are the project's own checks, not the sign-off command's;
-`doc/verification.rst` says what each leaves out. Still open: the top's
-Liberty gives a `clk` latency range 122 ps short of the layout's latest
-register at the slow corner, so `make top-views-compare` fails there (port
-arcs are within 8 ps); `apb_prdata` outside an access is not tested; the
-counter bench deposits at gate level through the flops' data path, not into
-their state; the flat, power and current density figures rest on one nominal
-extraction scaled per corner; metal fill and density are left to the chip.
+`doc/verification.rst` says what each leaves out. Still open: `apb_prdata`
+outside an access is not tested; the counter bench deposits at gate level
+through the flops' data path, not into their state; the flat, power and
+current density figures rest on one nominal extraction scaled per corner;
+metal fill and density are left to the chip.
 The sign-off command ran none of the kit's extra DRC rules, which it leaves
 out above 10,000 cells.
 
@@ -109,8 +112,9 @@ It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutant
 at both levels, the counter bench on the RTL with its bad case, the base
 layouts and the metal-only change of both levels, the proof of each changed
 netlist against the RTL, the floorplan checks of the base placement
-(including a bad case that must fail), the lane's hand-off views,
-`signoff run --early` on both placed levels and the current density check's
+(including a bad case that must fail), the lane's hand-off views and their
+comparison with its layout (with a bad case), `signoff run --early` on both
+placed levels and the current density check's
 bad cases. `make base` builds the base layouts of commit `44d56b5` in
 `build/base` with that commit's own Makefile, and `make lane-route` and
 `make top-route` build each level's final layout, the change on its base, to
@@ -123,5 +127,5 @@ runs the sign-off command on the lane and then the top
 the own checks on the final netlists: scan shift, four-state reset, clock
 gating, flat timing, clock insertion, power ratios and tables at three
 corners, current density, utilization, memory BIST, the counter bench, strict
-antennas and the top's views against its layout. The tools and the step each
+antennas and both levels' views against their layouts. The tools and the step each
 runs are listed in `tools/README.rst`.
