@@ -293,6 +293,19 @@ lane-check-bad:
 	done
 	@echo "the floorplan check refuses the bad case"
 
+# The placed lane with its spare islands marked, found by the settings' prefix. A stage's DEF is written with its
+# database and has no recipe of its own, so make would keep the old date of a DEF built here. The picture hangs
+# on a stamp of the DEF's content instead.
+LANE_SPARE_PICTURE := $(lane_DIR)/3_place_spares.png
+$(eval $(call stamp,$(lane_DIR)/3_place_spares.stamp,$(lane_PLACED).def $(lane_SETTINGS) scripts/spare_picture.py scripts/check_floorplan.py,))
+$(LANE_SPARE_PICTURE): $(lane_DIR)/3_place_spares.stamp
+	$(PYTHON) scripts/spare_picture.py --def $(lane_PLACED).def --settings $(lane_SETTINGS) \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(lane_ADDITIONAL_LEFS),--lef $(lef)) --width 1000 --out $@ \
+	  | tee $(lane_DIR)/3_place_spares.log
+
+.PHONY: lane-spare-picture
+lane-spare-picture: $(LANE_SPARE_PICTURE)
+
 # each corner's cells and memory
 corner_cells = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
 # the memory's fast view is taken at -55 C, the nearest to the cells' fast corner

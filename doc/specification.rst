@@ -561,6 +561,15 @@ the tree builder clocks them, and no scan chain holds them. The spares add
 3,222 um2 to the lane (53.3% utilization at placement, 53.1% without them) and
 403 um2 to the top.
 
+In the placed lane, islands 0, 1, 2, 8 and 9 stand in the south area, 3 to 7
+in the weight channel and 10 to 15 in the east column.
+
+.. figure:: figures/xpc_lane_spares.png
+   :width: 500
+
+   The placed lane of the base layout: spare cells in red, each island ringed
+   and numbered, the macros in blue, the other standard cells in grey.
+
 Metal revision
 ~~~~~~~~~~~~~~
 

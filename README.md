@@ -85,7 +85,7 @@ out above 10,000 cells.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, and in `figures/` the layout pictures copied from the build folder (`xpc_lane.png` and `xpc_top.png` by `make lane-picture top-picture`, `xpc_lane_spares.png` by `make lane-spare-picture`) |
 | `rtl/` | SystemVerilog: `common/` wrappers, `lane/`, `top/` |
 | `tb/` | self-checking top-level testbench and its reference model |
 | `model/` | bit-exact Python reference model, its tests, the vector generator |
