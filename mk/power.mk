@@ -36,6 +36,13 @@ lane_POWER_BLOCK_INSTANCES :=
 lane_POWER_LEVELS := lane
 lane_POWER_LAYOUT = $(lane_POWER_NETLISTS) $(call power_spef,lane)
 
+# the bench's run $(2) with the files listed in $(3), writing the net activity of the level $(1)'s scope to $(4)
+power_simulation = $(call activity_simulation,xpc_tb,$(3),+test=$(2),$($(1)_POWER_SCOPE),$(4)) > $(dir $(4))$(2).sim.log 2>&1
+
+# the run $(2)'s net activity $(3) on every cell pin of the netlists $(4) of the level $(1), into $(5)
+pin_activity = $(PYTHON) scripts/power_ratio.py activity --workload $(2) --saif $(3) --log $(dir $(3))$(2).sim.log \
+  --scope $($(1)_POWER_SCOPE) $(foreach netlist,$(4),--netlist $(netlist)) --top $($(1)_DESIGN_NAME) --out $(5)
+
 power_check = $(PYTHON) scripts/power_ratio.py check $(foreach run,$(1),--workload $(run)) \
   --idle-limit $(IDLE_POWER_LIMIT) --quarter-limit $(QUARTER_POWER_LIMIT) --annotated $(POWER_ANNOTATED)
 
@@ -57,11 +64,10 @@ $$($(1)_POWER_DIR)/files.f: $$($(1)_POWER_DIR)/layout.stamp \
 
 # each run's net activity, then the same on every cell pin
 $$($(1)_POWER_DIR)/%.nets.saif: $$($(1)_POWER_DIR)/files.f
-	$$(call activity_simulation,xpc_tb,$$<,+test=$$*,$$($(1)_POWER_SCOPE),$$@) > $$(@D)/$$*.sim.log 2>&1
+	$$(call power_simulation,$(1),$$*,$$<,$$@)
 
 $$($(1)_POWER_DIR)/%.pins.saif: $$($(1)_POWER_DIR)/%.nets.saif scripts/power_ratio.py scripts/netlist.py
-	$$(PYTHON) scripts/power_ratio.py activity --workload $$* --saif $$< --log $$(@D)/$$*.sim.log \
-	  --scope $$($(1)_POWER_SCOPE) $$(foreach netlist,$$($(1)_POWER_NETLISTS),--netlist $$(netlist)) --top $(2) --out $$@
+	$$(call pin_activity,$(1),$$*,$$<,$$($(1)_POWER_NETLISTS),$$@)
 
 # the top's and the blocks' parasitics without the nets that cross between them, and those nets' loads
 ifneq ($$($(1)_POWER_BLOCK_INSTANCES),)
