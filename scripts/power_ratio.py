@@ -282,12 +282,20 @@ def parasitics(args):
     return 0
 
 
-def read_power(prefix):
-    """The power groups of one report and the annotation counts of its activity, on complete parasitics."""
+def read_groups(prefix):
+    """The power groups of one report, which must add up to its total."""
     groups = json.load(open(prefix + ".json"))
     power = {}
     for group in GROUPS:
         power[group] = {part: float(groups[group][part]) for part in PARTS}
+    parts = sum(power[group]["total"] for group in GROUPS[:-1])
+    if abs(parts - power["Total"]["total"]) > 1e-3 * max(power["Total"]["total"], 1e-12):
+        raise ValueError(f"{prefix}.json: the groups add up to {parts:.6e} W, "
+                         f"not the total {power['Total']['total']:.6e} W")
+    return power
+
+
+def read_annotation(prefix):
     counts = {}
     for line in open(prefix + ".annotation"):
         words = line.split()
@@ -298,6 +306,18 @@ def read_power(prefix):
         counts[words[0]] = int(words[1])
     if "unannotated" not in counts:
         raise ValueError(f"{prefix}.annotation: no count of unannotated pins")
+    return counts
+
+
+def annotated_share(counts):
+    pins = sum(counts.values())
+    return 100.0 * counts.get("saif", 0) / pins if pins else 0.0
+
+
+def read_power(prefix):
+    """The power groups of one report and the annotation counts of its activity, on complete parasitics."""
+    power = read_groups(prefix)
+    counts = read_annotation(prefix)
     wires, missing = {}, []
     for line in open(prefix + ".parasitics"):
         words = line.split()
@@ -312,10 +332,6 @@ def read_power(prefix):
     if wires["unexplained"] or wires["partial"]:
         raise ValueError(f"{prefix}.parasitics: {wires['unexplained']} drivers without parasitics and "
                          f"{wires['partial']} with a part of them, such as {missing[0]}")
-    parts = sum(power[group]["total"] for group in GROUPS[:-1])
-    if abs(parts - power["Total"]["total"]) > 1e-3 * max(power["Total"]["total"], 1e-12):
-        raise ValueError(f"{prefix}.json: the groups add up to {parts:.6e} W, "
-                         f"not the total {power['Total']['total']:.6e} W")
     return power, counts, wires
 
 
@@ -337,8 +353,7 @@ def check(args):
         cells = {part: sum(power[group][part] for group in ("Sequential", "Combinational", "Clock", "Pad"))
                  for part in PARTS}
         macros, total = power["Macro"]["total"], power["Total"]["total"]
-        pins = sum(counts.values())
-        share = 100.0 * counts.get("saif", 0) / pins if pins else 0.0
+        share = annotated_share(counts)
         figures[name] = (cells["total"], total, share)
         print(f"{name:<10}{1e3 * cells['internal']:>10.3f}{1e3 * cells['switching']:>11.3f}"
               f"{1e3 * cells['leakage']:>10.4f}{1e3 * cells['total']:>10.3f}{1e3 * macros:>10.3f}"
@@ -375,6 +390,38 @@ def check(args):
     return 1 if failed else 0
 
 
+def stage(args):
+    """One layout stage's power in one line, refused on too little activity, and its groups against a
+    reference run."""
+    try:
+        power = read_groups(args.report)
+        counts = read_annotation(args.report)
+        reference = read_groups(args.reference) if args.reference else None
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        print(f"FAIL {args.stage} report: {error}")
+        return 1
+
+    share = annotated_share(counts)
+    ok = share >= args.annotated
+    groups = ", ".join(f"{group.lower()} {1e3 * power[group]['total']:.3f}" for group in GROUPS[:4])
+    line = (f"{'PASS' if ok else 'FAIL'} {args.stage} power: {1e3 * power['Total']['total']:.3f} mW ({groups}) "
+            f"with {args.clock} clock, {share:.1f}% of {sum(counts.values())} pins annotated from the run "
+            f"(at least {args.annotated:g}%)")
+    print(line)
+    if args.summary:
+        with open(args.summary, "w") as out:
+            out.write(line + "\n")
+
+    if reference:
+        print(f"{'group':<15}{'stage':>10}{'reference':>11}{'change':>10}{'':>9}")
+        for group in GROUPS[:4] + GROUPS[5:]:
+            value, base = 1e3 * power[group]["total"], 1e3 * reference[group]["total"]
+            percent = f"{100.0 * (value - base) / base:+.1f}%" if base > 0 else ""
+            print(f"{group:<15}{value:>10.3f}{base:>11.3f}{value - base:>+10.3f}{percent:>9}")
+        print(f"powers in mW; the reference is {args.reference}.json")
+    return 0 if ok else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description="Idle and quarter-load power against full load, from the "
                                      "testbench's three workloads on the final netlists.")
@@ -403,8 +450,16 @@ def main():
     wires.add_argument("--out-block-spef", required=True)
     wires.add_argument("--out-loads", required=True)
 
+    one = commands.add_parser("stage", help="judge the power report of one layout stage")
+    one.add_argument("--stage", required=True, help="name of the run in its lines")
+    one.add_argument("--report", required=True, help="report prefix of the stage's run")
+    one.add_argument("--clock", required=True, choices=("ideal", "propagated"))
+    one.add_argument("--annotated", type=float, required=True, help="least share of annotated pins, in percent")
+    one.add_argument("--reference", help="report prefix of a run to set the groups against")
+    one.add_argument("--summary", help="file for the one-line result")
+
     args = parser.parse_args()
-    return {"activity": activity, "check": check, "parasitics": parasitics}[args.command](args)
+    return {"activity": activity, "check": check, "parasitics": parasitics, "stage": stage}[args.command](args)
 
 
 if __name__ == "__main__":
