@@ -1,0 +1,3 @@
+source flow/load.tcl
+load_step $::env(NETLIST_STEP)
+write_verilog $::env(NETLIST_OUT)
