@@ -66,3 +66,21 @@ lane-stage-power: $(if $(filter $(STAGE_POWER_STAGES),$(STAGE)),$(lane_STAGE_POW
 	@test -n "$(filter $(STAGE_POWER_STAGES),$(STAGE))" || \
 	  { echo "FAIL stage power: STAGE=$(STAGE) is none of $(STAGE_POWER_STAGES)"; exit 1; }
 
+# The run must refuse activity whose names are not the netlist's, on the clocked stage, and a stage whose
+# database is missing.
+LANE_STAGE_POWER_BAD := $(STAGE_POWER_DIR)/xpc_lane/bad
+STAGE_POWER_BAD_FINDINGS := "FAIL xpc_lane foreign power:"
+STAGE_POWER_MISSING_FINDINGS := "sha256sum: $(LANE_STAGE_POWER_BAD)/none/4_cts.odb: No such file"
+
+.PHONY: lane-stage-power-bad
+lane-stage-power-bad: $(lane_STAGE_POWER_4_cts)/layout.stamp
+	mkdir -p $(LANE_STAGE_POWER_BAD)
+	$(call stage_power_session,lane,$(lane_STAGE_DIR)/4_cts.def,propagated,$(POWER_FOREIGN_CASE),$(LANE_STAGE_POWER_BAD)/foreign)
+	$(call refused,$(call stage_power_check,xpc_lane foreign,$(LANE_STAGE_POWER_BAD)/foreign,propagated),\
+	  $(LANE_STAGE_POWER_BAD)/foreign_check.log,$(STAGE_POWER_BAD_FINDINGS))
+	! $(MAKE) --no-print-directory lane-stage-power STAGE=4_cts lane_STAGE_DIR=$(LANE_STAGE_POWER_BAD)/none \
+	  STAGE_POWER_DIR=$(LANE_STAGE_POWER_BAD) > $(LANE_STAGE_POWER_BAD)/missing.log 2>&1
+	cat $(LANE_STAGE_POWER_BAD)/missing.log
+	for line in $(STAGE_POWER_MISSING_FINDINGS); do grep -q "^$$line" $(LANE_STAGE_POWER_BAD)/missing.log || \
+	  { echo "the missing stage is not refused: $$line"; exit 1; }; done
+	@echo "the stage power run refuses the bad cases"
