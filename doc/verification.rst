@@ -361,6 +361,63 @@ lumped capacitance of both sides and its resistance is left out. Nets that
 stay unknown for a whole run count as quiet. The fast SRAM view is the one at
 -55 C.
 
+Power before routing
+~~~~~~~~~~~~~~~~~~~~
+
+``make lane-stage-power STAGE=3_place`` and ``STAGE=4_cts`` judge the lane's
+power at placement and after the clock tree, before it is routed. The netlist
+is written from the stage's database in ``build/xpc_lane`` and runs in the
+bench's ``full`` test exactly as in ``power-ratio``, as ``u_lane0`` with the
+top's RTL around it. The power tool reads the DEF saved beside the database,
+estimates the wires from placement with the flow's wire values and takes the
+typical corner. The clock is propagated from ``4_cts`` on. At ``3_place`` it
+stays ideal, so the tree's buffers and wires are missing from the figure. The
+simulation has no delays, so the activity does not depend on the clock. The
+run writes ``full.json`` and a one-line ``summary.txt`` into
+``build/checks/stage_power/xpc_lane/STAGE`` and fails when a file is missing
+or fewer than 95% of the pins are annotated. ``make lane-stage-power-bad``
+must see it refuse the foreign activity case and a missing database.
+``lane_STAGE_DIR`` points the run at another build's stages, such as the base
+layout's in ``build/base/build/xpc_lane``.
+
+On release 1.1 the two stages compare with the final run's ``full.json`` as
+follows (mW, typical corner). The sign-off command's figure of the final lane
+is 50.63 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``3_place``, ideal clock
+     - ``4_cts``, propagated clock
+     - Final, extracted
+   * - Sequential
+     - 16.273
+     - 16.061
+     - 15.930
+   * - Combinational
+     - 10.493
+     - 10.657
+     - 10.994
+   * - Clock
+     - 1.225
+     - 7.213
+     - 6.993
+   * - Macro
+     - 17.892
+     - 17.892
+     - 17.892
+   * - Total
+     - 45.882
+     - 51.822
+     - 51.809
+
+The placed stage is 11.4% low, almost all of it the missing clock tree
+(5.77 mW). After the tree the total is within 0.1% of the final run, because
+the estimated wires give 0.34 mW less combinational power and 0.22 mW more
+clock power than the extracted ones. The base layout's stages give the same
+figures.
+
 Flat timing
 ~~~~~~~~~~~
 
