@@ -143,3 +143,97 @@ the SRAM read capture (about 6.5 ns of 7.14 ns with OCV, uncertainty and
 setup), the lane area and outline, the macro and pin edges, the top outline,
 an insertion of about 4.6 ns, the IR split, idle power of about 5% and
 quarter-load power of about 28% of full load, and gating well over 90%.
+
+Review of the power measures of release 2.0
+-------------------------------------------
+
+The weight store, the configuration markers, the gate of the BIST collars and
+the earlier power average changed the microarchitecture, so the changed plan
+was reviewed before it was built, by two reviewers who had no part in it and
+got only the requirements and the plan. One hunted faults in operation,
+limits and mode changes, the other in the budgets and in test. Rows P1 to P7
+hold what they showed and what was done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - P1
+     - The plan marked a sample whose configuration differed from the sample
+       accepted before it. A change that first reaches a disabled channel's
+       sample, which is discarded at ingress, would be marked there and lost,
+       and the enabled samples after it would carry the old step or freeze.
+     - serious
+     - Only samples of enabled channels, which enter the pipeline, are
+       marked and compared, and the comparison is against the ingress
+       configuration register, which holds the configuration of the last
+       marked sample. The mark after a core reset stays until an enabled
+       sample takes it.
+     - ``converge`` (freeze and step changed in mid-traffic, every sample
+       compared with the model) and ``resets``. No bench run changes the
+       configuration while a disabled channel's sample is at ingress, and the
+       bench is locked, so that case is a listed gap.
+   * - P2
+     - The plan did not say which ``BIST_EN`` the collar's gate follows. A
+       gate that waits for the macro's ``BIST_EN`` register never opens, and
+       one that closes while that register is still high leaves the macros
+       on their BIST ports in mission mode.
+     - serious
+     - The gate is open while the lane is in its BIST state, during the
+       clear of the fail bits and until the collar's registers are zero. The
+       ``BIST_EN`` register beside each macro stays on the root branch,
+       outside the collar's gate.
+     - ``bist`` and ``faults`` runs; memory BIST on the final netlists
+       (``make bist-netlist``)
+   * - P3
+     - Once ``P'`` replaces ``P`` from R + 4 on, a test of ``P = 0`` at
+       R + 5 on the held word would take the new average and skip the
+       reseed to ``e = 0, m = 255``.
+     - minor
+     - The tests of ``P = 0`` and of the old reciprocal take flags of the
+       ``P`` read, carried from R + 2; stated in the plan.
+     - model comparison in every bench run; the return from silence in
+       ``powerstep``
+   * - P4
+     - With no reset, the slot counter, the markers and the collar's
+       registers stay unknown in four-state simulation, and so do the store's
+       gates and every weight.
+     - minor
+     - The slot counter, the read select, the markers and every register of
+       the collar (but its address and background) have the core reset.
+     - the four-state reset check (``make lane-xprop``)
+   * - P5
+     - The update read the store through a select that moved on every edge,
+       so at quarter load the update's logic switched in empty cycles, which
+       the shift register had not done.
+     - minor
+     - The read select is a register that loads only when a valid sample
+       enters R + 7.
+     - quarter-load power (``make power-ratio``)
+   * - P6
+     - A gate held open, or a store entry clocked on every edge, keeps the
+       function right, so neither the bench nor the mutants can see it.
+     - minor
+     - The own clock activity check bounds the clock edges per cycle of the
+       store's entries, the stage configuration registers and the collars at
+       each workload.
+     - ``make lane-clock-activity`` and its bad case
+   * - P7
+     - The scan chain table and the shift time change with the flop count.
+     - minor
+     - The table is renewed from the placed netlist of release 2.0.
+     - ``make lane-check``, ``make lane-scan``
+
+The reviewers also worked these cases and found them sound: the store's six
+entries against the distance of six edges between its write and its read,
+bubbles, a channel disabled in mid-traffic with the root gate held open by
+the stage valids, hazards at distances 1 to 9 with forwarding and freeze,
+two configuration changes within the loop, a clear or BIST in mid-traffic,
+each reset alone, scan shift with every gate forced open, the state loop of
+9 edges, and the flops behind gates well over 90%. The plan's wording of the
+forwarding at distance 9 was made exact: the copy of the write data is taken
+on the edge at which port B latches it.

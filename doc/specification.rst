@@ -176,11 +176,11 @@ W - R is 9, within the requirement of 12.
      - outputs ``y`` registered; ``q`` registered
    * - R + 4
      - lane egress register; correlator partial products; reseed and Newton
-       partial products
+       partial products; power average
    * - R + 5
      - ``c`` registered; refined reciprocal registered
    * - R + 6
-     - ``c m`` partial products (old reciprocal); power average
+     - ``c m`` partial products (old reciprocal)
    * - R + 7
      - ``d`` registered
    * - R + 8
@@ -191,9 +191,46 @@ W - R is 9, within the requirement of 12.
 Every multiply has two stages and no stage holds more than one. Wide products
 use radix-4 Booth recoding, because the kit has no full-adder cell.
 
+The power average is formed at R + 4, as soon as the difference ``p - P`` is
+registered, and ``P'`` then waits for the write in place of ``P`` and the
+difference. The tests of ``P = 0`` and of the old reciprocal still take the
+``P`` read, carried as flags from R + 2.
+
 The configuration of a sample (enable, step, leak, averaging shift, freeze,
 snapshot address) is taken at the lane ingress register and travels with it,
 so a change never alters a sample already accepted.
+
+Weight store
+~~~~~~~~~~~~
+
+The weights read at R + 1 are used again by the update at R + 8. They wait in
+a store of six entries rather than in a shift register, so that each word is
+written once and its flops are clocked once. A slot counter runs from 0 to 5,
+is reset to 0 by the core reset and advances on every edge of the root branch. The captured weights are
+written at R + 2 into the entry of the current slot, and that entry has its
+own clock gate, opened by the stage valid and the slot. Six edges later the
+counter is back at the same slot, so the update reads the entry of the current
+slot while the next sample overwrites it at the end of that cycle. The
+pipeline never stalls and the root gate stays open while any stage valid is
+set, so the distance between the write and the read of an entry is always six
+edges.
+
+Configuration in flight
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The step, leak, averaging shift and freeze of a sample are carried by
+registers that are clocked only while a configuration change is in flight,
+because at a steady load every sample carries the same values. A sample of an
+enabled channel is marked as it enters the lane ingress register when its
+configuration differs from the ingress configuration register, which holds the
+configuration of the last marked sample and loads only for a marked sample.
+Samples of disabled channels are neither marked nor compared, since they do
+not enter the pipeline. The first enabled sample after a core reset is marked
+too. A marker bit per stage on the root branch, reset by the core reset,
+follows the sample, and while any marker is set all the stage configuration
+registers shift by one stage on every edge. When no marker is set, every
+sample in flight carries the configuration of the last marked sample, which
+the registers already hold.
 
 Hazards
 ~~~~~~~
@@ -212,7 +249,8 @@ later sample ``s2`` of the same address.
      - reads the state that ``s1`` wrote
    * - ``k = 9``
      - the read would meet ``s1``'s write on one edge, so it is not issued to
-       that macro; the capture register takes ``s1``'s write data instead
+       that macro; a copy of ``s1``'s write data, taken on the edge at which
+       port B latches it, goes to the capture register instead
    * - ``1 <= k <= 8``
      - reads the stored state from before ``s1``; its output is computed from
        it, its write-back is dropped and the hazard counter counts one
@@ -293,7 +331,14 @@ drains. The data registers of each pipeline stage have their own gate, opened
 by the valid of the sample they take. The valid flops sit on the root branch,
 so a bubble clears them. The telemetry word register has its own gate on the
 ungated branch, opened by a telemetry request, so it answers while the root
-gate is closed. At least 90% of the flops of each level sit behind a clock
+gate is closed. Each entry of the weight store has its own gate, and the stage
+configuration registers share one, opened by the markers (see *Weight store*
+and *Configuration in flight*). The registers of each BIST collar share a gate
+that is open while the lane is in its BIST state, while the fail bits are
+cleared, and until the collar's operation, check and mismatch registers have
+returned to zero, so in mission mode the collars are not clocked. Those
+registers have an asynchronous reset. The ``BIST_EN`` register beside each
+macro stays on the root branch, outside the collar's gate. At least 90% of the flops of each level sit behind a clock
 gate.
 
 Both resets are active low, asserted asynchronously and released through a

@@ -277,6 +277,7 @@ module xpc_lane #(
     .WEIGHT_BITS (W)
   ) u_update (
     .clk          (root_clk),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .stage_valid  (stage_valid[6:1]),
     .w_hv_read    (capture_w_hv),

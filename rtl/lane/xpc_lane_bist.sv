@@ -28,6 +28,8 @@ module xpc_lane_bist (
   logic operation;
   logic operation_clk;
   logic background;
+  logic collar_clk;
+  logic collar_busy;
 
   assign operation = enable & (bist_write | bist_read);
 
@@ -44,7 +46,7 @@ module xpc_lane_bist (
     background <= bist_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_enable <= 1'b0;
       a_write <= 1'b0;
@@ -64,9 +66,9 @@ module xpc_lane_bist (
 
   assign data = {32{background}};
 
-  // the macro latches an operation one edge after the collar; its read data is compared byte by byte on the
-  // edge after that, and the fail bit takes the bytes one edge later, since the macro's access time leaves no
-  // room for a full 32-bit reduction in the same cycle
+  // In mission mode the collar's registers are all zero and stay so, so their
+  // gate opens only for BIST, a clear of the fail bits, and until they have
+  // returned to zero. Like the root gate, it also opens in reset.
   logic       check_a;
   logic       check_b;
   logic       expected;
@@ -75,7 +77,20 @@ module xpc_lane_bist (
   logic [3:0] mismatch_a;
   logic [3:0] mismatch_b;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign collar_busy = a_enable | b_enable | check_a | check_b | (|mismatch_a) | (|mismatch_b);
+
+  xpc_clock_gate u_collar_gate (
+    .clk         (clk),
+    .enable      (enable | clear | collar_busy | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (collar_clk)
+  );
+
+  // the macro latches an operation one edge after the collar; its read data is compared byte by byte on the
+  // edge after that, and the fail bit takes the bytes one edge later, since the macro's access time leaves no
+  // room for a full 32-bit reduction in the same cycle
+
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_a <= 1'b0;
       check_b <= 1'b0;
@@ -92,7 +107,7 @@ module xpc_lane_bist (
     assign bytes_b[index] = expected ? !(&b_read_data[8*index+:8]) : (|b_read_data[8*index+:8]);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch_a <= '0;
       mismatch_b <= '0;
@@ -102,7 +117,7 @@ module xpc_lane_bist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;
     end else if (clear) begin

@@ -188,12 +188,29 @@ module xpc_lane_power (
     .carry        (newton_carry)
   );
 
+  // power average
+  logic signed [19:0] average_bias;
+  logic [17:0]        average_step;
+  logic [17:0]        average_next;
+
+  always_comb begin
+    average_bias = '0;
+    if (average_shift != 4'd0) begin
+      average_bias[{1'b0, average_shift}-5'd1] = 1'b1;
+      if (difference_3 < 0) begin
+        average_bias = average_bias - 20'sd1;
+      end
+    end
+  end
+
+  assign average_step = 18'((difference_3 + average_bias) >>> average_shift);
+  assign average_next = average_3 + average_step;
+
   logic               reseed_4;
   logic [7:0]         seed_mantissa_4;
   logic [4:0]         seed_exponent_4;
   logic               average_zero_4;
   logic [4:0]         exponent_4;
-  logic signed [18:0] difference_4;
   logic [17:0]        average_4;
 
   always_ff @(posedge stage_clk[3]) begin
@@ -202,8 +219,7 @@ module xpc_lane_power (
     seed_exponent_4 <= seed_exponent_3;
     average_zero_4 <= average_zero_3;
     exponent_4 <= exponent_3;
-    difference_4 <= difference_3;
-    average_4 <= average_3;
+    average_4 <= average_next;
   end
 
   assign old_exponent = exponent_4;
@@ -247,40 +263,20 @@ module xpc_lane_power (
 
   logic [4:0]         exponent_5;
   logic signed [8:0]  mantissa_5;
-  logic signed [18:0] difference_5;
   logic [17:0]        average_5;
 
   always_ff @(posedge stage_clk[4]) begin
     exponent_5 <= refined_exponent;
     mantissa_5 <= refined_mantissa;
-    difference_5 <= difference_4;
     average_5 <= average_4;
   end
-
-  // power average
-  logic signed [19:0] average_bias;
-  logic [17:0]        average_step;
-  logic [17:0]        average_next;
-
-  always_comb begin
-    average_bias = '0;
-    if (average_shift != 4'd0) begin
-      average_bias[{1'b0, average_shift}-5'd1] = 1'b1;
-      if (difference_5 < 0) begin
-        average_bias = average_bias - 20'sd1;
-      end
-    end
-  end
-
-  assign average_step = 18'((difference_5 + average_bias) >>> average_shift);
-  assign average_next = average_5 + average_step;
 
   logic [17:0]       average_6;
   logic [4:0]        exponent_6;
   logic signed [8:0] mantissa_6;
 
   always_ff @(posedge stage_clk[5]) begin
-    average_6 <= average_next;
+    average_6 <= average_5;
     exponent_6 <= exponent_5;
     mantissa_6 <= mantissa_5;
   end

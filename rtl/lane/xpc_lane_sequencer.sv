@@ -210,10 +210,6 @@ module xpc_lane_sequencer #(
   logic [9:0] ingress_h_im;
   logic [9:0] ingress_v_re;
   logic [9:0] ingress_v_im;
-  logic [3:0] ingress_step;
-  logic [3:0] ingress_leak;
-  logic [3:0] ingress_average;
-  logic       ingress_freeze;
   logic       ingress_snap;
 
   assign ingress_take = in_valid & accepting & cfg_enable[in_chan];
@@ -231,12 +227,53 @@ module xpc_lane_sequencer #(
     ingress_h_im <= in_h_im;
     ingress_v_re <= in_v_re;
     ingress_v_im <= in_v_im;
-    ingress_step <= cfg_step;
-    ingress_leak <= cfg_leak;
-    ingress_average <= cfg_avg;
-    ingress_freeze <= cfg_freeze;
     ingress_snap <= {in_dwell, in_chan} == cfg_snap_addr;
   end
+
+  // configuration of the sample, loaded only when it differs from the last accepted one
+  logic [12:0] config_now;
+  logic [12:0] ingress_config;
+  logic        config_fresh;
+  logic        config_changed;
+  logic        config_take;
+  logic        config_ingress_clk;
+  logic [7:0]  config_marker;
+  logic        config_clk;
+
+  assign config_now = {cfg_freeze, cfg_avg, cfg_leak, cfg_step};
+  assign config_changed = config_fresh | (config_now != ingress_config);
+  assign config_take = ingress_take & config_changed;
+
+  xpc_clock_gate u_config_ingress_gate (
+    .clk         (clk),
+    .enable      (config_take),
+    .test_enable (scan_en),
+    .gated_clk   (config_ingress_clk)
+  );
+
+  always_ff @(posedge config_ingress_clk) begin
+    ingress_config <= config_now;
+  end
+
+  // a marker follows each changed sample, and the stage registers shift while one is in flight
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_fresh <= 1'b1;
+      config_marker <= '0;
+    end else begin
+      if (ingress_take) begin
+        config_fresh <= 1'b0;
+      end
+      config_marker <= {config_marker[6:0], config_take};
+    end
+  end
+
+  xpc_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (|config_marker),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
 
   // valid flops stay on the root branch
   always_ff @(posedge clk or negedge rst_n) begin
@@ -259,7 +296,7 @@ module xpc_lane_sequencer #(
   logic [3:0] leak [0:7];
   logic       frozen [0:7];
   logic [3:0] step [0:6];
-  logic [3:0] average [0:5];
+  logic [3:0] average [0:3];
   logic [7:0] stage_clk;
 
   // hazards at distances 1 to 8
@@ -291,6 +328,12 @@ module xpc_lane_sequencer #(
   logic       frozen_0;
   logic [3:0] step_0;
   logic [3:0] average_0;
+  logic [3:0] ingress_step;
+  logic [3:0] ingress_leak;
+  logic [3:0] ingress_average;
+  logic       ingress_freeze;
+
+  assign {ingress_freeze, ingress_average, ingress_leak, ingress_step} = ingress_config;
 
   xpc_clock_gate u_stage0_gate (
     .clk         (clk),
@@ -307,14 +350,17 @@ module xpc_lane_sequencer #(
   assign step[0] = step_0;
   assign average[0] = average_0;
 
-  always_ff @(posedge stage_clk[0]) begin
-    address_0 <= ingress_address;
-    drop_0 <= hazard;
-    snap_0 <= ingress_snap;
+  always_ff @(posedge config_clk) begin
     leak_0 <= ingress_leak;
     frozen_0 <= ingress_freeze;
     step_0 <= ingress_step;
     average_0 <= ingress_average;
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
+    address_0 <= ingress_address;
+    drop_0 <= hazard;
+    snap_0 <= ingress_snap;
     forward_power_0 <= forward_power;
     forward_weight_0 <= forward_weight;
     sample_h_re <= ingress_h_re;
@@ -377,6 +423,9 @@ module xpc_lane_sequencer #(
       address_q <= address[stage-1];
       drop_q <= drop[stage-1];
       snap_q <= snap[stage-1];
+    end
+
+    always_ff @(posedge config_clk) begin
       leak_q <= leak[stage-1];
       frozen_q <= frozen[stage-1];
     end
@@ -390,17 +439,17 @@ module xpc_lane_sequencer #(
     if (stage <= 6) begin : g_step
       logic [3:0] step_q;
 
-      always_ff @(posedge stage_clk[stage]) begin
+      always_ff @(posedge config_clk) begin
         step_q <= step[stage-1];
       end
 
       assign step[stage] = step_q;
     end
 
-    if (stage <= 5) begin : g_average
+    if (stage <= 3) begin : g_average
       logic [3:0] average_q;
 
-      always_ff @(posedge stage_clk[stage]) begin
+      always_ff @(posedge config_clk) begin
         average_q <= average[stage-1];
       end
 
@@ -408,7 +457,7 @@ module xpc_lane_sequencer #(
     end
   end
 
-  assign average_shift = average[5];
+  assign average_shift = average[3];
   assign step_shift = step[6];
   assign leak_shift = leak[7];
   assign freeze = frozen[7];

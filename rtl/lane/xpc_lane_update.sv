@@ -2,6 +2,7 @@ module xpc_lane_update #(
   parameter int WEIGHT_BITS = 14
 ) (
   input  logic                          clk,
+  input  logic                          rst_n,
   input  logic                          scan_en,
   input  logic [6:1]                    stage_valid,
 
@@ -39,20 +40,64 @@ module xpc_lane_update #(
     );
   end
 
-  // weights wait for the update
-  logic [4*W-1:0] weights [1:7];
+  // weights wait for the update in a store of six entries, each written once
+  // The slot counter advances on every edge while a sample is in flight, so the
+  // entry written at R + 2 is read in the cycle before R + 8, when the counter
+  // has come round to it again, and overwritten at R + 8.
+  localparam int SLOTS = 6;
 
-  assign weights[1] = {w_vh_read, w_hv_read};
+  logic [2:0]     slot;
+  logic [2:0]     slot_next;
+  logic [2:0]     read_slot;
+  logic           read_clk;
+  logic [4*W-1:0] stored [0:SLOTS-1];
+  logic [4*W-1:0] weights;
 
-  for (genvar stage = 2; stage <= 7; stage++) begin : g_weights
-    logic [4*W-1:0] held;
+  assign slot_next = (slot == 3'(SLOTS - 1)) ? 3'd0 : slot + 3'd1;
 
-    always_ff @(posedge stage_clk[stage-1]) begin
-      held <= weights[stage-1];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+    end else begin
+      slot <= slot_next;
+    end
+  end
+
+  for (genvar entry = 0; entry < SLOTS; entry++) begin : g_store
+    logic           entry_clk;
+    logic [4*W-1:0] word;
+
+    xpc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid[1] && (slot == 3'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= {w_vh_read, w_hv_read};
     end
 
-    assign weights[stage] = held;
+    assign stored[entry] = word;
   end
+
+  // the read select moves only with a sample, so the update does not switch in empty cycles
+  xpc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (stage_valid[6] | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slot <= '0;
+    end else begin
+      read_slot <= slot_next;
+    end
+  end
+
+  assign weights = stored[read_slot];
 
   // old reciprocal for the normalization
   logic signed [8:0] mantissa_4;
@@ -217,15 +262,15 @@ module xpc_lane_update #(
   logic [W:0] b_im_next;
 
   // b takes the conjugate step
-  assign a_re_next = update(weights[7][W-1:0], step_re, 1'b0, leak_shift);
-  assign a_im_next = update(weights[7][2*W-1:W], step_im, 1'b0, leak_shift);
-  assign b_re_next = update(weights[7][3*W-1:2*W], step_re, 1'b0, leak_shift);
-  assign b_im_next = update(weights[7][4*W-1:3*W], step_im, 1'b1, leak_shift);
+  assign a_re_next = update(weights[W-1:0], step_re, 1'b0, leak_shift);
+  assign a_im_next = update(weights[2*W-1:W], step_im, 1'b0, leak_shift);
+  assign b_re_next = update(weights[3*W-1:2*W], step_re, 1'b0, leak_shift);
+  assign b_im_next = update(weights[4*W-1:3*W], step_im, 1'b1, leak_shift);
 
   assign saturated = a_re_next[W] | a_im_next[W] | b_re_next[W] | b_im_next[W];
 
   // frozen weights stay as read
-  assign w_hv_write = freeze ? weights[7][2*W-1:0] : {a_im_next[W-1:0], a_re_next[W-1:0]};
-  assign w_vh_write = freeze ? weights[7][4*W-1:2*W] : {b_im_next[W-1:0], b_re_next[W-1:0]};
+  assign w_hv_write = freeze ? weights[2*W-1:0] : {a_im_next[W-1:0], a_re_next[W-1:0]};
+  assign w_vh_write = freeze ? weights[4*W-1:2*W] : {b_im_next[W-1:0], b_re_next[W-1:0]};
 
 endmodule
