@@ -151,8 +151,9 @@ The weight store, the configuration markers, the gate of the BIST collars and
 the earlier power average changed the microarchitecture, so the changed plan
 was reviewed before it was built, by two reviewers who had no part in it and
 got only the requirements and the plan. One hunted faults in operation,
-limits and mode changes, the other in the budgets and in test. Rows P1 to P7
-hold what they showed and what was done.
+limits and mode changes, the other in the budgets and in test. A third read
+the second set of measures (the power word store and three small gates) the
+same way. Rows P1 to P9 hold what they showed and what was done.
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +228,25 @@ hold what they showed and what was done.
      - minor
      - The table is renewed from the placed netlist of release 2.0.
      - ``make lane-check``, ``make lane-scan``
+   * - P8
+     - A second reading covered the power word store and the gates of the
+       request registers, the sweep counter and the markers. A marker gate
+       opened only by a changed sample stays shut for the first sample after
+       a core reset when the unreset ingress configuration happens to match,
+       so the stage configuration keeps its power-up contents, and in
+       four-state simulation the markers and freeze turn unknown.
+     - serious
+     - The marker gate opens while a marker is set or a marked sample
+       enters, and the first sample after a core reset is marked.
+     - ``resets``; the four-state reset check (``make lane-xprop``)
+   * - P9
+     - A read select loaded with the counter's present value at R + 7
+       points one slot back, so every update would use the weights of the
+       sample before it.
+     - serious
+     - The read select takes the counter's next value, which is the slot
+       the sample wrote; stated in the plan for both stores.
+     - every bench run compares each sample with the model
 
 The reviewers also worked these cases and found them sound: the store's six
 entries against the distance of six edges between its write and its read,

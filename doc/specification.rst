@@ -171,16 +171,16 @@ W - R is 9, within the requirement of 12.
    * - R + 1
      - read data captured in registers at the macro pins
    * - R + 2
-     - cross-weight partial products, carry-save; ``P m`` partial products
+     - cross-weight products; ``P m`` product
    * - R + 3
      - outputs ``y`` registered; ``q`` registered
    * - R + 4
-     - lane egress register; correlator partial products; reseed and Newton
-       partial products; power average
+     - lane egress register; correlator products; reseed and Newton product;
+       power average
    * - R + 5
      - ``c`` registered; refined reciprocal registered
    * - R + 6
-     - ``c m`` partial products (old reciprocal)
+     - ``c m`` products (old reciprocal)
    * - R + 7
      - ``d`` registered
    * - R + 8
@@ -189,12 +189,19 @@ W - R is 9, within the requirement of 12.
      - write latched by port B of the three macros
 
 Every multiply has two stages and no stage holds more than one. Wide products
-use radix-4 Booth recoding, because the kit has no full-adder cell.
+use radix-4 Booth recoding, because the kit has no full-adder cell. The first
+stage of each multiply reduces the partial products and resolves them with a
+carry-propagate add, so its register holds the product as one word rather
+than as a sum and a carry. That halves the product registers, which are
+clocked with every sample, and it leaves the second stage the rounding, the
+clip and the add that follow the product.
 
 The power average is formed at R + 4, as soon as the difference ``p - P`` is
 registered, and ``P'`` then waits for the write in place of ``P`` and the
 difference. The tests of ``P = 0`` and of the old reciprocal still take the
-``P`` read, carried as flags from R + 2.
+``P`` read, carried as flags from R + 2. The new power word
+``(P', e', m')`` is complete at R + 5 and waits for the write register in a
+store of three entries, as the weights do (see *Weight store*).
 
 The configuration of a sample (enable, step, leak, averaging shift, freeze,
 snapshot address) is taken at the lane ingress register and travels with it,
@@ -213,7 +220,13 @@ counter is back at the same slot, so the update reads the entry of the current
 slot while the next sample overwrites it at the end of that cycle. The
 pipeline never stalls and the root gate stays open while any stage valid is
 set, so the distance between the write and the read of an entry is always six
-edges.
+edges. The read select register takes the counter's next value, which is the slot
+the sample wrote, only when a valid sample enters R + 7, so the update does
+not switch in empty cycles.
+
+The power word store works the same way with three entries and a counter of
+three slots: an entry is written at R + 5 and read by the write register at
+R + 8.
 
 Configuration in flight
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,7 +350,13 @@ and *Configuration in flight*). The registers of each BIST collar share a gate
 that is open while the lane is in its BIST state, while the fail bits are
 cleared, and until the collar's operation, check and mismatch registers have
 returned to zero, so in mission mode the collars are not clocked. Those
-registers have an asynchronous reset. The ``BIST_EN`` register beside each
+registers have an asynchronous reset. Three small groups have gates that open
+only when their registers would change: the channel enable, clear and BIST
+request registers at the lane's pins, on the ungated branch (open when an input
+differs from its register), the clear sweep's address counter (open during a
+sweep and on its return to zero) and the configuration markers (open while a
+marker is set or a marked sample enters, the first after a core reset
+included). The ``BIST_EN`` register beside each
 macro stays on the root branch, outside the collar's gate. At least 90% of the flops of each level sit behind a clock
 gate.
 

@@ -2,7 +2,8 @@ module xpc_booth_multiplier #(
   parameter int TERMS = 1,
   parameter int MULTIPLICAND_BITS = 8,
   parameter int MULTIPLIER_BITS = 8,
-  parameter int PRODUCT_BITS = 16
+  parameter int PRODUCT_BITS = 16,
+  parameter bit RESOLVED = 1'b0
 ) (
   input  logic                                 clk,
   input  logic [TERMS*MULTIPLICAND_BITS-1:0]   multiplicand,
@@ -116,9 +117,18 @@ module xpc_booth_multiplier #(
     .carry (tree_carry)
   );
 
-  always_ff @(posedge clk) begin
-    sum <= tree_sum;
-    carry <= tree_carry;
+  // a resolved product takes the carry-propagate add ahead of its register, which then holds half the bits
+  if (RESOLVED) begin : g_resolved
+    always_ff @(posedge clk) begin
+      sum <= tree_sum + tree_carry;
+    end
+
+    assign carry = '0;
+  end else begin : g_carry_save
+    always_ff @(posedge clk) begin
+      sum <= tree_sum;
+      carry <= tree_carry;
+    end
   end
 
 endmodule

@@ -67,11 +67,20 @@ module xpc_lane #(
   );
 
   // requests registered on the free clock, since they open the root gate
+  // their gate opens only when a request changes
   logic [15:0] enable;
   logic        clear;
   logic        bist_request;
+  logic        request_clk;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  xpc_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (({cfg_enable, cfg_clear, bist_req} != {enable, clear, bist_request}) | !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge reset_n) begin
     if (!reset_n) begin
       enable <= '0;
       clear <= 1'b0;
@@ -260,6 +269,7 @@ module xpc_lane #(
 
   xpc_lane_power u_power (
     .clk           (root_clk),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .stage_valid   (stage_valid[6:0]),
     .h_re          (sample_h_re),

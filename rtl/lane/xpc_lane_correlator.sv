@@ -43,7 +43,8 @@ module xpc_lane_correlator (
     .TERMS             (2),
     .MULTIPLICAND_BITS (10),
     .MULTIPLIER_BITS   (10),
-    .PRODUCT_BITS      (PRODUCT_BITS)
+    .PRODUCT_BITS      (PRODUCT_BITS),
+    .RESOLVED          (1'b1)
   ) u_re (
     .clk          (product_clk),
     .multiplicand ({y_h_im, y_h_re}),
@@ -58,7 +59,8 @@ module xpc_lane_correlator (
     .TERMS             (2),
     .MULTIPLICAND_BITS (10),
     .MULTIPLIER_BITS   (10),
-    .PRODUCT_BITS      (PRODUCT_BITS)
+    .PRODUCT_BITS      (PRODUCT_BITS),
+    .RESOLVED          (1'b1)
   ) u_im (
     .clk          (product_clk),
     .multiplicand ({y_h_re, y_h_im}),

@@ -54,7 +54,8 @@ module xpc_lane_cross_weight #(
     .TERMS             (2),
     .MULTIPLICAND_BITS (WEIGHT_BITS),
     .MULTIPLIER_BITS   (10),
-    .PRODUCT_BITS      (PRODUCT_BITS)
+    .PRODUCT_BITS      (PRODUCT_BITS),
+    .RESOLVED          (1'b1)
   ) u_h_re (
     .clk          (product_clk),
     .multiplicand ({a_im, a_re}),
@@ -69,7 +70,8 @@ module xpc_lane_cross_weight #(
     .TERMS             (2),
     .MULTIPLICAND_BITS (WEIGHT_BITS),
     .MULTIPLIER_BITS   (10),
-    .PRODUCT_BITS      (PRODUCT_BITS)
+    .PRODUCT_BITS      (PRODUCT_BITS),
+    .RESOLVED          (1'b1)
   ) u_h_im (
     .clk          (product_clk),
     .multiplicand ({a_im, a_re}),
@@ -84,7 +86,8 @@ module xpc_lane_cross_weight #(
     .TERMS             (2),
     .MULTIPLICAND_BITS (WEIGHT_BITS),
     .MULTIPLIER_BITS   (10),
-    .PRODUCT_BITS      (PRODUCT_BITS)
+    .PRODUCT_BITS      (PRODUCT_BITS),
+    .RESOLVED          (1'b1)
   ) u_v_re (
     .clk          (product_clk),
     .multiplicand ({b_im, b_re}),
@@ -99,7 +102,8 @@ module xpc_lane_cross_weight #(
     .TERMS             (2),
     .MULTIPLICAND_BITS (WEIGHT_BITS),
     .MULTIPLIER_BITS   (10),
-    .PRODUCT_BITS      (PRODUCT_BITS)
+    .PRODUCT_BITS      (PRODUCT_BITS),
+    .RESOLVED          (1'b1)
   ) u_v_im (
     .clk          (product_clk),
     .multiplicand ({b_im, b_re}),

@@ -1,5 +1,6 @@
 module xpc_lane_power (
   input  logic               clk,
+  input  logic               rst_n,
   input  logic               scan_en,
   input  logic [6:0]         stage_valid,
 
@@ -15,9 +16,9 @@ module xpc_lane_power (
   output logic [31:0]        power_write
 );
 
-  logic [6:0] stage_clk;
+  logic [3:0] stage_clk;
 
-  for (genvar stage = 0; stage < 7; stage++) begin : g_gate
+  for (genvar stage = 0; stage < 4; stage++) begin : g_gate
     xpc_clock_gate u_gate (
       .clk         (clk),
       .enable      (stage_valid[stage]),
@@ -34,7 +35,8 @@ module xpc_lane_power (
     .TERMS             (4),
     .MULTIPLICAND_BITS (10),
     .MULTIPLIER_BITS   (10),
-    .PRODUCT_BITS      (21)
+    .PRODUCT_BITS      (21),
+    .RESOLVED          (1'b1)
   ) u_squares (
     .clk          (stage_clk[0]),
     .multiplicand ({v_im, v_re, h_im, h_re}),
@@ -71,7 +73,8 @@ module xpc_lane_power (
     .TERMS             (1),
     .MULTIPLICAND_BITS (19),
     .MULTIPLIER_BITS   (9),
-    .PRODUCT_BITS      (29)
+    .PRODUCT_BITS      (29),
+    .RESOLVED          (1'b1)
   ) u_check (
     .clk          (stage_clk[1]),
     .multiplicand ({1'b0, read_average}),
@@ -177,7 +180,8 @@ module xpc_lane_power (
     .TERMS             (1),
     .MULTIPLICAND_BITS (13),
     .MULTIPLIER_BITS   (9),
-    .PRODUCT_BITS      (20)
+    .PRODUCT_BITS      (20),
+    .RESOLVED          (1'b1)
   ) u_newton (
     .clk          (stage_clk[3]),
     .multiplicand (13'd2048 - {1'b0, check_3}),
@@ -261,28 +265,61 @@ module xpc_lane_power (
     end
   end
 
-  logic [4:0]         exponent_5;
-  logic signed [8:0]  mantissa_5;
-  logic [17:0]        average_5;
+  // The power word waits for the write in a store of three entries, each written once at R + 5. A
+  // counter of three slots advances on every edge, so the write stage reads the entry in the cycle
+  // before R + 8, when the counter has come round to it again.
+  localparam int SLOTS = 3;
 
-  always_ff @(posedge stage_clk[4]) begin
-    exponent_5 <= refined_exponent;
-    mantissa_5 <= refined_mantissa;
-    average_5 <= average_4;
+  logic [1:0]  slot;
+  logic [1:0]  slot_next;
+  logic [1:0]  read_slot;
+  logic        read_clk;
+  logic [31:0] stored [0:SLOTS-1];
+
+  assign slot_next = (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+    end else begin
+      slot <= slot_next;
+    end
   end
 
-  logic [17:0]       average_6;
-  logic [4:0]        exponent_6;
-  logic signed [8:0] mantissa_6;
+  for (genvar entry = 0; entry < SLOTS; entry++) begin : g_store
+    logic        entry_clk;
+    logic [31:0] word;
 
-  always_ff @(posedge stage_clk[5]) begin
-    average_6 <= average_5;
-    exponent_6 <= exponent_5;
-    mantissa_6 <= mantissa_5;
+    xpc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid[4] && (slot == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= {refined_mantissa, refined_exponent, average_4};
+    end
+
+    assign stored[entry] = word;
   end
 
-  always_ff @(posedge stage_clk[6]) begin
-    power_write <= {mantissa_6, exponent_6, average_6};
+  // the read select moves only with a sample
+  xpc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (stage_valid[6] | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slot <= '0;
+    end else begin
+      read_slot <= slot_next;
+    end
   end
+
+  assign power_write = stored[read_slot];
 
 endmodule

@@ -174,7 +174,6 @@ module xpc_lane_sequencer #(
     if (!rst_n) begin
       state <= STOP;
       stop_count <= '0;
-      sweep_count <= '0;
       sweep_request <= 1'b1;
       clear_request <= 1'b0;
       bist_req_seen <= 1'b0;
@@ -184,7 +183,6 @@ module xpc_lane_sequencer #(
     end else begin
       state <= state_next;
       stop_count <= (state == STOP) ? stop_count + 2'd1 : 2'd0;
-      sweep_count <= sweep_write ? sweep_count + 8'd1 : 8'd0;
       if (sweep_begin) begin
         sweep_request <= 1'b0;
       end else if ((state == BIST) & !bist_req) begin
@@ -199,6 +197,24 @@ module xpc_lane_sequencer #(
       in_ready <= state_next == RUN;
       tel_busy <= state_next != RUN;
       bist_idle <= state_next == BIST;
+    end
+  end
+
+  // the sweep counter is clocked only during a sweep and on its return to zero
+  logic sweep_clk;
+
+  xpc_clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (sweep_write | (|sweep_count) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_count <= '0;
+    end else begin
+      sweep_count <= sweep_write ? sweep_count + 8'd1 : 8'd0;
     end
   end
 
@@ -255,15 +271,28 @@ module xpc_lane_sequencer #(
     ingress_config <= config_now;
   end
 
-  // a marker follows each changed sample, and the stage registers shift while one is in flight
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_fresh <= 1'b1;
+    end else if (ingress_take) begin
+      config_fresh <= 1'b0;
+    end
+  end
+
+  // a marker follows each changed sample, and the stage registers shift while one is in flight
+  logic marker_clk;
+
+  xpc_clock_gate u_marker_gate (
+    .clk         (clk),
+    .enable      (config_take | (|config_marker) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (marker_clk)
+  );
+
+  always_ff @(posedge marker_clk or negedge rst_n) begin
+    if (!rst_n) begin
       config_marker <= '0;
     end else begin
-      if (ingress_take) begin
-        config_fresh <= 1'b0;
-      end
       config_marker <= {config_marker[6:0], config_take};
     end
   end

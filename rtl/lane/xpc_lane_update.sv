@@ -149,7 +149,8 @@ module xpc_lane_update #(
     .TERMS             (1),
     .MULTIPLICAND_BITS (20),
     .MULTIPLIER_BITS   (9),
-    .PRODUCT_BITS      (PRODUCT_BITS)
+    .PRODUCT_BITS      (PRODUCT_BITS),
+    .RESOLVED          (1'b1)
   ) u_re (
     .clk          (stage_clk[5]),
     .multiplicand (c_re),
@@ -164,7 +165,8 @@ module xpc_lane_update #(
     .TERMS             (1),
     .MULTIPLICAND_BITS (20),
     .MULTIPLIER_BITS   (9),
-    .PRODUCT_BITS      (PRODUCT_BITS)
+    .PRODUCT_BITS      (PRODUCT_BITS),
+    .RESOLVED          (1'b1)
   ) u_im (
     .clk          (stage_clk[5]),
     .multiplicand (c_im),
