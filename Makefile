@@ -180,7 +180,8 @@ $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/7_eco.stamp
 	$$(PYTHON) flow/eco_patch.py find --base $$($(1)_ECO_BASE).v --new $$($(1)_DIR)/1_synth/synth.v \
 	  --settings $$($(1)_SETTINGS) $$(foreach lib,$$(LIB_FILES) $$($(1)_ADDITIONAL_LIBS),--lib $$(lib)) --out $$($(1)_ECO) \
 	  --skip-port 'scan_out*' --period $$(ECO_PERIOD) --buffer $$(ECO_BUFFER) | tee $$($(1)_ECO)/find.log
-	$$(call map_to_spares,$$($(1)_ECO)/patch.v,$$($(1)_ECO)/patch.sdc,$$($(1)_ECO)/cells.txt,$$($(1)_ECO)/mapped.v)
+	if [ -e $$($(1)_ECO)/patch.v ]; then \
+	  $$(call map_to_spares,$$($(1)_ECO)/patch.v,$$($(1)_ECO)/patch.sdc,$$($(1)_ECO)/cells.txt,$$($(1)_ECO)/mapped.v); fi
 	$$(PYTHON) flow/eco_patch.py place --base $$($(1)_ECO_BASE).v --new $$($(1)_DIR)/1_synth/synth.v \
 	  --base-def $$($(1)_ECO_BASE).def --settings $$($(1)_SETTINGS) $$(foreach lib,$$(LIB_FILES) $$($(1)_ADDITIONAL_LIBS),--lib $$(lib)) \
 	  --mapped $$($(1)_ECO)/mapped.v --skip-port 'scan_out*' --out $$($(1)_ECO) | tee $$($(1)_ECO)/place.log
@@ -242,39 +243,17 @@ final_view = mkdir -p $($(1)_VIEWS) && DESIGN_NAME=$($(1)_DESIGN_NAME) FLOW_SETT
   VIEW_ASYNC_INPUTS="$($(1)_ASYNC_INPUTS)" VIEW_STEP=$(notdir $($(1)_FINAL)) VIEW_SPEF=$($(1)_FINAL)_$(call corner_speed,$(3)).spef \
   $(if $(4),VIEW_MODE=$(4)) $(call layout,flow/write_views.tcl,$($(1)_VIEWS)/$(2).log,)
 
-# Release 1.1 is a metal-only change on the base layouts of BASE_COMMIT. The base is rebuilt from that commit's
-# own sources with its own Makefile, in a folder of its own, and each level's final layout is the change on it.
-BASE_COMMIT := 44d56b54a3b4b508c2f99bc9059d8e4283bc3021
-BASE_DIR := build/base
-BASE_LANE := $(BASE_DIR)/build/xpc_lane
-BASE_TOP := $(BASE_DIR)/build/xpc_top
-base_make = cd $(BASE_DIR) && env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) --no-print-directory THREADS=$(THREADS)
-
-$(BASE_DIR)/commit: FORCE
-	@if [ "$$(cat $@ 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
-	  rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR) && git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR) && \
-	  echo $(BASE_COMMIT) > $@; fi
-
-$(BASE_LANE)/6_final.def $(BASE_LANE)/6_final.v $(BASE_LANE)/3_place.def &: $(BASE_DIR)/commit FORCE
-	$(base_make) lane-route lane-views
-
-$(BASE_TOP)/6_final.def $(BASE_TOP)/6_final.v $(BASE_TOP)/3_place.def &: $(BASE_DIR)/commit FORCE
-	$(base_make) top-route
-
-.PHONY: base
-base: $(BASE_LANE)/6_final.def $(BASE_TOP)/6_final.def
-
+# The final layout of each level is its ECO stage on its own routed base. Release 2.0 is a new base, so the
+# stage finds no difference there and touches no net; a later change in metal alone runs the same stage.
 # the patch is timed at the core clock, and synthesis of it needs a buffer, which no spare is
 ECO_PERIOD := 7.14
 ECO_BUFFER := sg13g2_buf_1
 
-lane_ECO_BASE := $(BASE_LANE)/6_final
+lane_ECO_BASE = $(lane_DIR)/6_final
 lane_FINAL = $(lane_DIR)/7_eco
-lane_PLACED := $(BASE_LANE)/3_place
 lane_PROOF_NETLIST = $(lane_DIR)/7_eco.v
-top_ECO_BASE := $(BASE_TOP)/6_final
+top_ECO_BASE = $(top_DIR)/6_final
 top_FINAL = $(top_DIR)/7_eco
-top_PLACED := $(BASE_TOP)/3_place
 top_PROOF_NETLIST = $(top_DIR)/7_eco.v
 
 $(eval $(call level,lane,xpc_lane))

@@ -305,8 +305,10 @@ that force and release cannot set, so at gate level each counter flop instead
 takes its bit through its D pin on one edge of its own clock gate, held open
 for that edge. The gate-level run therefore checks the hold, the wrap, the
 telemetry path and ``ID`` of the netlists, but it loads the deposit through the
-flops' data path and not into their state. ``make counter-hold-netlist-bad``
-runs it on the base layouts, which must fail on ``ID`` and on the wrap. The
+flops' data path and not into their state. Release 1.1 ran it on the
+netlists of its base layouts, which had to fail on ``ID`` and on the wrap.
+Release 2.0 is a new base with the hold already in it, so the gate-level run
+has no bad case of its own and the RTL bad case stands for both. The
 sign-off command runs neither bench, and the bench runs in the simulator only,
 not in Verilator.
 

@@ -513,6 +513,13 @@ def find(args):
     for name, pin, _ in targets:
         print(f"  changed: {name}/{pin}")
 
+    # A new base meets its own synthesis: the stage then writes no patch, and the later steps change nothing.
+    if not targets and not moves:
+        with open(os.path.join(args.out, "patch.json"), "w") as file:
+            json.dump({"moves": [], "targets": [], "inputs": {}, "reused": 0}, file, indent=1)
+        print("no difference: the base equals the new netlist at every register, clock gate, macro and port")
+        return 0
+
     patch = Patch(base, new)
     nodes = [(name, pin, patch.node(net)) for name, pin, net in targets]
     text, inputs = verilog(patch, nodes)
@@ -594,6 +601,19 @@ def place(args):
         found = json.load(file)
     places = read_places(args.base_def)
     edits = Edits(base)
+
+    if not found["targets"] and not found["moves"]:
+        left = differences(base, new, args.skip_port)
+        for name, pin, _ in left:
+            print(f"FAIL still differs: {name}/{pin}")
+        with open(os.path.join(args.out, "edits.tcl"), "w") as file:
+            file.write("")
+        with open(os.path.join(args.out, "eco.json"), "w") as file:
+            json.dump({"spares_used": {}, "spares": [], "dead_cells": [], "metal_moves": 0, "changed_pins": [],
+                       "nets_touched": []}, file, indent=1)
+        print("0 spares used, 0 cells left unused and tied off, 0 metal moves, 0 nets touched")
+        print(f"{'PASS' if not left else 'FAIL'} patched base equals the new netlist at every register, clock gate, macro and port")
+        return 1 if left else 0
 
     # cells that drive nothing in the base already, such as the port buffers of unread inputs, stay as they are
     def unloaded(design, name):

@@ -51,28 +51,34 @@ proc eco_connect {inst pin name} {
   lappend ::touched $net
 }
 
-# the edits between the routes' incremental start and end, so that only their nets are routed again
-global_route -start_incremental
-source $::env(ECO_EDITS)
-set rerouted 0
-foreach net [lsort -unique $::touched] {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-    continue
+# A stage with no edits, as on a new base, leaves the routing and the fill as they are.
+if {[file size $::env(ECO_EDITS)] == 0} {
+  puts "no edits: 0 nets routed again"
+} else {
+  # the edits between the routes' incremental start and end, so that only their nets are routed again
+  global_route -start_incremental
+  source $::env(ECO_EDITS)
+  set rerouted 0
+  foreach net [lsort -unique $::touched] {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
+  global_route -end_incremental -congestion_report_file $stage_dir/7_eco_congestion.rpt
+  puts "$rerouted nets routed again"
+
+  detailed_route -output_drc $stage_dir/7_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+  # every gap keeps the base's fill, so this adds nothing
+  filler_placement $::env(FILL_CELLS)
 }
-global_route -end_incremental -congestion_report_file $stage_dir/7_eco_congestion.rpt
-puts "$rerouted nets routed again"
 
-detailed_route -output_drc $stage_dir/7_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-
-# every gap keeps the base's fill, so this adds nothing
-filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 foreach net {VDD VSS} {

@@ -51,26 +51,10 @@ counter_cells = sed -n \
 counter_netlist_files = +define+COUNTER_NETLIST +incdir+$(3) $(SIM_MODELS) $(1) $(2) $(COUNTER_BENCH)
 counter_netlists_present = for netlist in $(1) $(2); do test -f $$netlist || { echo "FAIL netlist $$netlist: missing"; exit 1; }; done
 
-.PHONY: counter-hold-netlist counter-hold-netlist-bad
+.PHONY: counter-hold-netlist
 counter-hold-netlist:
 	@mkdir -p $(COUNTER_DIR)/netlist
 	@$(call counter_netlists_present,$(COUNTER_TOP_NETLIST),$(COUNTER_LANE_NETLIST))
 	@$(call counter_cells,$(COUNTER_LANE_NETLIST),$(COUNTER_DIR)/netlist)
 	@$(call counter_passed,$(call counter_hold,$(COUNTER_DIR)/netlist/run,$(call counter_netlist_files,\
 	  $(COUNTER_TOP_NETLIST),$(COUNTER_LANE_NETLIST),$(COUNTER_DIR)/netlist)),$(COUNTER_DIR)/netlist/run.log)
-
-# the base layouts, from before the counters held and before the metal revision moved to 0x02
-COUNTER_BASE_TOP_NETLIST ?= $(top_ECO_BASE).v
-COUNTER_BASE_LANE_NETLIST ?= $(lane_ECO_BASE).v
-COUNTER_BASE_FINDINGS := "FAIL ID: 0x58504301" "PASS lane 0 deposit: TEL_HAZARDS 0xfffffff5" \
-  "FAIL lane 0 hazards held: TEL_HAZARDS 0x0000000f" "PASS lane 3 accepted wraps: TEL_ACCEPTED 0x00000001" \
-  "FAIL lane 3 saturations held: TEL_SATURATIONS 0x0000001f" "BENCH FAIL"
-
-counter-hold-netlist-bad:
-	@mkdir -p $(COUNTER_DIR)/base
-	@$(call counter_netlists_present,$(COUNTER_BASE_TOP_NETLIST),$(COUNTER_BASE_LANE_NETLIST))
-	@$(call counter_cells,$(COUNTER_BASE_LANE_NETLIST),$(COUNTER_DIR)/base)
-	@$(call refused,$(call counter_hold,$(COUNTER_DIR)/base/run,$(call counter_netlist_files,\
-	  $(COUNTER_BASE_TOP_NETLIST),$(COUNTER_BASE_LANE_NETLIST),$(COUNTER_DIR)/base)),$(COUNTER_DIR)/base/run.log,\
-	  $(COUNTER_BASE_FINDINGS))
-	@echo "the counter bench refuses the base netlists"
