@@ -6,11 +6,11 @@ synth = "build/xpc_lane/1_synth/synth.v"
 def = "build/xpc_lane/7_eco.def"
 gds = "build/xpc_lane/7_eco.gds"
 
-# the layout is the base of release 1.1 with a change in metal alone
+# the final layout is the ECO stage on the routed base
 [frozen]
-start = "build/base/build/xpc_lane/6_final.def"
+start = "build/xpc_lane/6_final.def"
 keep = ["base_layers", "pins", "outline"]
-reason = "the change of release 1.1 reconnects spare cells and ties of the base layout in metal, and moves, adds or removes no cell, pin or outline"
+reason = "release 2.0 is a new base, and its ECO stage found no difference, so the final layout keeps the cells, pins and outline of the routed base"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
