@@ -26,6 +26,29 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# Each port's buffer goes to its pin, so that the pin sees one cell and a short wire: a buffer left at its
+# driver puts the block's inner wire on the pin, which the top then drives or loads as a long net.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  if {$cell eq "" || ![get_property [lindex $cell 0] is_buffer] || [$inst isFixed]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  $inst setLocation $x $y
+}
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 
 # tree
