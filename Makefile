@@ -341,7 +341,8 @@ top-function:
 	$(SIGNOFF) run $(top_SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/xpc_top.function -j $(THREADS)
 
 ci: model-test lane-function top-function counter-hold counter-hold-bad lane-eco lane-eco-bad lane-eq lane-check lane-check-bad \
-  lane-early lane-views lane-views-compare lane-views-compare-bad top-eco top-eq top-check top-early current-density-bad
+  lane-early lane-views lane-views-compare lane-views-compare-bad top-eco top-eq top-check top-early current-density-bad \
+  lane-clock-activity-bad
 
 # own checks of a placed netlist: the scan shift through every chain, the control outputs from all-X through
 # the resets, and the share of flops behind clock gates
@@ -431,7 +432,7 @@ include $(wildcard mk/*.mk)
 # target fails at the end if any of them failed.
 OWN_CHECKS := lane-scan top-scan lane-xprop top-xprop lane-gating top-gating flat-timing clock-insertion \
   power-ratio power-tables lane-utilization top-utilization bist-netlist top-antenna top-abstract-check \
-  lane-views-compare top-views-compare current-density counter-hold-netlist
+  lane-views-compare top-views-compare current-density counter-hold-netlist lane-clock-activity
 .PHONY: signoff
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=

@@ -248,6 +248,45 @@ same way. Rows P1 to P9 hold what they showed and what was done.
        the sample wrote; stated in the plan for both stores.
      - every bench run compares each sample with the model
 
+A fourth reading covered the products resolved ahead of their first register.
+Its delay estimates, from 0.56 ns for each level of 3:2 compressors, were
+set against the placed and routed lane of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - P10
+     - Read as placing the reseed choice ahead of the Newton product at
+       R + 4, the stage would hold the reseed test, a 21-way select, Booth
+       recoding, four compressor levels and a 20-bit add, about 6.56 ns
+       against 6.37 ns.
+     - serious as read; none in the design
+     - The Newton product starts from ``q`` registered at R + 3, and the
+       reseed decision is only registered at R + 4; the choice between the
+       reseed and the Newton result is made at R + 5. The plan's table now
+       says so. The product register has +0.553 ns in the flow's timer.
+     - setup of ``u_power.u_newton`` at the slow corner in sign-off
+   * - P11
+     - The four squares were in no row of the table, and summed in one tree
+       of about 20 rows they were estimated at 7.12 ns.
+     - serious as estimated
+     - The squares are summed in the stage from R to R + 1 and the table now
+       lists them. Their register has +0.246 ns in the flow's timer, since
+       synthesis builds the tree with fewer levels than the estimate counts.
+     - setup of ``u_power.u_squares`` at the slow corner in sign-off
+   * - P12
+     - "No stage holds more than one multiply" was not true as written: R + 2
+       and R + 4 hold two products side by side.
+     - minor
+     - The plan now says that no path from one register to the next passes
+       through more than one multiply.
+     - wording only
+
 The reviewers also worked these cases and found them sound: the store's six
 entries against the distance of six edges between its write and its read,
 bubbles, a channel disabled in mid-traffic with the root gate held open by

@@ -169,16 +169,18 @@ W - R is 9, within the requirement of 12.
    * - R
      - read address latched by port A of the three macros
    * - R + 1
-     - read data captured in registers at the macro pins
+     - read data captured in registers at the macro pins; the four squares of
+       the sample summed into ``p``
    * - R + 2
      - cross-weight products; ``P m`` product
    * - R + 3
      - outputs ``y`` registered; ``q`` registered
    * - R + 4
-     - lane egress register; correlator products; reseed and Newton product;
-       power average
+     - lane egress register; correlator products; Newton product from the
+       registered ``q``; reseed decision registered; power average
    * - R + 5
-     - ``c`` registered; refined reciprocal registered
+     - ``c`` registered; reseed or Newton result chosen, refined reciprocal
+       registered
    * - R + 6
      - ``c m`` products (old reciprocal)
    * - R + 7
@@ -188,7 +190,8 @@ W - R is 9, within the requirement of 12.
    * - R + 9
      - write latched by port B of the three macros
 
-Every multiply has two stages and no stage holds more than one. Wide products
+Every multiply has two stages, and no path from one register to the next
+passes through more than one multiply. Wide products
 use radix-4 Booth recoding, because the kit has no full-adder cell. The first
 stage of each multiply reduces the partial products and resolves them with a
 carry-propagate add, so its register holds the product as one word rather

@@ -6,12 +6,6 @@ synth = "build/xpc_lane/1_synth/synth.v"
 def = "build/xpc_lane/7_eco.def"
 gds = "build/xpc_lane/7_eco.gds"
 
-# the final layout is the ECO stage on the routed base
-[frozen]
-start = "build/xpc_lane/6_final.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "release 2.0 is a new base, and its ECO stage found no difference, so the final layout keeps the cells, pins and outline of the routed base"
-
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # the kit's model with the hooks through which the faults run breaks one macro
