@@ -329,7 +329,7 @@ scan test, so that the resets come straight from ``rst_n`` and ``presetn``
      - Flops
    * - ``4i`` to ``4i+3``, through lane ``i`` as its chains 0 to 3
      - ``clk``
-     - 570, 570, 570, 567
+     - 495, 495, 495, 493
    * - 16, the top's ``clk`` flops of the west zone
      - ``clk``
      - 349
@@ -343,7 +343,7 @@ scan test, so that the resets come straight from ``rst_n`` and ``presetn``
 These are the lengths of the final netlists, from ``make top-scan`` on the
 layouts of ``ebba203``, where every chain shifts intact. No chain holds a
 spare flop. The longest chain
-sets the load time, 570 shifts or 28.5 us.
+sets the load time, 495 shifts or 24.75 us.
 
 Memory BIST tests all twelve macros at 140 MHz in mission mode (``test_mode``
 low). It is started by writing 1 to bit 0 of ``CTRL``. ``STATUS`` bit 4 shows

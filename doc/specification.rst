@@ -372,7 +372,7 @@ by placement. Each clock domain has chains of its own: four per lane, and at
 the top two for ``clk`` and one for ``pclk``. No chain ends on a
 synchronizer's first stage. The top's ``clk`` flops are split west and east
 over two chains so that no top chain is longer than a lane chain, which sets
-the shift time: 570 shifts at 50 ns, 28.5 us for each load.
+the shift time: 495 shifts at 50 ns, 24.75 us for each load.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -382,7 +382,7 @@ the shift time: 570 shifts at 50 ns, 28.5 us for each load.
      - Flops each
    * - lane chains 0, 1, 2 and 3
      - ``clk``
-     - 570, 570, 570, 567
+     - 495, 495, 495, 493
    * - top chains 0 to 15, lane ``i`` as chains ``4i`` to ``4i+3``
      - ``clk``
      - as the lane's
@@ -435,7 +435,7 @@ Size
 
 The planned sizes are the cell counts of synthesis, before scan, the clock
 trees and repair. The lane is planned at about 19,000 cells and synthesizes
-to 19,869 at ``WEIGHT_BITS`` of 12. The top was first estimated at about
+to 19,819 at ``WEIGHT_BITS`` of 12 in release 2.0 (19,869 in release 1.0). The top was first estimated at about
 11,000 cells without a breakdown. Its planned size is corrected to about
 2,000, since it synthesizes to 1,972 cells, 1,110 of them flops, with every
 function of the top present: the ingress and egress registers of four lanes,
@@ -613,7 +613,7 @@ and the ties left free take the inputs of logic that a change leaves unused.
 
 An island of 16 cells holds what a change of up to about 30 gates needs when
 two or three islands share it. The lane has 16 islands (256 cells, 1.2% of
-its 21,282 cells at placement), one for each sixteenth of its logic by cell
+its 22,052 cells at placement in release 2.0), one for each sixteenth of its logic by cell
 area, so that islands stand about 270 um apart and no cell is more than about
 200 um from one. The top has two (32 cells), one in the west zone and one in
 the east zone, because a channel wider than a fifth of the core parts two
