@@ -210,7 +210,9 @@ the reasons given.
      - The egress register then loads the held cross-weight outputs on every
        edge out of reset, which differs only after a core reset, while
        ``out_valid`` is low. The top's egress register loads the lane's data
-       only with the lane's ``out_valid``, so no top port changes.
+       only with the lane's ``out_valid``, so no top port changes. The clock activity check (``make lane-clock-activity``) bounds the
+       egress register's clock at quarter load and idle, where this mutant
+       clocks it on every edge.
    * - ``xpc_lane_bist.sv``, background
      - background inverted on one collar
      - It is inverted alike on write and compare, and March C- runs both
@@ -245,6 +247,18 @@ the reasons given.
        core reset, while the collar's enables are already reset and no
        access is made either way. Under ``test_mode`` the wrapper holds
        ``BIST_EN`` low.
+   * - ``xpc_lane.sv``, BIST enable of a macro (release 2.0's draw)
+     - the top's ``bist_en`` stuck at 1 where the lane passes it to a
+       macro only in its BIST state
+     - The lane's BIST state then raises the macro's ``BIST_EN`` a few
+       cycles before the top does, while the collar makes no access, and the
+       March and its compare run as before. Outside the BIST state the term
+       is still low, so mission mode is unchanged.
+   * - ``xpc_lane_bist.sv``, ``a_read`` of a collar (release 2.0's draw)
+     - the collar's read flag without reset
+     - The collar's gate is open in reset and the root gate too, so the flag
+       loads the low ``bist_read`` term on the first edge of a core reset
+       and is zero before any access, as with its reset.
    * - ``xpc_lane_sequencer.sv``, root gate enable
      - stage valids stuck at 1
      - The root gate stays open while the lane is idle. Every register
