@@ -29,6 +29,8 @@ parser.add_argument("--hints", required=True)
 parser.add_argument("--findings", required=True)
 parser.add_argument("--threads", type=int, default=8)
 parser.add_argument("--budget", type=int, default=3600)
+parser.add_argument("--reset", action="append", default=[], help="NAME=VALUE held at the start of the run")
+parser.add_argument("--reset-cycles", type=int, default=4)
 args = parser.parse_args()
 
 # the checker refuses inputs behind a link or in its own folder
@@ -68,3 +70,7 @@ threads: {args.threads}
 budget_wall_s: {args.budget}
 report_json: 'report.json'
 """)
+    # A level whose synthesis codes some registers anew is compared from its reset, where both codes meet.
+    if args.reset:
+        pairs = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.reset))
+        job.write(f"reset: {{{pairs}}}\nreset_cycles: {args.reset_cycles}\n")

@@ -50,7 +50,8 @@ reference = $(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES) $(ADD
 
 # the equivalence job $(2) for the netlist $(1), then the proof, from the job's own folder
 equivalence_job = $(PYTHON) tools/equivalence_job.py --netlist $(1) --job $(2) --libs "$(LIB_FILES) $(ADDITIONAL_LIBS)" \
-  --top $(DESIGN_NAME) --clocks "$(EQ_CLOCKS)" --hints $(EQ_HINTS) --findings $(dir $(2))in/ref.findings --threads $(THREADS)
+  --top $(DESIGN_NAME) --clocks "$(EQ_CLOCKS)" --hints $(EQ_HINTS) --findings $(dir $(2))in/ref.findings --threads $(THREADS) \
+  $(foreach reset,$(EQ_RESETS),--reset $(reset))
 equivalence = cd $$(realpath $(dir $(1))) && $(EQCHECK) --config $(notdir $(1)) > eqcheck.log 2>&1
 
 signoff_early = $(SIGNOFF) run $(1) --early $(2)
