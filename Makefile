@@ -44,6 +44,8 @@ lane_SDC_DEPS := $(wildcard constraints/xpc_lane*.sdc)
 lane_SETTINGS := flow/settings/xpc_lane.tcl
 lane_SIGNOFF := $(LANE_SIGNOFF)
 lane_EQ_CLOCKS := clk
+# the proof starts from the core reset, since synthesis codes the stores' slot counters anew
+lane_EQ_RESETS := rst_n=0
 lane_FAST_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 lane_corner_libs = $(call corner_sram,$(1))
 lane_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds
@@ -75,6 +77,7 @@ $(1)-% $$($(1)_DIR)/%: export FLOW_SETTINGS := $$($(1)_SETTINGS)
 $(1)-% $$($(1)_DIR)/%: export LEVEL_DIR := $$($(1)_DIR)
 $(1)-% $$($(1)_DIR)/%: export BLACKBOXES := $$($(1)_BLACKBOXES)
 $(1)-% $$($(1)_DIR)/%: EQ_CLOCKS := $$($(1)_EQ_CLOCKS)
+$(1)-% $$($(1)_DIR)/%: EQ_RESETS := $$($(1)_EQ_RESETS)
 $(1)-% $$($(1)_DIR)/%: EQ_HINTS := $$(abspath $$($(1)_DIR)/1_synth/stages)
 
 $(1)_KIT_FILES = $$(KIT_FILES) $$($(1)_ADDITIONAL_LEFS) $$($(1)_ADDITIONAL_LIBS)
@@ -107,7 +110,7 @@ $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.stamp
 	$$(call layout,flow/repair.tcl,$$($(1)_DIR)/3_3_repair.log,clocked)
 	$$(call layout,flow/detail_place.tcl,$$($(1)_DIR)/3_4_detail_place.log,placement)
 
-$(call stamp,$$($(1)_DIR)/4_eq.stamp,$$($(1)_PROOF_NETLIST) $$($(1)_VERILOG_FILES) tools/equivalence_job.py $$($(1)_KIT_FILES),$$(THREADS))
+$(call stamp,$$($(1)_DIR)/4_eq.stamp,$$($(1)_PROOF_NETLIST) $$($(1)_VERILOG_FILES) tools/equivalence_job.py $$($(1)_KIT_FILES),$$(THREADS) $$($(1)_EQ_RESETS))
 $$($(1)_DIR)/4_eq/proof.done: $$($(1)_DIR)/4_eq.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)/in
 	$$(call reference,$$(@D)/in)
