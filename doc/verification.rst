@@ -145,9 +145,9 @@ Function checks
 ``make lane-function`` and ``make top-function`` run
 ``signoff run --only lock,design,bench,coverage,mutants`` at each level, and
 CI runs both. The figures below come from the whole sign-off runs of release
-1.1 (*Release 1.1: the metal-only change*), on the RTL with the held counters
-and with each level's sign-off configuration taking ``tb/xpc_sram_fault.sv``
-as the SRAM macro's model. Gate-level simulation of all twelve runs passed
+2.0 (*Release 2.0: lower full-load power on a new base*), on the RTL with the
+power measures and with each level's sign-off configuration taking
+``tb/xpc_sram_fault.sv`` as the SRAM macro's model. Gate-level simulation of all twelve runs passed
 there at both levels, on the synthesized and the final netlists.
 
 .. list-table::
@@ -160,14 +160,14 @@ there at both levels, on the synthesized and the final netlists.
      - Mutants caught, control
    * - lane
      - 12 runs pass
-     - 98.3%, 96.2%
-     - 30 of 30
+     - 98.4%, 96.1%
+     - 29 of 30 (2 proved equivalent, 1 set aside)
      - 17 of 20
    * - top
      - 12 runs pass
-     - 98.8%, 97.1%
-     - 27 of 30
-     - 18 of 20
+     - 98.8%, 97.0%
+     - 26 of 30 (4 set aside)
+     - 19 of 20
 
 Of the survivors of earlier draws, the read turned into a write-through in a
 collar (``a_write``) is caught by the ``faults`` run, the inverted BIST done
@@ -259,6 +259,18 @@ the reasons given.
      - The collar's gate is open in reset and the root gate too, so the flag
        loads the low ``bist_read`` term on the first edge of a core reset
        and is zero before any access, as with its reset.
+   * - ``xpc_lane.sv``, gate of the request registers (top's draw of
+       release 2.0)
+     - one bit of ``cfg_enable`` inverted in the comparison that opens the
+       gate
+     - While that bit is steady the comparison sees a change on every edge,
+       so the gate stays open and the registers reload their own values.
+       Only a change of that bit alone, with no other request changing on
+       the same edge, leaves the gate shut and the old enable in place. The
+       bench changes several channels' enables at once, so it does not reach
+       that case, which is a listed gap. The clock activity check fails on
+       the steady part, where it finds the enable registers clocked on every
+       edge.
    * - ``xpc_lane_sequencer.sv``, root gate enable
      - stage valids stuck at 1
      - The root gate stays open while the lane is idle. Every register

@@ -219,3 +219,23 @@ placement tool's design area, macros and lanes included.
      - 
      - 
      - port arcs within 11 ps, nominal clock arrival within 1 ps
+   * - power measures one at a time (``power_measures_2_0``)
+     - ``99b698a`` flow, RTL states S0 to S5
+     - lane
+     - routed layout of each state, sign-off ``power`` alone
+     - +0.166 to +0.032 (flow's timer)
+     - 0
+     - +0.051 to -0.007 (flow's timer, fast)
+     - 
+     - 
+     - sign-off power 49.612 to 43.217 mW, flops 2,277 to 1,978
+   * - release 2.0, whole ``signoff run --record`` (``release_2_0``)
+     - ``99b698a``
+     - lane and top
+     - new base to GDS, ECO stage with no difference; SIGNOFF PASS at both levels with the extra DRC rules
+     - +0.078, +0.923 (sign-off)
+     - 0
+     - +0.027, +0.104
+     - 
+     - 0
+     - lane 43.217 mW, top 182.50 mW; lane 53.6%, top 57.1% final
