@@ -7,20 +7,20 @@ of the top, one per feeder link, and connects their supply taps, ports and
 test controls. This document says what the block expects of its neighbours
 and how its views are built.
 
-This is release 1.1, whose layouts are a change in metal on the base layouts
-of commit ``44d56b5`` (*Spare cells and metal-only changes* below). The
-figures below come from the layouts built from commit ``ebba203``, signed off
-at both levels in the whole runs of run ``eco_1_1`` (run record *Release 1.1:
-the metal-only change*), and from the own checks on those layouts.
+This is release 2.0, a new base layout built from the current sources, which
+lowers full-load power against release 1.1 (*Power and IR*). The figures below
+come from the layouts of commit ``99b698a`` (no later commit changes an input of the layout),
+signed off at both levels in the whole runs of run ``release_2_0`` (run record
+*Release 2.0: lower full-load power on a new base*), and from the own checks on
+those layouts.
 
 Views
 -----
 
-``make views`` builds the views of both levels from the final layout (the
-change of release 1.1 on the base), in
-``build/xpc_lane/7_views`` and ``build/xpc_top/7_views``. ``make lane-views``
-and ``make top-views`` build one level each. The views are built, not
-committed.
+``make views`` builds the views of both levels from the final layout
+(*Spare cells and metal-only changes*), in ``build/xpc_lane/7_views`` and
+``build/xpc_top/7_views``. ``make lane-views`` and ``make top-views`` build
+one level each. The views are built, not committed.
 
 .. list-table:: Views of each level (``NAME`` is ``xpc_lane`` or ``xpc_top``)
    :header-rows: 1
@@ -93,15 +93,16 @@ The parent must derate cell delays by 5% (``set_timing_derate -cell_delay``,
 early 0.95 and late 1.05), as the top does for the lanes and as the sign-off
 requires at every level. The delays are nominal so that this derate counts
 the block's variation once. A model that held it would be derated twice at
-the parent, at the slow corner up to 0.17 ns too pessimistic at the lane's
-outputs and 0.34 ns at the top's, and without the parent's derate the same
-outputs read optimistic by as much. A check holds the block's derates
-because it joins a late and an early path inside the block into one figure,
-which no derate at the parent can rebuild. The latency is the layout's
-nominal clock arrival at its earliest and latest register, macros included.
-It serves latency reports only, since every port arc holds the arrival of
-its own register, and a parent that needs a derated insertion must derate
-the block's share itself.
+the parent, and without the parent's derate the outputs would read
+optimistic by the same amount. On the layouts of release 1.1 that amount was
+up to 0.17 ns at the lane's outputs and 0.34 ns at the top's at the slow
+corner (run record *On-chip variation in the views*), and it was not measured
+again on release 2.0. A check holds the block's derates because it joins a
+late and an early path inside the block into one figure, which no derate at
+the parent can rebuild. The latency is the layout's nominal clock arrival at
+its earliest and latest register, macros included. It serves latency reports
+only, since every port arc holds the arrival of its own register, and a
+parent that needs a derated insertion must derate the block's share itself.
 
 The sign-off command does not judge a block's Liberty against its layout, and
 no sign-off level reads the top's own LEF and Liberty, so ``make signoff``
@@ -116,8 +117,8 @@ clock-to-output arc must agree within 20 ps, and the earliest and latest
 clock arrival at a register, taken without derates, within 0.1 ns.
 
 The views for the figures of this document were built by ``make views`` from
-the layouts of commit ``ebba203``. On them, ``make top-abstract-check`` found
-the outline and all 523 pins of the top's LEF equal to the final DEF, and both
+the layouts of ``99b698a``. On them, ``make top-abstract-check`` found the
+outline and all 523 pins of the top's LEF equal to the final DEF, and both
 levels' models agree with their layouts at every corner:
 
 .. list-table:: Models against layouts, largest port arc difference and nominal clock arrival (layout and model within 1 ps)
@@ -130,23 +131,23 @@ levels' models agree with their layouts at every corner:
      - Top ``clk``
      - Top ``pclk``
    * - slow
-     - 11 ps
-     - 1.650 to 1.918 ns
-     - 8 ps
-     - 2.137 to 2.439 ns
-     - 0.943 to 1.060 ns
+     - 13 ps
+     - 1.406 to 1.737 ns
+     - 12 ps
+     - 2.046 to 2.408 ns
+     - 0.978 to 1.028 ns
    * - typical
-     - 10 ps
-     - 1.071 to 1.229 ns
-     - 7 ps
-     - 1.383 to 1.558 ns
-     - 0.608 to 0.686 ns
+     - 12 ps
+     - 0.889 to 1.091 ns
+     - 12 ps
+     - 1.300 to 1.526 ns
+     - 0.627 to 0.666 ns
    * - fast
-     - 9 ps
-     - 0.728 to 0.838 ns
-     - 6 ps
-     - 0.941 to 1.065 ns
-     - 0.418 to 0.473 ns
+     - 8 ps
+     - 0.581 to 0.724 ns
+     - 13 ps
+     - 0.862 to 1.024 ns
+     - 0.430 to 0.457 ns
 
 Outline and pins
 ----------------
@@ -182,29 +183,29 @@ inside a lane at the slow corner, within the specification's 5.1 ns.
      - Mean
      - Last
    * - each lane
-     - 2,299
-     - 0.713 to 0.720 ns
-     - 2.408 to 2.417 ns
-     - 2.549 to 2.558 ns
-     - 2.617 to 2.627 ns
+     - 2,000
+     - 0.877 to 0.896 ns
+     - 2.294 to 2.317 ns
+     - 2.434 to 2.457 ns
+     - 2.572 to 2.595 ns
    * - top's own registers
-     - 699
+     - 698
      - 
-     - 2.486 ns
-     - 2.594 ns
-     - 2.669 ns
+     - 2.469 ns
+     - 2.522 ns
+     - 2.542 ns
 
-Insertion is 2.669 ns, 0.72 ns to a lane pin and 1.91 ns inside the lane, and
-the spread is 0.261 ns over all 9,895 ``clk`` register and SRAM clock pins,
+Insertion is 2.595 ns, 0.90 ns to a lane pin and 1.70 ns inside the lane, and
+the spread is 0.301 ns over all 8,698 ``clk`` register and SRAM clock pins,
 the spare flops included. These figures come from ``make clock-insertion`` on
-the sign-off netlists and parasitics of the layouts of ``ebba203``.
+the sign-off netlists and parasitics of the layouts of ``99b698a``.
 
 The neighbours exchange data system-synchronously, so the insertion of their
 own clock must match the arrival at the block's port registers, which the
 port budgets count from. The top's sign-off gives the mean arrival over its
-own registers at each corner:
+own registers at each corner, in its ``clocks`` check:
 
-.. list-table:: Mean clock arrival at the top's registers (sign-off of the layout of ``ebba203``)
+.. list-table:: Mean clock arrival at the top's registers (sign-off of the layouts of ``99b698a``)
    :header-rows: 1
 
    * - Clock
@@ -212,13 +213,13 @@ own registers at each corner:
      - Typical
      - Fast
    * - ``clk``
-     - 2.595 ns
-     - 1.634 ns
-     - 1.094 ns
+     - 2.523 ns
+     - 1.573 ns
+     - 1.038 ns
    * - ``pclk``
-     - 1.082 ns
-     - 0.682 ns
-     - 0.457 ns
+     - 1.115 ns
+     - 0.708 ns
+     - 0.477 ns
 
 ``pclk`` is asynchronous to ``clk``. All crossings are inside the top, bounded
 to one period of the receiving clock.
@@ -341,9 +342,8 @@ scan test, so that the resets come straight from ``rst_n`` and ``presetn``
      - 413
 
 These are the lengths of the final netlists, from ``make top-scan`` on the
-layouts of ``ebba203``, where every chain shifts intact. No chain holds a
-spare flop. The longest chain
-sets the load time, 495 shifts or 24.75 us.
+layouts of ``99b698a``, where every chain shifts intact. No chain holds a
+spare flop. The longest chain sets the load time, 495 shifts or 24.75 us.
 
 Memory BIST tests all twelve macros at 140 MHz in mission mode (``test_mode``
 low). It is started by writing 1 to bit 0 of ``CTRL``. ``STATUS`` bit 4 shows
@@ -362,13 +362,13 @@ two NAND2, two NOR2 and two inverters, a mux, an AND-OR, an XOR, a scan flop
 and its ties. Spare flops take the clock of the nearest flop's domain and sit
 on no scan chain. The low byte of ``ID`` is the metal revision.
 
-Release 1.1 was built as a change in metal on the base layouts of commit
-``44d56b5``. The Makefile fetches that commit's sources with ``git archive``
-into ``build/base`` and builds the base there with its own Makefile, so a
-clone with the project's history rebuilds both the base and the change. Each
-level's final layout (``build/xpc_lane/7_eco`` and ``build/xpc_top/7_eco``)
-is the change on the base's routed database, and every view is written from
-it.
+Each level's final layout (``build/xpc_lane/7_eco`` and
+``build/xpc_top/7_eco``) is the ECO stage run on its own routed layout
+(``6_final``), and every view is written from it. As release 2.0 is a new
+base, the stage reports ``no difference`` and ``0 nets touched`` at both
+levels, the router reports ``no edits: 0 nets routed again``, and ``7_eco``
+equals ``6_final``. Every spare is unused, and ``ID`` reads 0x58504302
+(revision 0x02).
 
 ``make lane-eco`` and ``make top-eco`` run the stage. It synthesizes the
 current RTL, compares it with the base's netlist at every register, clock
@@ -377,39 +377,29 @@ expressed over nets that the base already has, synthesized onto the spare
 cells' kinds alone and placed on the nearest islands. Logic that no longer
 drives anything is cut from its inputs, which go to free ties, and the
 revision's ties are reconnected where their value changes. Before any
-routing, the patched base is simulated against the new netlist on 5,120 random
-patterns, with biased blocks so that wide ANDs take both values, at every
-register, clock gate, macro and port, and a difference stops the stage
-(``make lane-eco-bad`` shows it on a broken patch). Only the touched nets are
-then routed again. ``make lane-eq`` and ``make top-eq`` prove each changed
-netlist against the RTL, and the sign-off's ``equiv`` and ``rtl`` checks
-compare it with the new synthesis and the RTL. A later change on these layouts can take the same
-stage with ``build/xpc_lane/7_eco`` and ``build/xpc_top/7_eco`` as its base.
+routing, the patched base is simulated against the new netlist on 5,120
+random patterns, with biased blocks so that wide ANDs take both values, at
+every register, clock gate, macro and port, and a difference stops the stage.
+Only the touched nets are then routed again. ``make lane-eq`` and
+``make top-eq`` prove each final netlist against the RTL, and the sign-off's
+``equiv`` and ``rtl`` checks compare it with the new synthesis and the RTL.
+``make lane-eco-bad`` sets the stage's empty patch against the new netlist
+with one NAND turned into a NOR, and passes only if the stage refuses it.
 
-.. list-table:: The change of release 1.1
-   :header-rows: 1
+A later metal-only change on release 2.0 takes the same stage with the routed
+layouts of 2.0 (``build/xpc_lane/6_final`` and ``build/xpc_top/6_final``) as
+its base. That base must stay the layout of ``99b698a`` while the RTL
+changes, because a build of changed sources routes ``6_final`` again from the
+new synthesis.
 
-   * - Level
-     - Change
-     - Cells used
-     - Cells tied off
-     - Nets routed again
-   * - lane
-     - hazard and saturation counters hold at all ones (their clock
-       gates' enables)
-     - 8 spares (6 NAND2, 1 NOR2, 1 AND-OR) from islands 3, 5 and 6
-     - 4
-     - 30
-   * - top
-     - ``ID`` revision 0x01 to 0x02
-     - 2 revision ties moved
-     - 0
-     - 2
-
-No cell was added, moved, resized or removed at either level. Base layers,
-pins and outline are those of the base, as the sign-off's frozen check holds.
-Spares left after the change: lane 248 (26 NAND2, 31 NOR2, 32 inverters,
-16 muxes, 15 AND-OR, 16 XOR, 16 flops and the ties), top all 32.
+Release 1.1 was a change in metal on the base layouts of commit ``44d56b5``,
+which its Makefile built from that commit's own sources in a folder of its
+own. The lane's hazard and saturation counters were made to hold at all ones
+with 8 spares and 4 cells tied off, and 30 nets were routed again. At the top
+two revision ties were moved to set the ``ID`` revision to 0x02. No cell was
+added, moved, resized or removed (run record *Release 1.1: the metal-only
+change*). Release 1.1 stays buildable from commit ``a831f6d`` and release 1.0
+from commit ``8deb82a``.
 
 Power
 -----
@@ -425,16 +415,38 @@ TopMetal2 over the block.
 
 .. include:: top_taps.rst
 
-The currents are those of full-load power (212 mW at 1.2 V) in the top's
-sign-off run on the layout of ``ebba203``, and they add up to 176.6 mA per
-rail.
-The IR limit applies at 1.25 times full load, where each tap carries 1.25
-times its current.
+The currents are those of full-load power (182.5 mW at 1.2 V) in the top's
+sign-off run on the layouts of ``99b698a``, and they add up to 152.1 mA per
+rail. The IR limit applies at 1.25 times full load, where each tap carries
+1.25 times its current.
 
 Power and IR
 ------------
 
-The tables come from ``make power-tables`` on the layouts of ``ebba203``,
+Release 2.0 lowers full-load power at both levels. The sign-off's ``power``
+check counts each lane in the top at the power of the lane's own run.
+
+.. list-table:: Full-load power at the typical corner, sign-off ``power`` check
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1 (mW)
+     - Release 2.0 (mW)
+     - Change
+   * - lane
+     - 50.627
+     - 43.217
+     - -14.6%
+   * - top with its four lanes
+     - 211.93
+     - 182.50
+     - -13.9%
+
+The run record *Power measures of release 2.0, one at a time* gives the
+saving of each measure, and *Power breakdown of the lane, release 2.0* splits
+the lane's power by unit, kind and register group.
+
+The tables below come from ``make power-tables`` on the layouts of ``99b698a``,
 after their sign-off runs, at the typical corner (1.20 V, 25 C). The method is
 described in the run record *Power and static IR drop of both levels*. Each
 workload's activity comes from a gate-level run of the bench on the final
@@ -453,23 +465,23 @@ or, at the top, on the lane's abstract.
      - Clock network (mW)
      - Standard-cell leakage (µW)
    * - full
-     - 51.809
-     - 33.917
+     - 44.166
+     - 26.274
      - 17.892
-     - 6.993
-     - 4.61
+     - 4.007
+     - 4.36
    * - quarter
-     - 11.540
-     - 10.181
+     - 8.999
+     - 7.640
      - 1.359
-     - 3.150
-     - 4.61
+     - 2.026
+     - 4.36
    * - idle
-     - 1.298
-     - 1.288
+     - 0.932
+     - 0.922
      - 0.011
-     - 0.720
-     - 4.41
+     - 0.471
+     - 4.17
 
 .. list-table:: Top power at the typical corner
    :header-rows: 1
@@ -482,26 +494,26 @@ or, at the top, on the lane's abstract.
      - Clock network, both levels (mW)
      - Standard-cell leakage, both levels (µW)
    * - full
-     - 215.837
-     - 9.486
-     - 206.351
+     - 185.696
+     - 9.690
+     - 176.007
      - 71.489
-     - 29.719
-     - 19.95
+     - 18.276
+     - 18.94
    * - quarter
-     - 47.283
-     - 5.592
-     - 41.690
+     - 38.290
+     - 5.897
+     - 32.393
      - 4.537
-     - 13.354
-     - 19.97
+     - 9.520
+     - 18.93
    * - idle
-     - 10.465
-     - 5.386
-     - 5.078
+     - 9.375
+     - 5.763
+     - 3.612
      - 0.043
-     - 4.223
-     - 19.14
+     - 3.647
+     - 18.12
 
 .. list-table:: Static IR drop, at most 24 mV per rail for both levels together at 1.25 times full load
    :header-rows: 1
@@ -515,64 +527,64 @@ or, at the top, on the lane's abstract.
      - 1.25 times full
    * - lane
      - power (mW)
-     - 50.627
-     - 51.809
-     - 11.540
-     - 1.298
-     - 64.761
+     - 43.217
+     - 44.166
+     - 8.999
+     - 0.932
+     - 55.207
    * - lane
      - VDD (mV)
-     - 0.558
-     - 0.786
-     - 0.693
+     - 0.488
+     - 0.852
+     - 0.450
      - 0.367
-     - 0.983
+     - 1.065
    * - lane
      - VSS (mV)
-     - 0.604
-     - 0.784
-     - 0.774
-     - 0.312
-     - 0.980
+     - 0.326
+     - 0.561
+     - 0.502
+     - 0.416
+     - 0.701
    * - top (estimate)
      - power (mW)
-     - 211.929
-     - 215.841
-     - 47.284
-     - 10.464
-     - 269.801
+     - 182.498
+     - 185.699
+     - 38.290
+     - 9.375
+     - 232.123
    * - top (estimate)
      - VDD (mV)
-     - 8.290
-     - 9.371
-     - 2.542
-     - 1.185
-     - 11.714
+     - 7.310
+     - 8.062
+     - 2.364
+     - 1.447
+     - 10.077
    * - top (estimate)
      - VSS (mV)
-     - 9.200
-     - 9.237
-     - 2.361
-     - 1.082
-     - 11.546
+     - 7.920
+     - 7.944
+     - 2.064
+     - 1.238
+     - 9.930
    * - lane and top
      - VDD (mV)
-     - 8.848
+     - 7.798
      - 
      - 
      - 
-     - 12.697
+     - 11.142
    * - lane and top
      - VSS (mV)
-     - 9.804
+     - 8.246
      - 
      - 
      - 
-     - 12.526
+     - 10.631
 
-At 1.25 times full load the lane's and the top's drops add up to 12.70 mV on
-VDD and 12.53 mV on VSS, against 24 mV per rail. The sign-off's full-load drops
-times 1.25 give 11.06 mV and 12.26 mV. The router's analysis reads the lane
+At 1.25 times full load the lane's and the top's drops add up to 11.14 mV on
+VDD and 10.63 mV on VSS, against 24 mV per rail. The sign-off's full-load drops
+times 1.25 give 9.75 mV and 10.31 mV. The router's analysis reads the lane
 higher than the sign-off does, as the run record explains.
 
 Power at the corners
@@ -597,29 +609,29 @@ characterized at -55 C. The fast corner sets the supply budget.
      - SRAMs (mW, estimate)
      - Clock network (mW)
    * - slow (1.08 V, 125 C)
-     - 43.173
-     - 32.460
-     - 10.690
-     - 23.34
-     - 28.166
+     - 36.926
+     - 27.829
+     - 9.075
+     - 22.23
+     - 21.919
      - 15.007
-     - 5.702
+     - 3.249
    * - typical (1.20 V, 25 C)
-     - 51.809
-     - 38.867
-     - 12.937
-     - 5.09
-     - 33.917
+     - 44.166
+     - 33.120
+     - 11.041
+     - 4.84
+     - 26.274
      - 17.892
-     - 6.993
+     - 4.007
    * - fast (1.32 V, -40 C)
-     - 64.263
-     - 48.779
-     - 15.473
-     - 11.56
-     - 41.370
+     - 55.006
+     - 41.714
+     - 13.281
+     - 11.03
+     - 32.113
      - 22.893
-     - 8.502
+     - 4.886
 
 .. list-table:: Top power at full load at each corner
    :header-rows: 1
@@ -634,32 +646,32 @@ characterized at -55 C. The fast corner sets the supply budget.
      - SRAMs in the lanes (mW, estimate)
      - Clock network, both levels (mW)
    * - slow (1.08 V, 125 C)
-     - 180.210
-     - 133.006
-     - 47.104
-     - 100.26
-     - 8.254
-     - 171.955
+     - 155.532
+     - 114.736
+     - 40.701
+     - 95.78
+     - 8.367
+     - 147.166
      - 59.971
-     - 24.220
+     - 14.806
    * - typical (1.20 V, 25 C)
-     - 215.837
-     - 159.224
-     - 56.591
-     - 21.86
-     - 9.486
-     - 206.351
+     - 185.696
+     - 136.595
+     - 49.081
+     - 20.85
+     - 9.690
+     - 176.007
      - 71.489
-     - 29.719
+     - 18.276
    * - fast (1.32 V, -40 C)
-     - 266.938
-     - 199.766
-     - 67.122
-     - 49.35
-     - 11.112
-     - 255.826
+     - 230.429
+     - 171.927
+     - 58.455
+     - 47.17
+     - 11.357
+     - 219.071
      - 91.416
-     - 36.142
+     - 22.313
 
 Current density
 ---------------
@@ -668,14 +680,14 @@ Current density
 grid wire and via at full load, times 1.25, and holds each against the
 technology LEF's DC limit of its layer (per um of width) or cut (per cut). The
 tables of the worst wire and via of each layer, and of the top's ten taps, are
-generated into ``runs/current_density_xpc_lane.rst`` and
-``runs/current_density_xpc_top.rst``. On the layouts of ``ebba203`` the worst
-ratio is 0.218 in the lane (a Metal1 rail) and 0.210 in the top (TopMetal2
-beside a VSS tap), and the worst tap carries 55.5 mA, 0.433 of the limit of
-its 8 um strap. Metal2 to Metal4 carry no grid wire, only stacked vias. The
-lane's TopMetal1 straps are the sources of its own run, so they are judged
-only at the top, where the lanes' current enters by their pins. Peak and RMS
-currents and the temperature of the limits are not checked.
+generated into ``build/checks/current_density``. On the layouts of
+``99b698a`` the worst ratio is 0.129 in the lane (a Metal1 rail) and 0.180 in
+the top (TopMetal2 beside a VSS tap), and the worst tap carries 47.8 mA,
+0.373 of the limit of its 8 um strap. Metal2 to Metal4 carry no grid wire,
+only stacked vias. The lane's TopMetal1 straps are the sources of its own run,
+so they are judged only at the top, where the lanes' current enters by their
+pins. Peak and RMS currents and the temperature of the limits are not
+checked.
 
 Metal fill and density
 ----------------------
@@ -693,7 +705,6 @@ Not checked
 - the recovery arcs of ``rst_n`` and ``presetn`` in both levels' Liberty
   against the layouts
 - metal fill and density, and the fill's effect on timing
-- the kit's extra DRC rules, which the sign-off leaves out above 10,000 cells
 - peak and RMS current density
 
 Figures that rest on the macros' Liberty are estimates where that Liberty is
