@@ -628,13 +628,14 @@ the tree builder clocks them, and no scan chain holds them. The spares add
 3,222 um2 to the lane (53.3% utilization at placement, 53.1% without them) and
 403 um2 to the top.
 
-In the placed lane, islands 0, 1, 2, 8 and 9 stand in the south area, 3 to 7
-in the weight channel and 10 to 15 in the east column.
+In the placed lane of release 2.0, islands 0, 2, 8 and 9 stand in the south
+area, 3 to 7, 12 and 13 in the weight channel, 10, 11, 14 and 15 in the east
+column, and 1 in the gap between the power macro and ``w_vh``.
 
 .. figure:: figures/xpc_lane_spares.png
    :width: 500
 
-   The placed lane of the base layout: spare cells in red, each island ringed
+   The placed lane of release 2.0: spare cells in red, each island ringed
    and numbered, the macros in blue, the other standard cells in grey.
 
 Metal revision
@@ -644,7 +645,9 @@ The low byte of ``ID`` is the metal revision. Each of its bits has a
 tie-high and a tie-low cell side by side (``xpc_metal_revision``), and metal
 connects one of them to the read path, so that a metal-only change can set
 the byte. The base layers of release 1.1 carry revision ``0x01``, and the
-metal-only change of that release sets ``0x02``.
+metal-only change of that release sets ``0x02``. Release 2.0 is a new base
+whose ties give ``0x02`` from the start, because the interface fixes ``ID``
+at ``0x58504302``. A metal-only change on release 2.0 would set ``0x03``.
 
 IR drop budget
 ~~~~~~~~~~~~~~
