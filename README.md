@@ -79,7 +79,9 @@ shows the second gap; `apb_prdata` outside an access is not tested; the
 counter bench deposits at gate level through the flops' data path, not into
 their state; the flat, power and current density figures rest on one
 nominal extraction scaled per corner and leave glitch power out; metal fill
-and density are left to the chip.
+and density are left to the chip; `ID` reads 0x58504302 in releases 1.1 and
+2.0 alike, because the locked bench and the interface fix it, so software
+cannot tell the two apart.
 
 ## Layout of the repository
 
