@@ -149,8 +149,9 @@ Review of the power measures of release 2.0
 
 The weight store, the configuration markers, the gate of the BIST collars and
 the earlier power average changed the microarchitecture, so the changed plan
-was reviewed before it was built, by two reviewers who had no part in it and
-got only the requirements and the plan. One hunted faults in operation,
+was reviewed by two reviewers who had no part in it and got only the
+requirements and the plan. The review ran while the first trial layouts were
+built, and its fixes went into the RTL before the layouts of the release. One hunted faults in operation,
 limits and mode changes, the other in the budgets and in test. A third read
 the second set of measures (the power word store and three small gates) the
 same way. Rows P1 to P9 hold what they showed and what was done.

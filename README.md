@@ -20,9 +20,11 @@ release 1.1. The lane's RTL carries the measures: a six-entry weight store
 and a three-entry power word store in place of shift registers, stage
 configuration clocked only while a change is in flight, BIST collars and a
 few small register groups behind gates that open only on a change, and each
-product resolved ahead of its first register. They were reviewed before they
-were built (`doc/design_review.rst`, P1 to P12) and measured one at a time
-(`runs/power_measures_2_0.rst`). Whole runs of `signoff run --record` on the
+product resolved ahead of its first register. Reviewers who had no part in
+them read each changed plan while its trial layouts were built, and their
+findings were fixed before the layouts of the release
+(`doc/design_review.rst`, P1 to P12). The measures were then measured one at
+a time (`runs/power_measures_2_0.rst`). Whole runs of `signoff run --record` on the
 layouts built from commit `99b698a` gave `SIGNOFF PASS` at both levels with
 the kit's extra DRC rules (run record *Release 2.0: lower full-load power on
 a new base*, `runs/release_2_0.rst`; check tables in
