@@ -1,6 +1,80 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is commit ``18f8c71``. A fresh clone of it ran
+``make signoff SIGNOFF_FLAGS=--release`` with an empty build folder. The
+Makefile synthesized both levels from the current sources, built each to
+GDS, ran the ECO stage on each routed base (no difference, no net touched),
+built every view, applied the release bars to the lane and then the top, and
+ran every own check on the final netlists. The sign-off passed at both
+levels and every own check passed, so the target ended with exit status 0
+after 3,093 s (51.5 minutes). The final DEFs are byte-equal to those of the
+record runs of ``release_2_0`` (SHA-256 ``75e132be3c64`` for the lane,
+``bbd8b78be1bf`` for the top).
+
+.. list-table:: Verdicts of the release run of 2.0
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks
+     - Main figures
+   * - lane
+     - ``SIGNOFF PASS``
+     - 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+     - setup +0.078 ns, hold +0.027 ns, 43.22 mW, IR 0.041%, drc 287 s
+   * - top
+     - ``SIGNOFF PASS``
+     - 30 passed; not applicable: lock, frozen, rebuilt, faults
+     - setup +0.923 ns, hold +0.104 ns, 182.50 mW, IR 0.660%, drc 1,423 s
+
+The figures equal those of the ``--record`` runs, and the record check passed
+at both levels. ``lock`` is not applicable in a clone that stands alone, and
+``frozen`` has no table in a new base. At the lane the command noted that the
+kit's extra rules were not run, since a release of over 10,000 cells leaves
+them out, although the lane's configuration sets ``extra_rules = true``. The
+record run of the same layout, which is not a release, ran them and found no
+marker (586 s). At the top, whose own cells are under 10,000, the release
+ran them and found none. No density rule was checked.
+
+.. list-table:: Own checks of the release run of 2.0
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``lane-scan``, ``top-scan``
+     - 4 and 19 chains shift intact, longest 495 flops, no spare on a chain
+   * - ``lane-xprop``, ``top-xprop``
+     - no control output unknown after reset
+   * - ``lane-gating``, ``top-gating``
+     - 99.9% and 93.2% of flops behind clock gates
+   * - ``flat-timing``, ``clock-insertion``
+     - every mode passes at three corners, func setup +0.017 ns (slow), hold
+       +0.010 ns (fast); insertion 2.595 ns, skew 0.301 ns
+   * - ``power-ratio``, ``power-tables``
+     - idle 8.2%, quarter 20.6% of full load; 11.14 mV (VDD) and 10.63 mV
+       (VSS) for lane and top at 1.25 times full load; corner power lane
+       36.93 / 44.17 / 55.01 mW, top 155.53 / 185.70 / 230.43 mW
+   * - ``current-density``
+     - every layer and tap within its limit, worst 0.180, worst tap 0.373
+   * - ``lane-utilization``, ``top-utilization``
+     - 52.1% and 56.9% at placement
+   * - ``bist-netlist``, ``counter-hold-netlist``
+     - all twelve macros pass in 5,139 cycles; the counter bench passes its
+       145 checks on the final netlists
+   * - ``top-antenna``
+     - worst ratio 197.9 against 200
+   * - ``top-abstract-check``
+     - LEF equal to the final DEF
+   * - ``lane-views-compare``, ``top-views-compare``
+     - every port arc within 13 ps and the nominal clock arrival within 1 ps
+       at every corner at both levels
+   * - ``lane-clock-activity``
+     - 14 rules pass at the full, quarter and idle runs
+
 Release 1.1
 -----------
 

@@ -239,3 +239,13 @@ placement tool's design area, macros and lanes included.
      - 
      - 0
      - lane 43.217 mW, top 182.50 mW; lane 53.6%, top 57.1% final
+   * - release 2.0, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone (``release``)
+     - ``18f8c71``
+     - lane and top
+     - RTL to GDS, ECO stage, views, release sign-off: PASS at both levels; every own check passes, exit 0
+     - +0.078, +0.923 (sign-off)
+     - 0
+     - +0.027, +0.104
+     - 
+     - 0
+     - 3,093 s in all; final DEFs equal to the record runs'

@@ -31,8 +31,15 @@ a new base*, `runs/release_2_0.rst`; check tables in
 `runs/signoff_xpc_lane.rst` and `runs/signoff_xpc_top.rst`; figures in
 `runs/signoff.csv`). The ECO stage runs on the new base and reports no
 difference and no net touched, so each level's final layout equals its routed
-base. The figures below come from those runs and from the own checks on the
-same layouts. `signoff/pending` is empty. Release 1.1 is commit `a831f6d`
+base. Release 2.0 is commit `18f8c71`: `make signoff SIGNOFF_FLAGS=--release`
+in a fresh clone of it with an empty build folder rebuilt both levels to
+GDS, gave `SIGNOFF PASS` at both levels and passed every own check, exit 0
+after 51.5 minutes (`runs/release.rst`). In that release run the command left
+the kit's extra DRC rules out at the lane, as it does for a release of over
+10,000 cells, although the configuration asks for them; the record run of the
+same layout ran them and found nothing. Later commits add only records and
+documents. The figures below come from the record runs and from the own
+checks on the same layouts. `signoff/pending` is empty. Release 1.1 is commit `a831f6d`
 and release 1.0 commit `8deb82a`; each still builds from its own commit.
 
 Spare cells: islands of two NAND2, two NOR2, two inverters, a mux, an AND-OR,
