@@ -385,6 +385,14 @@ signoff`` runs them on the final netlists.
        setup, hold and clock-to-output arc within 20 ps under the parent's 5%
        derates, and the earliest and latest clock arrival at a register,
        without derates, within 0.1 ns (integration notes, *Views*)
+   * - ``lane-clock-activity``
+     - the power measures that the bench cannot see, on the final lane's
+       full, quarter and idle runs: clock edges per cycle of each gated
+       register group within its bound (``constraints/xpc_lane_clock_activity.txt``,
+       one rule a line with its reason), each macro's reads no more than
+       the accepted samples, and the root gate still at idle. Its bad case
+       edits copies of the three runs (a counter's gate held open, the macro
+       read enables inverted, the root gate toggling at idle)
 
 The flat timing and power checks leave out crosstalk and glitch power. The
 parasitics are one nominal extraction with the
