@@ -392,7 +392,10 @@ signoff`` runs them on the final netlists.
        one rule a line with its reason), each macro's reads no more than
        the accepted samples, and the root gate still at idle. Its bad case
        edits copies of the three runs (a counter's gate held open, the macro
-       read enables inverted, the root gate toggling at idle)
+       read enables inverted, the root gate toggling at idle). The resolved
+       products have no rule of their own, since they change no gate; the
+       sign-off's record check holds the lane's power within 2% of its
+       recorded 43.217 mW, and undoing them adds about 2.5 mW
 
 The flat timing and power checks leave out crosstalk and glitch power. The
 parasitics are one nominal extraction with the
