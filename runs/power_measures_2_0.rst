@@ -65,6 +65,54 @@ lines, for example in S5::
 Results
 -------
 
+Placement power was taken afterwards in the same way for every state, with
+``make lane-stage-power STAGE=3_place`` on the state's placed lane (ideal
+clock, so no clock tree and the clock's wire alone). The placed layouts are
+those of the builds above, since the flow repeats exactly.
+
+.. list-table:: Power at placement, ideal clock (mW)
+   :header-rows: 1
+
+   * - State
+     - Total
+     - Registers
+     - Logic
+     - Clock
+   * - S0
+     - 45.913
+     - 16.132
+     - 10.664
+     - 1.225
+   * - S1
+     - 44.632
+     - 14.705
+     - 10.899
+     - 1.136
+   * - S2
+     - 43.772
+     - 13.984
+     - 10.822
+     - 1.074
+   * - S3
+     - 43.331
+     - 13.421
+     - 10.971
+     - 1.047
+   * - S4
+     - 42.834
+     - 13.037
+     - 10.881
+     - 1.023
+   * - S5
+     - 41.049
+     - 11.278
+     - 10.998
+     - 0.881
+
+At placement the steps save 1.28, 0.86, 0.44, 0.50 and 1.79 mW. The markers
+and the collar gate save more once the tree is built, because the leaf
+buffers of the groups they gate then stop too, which placement cannot show.
+
 Each row sets a state against the state before it, and the last row sets
 release 1.1 against the full set. Powers are in mW and WNS in ns.
 
