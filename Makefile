@@ -19,6 +19,12 @@ export TIELO_CELL_AND_PORT := sg13g2_tielo L_LO
 export PORT_BUFFER_CELL := sg13g2_buf_4
 export DFT_GATE_CELL := sg13g2_and2_1 A B X
 SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+# the core clock's period, as the design files give it to the sign-off (which passes it to the bench as
+# +period_ns); every own check that times or runs the bench takes this one figure
+CLK_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('designs/xpc_lane.json'))['clocks'][0]['period_ns'])")
+ifeq ($(CLK_PERIOD),)
+$(error the core clock's period cannot be read from designs/xpc_lane.json)
+endif
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(LIB_FILES) $(SET_RC_TCL)
 KIT_WORDS = $(DONT_USE_CELLS) $(SCAN_CELLS) $(CLOCK_GATE_CELL) $(TIEHI_CELL_AND_PORT) $(TIELO_CELL_AND_PORT) \
   $(PORT_BUFFER_CELL) $(DFT_GATE_CELL)
@@ -249,7 +255,7 @@ final_view = mkdir -p $($(1)_VIEWS) && DESIGN_NAME=$($(1)_DESIGN_NAME) FLOW_SETT
 # The final layout of each level is its ECO stage on its own routed base. Release 2.0 is a new base, so the
 # stage finds no difference there and touches no net; a later change in metal alone runs the same stage.
 # the patch is timed at the core clock, and synthesis of it needs a buffer, which no spare is
-ECO_PERIOD := 7.14
+ECO_PERIOD = $(CLK_PERIOD)
 ECO_BUFFER := sg13g2_buf_1
 
 lane_ECO_BASE = $(lane_DIR)/6_final
@@ -364,9 +370,9 @@ SPARE_PREFIX := spare
 scan_shift = $(PYTHON) scripts/scan_shift.py $(call netlist_args,$(1)) $(2) $(call simulation_args,$(3)) --spare-prefix $(SPARE_PREFIX)
 
 # mission mode at the func periods, every other input at 0
-lane_XPROP := --clock clk=7.14 --reset rst_n --hold test_mode=0 --hold scan_en=0 \
+lane_XPROP := --clock clk=$(CLK_PERIOD) --reset rst_n --hold test_mode=0 --hold scan_en=0 \
   $(foreach output,in_ready out_valid tel_busy bist_idle bist_fail scan_out,--control $(output))
-top_XPROP := --clock clk=7.14 --clock pclk=20 --reset rst_n --reset presetn --hold test_mode=0 --hold scan_en=0 \
+top_XPROP := --clock clk=$(CLK_PERIOD) --clock pclk=20 --reset rst_n --reset presetn --hold test_mode=0 --hold scan_en=0 \
   $(foreach output,'in*_ready' 'out*_valid' apb_pready apb_pslverr scan_out 'u_lane*/tel_busy' 'u_lane*/bist_idle' \
   'u_lane*/bist_fail',--control $(output))
 reset_xprop = $(PYTHON) scripts/reset_xprop.py $(call netlist_args,$(1)) $(2) $(call simulation_args,$(3))

@@ -1,4 +1,4 @@
-set clk_period 7.14
+set clk_period 6.25
 # the lane's inside share of the core reset's bound
 set reset_bound 2.6
 

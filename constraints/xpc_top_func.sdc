@@ -1,4 +1,4 @@
-set clk_period 7.14
+set clk_period 6.25
 set pclk_period 20.0
 # the core reset's bound, the lanes' outside share of the clk period
 set core_reset_bound 4.5

@@ -2,7 +2,7 @@
   "top": "xpc_lane",
   "files": ["rtl/common/*.sv", "rtl/lane/*.sv"],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 7.14, "target_ns": 7.14}],
+  "clocks": [{"port": "clk", "period_ns": 6.25, "target_ns": 6.25}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "xpc_tb",

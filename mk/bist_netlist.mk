@@ -3,7 +3,7 @@
 BIST_DIR := build/checks/bist_netlist
 BIST_CYCLES := 5200
 bist_netlist = $(PYTHON) scripts/bist_netlist.py $(call netlist_args,$(TOP_NETLIST)) --block $(LANE_NETLIST) \
-  --cycle-limit $(BIST_CYCLES) $(1) $(call simulation_args,$(2))
+  --cycle-limit $(BIST_CYCLES) --clk-ns $(CLK_PERIOD) $(1) $(call simulation_args,$(2))
 
 .PHONY: bist-netlist bist-netlist-bad
 bist-netlist:

@@ -36,8 +36,8 @@ lane_POWER_BLOCK_INSTANCES :=
 lane_POWER_LEVELS := lane
 lane_POWER_LAYOUT = $(lane_POWER_NETLISTS) $(call power_spef,lane)
 
-# the bench's run $(2) with the files listed in $(3), writing the net activity of the level $(1)'s scope to $(4)
-power_simulation = $(call activity_simulation,xpc_tb,$(3),+test=$(2),$($(1)_POWER_SCOPE),$(4)) > $(dir $(4))$(2).sim.log 2>&1
+# the bench's run $(2) at the core clock's period with the files listed in $(3), writing the net activity of the level $(1)'s scope to $(4)
+power_simulation = $(call activity_simulation,xpc_tb,$(3),+test=$(2) +period_ns=$(CLK_PERIOD),$($(1)_POWER_SCOPE),$(4)) > $(dir $(4))$(2).sim.log 2>&1
 
 # the run $(2)'s net activity $(3) on every cell pin of the netlists $(4) of the level $(1), into $(5)
 pin_activity = $(PYTHON) scripts/power_ratio.py activity --workload $(2) --saif $(3) --log $(dir $(3))$(2).sim.log \

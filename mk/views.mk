@@ -5,8 +5,8 @@ VIEW_PORT_TOLERANCE := 0.02
 VIEW_LATENCY_TOLERANCE := 0.1
 VIEW_TRANSITION := 0.1
 VIEW_LOAD := 0.01
-lane_VIEW_CLOCKS := clk 7.14
-top_VIEW_CLOCKS := clk 7.14 pclk 20.0
+lane_VIEW_CLOCKS = clk $(CLK_PERIOD)
+top_VIEW_CLOCKS = clk $(CLK_PERIOD) pclk 20.0
 TOP_PIN_TABLE := doc/top_pins.rst
 TOP_TAP_TABLE := doc/top_taps.rst
 

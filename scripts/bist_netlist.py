@@ -224,7 +224,7 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="netlist of the hardened lane")
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--model", action="append", default=[], help="simulation model of the cells and macros")
-    parser.add_argument("--clk-ns", type=float, default=7.14)
+    parser.add_argument("--clk-ns", type=float, required=True, help="core clock period, ns")
     parser.add_argument("--pclk-ns", type=float, default=20.0)
     parser.add_argument("--cycle-limit", type=int, required=True, help="clk cycles from the start to done")
     parser.add_argument("--fault", help="file of pins held at 0 or 1, one 'LANE/INSTANCE/PIN VALUE' a line")

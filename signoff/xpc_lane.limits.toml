@@ -16,7 +16,7 @@ workload = "test=full"
 [[timing.clock]]
 name = "clk"
 modes = ["func", "bist"]
-period_ns = 7.14    # 140 MHz
+period_ns = 6.25    # 160 MHz speed grade (the first grade, 140 MHz, is release 2.0)
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]

@@ -16,7 +16,7 @@ workload = "test=full"
 [[timing.clock]]
 name = "clk"
 modes = ["func", "bist"]
-period_ns = 7.14    # 140 MHz
+period_ns = 6.25    # 160 MHz speed grade (the first grade, 140 MHz, is release 2.0)
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]
@@ -31,6 +31,7 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.2]
 
+# the analysis banks and the switch are the same at either grade, so their budgets stay in ns
 [[timing.port]]
 name = "in*"
 modes = ["func", "bist"]
@@ -48,9 +49,10 @@ modes = ["func", "bist"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 
+# four lanes at one sample per 6.25 ns cycle
 [[goal]]
 figure = "bench_throughput_msps"
-min = 560.0
+min = 640.0
 
 # frozen outline: 1.5:1 at 56% counting the four lanes' outlines
 [[goal]]
