@@ -16,7 +16,7 @@ set_load 0.010 [all_outputs]
 # port budgets, counted from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set lane_outside 4.5
+set lane_outside 3.6
 
 # ingress
 set ingress [get_ports {in_valid in_h_re* in_h_im* in_v_re* in_v_im* in_chan* in_dwell*}]

@@ -1,7 +1,7 @@
 set clk_period 6.25
 set pclk_period 20.0
 # the core reset's bound, the lanes' outside share of the clk period
-set core_reset_bound 4.5
+set core_reset_bound 3.6
 
 # mission mode, with the test controls held
 set_case_analysis 0 [get_ports test_mode]

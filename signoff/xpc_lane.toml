@@ -23,11 +23,11 @@ sdc = ["constraints/xpc_lane_shift.sdc"]
 name = "bist"
 sdc = ["constraints/xpc_lane_bist.sdc"]
 
-# every lane port is registered next to its pin; the spine and the top's register take 4.5 ns
+# every lane port is registered next to its pin; the spine and the top's register take 3.6 ns of the 6.25 ns period
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
