@@ -441,7 +441,7 @@ include $(wildcard mk/*.mk)
 # target fails at the end if any of them failed.
 OWN_CHECKS := lane-scan top-scan lane-xprop top-xprop lane-gating top-gating flat-timing clock-insertion \
   power-ratio power-tables lane-utilization top-utilization bist-netlist top-antenna top-abstract-check \
-  lane-views-compare top-views-compare current-density counter-hold-netlist lane-clock-activity
+  lane-views-compare top-views-compare current-density counter-hold-netlist lane-clock-activity spine-budget
 .PHONY: signoff
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=

@@ -16,32 +16,35 @@ set_load 0.010 [all_outputs]
 # port budgets, counted from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set lane_outside 3.6
+# Inputs keep 2.65 ns inside the lane, where each is registered next to its pin. Outputs leave registers
+# next to their pins and need 1.45 ns inside, which leaves the top 4.8 ns for the long telemetry wires.
+set lane_input_outside 3.6
+set lane_output_outside 4.8
 
 # ingress
 set ingress [get_ports {in_valid in_h_re* in_h_im* in_v_re* in_v_im* in_chan* in_dwell*}]
-set_input_delay {*}$outside -max $lane_outside $ingress
+set_input_delay {*}$outside -max $lane_input_outside $ingress
 set_input_delay {*}$outside -min 0.0 $ingress
-set_output_delay {*}$outside -max $lane_outside [get_ports in_ready]
+set_output_delay {*}$outside -max $lane_output_outside [get_ports in_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports in_ready]
 
 # egress
 set egress [get_ports {out_valid out_h_re* out_h_im* out_v_re* out_v_im* out_chan* out_dwell*}]
-set_output_delay {*}$outside -max $lane_outside $egress
+set_output_delay {*}$outside -max $lane_output_outside $egress
 set_output_delay {*}$outside -min 0.0 $egress
 
 # configuration and telemetry
 set control [get_ports {cfg_* tel_sel* tel_req}]
-set_input_delay {*}$outside -max $lane_outside $control
+set_input_delay {*}$outside -max $lane_input_outside $control
 set_input_delay {*}$outside -min 0.0 $control
-set_output_delay {*}$outside -max $lane_outside [get_ports {tel_data* tel_busy}]
+set_output_delay {*}$outside -max $lane_output_outside [get_ports {tel_data* tel_busy}]
 set_output_delay {*}$outside -min 0.0 [get_ports {tel_data* tel_busy}]
 
 # memory test
 set bist_in [get_ports {bist_req bist_en bist_port bist_write bist_read bist_addr* bist_data}]
-set_input_delay {*}$outside -max $lane_outside $bist_in
+set_input_delay {*}$outside -max $lane_input_outside $bist_in
 set_input_delay {*}$outside -min 0.0 $bist_in
-set_output_delay {*}$outside -max $lane_outside [get_ports {bist_idle bist_fail*}]
+set_output_delay {*}$outside -max $lane_output_outside [get_ports {bist_idle bist_fail*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {bist_idle bist_fail*}]
 
 # reset

@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] xpc_lane.sdc]
 
 # scan
 set scan_in_ports [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max $lane_outside $scan_in_ports
+set_input_delay {*}$outside -max $lane_input_outside $scan_in_ports
 set_input_delay {*}$outside -min 0.0 $scan_in_ports
-set_output_delay {*}$outside -max $lane_outside [get_ports scan_out*]
+set_output_delay {*}$outside -max $lane_output_outside [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -83,3 +83,33 @@ clock-insertion-bad:
 	@$(call clock_arrivals,$(INSERTION_DIR)/clock_bad,$(call flat_layout,top) $(INSERTION_DIR)/xpc_lane_clock_bad.v)
 	@$(call refused,$(call clock_insertion,$(INSERTION_DIR)/clock_bad),$(INSERTION_DIR)/clock_bad.judged,"FAIL clock insertion:" "FAIL clock skew:")
 	@echo "the clock insertion check refuses the bad case"
+
+# the outside part of every setup path over a lane's edge, flat at the slow corner, against the lane's
+# port budgets
+SPINE_DIR := build/checks/spine_budget
+SPINE_INPUT_NS := 3.6
+SPINE_OUTPUT_NS := 4.8
+SPINE_UNCERTAINTY_NS := 0.2
+
+.PHONY: spine-budget
+spine-budget:
+	@mkdir -p $(SPINE_DIR)
+	@FLAT_SPINE=$(SPINE_DIR)/spine.txt FLAT_CLOCK=clk FLAT_SPINE_BUDGET="input $(SPINE_INPUT_NS) output $(SPINE_OUTPUT_NS)" \
+	  FLAT_SPINE_UNCERTAINTY=$(SPINE_UNCERTAINTY_NS) \
+	  $(call flat_session,func,$(INSERTION_CORNER),$(SPINE_DIR)/spine,$(FLAT_NETLISTS),$(flat_slow_lanes)) || \
+	  { grep -h "^FAIL" $(SPINE_DIR)/spine.log $(SPINE_DIR)/spine.txt | head -20; exit 1; }
+	@grep -h "^block" $(SPINE_DIR)/spine.txt
+	@for direction in input output; do \
+	  awk -v direction=$$direction '$$2 == direction && $$5 + 0 >= worst { worst = $$5 + 0; line = $$0 } END { print line }' \
+	  $(SPINE_DIR)/spine.txt; done
+	@echo "PASS spine budget: $$(grep -c '^PASS' $(SPINE_DIR)/spine.txt) lane pins within their outside budgets ($(SPINE_INPUT_NS) ns before an input, $(SPINE_OUTPUT_NS) ns after an output)"
+
+# the same layouts against budgets of 1 ns each way, which no spine meets
+.PHONY: spine-budget-bad
+spine-budget-bad:
+	@mkdir -p $(SPINE_DIR)
+	@$(call flat_refused,FLAT_SPINE=$(SPINE_DIR)/spine_bad.txt FLAT_CLOCK=clk FLAT_SPINE_BUDGET="input 1.0 output 1.0" \
+	  FLAT_SPINE_UNCERTAINTY=$(SPINE_UNCERTAINTY_NS) \
+	  $(call flat_session,func,$(INSERTION_CORNER),$(SPINE_DIR)/spine_bad,$(FLAT_NETLISTS),$(flat_slow_lanes)),$(SPINE_DIR)/spine_bad.log,"FAIL func slow spine:")
+	@grep -c "^FAIL input" $(SPINE_DIR)/spine_bad.txt | sed 's/$$/ inputs over 1 ns/'
+	@echo "the spine budget check refuses the bad case"

@@ -156,6 +156,75 @@ if {[info exists ::env(FLAT_ARRIVALS)]} {
   return
 }
 
+# The outside part of every setup path across a block's edge, against the block's port budget. A block's
+# input budget counts from the mean arrival of its own registers' clock, so the outside part of an input
+# is the arrival at the block's first cell less that mean. An output's outside part is what is left of the
+# period, after the uncertainty, from the same mean to the time at which the block's last cell must have
+# switched.
+if {[info exists ::env(FLAT_SPINE)]} {
+  set clock $::env(FLAT_CLOCK)
+  set period [get_property [get_clocks $clock] period]
+  set file [open $::env(FLAT_SPINE) w]
+  set over 0
+  foreach instance [dict keys $::env(FLAT_BLOCK_SPEFS)] {
+    set times {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set name [get_full_name $pin]
+      if {![string match $instance/* $name] || [get_property [$pin instance] is_macro]} {
+        continue
+      }
+      lassign [rising_arrival $pin $clock] early late
+      lappend times [expr {($early + $late) / 2}]
+    }
+    if {![llength $times]} {
+      fail "spine: no registers in $instance"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $file [format "block %s mean clock arrival %.3f ns over %d registers" $instance $mean [llength $times]]
+
+    foreach pin [get_pins -of_objects [get_cells $instance]] {
+      set direction [get_property $pin direction]
+      set name [get_full_name $pin]
+      if {[string match $instance/$clock $name]} {
+        continue
+      }
+      set paths [find_timing_paths -path_delay max -through $pin]
+      if {![llength $paths]} {
+        continue
+      }
+      set path [lindex $paths 0]
+      if {[$path is_path_delay] || [$path check_role] ne "setup"} {
+        continue
+      }
+      set points [get_property $path points]
+      set inside [lmap point $points { string match $instance/* [get_full_name [get_property $point pin]] }]
+      if {$direction eq "input"} {
+        set index [lsearch -exact $inside 1]
+        set outside [expr {[get_property [lindex $points $index] arrival] - $mean}]
+      } else {
+        set index [lsearch -exact $inside 0]
+        if {$index <= 0} {
+          continue
+        }
+        set last [lindex $points [expr {$index - 1}]]
+        set required [expr {[get_property $last arrival] + [get_property $path slack]}]
+        set outside [expr {$period - $::env(FLAT_SPINE_UNCERTAINTY) + $mean - $required}]
+      }
+      set budget [dict get $::env(FLAT_SPINE_BUDGET) $direction]
+      set verdict [expr {$outside <= $budget ? "PASS" : "FAIL"}]
+      incr over [expr {$verdict eq "FAIL"}]
+      puts $file [format "%s %s %s outside %.3f ns, budget %.3f ns, %s -> %s" $verdict $direction $name $outside \
+        $budget [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  close $file
+  if {$over} {
+    fail "spine: $over block pins over their outside budget"
+  }
+  return
+}
+
 # the block instance that holds a pin, or top
 proc level_of {name} {
   set first [lindex [split $name /] 0]

@@ -23,11 +23,12 @@ sdc = ["constraints/xpc_lane_shift.sdc"]
 name = "bist"
 sdc = ["constraints/xpc_lane_bist.sdc"]
 
-# every lane port is registered next to its pin; the spine and the top's register take 3.6 ns of the 6.25 ns period
+# every lane port is registered next to its pin; of the 6.25 ns period the spine and the top's register take
+# 3.6 ns before an input and 4.8 ns after an output
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 3.6]
-output_ns = [0.0, 3.6]
+output_ns = [0.0, 4.8]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
