@@ -422,10 +422,35 @@ Port budgets across the lane boundary
 
 Every lane port is registered next to its pin, and so is every top port. A
 lane-to-top path therefore runs from a register in one level to a register in
-the other across the spine. The lane is given 2.6 ns of the 7.14 ns period
-inside its boundary (2.45 ns usable after uncertainty and derate), so the
-outside of each lane port is budgeted at 4.5 ns, which covers the spine
-wiring of up to 1.8 mm and the top's register.
+the other across the spine. The budgets count from the mean clock arrival of
+the lane's registers, and the period of 6.25 ns is split differently for the
+two directions, because an input must still reach its register's setup while
+an output leaves a register at once.
+
+.. list-table:: Lane port budgets at 6.25 ns
+   :header-rows: 1
+
+   * - Direction
+     - Outside the lane
+     - Inside the lane, before uncertainty
+     - What the inside covers
+   * - input
+     - 3.6 ns
+     - 2.65 ns
+     - port buffer, wire to the register at the pin, setup
+   * - output
+     - 4.8 ns
+     - 1.45 ns
+     - clock-to-output of the register at the pin, port buffer
+
+Release 2.0's RTL laid out at 6.25 ns gives the outside figures that these
+budgets must hold (own check ``make spine-budget``, flat at the slow corner
+with each level's extracted wires): the slowest input came from the top's
+configuration registers to lane 1 at 3.30 ns, and the slowest output was
+lane 1's telemetry word to the top's crossing registers in the west zone at
+4.66 ns, which an even split of 3.6 ns each way would have missed
+(*Release 2.0 at 6.25 ns*, runs). The check measures every pin of every lane
+of each release's layout against the budgets.
 
 Floorplan
 ---------

@@ -139,3 +139,27 @@ Decisions taken from this table:
 - The flow's scan-shift repair after the clock tree downsized cells that the
   mission-mode repair had sized (``input3322`` from ``buf_16`` to ``buf_1``),
   which took the lane from -0.705 to -1.59 ns at the end of the stage.
+
+Routed on to the final stage with the port budget at 3.6 ns outside, the
+lane ended at -0.472 ns (flow, slow) and the top at +0.199 ns on that lane's
+views. The sign-off's parasitics of both, timed flat (``make spine-budget``),
+gave the outside part of every path over a lane's edge:
+
+.. list-table:: Outside part of the paths over the lanes' edges, slow corner
+   :header-rows: 1
+
+   * - Direction
+     - Worst outside part
+     - Path
+     - Pins over 3.6 ns
+   * - input
+     - 3.303 ns
+     - top configuration register to lane 1's configuration gate
+     - 0 of 420
+   * - output
+     - 4.664 ns
+     - lane 1's telemetry word to the top's crossing register
+     - 28 of 360 (telemetry words of lanes 1 and 3, one ``bist_idle``)
+
+The lanes' outputs were therefore given 4.8 ns outside and their inputs kept
+3.6 ns.
