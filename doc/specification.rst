@@ -169,10 +169,12 @@ W - R is 9, within the requirement of 12.
    * - R
      - read address latched by port A of the three macros
    * - R + 1
-     - read data captured in registers at the macro pins; the four squares of
-       the sample summed into ``p``
+     - read data captured in registers at the macro pins, with no logic in
+       front of them; the four squares of the sample reduced to a sum and a
+       carry
    * - R + 2
-     - cross-weight products; ``P m`` product
+     - forwarding select (``k = 9``); cross-weight products; ``P m`` product;
+       ``p`` resolved; weights written to the weight store
    * - R + 3
      - outputs ``y`` registered; ``q`` registered
    * - R + 4
@@ -184,7 +186,8 @@ W - R is 9, within the requirement of 12.
    * - R + 6
      - ``c m`` products (old reciprocal)
    * - R + 7
-     - ``d`` registered
+     - ``d`` registered; weights read from the weight store into the update
+       register
    * - R + 8
      - leakage, update, saturation; write data registered
    * - R + 9
@@ -193,11 +196,26 @@ W - R is 9, within the requirement of 12.
 Every multiply has two stages, and no path from one register to the next
 passes through more than one multiply. Wide products
 use radix-4 Booth recoding, because the kit has no full-adder cell. The first
-stage of each multiply reduces the partial products and resolves them with a
+stage of a multiply reduces the partial products and resolves them with a
 carry-propagate add, so its register holds the product as one word rather
 than as a sum and a carry. That halves the product registers, which are
 clocked with every sample, and it leaves the second stage the rounding, the
 clip and the add that follow the product.
+
+Two multiplies do not fit that split at 6.25 ns. The four squares of ``p``
+are registered as a sum and a carry at R + 1 and resolved at R + 2, where
+only the shift and the clip of ``p`` follow. Each cross-weight product
+resolves its low 15 bits at R + 2 and keeps its upper 8 bits, together with
+the carry out of the low part, as a sum and a carry. The second stage adds
+the upper bits while it rounds, so the register grows by 9 bits per product
+instead of 23.
+
+The capture registers at the macro pins take the macro outputs directly,
+because the macro's clock-to-output leaves room for little more than a
+setup time. The forwarded word of a ``k = 9`` hazard (see *Hazards*) is held
+in a register of its own from R + 1, and a select in the next stage puts it
+in place of the captured word for the cross-weight products, the weight store
+and the power unit.
 
 The power average is formed at R + 4, as soon as the difference ``p - P`` is
 registered, and ``P'`` then waits for the write in place of ``P`` and the
@@ -214,22 +232,26 @@ Weight store
 ~~~~~~~~~~~~
 
 The weights read at R + 1 are used again by the update at R + 8. They wait in
-a store of six entries rather than in a shift register, so that each word is
-written once and its flops are clocked once. A slot counter runs from 0 to 5,
-is reset to 0 by the core reset and advances on every edge of the root branch. The captured weights are
-written at R + 2 into the entry of the current slot, and that entry has its
-own clock gate, opened by the stage valid and the slot. Six edges later the
-counter is back at the same slot, so the update reads the entry of the current
-slot while the next sample overwrites it at the end of that cycle. The
-pipeline never stalls and the root gate stays open while any stage valid is
-set, so the distance between the write and the read of an entry is always six
-edges. The read select register takes the counter's next value, which is the slot
-the sample wrote, only when a valid sample enters R + 7, so the update does
-not switch in empty cycles.
+a store of five entries rather than in a shift register, so that each word is
+written once and its flops are clocked once. A slot counter runs from 0 to 4,
+is reset to 0 by the core reset and advances on every edge of the root
+branch. The selected weights are written at R + 2 into the entry of the
+current slot, and that entry has its own clock gate, opened by the stage
+valid and the slot. Five edges later, at R + 7, the counter is back at the
+same slot, and the update register, clocked only for a valid sample, loads
+the entry of the current slot on the edge at which the next sample
+overwrites it. The update then starts from a register, and the store's read
+select leaves the path from the update register to the write register.
 
-The power word store works the same way with three entries and a counter of
-three slots: an entry is written at R + 5 and read by the write register at
-R + 8.
+The pipeline never stalls and the root gate stays open while any stage valid
+is set, so the distance between the write and the read of an entry is always
+five edges, and the read is never later than the next write. The lane
+asserts both.
+
+The power word store holds three entries with a counter of three slots: an
+entry is written at R + 5 and read by the write register at R + 8, through a
+read select register that takes the counter's next value when a valid sample
+enters R + 7.
 
 Configuration in flight
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,7 +288,7 @@ later sample ``s2`` of the same address.
    * - ``k = 9``
      - the read would meet ``s1``'s write on one edge, so it is not issued to
        that macro; a copy of ``s1``'s write data, taken on the edge at which
-       port B latches it, goes to the capture register instead
+       port B latches it, is used in place of the captured word
    * - ``1 <= k <= 8``
      - reads the stored state from before ``s1``; its output is computed from
        it, its write-back is dropped and the hazard counter counts one
