@@ -420,19 +420,55 @@ module xpc_lane_sequencer #(
   end
 
   // capture at the macro pins
-  logic unused_padding;
+  // The macro's clock-to-output leaves room for no more than a setup time, so the
+  // capture registers take the pins directly and the distance-9 select follows them.
+  logic           unused_padding;
+  logic [2*W-1:0] macro_w_hv;
+  logic [2*W-1:0] macro_w_vh;
+  logic [31:0]    macro_power;
+  logic [1:0]     forward_power_1;
+  logic [3:0]     forward_weight_1;
 
   assign unused_padding = ^((w_hv_read_data | w_vh_read_data) & WEIGHT_PADDING);
 
   always_ff @(posedge stage_clk[1]) begin
-    capture_w_hv <= forward_weight_0 ? forward_w_hv : {w_hv_read_data[W+15:16], w_hv_read_data[W-1:0]};
-    capture_w_vh <= forward_weight_0 ? forward_w_vh : {w_vh_read_data[W+15:16], w_vh_read_data[W-1:0]};
-    capture_power <= forward_power_0 ? forward_power_word : power_read_data;
+    macro_w_hv <= {w_hv_read_data[W+15:16], w_hv_read_data[W-1:0]};
+    macro_w_vh <= {w_vh_read_data[W+15:16], w_vh_read_data[W-1:0]};
+    macro_power <= power_read_data;
+    forward_power_1 <= {2{forward_power_0}};
+    forward_weight_1 <= {4{forward_weight_0}};
     capture_h_re <= sample_h_re;
     capture_h_im <= sample_h_im;
     capture_v_re <= sample_v_re;
     capture_v_im <= sample_v_im;
   end
+
+  // the copy is held for R + 1, as a forward of the next sample may load it again on that edge
+  logic           hold_clk;
+  logic [2*W-1:0] held_w_hv;
+  logic [2*W-1:0] held_w_vh;
+  logic [31:0]    held_power;
+
+  xpc_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (stage_valid[0] & forward_power_0),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    held_w_hv <= forward_w_hv;
+    held_w_vh <= forward_w_vh;
+    held_power <= forward_power_word;
+  end
+
+  // one select flop per component, to keep the fanout of each to a word
+  assign capture_w_hv[W-1:0] = forward_weight_1[0] ? held_w_hv[W-1:0] : macro_w_hv[W-1:0];
+  assign capture_w_hv[2*W-1:W] = forward_weight_1[1] ? held_w_hv[2*W-1:W] : macro_w_hv[2*W-1:W];
+  assign capture_w_vh[W-1:0] = forward_weight_1[2] ? held_w_vh[W-1:0] : macro_w_vh[W-1:0];
+  assign capture_w_vh[2*W-1:W] = forward_weight_1[3] ? held_w_vh[2*W-1:W] : macro_w_vh[2*W-1:W];
+  assign capture_power[17:0] = forward_power_1[0] ? held_power[17:0] : macro_power[17:0];
+  assign capture_power[31:18] = forward_power_1[1] ? held_power[31:18] : macro_power[31:18];
 
   for (genvar stage = 1; stage < 8; stage++) begin : g_stage
     xpc_clock_gate u_gate (
