@@ -40,26 +40,23 @@ module xpc_lane_update #(
     );
   end
 
-  // weights wait for the update in a store of six entries, each written once
+  // weights wait for the update in a store of five entries, each written once
   // The slot counter advances on every edge while a sample is in flight, so the
-  // entry written at R + 2 is read in the cycle before R + 8, when the counter
-  // has come round to it again, and overwritten at R + 8.
-  localparam int SLOTS = 6;
+  // entry written at R + 2 is current again at R + 7, when the update register
+  // loads it on the edge at which the next sample overwrites it.
+  localparam int SLOTS = 5;
 
   logic [2:0]     slot;
-  logic [2:0]     slot_next;
-  logic [2:0]     read_slot;
-  logic           read_clk;
   logic [4*W-1:0] stored [0:SLOTS-1];
   logic [4*W-1:0] weights;
-
-  assign slot_next = (slot == 3'(SLOTS - 1)) ? 3'd0 : slot + 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= '0;
+    end else if (slot == 3'(SLOTS - 1)) begin
+      slot <= '0;
     end else begin
-      slot <= slot_next;
+      slot <= slot + 3'd1;
     end
   end
 
@@ -81,23 +78,13 @@ module xpc_lane_update #(
     assign stored[entry] = word;
   end
 
-  // the read select moves only with a sample, so the update does not switch in empty cycles
-  xpc_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (stage_valid[6] | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_slot <= '0;
-    end else begin
-      read_slot <= slot_next;
-    end
+  always_ff @(posedge stage_clk[6]) begin
+    weights <= stored[slot];
   end
 
-  assign weights = stored[read_slot];
+  assert property (@(posedge clk) disable iff (!rst_n)
+    stage_valid[6] |-> $past(stage_valid[1], 5) && ($past(slot, 5) == slot))
+    else $error("weights read other than five edges after their write");
 
   // old reciprocal for the normalization
   logic signed [8:0] mantissa_4;
@@ -178,6 +165,7 @@ module xpc_lane_update #(
   );
 
   // Q1.15 clip, then the normalized step
+  // rounding adds the bit below the shift to the shifted value, so that no add comes ahead of the shift
   function automatic logic signed [STEP_BITS-1:0] normalized_step(
     input logic [PRODUCT_BITS-1:0] product_sum,
     input logic [PRODUCT_BITS-1:0] product_carry,
@@ -188,7 +176,10 @@ module xpc_lane_update #(
     logic signed [PRODUCT_BITS+4:0] scaled;
     logic signed [ROUND_BITS-1:0]   clipped;
     logic [4:0]                     shift;
-    logic signed [ROUND_BITS-1:0]   bias;
+    logic signed [ROUND_BITS-1:0]   shifted;
+    logic                           half;
+    logic                           sticky;
+    logic                           round_up;
     product = product_sum + product_carry;
     scaled = $signed({product, 5'b00000}) >>> exponent;
     if (scaled > 32767) begin
@@ -199,14 +190,14 @@ module xpc_lane_update #(
       clipped = ROUND_BITS'(scaled);
     end
     shift = {1'b0, step} + 5'(16 - W);
-    bias = '0;
-    if (shift != 5'd0) begin
-      bias[shift-5'd1] = 1'b1;
-      if (clipped < 0) begin
-        bias = bias - 1;
-      end
+    if (shift == 5'd0) begin
+      return STEP_BITS'(clipped);
     end
-    return STEP_BITS'((clipped + bias) >>> shift);
+    half = clipped[shift-5'd1];
+    sticky = (clipped & ((ROUND_BITS'(1) << (shift - 5'd1)) - ROUND_BITS'(1))) != '0;
+    round_up = half & ((clipped >= 0) | sticky);
+    shifted = clipped >>> shift;
+    return STEP_BITS'(shifted + ROUND_BITS'(round_up));
   endfunction
 
   logic signed [STEP_BITS-1:0] step_re;
@@ -225,21 +216,25 @@ module xpc_lane_update #(
     input logic [3:0]                  leak
   );
     logic signed [LEAK_BITS-1:0] extended;
-    logic signed [LEAK_BITS-1:0] bias;
+    logic                        half;
+    logic                        sticky;
+    logic                        round_up;
     logic signed [LEAK_BITS-1:0] leakage;
     logic signed [LEAK_BITS-1:0] updated;
     logic                        clip_high;
     logic                        clip_low;
     logic signed [W-1:0]         result;
     extended = LEAK_BITS'(weight);
+    half = 1'b0;
+    sticky = 1'b0;
+    round_up = 1'b0;
     leakage = '0;
     if (leak != 4'd0) begin
-      bias = '0;
-      bias[{1'b0, leak}-5'd1] = 1'b1;
-      if (weight < 0) begin
-        bias = bias - 1;
-      end
-      leakage = (extended + bias) >>> leak;
+      half = extended[leak-4'd1];
+      sticky = (extended & ((LEAK_BITS'(1) << (leak - 4'd1)) - LEAK_BITS'(1))) != '0;
+      round_up = half & ((weight >= 0) | sticky);
+      leakage = extended >>> leak;
+      leakage = leakage + LEAK_BITS'(round_up);
     end
     if (add_step) begin
       updated = extended - leakage + LEAK_BITS'(step);
