@@ -3,7 +3,8 @@ module xpc_booth_multiplier #(
   parameter int MULTIPLICAND_BITS = 8,
   parameter int MULTIPLIER_BITS = 8,
   parameter int PRODUCT_BITS = 16,
-  parameter bit RESOLVED = 1'b0
+  parameter bit RESOLVED = 1'b0,
+  parameter int CARRY_SAVE_BITS = 0
 ) (
   input  logic                                 clk,
   input  logic [TERMS*MULTIPLICAND_BITS-1:0]   multiplicand,
@@ -118,17 +119,52 @@ module xpc_booth_multiplier #(
   );
 
   // a resolved product takes the carry-propagate add ahead of its register, which then holds half the bits
-  if (RESOLVED) begin : g_resolved
+  if (RESOLVED && CARRY_SAVE_BITS == 0) begin : g_resolved
     always_ff @(posedge clk) begin
       sum <= tree_sum + tree_carry;
     end
 
     assign carry = '0;
+  end else if (RESOLVED) begin : g_partly_resolved
+    // The upper bits stay a sum and a carry, so the add stops short of them. One row of
+    // full adders takes the carry out of the low part in, so that no third word is registered.
+    localparam int LOW_BITS = PRODUCT_BITS - CARRY_SAVE_BITS;
+
+    logic [LOW_BITS:0]               low;
+    logic [3*CARRY_SAVE_BITS-1:0]    high_rows;
+    logic [CARRY_SAVE_BITS-1:0]      high_sum;
+    logic [CARRY_SAVE_BITS-1:0]      high_carry;
+
+    assign low = {1'b0, tree_sum[LOW_BITS-1:0]} + {1'b0, tree_carry[LOW_BITS-1:0]};
+    assign high_rows = {CARRY_SAVE_BITS'(low[LOW_BITS]), tree_carry[PRODUCT_BITS-1:LOW_BITS], tree_sum[PRODUCT_BITS-1:LOW_BITS]};
+
+    xpc_csa_tree #(
+      .ROWS  (3),
+      .WIDTH (CARRY_SAVE_BITS)
+    ) u_high (
+      .rows  (high_rows),
+      .sum   (high_sum),
+      .carry (high_carry)
+    );
+
+    logic [CARRY_SAVE_BITS-1:1] carry_q;
+
+    always_ff @(posedge clk) begin
+      sum <= {high_sum, low[LOW_BITS-1:0]};
+      carry_q <= high_carry[CARRY_SAVE_BITS-1:1];
+    end
+
+    assign carry = {carry_q, (LOW_BITS + 1)'(0)};
   end else begin : g_carry_save
+    // the lowest carry bit of the tree is always zero
+    logic [PRODUCT_BITS-1:1] carry_q;
+
     always_ff @(posedge clk) begin
       sum <= tree_sum;
-      carry <= tree_carry;
+      carry_q <= tree_carry[PRODUCT_BITS-1:1];
     end
+
+    assign carry = {carry_q, 1'b0};
   end
 
 endmodule

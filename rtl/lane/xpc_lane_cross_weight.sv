@@ -22,6 +22,7 @@ module xpc_lane_cross_weight #(
 );
 
   localparam int PRODUCT_BITS = WEIGHT_BITS + 11;
+  localparam int HIGH_BITS = 8;
 
   logic product_clk;
   logic output_clk;
@@ -40,7 +41,7 @@ module xpc_lane_cross_weight #(
     .gated_clk   (output_clk)
   );
 
-  // partial products, carry-save
+  // products, upper bits in carry-save
   logic [PRODUCT_BITS-1:0] h_re_sum;
   logic [PRODUCT_BITS-1:0] h_re_carry;
   logic [PRODUCT_BITS-1:0] h_im_sum;
@@ -55,7 +56,8 @@ module xpc_lane_cross_weight #(
     .MULTIPLICAND_BITS (WEIGHT_BITS),
     .MULTIPLIER_BITS   (10),
     .PRODUCT_BITS      (PRODUCT_BITS),
-    .RESOLVED          (1'b1)
+    .RESOLVED          (1'b1),
+    .CARRY_SAVE_BITS   (HIGH_BITS)
   ) u_h_re (
     .clk          (product_clk),
     .multiplicand ({a_im, a_re}),
@@ -71,7 +73,8 @@ module xpc_lane_cross_weight #(
     .MULTIPLICAND_BITS (WEIGHT_BITS),
     .MULTIPLIER_BITS   (10),
     .PRODUCT_BITS      (PRODUCT_BITS),
-    .RESOLVED          (1'b1)
+    .RESOLVED          (1'b1),
+    .CARRY_SAVE_BITS   (HIGH_BITS)
   ) u_h_im (
     .clk          (product_clk),
     .multiplicand ({a_im, a_re}),
@@ -87,7 +90,8 @@ module xpc_lane_cross_weight #(
     .MULTIPLICAND_BITS (WEIGHT_BITS),
     .MULTIPLIER_BITS   (10),
     .PRODUCT_BITS      (PRODUCT_BITS),
-    .RESOLVED          (1'b1)
+    .RESOLVED          (1'b1),
+    .CARRY_SAVE_BITS   (HIGH_BITS)
   ) u_v_re (
     .clk          (product_clk),
     .multiplicand ({b_im, b_re}),
@@ -103,7 +107,8 @@ module xpc_lane_cross_weight #(
     .MULTIPLICAND_BITS (WEIGHT_BITS),
     .MULTIPLIER_BITS   (10),
     .PRODUCT_BITS      (PRODUCT_BITS),
-    .RESOLVED          (1'b1)
+    .RESOLVED          (1'b1),
+    .CARRY_SAVE_BITS   (HIGH_BITS)
   ) u_v_im (
     .clk          (product_clk),
     .multiplicand ({b_im, b_re}),

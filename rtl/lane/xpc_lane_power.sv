@@ -36,7 +36,7 @@ module xpc_lane_power (
     .MULTIPLICAND_BITS (10),
     .MULTIPLIER_BITS   (10),
     .PRODUCT_BITS      (21),
-    .RESOLVED          (1'b1)
+    .RESOLVED          (1'b0)
   ) u_squares (
     .clk          (stage_clk[0]),
     .multiplicand ({v_im, v_re, h_im, h_re}),
