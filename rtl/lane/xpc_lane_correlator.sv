@@ -44,7 +44,8 @@ module xpc_lane_correlator (
     .MULTIPLICAND_BITS (10),
     .MULTIPLIER_BITS   (10),
     .PRODUCT_BITS      (PRODUCT_BITS),
-    .RESOLVED          (1'b1)
+    .RESOLVED          (1'b1),
+    .CARRY_SAVE_BITS   (8)
   ) u_re (
     .clk          (product_clk),
     .multiplicand ({y_h_im, y_h_re}),
@@ -60,7 +61,8 @@ module xpc_lane_correlator (
     .MULTIPLICAND_BITS (10),
     .MULTIPLIER_BITS   (10),
     .PRODUCT_BITS      (PRODUCT_BITS),
-    .RESOLVED          (1'b1)
+    .RESOLVED          (1'b1),
+    .CARRY_SAVE_BITS   (8)
   ) u_im (
     .clk          (product_clk),
     .multiplicand ({y_h_re, y_h_im}),

@@ -22,7 +22,7 @@ module xpc_lane_cross_weight #(
 );
 
   localparam int PRODUCT_BITS = WEIGHT_BITS + 11;
-  localparam int HIGH_BITS = 8;
+  localparam int HIGH_BITS = 12;
 
   logic product_clk;
   logic output_clk;

@@ -74,7 +74,8 @@ module xpc_lane_power (
     .MULTIPLICAND_BITS (19),
     .MULTIPLIER_BITS   (9),
     .PRODUCT_BITS      (29),
-    .RESOLVED          (1'b1)
+    .RESOLVED          (1'b1),
+    .CARRY_SAVE_BITS   (8)
   ) u_check (
     .clk          (stage_clk[1]),
     .multiplicand ({1'b0, read_average}),
