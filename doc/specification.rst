@@ -202,13 +202,37 @@ than as a sum and a carry. That halves the product registers, which are
 clocked with every sample, and it leaves the second stage the rounding, the
 clip and the add that follow the product.
 
-Two multiplies do not fit that split at 6.25 ns. The four squares of ``p``
+At 6.25 ns most multiplies do not fit that split. The four squares of ``p``
 are registered as a sum and a carry at R + 1 and resolved at R + 2, where
-only the shift and the clip of ``p`` follow. Each cross-weight product
-resolves its low 15 bits at R + 2 and keeps its upper 8 bits, together with
-the carry out of the low part, as a sum and a carry. The second stage adds
-the upper bits while it rounds, so the register grows by 9 bits per product
-instead of 23.
+only the shift and the clip of ``p`` follow. The cross-weight products, the
+correlator products and the ``P m`` product resolve only their low bits in
+the first stage and keep their upper bits as a sum and a carry, with the
+carry out of the low part taken in by one row of full adders. The second
+stage adds the upper bits ahead of its rounding, shift or clip.
+
+.. list-table:: Products split between the two stages
+   :header-rows: 1
+
+   * - Product
+     - Bits
+     - Resolved in the first stage
+     - Carry-save
+   * - four squares of ``p``
+     - 21
+     - none
+     - 21
+   * - cross-weight (each of four)
+     - ``W + 11``
+     - ``W - 1``, the fraction
+     - 12
+   * - correlator (each of two)
+     - 20
+     - 12
+     - 8
+   * - ``P m``
+     - 29
+     - 21
+     - 8
 
 The capture registers at the macro pins take the macro outputs directly,
 because the macro's clock-to-output leaves room for little more than a
