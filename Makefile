@@ -349,7 +349,27 @@ lane-function:
 top-function:
 	$(SIGNOFF) run $(top_SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/xpc_top.function -j $(THREADS)
 
-ci: model-test lane-function top-function counter-hold counter-hold-bad lane-eco lane-eco-bad lane-eq lane-check lane-check-bad \
+# The bench's resets run places its CLEAR trials one common period of clk and pclk apart, which is 0.1 us at
+# 6.25 ns and shorter than a trial, so that run fails at 6.25 ns whatever the design and coverage and mutants
+# cannot run (signoff/pending). The same checks run on a copy of each design file with clk at 6.26 ns, where
+# the common period is 6.26 us. Each must pass here, since the pending rows of the levels cover this
+# variant's name too.
+SCHEDULE_CHECKS := design,bench,coverage,mutants
+schedule_passed = $(PYTHON) -c "import json, sys; report = json.load(open('$(1)/report.json')); \
+  failed = [name for name in '$(SCHEDULE_CHECKS)'.split(',') if report['checks'][name]['status'] != 'pass']; \
+  print('schedule variant:', ', '.join(name + ' ' + report['checks'][name]['status'] for name in '$(SCHEDULE_CHECKS)'.split(','))); \
+  sys.exit(1 if failed else 0)"
+
+.PHONY: lane-function-schedule top-function-schedule
+lane-function-schedule:
+	$(SIGNOFF) run signoff/xpc_lane-schedule.toml --only $(SCHEDULE_CHECKS) --out build/signoff/xpc_lane.schedule -j $(THREADS)
+	$(call schedule_passed,build/signoff/xpc_lane.schedule)
+
+top-function-schedule:
+	$(SIGNOFF) run signoff/xpc_top-schedule.toml --only $(SCHEDULE_CHECKS) --out build/signoff/xpc_top.schedule -j $(THREADS)
+	$(call schedule_passed,build/signoff/xpc_top.schedule)
+
+ci: model-test lane-function top-function lane-function-schedule top-function-schedule counter-hold counter-hold-bad lane-eco lane-eco-bad lane-eq lane-check lane-check-bad \
   lane-early lane-views lane-views-compare lane-views-compare-bad top-eco top-eq top-check top-early current-density-bad \
   lane-clock-activity-bad
 
