@@ -529,6 +529,14 @@ class TopTest(unittest.TestCase):
         self.assertEqual(top.apb_read(0x000), (0x58504302, False))
         self.assertEqual(top.apb_read(0x100), (0x1234, False))
 
+    def test_release_register(self):
+        top = Top()
+        self.assertEqual(top.apb_read(0x018), (0x030000A0, False))
+        self.assertTrue(top.apb_write(0x018, 0))
+        self.assertEqual(top.apb_read(0x018), (0x030000A0, False))
+        for address in (0x010, 0x014, 0x01C, 0x020):
+            self.assertEqual(top.apb_read(address), (0, True), hex(address))
+
     def test_register_fields(self):
         top = Top()
         self.assertFalse(top.apb_write(0x140, 0xFFFFFFFF))

@@ -13,6 +13,8 @@ LANE_LATENCY = 5
 TOP_LATENCY = 7
 
 ID_VALUE = 0x58504302
+# release 3.0 of the 160 MHz grade: major, minor and the grade in MHz
+RELEASE_VALUE = 0x030000A0
 ADAPT_RESET = 0x00000408
 ADAPT_MASK = 0x00010FFF
 LANE_BASE = 0x100
@@ -427,7 +429,7 @@ class Top:
     def register(self, address):
         if address & 3 or not 0 <= address < 0x1000:
             return None
-        if address < 0x010:
+        if address < 0x010 or address == 0x018:
             return ("global", address, None)
         lane, offset = divmod(address - LANE_BASE, LANE_STRIDE)
         if address >= LANE_BASE and lane < LANES and offset <= 0x24:
@@ -441,7 +443,7 @@ class Top:
         kind, offset, lane = register
         if kind == "global":
             return {0x000: ID_VALUE, 0x004: 0, 0x008: self.status(),
-                    0x00C: self.bist_fail}[offset], False
+                    0x00C: self.bist_fail, 0x018: RELEASE_VALUE}[offset], False
         if offset >= TELEMETRY_OFFSET:
             if self.core_in_reset:
                 return 0, True

@@ -37,6 +37,9 @@ module xpc_regfile (
 );
 
   localparam logic [23:0] ID_BASE = 24'h58_5043;
+  localparam logic [7:0]  RELEASE_MAJOR = 8'd3;
+  localparam logic [7:0]  RELEASE_MINOR = 8'd0;
+  localparam logic [15:0] GRADE_MHZ = 16'd160;
 
   logic [7:0]       revision;
   logic [3:0][15:0] enable_q;
@@ -67,6 +70,7 @@ module xpc_regfile (
   logic [3:0]       index;
   logic             aligned;
   logic             global_space;
+  logic             release_space;
   logic             lane_space;
   logic             telemetry;
   logic             read_only;
@@ -193,9 +197,10 @@ module xpc_regfile (
   assign aligned = apb_paddr[1:0] == 2'b00;
   assign global_space = apb_paddr[11:4] == 8'h00;
   assign lane_space = apb_paddr[11:8] == 4'h1 && index <= 4'd9;
+  assign release_space = apb_paddr[11:2] == 10'h006;
   assign telemetry = lane_space && index >= 4'd4;
-  assign read_only = (global_space && apb_paddr[3:2] != 2'b01) || telemetry;
-  assign error = !aligned || !(global_space || lane_space) || (apb_pwrite && read_only);
+  assign read_only = (global_space && apb_paddr[3:2] != 2'b01) || release_space || telemetry;
+  assign error = !aligned || !(global_space || release_space || lane_space) || (apb_pwrite && read_only);
   assign write_ok = take && apb_pwrite && !error;
   assign ctrl_write = write_ok && global_space && apb_paddr[3:2] == 2'b01;
 
@@ -231,6 +236,8 @@ module xpc_regfile (
         2'd3: read_data = {8'd0, bist_fail_q};
         default: read_data = '0;
       endcase
+    end else if (release_space) begin
+      read_data = {RELEASE_MAJOR, RELEASE_MINOR, GRADE_MHZ};
     end else begin
       case (index)
         4'd0: read_data = {16'd0, enable_q[lane]};
