@@ -331,7 +331,7 @@ $(eval $(call level,top,xpc_top))
 views: lane-views top-views
 
 # checks of every landing: the model's tests, the function checks of both levels on the RTL, the counter
-# bench on the RTL with its bad case, the base
+# bench on the RTL with its bad case, the directed benches with theirs, the base
 # layouts and the metal-only change of both levels with the change's bad case and the proof of each changed
 # netlist against the RTL,
 # the floorplan checks of the base placement, the lane's hand-off views, which the top's early run reads at
@@ -349,7 +349,7 @@ lane-function:
 top-function:
 	$(SIGNOFF) run $(top_SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/xpc_top.function -j $(THREADS)
 
-ci: model-test lane-function top-function counter-hold counter-hold-bad lane-eco lane-eco-bad lane-eq lane-check lane-check-bad \
+ci: model-test lane-function top-function counter-hold counter-hold-bad directed directed-bad lane-eco lane-eco-bad lane-eq lane-check lane-check-bad \
   lane-early lane-views lane-views-compare lane-views-compare-bad top-eco top-eq top-check top-early current-density-bad \
   lane-clock-activity-bad
 

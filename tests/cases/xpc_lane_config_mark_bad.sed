@@ -1,0 +1,1 @@
+s/\.enable      (config_take),/.enable      (in_valid \& accepting \& config_changed),/

@@ -1,0 +1,1 @@
+s/GRADE_MHZ = 16'd160;/GRADE_MHZ = 16'd140;/
