@@ -57,3 +57,9 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 # the kit's extra rules run at every release, as the main deck does
 [decks]
 extra_rules = true
+
+# the directed bench of the lane alone, for the cases that the top's bench cannot reach
+[[extra_bench]]
+top = "xpc_directed_lane_tb"
+files = ["tb/xpc_tb_model.sv", "tb/xpc_directed_lane_tb.sv"]
+plusargs = ["+test=enables", "+test=disabled", "+test=late", "+test=egress", "+test=collar"]

@@ -152,3 +152,9 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 # the kit's extra rules run at every release, as the main deck does
 [decks]
 extra_rules = true
+
+# the directed bench of the top: single enables, a change at a disabled sample and RELEASE
+[[extra_bench]]
+top = "xpc_directed_top_tb"
+files = ["tb/xpc_tb_model.sv", "tb/xpc_directed_top_tb.sv"]
+plusargs = ["+test=release", "+test=enables", "+test=disabled"]
