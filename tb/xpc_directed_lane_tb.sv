@@ -147,6 +147,7 @@ module xpc_directed_lane_tb;
 
   always @(negedge clk) begin
     logic [47:0] data;
+    egress_t e;
     data = {out_h_re, out_h_im, out_v_re, out_v_im, out_chan, out_dwell};
     if (judging && !rst_n) begin
       if (out_valid !== 1'b0) fail("out_valid high in reset");
@@ -157,7 +158,7 @@ module xpc_directed_lane_tb;
         void'(expected.pop_front());
       end
       if (expected.size() > 0 && expected[0].due == cycle) begin
-        egress_t e = expected.pop_front();
+        e = expected.pop_front();
         if (e.present) begin
           if (out_valid !== 1'b1 || data !== pack_expected(e))
             fail($sformatf("egress valid %b data 0x%012x, expected 0x%012x (chan %0d dwell %0d)", out_valid, data,
@@ -355,7 +356,7 @@ module xpc_directed_lane_tb;
     burst(4, 16'h0200);
     drain();
     check_all_telemetry();
-    verdict("sample on the last edge before drain", "late sample leaves at t + 7, the sweep after it leaves every telemetry word zero");
+    verdict("sample on the last edge before drain", "the late sample leaves at t + 5, and the sweep after it leaves every telemetry word zero");
   endtask
 
   // After a core reset the egress data are zero and hold there while out_valid is low.
@@ -466,9 +467,10 @@ module xpc_directed_lane_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "directed bench failed");
     end
-    $display("BENCH FAIL: %0d errors", errors);
-    $fatal(1, "directed bench failed");
   end
 
 endmodule

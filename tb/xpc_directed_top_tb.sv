@@ -447,9 +447,10 @@ module xpc_directed_top_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "directed bench failed");
     end
-    $display("BENCH FAIL: %0d errors", errors);
-    $fatal(1, "directed bench failed");
   end
 
 endmodule
