@@ -187,6 +187,16 @@ with ``apb_pslverr`` high, changes nothing and reads zero.
      - RO
      - ``[6i+5:6i]`` lane ``i``: bit 0 ``w_hv`` port A, 1 ``w_hv`` port B, 2
        ``w_vh`` A, 3 ``w_vh`` B, 4 power A, 5 power B
+   * - ``0x018``
+     - ``RELEASE``
+     - RO
+     - ``[31:24]`` release major, ``[23:16]`` release minor, ``[15:0]`` the
+       grade's ``clk`` frequency in MHz; ``0x030000A0`` in release 3.0
+
+``ID`` reads the same in every release of one base and metal revision, so
+software tells releases and grades apart by ``RELEASE``. Releases 1.1 and 2.0
+have no ``RELEASE`` and refuse its address. ``0x010`` and ``0x014`` are not
+listed and stay refused.
 
 .. list-table:: Lane registers, at ``0x100 + 0x40 * i``
    :header-rows: 1
@@ -448,7 +458,8 @@ Lane ports
        ``out_chan``, ``out_dwell``
      - out
      - 1, 10, 10, 10, 10, 4, 4
-     - egress sample, registered
+     - egress sample, registered; the data hold between samples and are zero
+       after reset
    * - ``cfg_enable``
      - in
      - 16
@@ -528,6 +539,11 @@ cycles after lowering it. ``cfg_*`` are static between transfers and sampled
 with each sample at the lane ingress register. The lane's configuration ports
 see every lane register's value within two ``clk`` cycles of the top's
 transfer capture.
+
+A sample taken at edge ``t`` gives ``out_valid`` high for exactly one cycle
+after edge ``t + 5``, unless its channel was disabled. A sample taken on the
+last of the three edges after ``in_ready`` falls completes with its write-back
+before a sweep or BIST starts.
 
 A BIST operation presented at edge ``t`` reaches the macro's pins through the
 collar register at ``t + 1`` and is latched by the macro at ``t + 2``; read
