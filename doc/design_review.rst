@@ -176,9 +176,9 @@ same way. Rows P1 to P9 hold what they showed and what was done.
        marked sample. The mark after a core reset stays until an enabled
        sample takes it.
      - ``converge`` (freeze and step changed in mid-traffic, every sample
-       compared with the model) and ``resets``. No bench run changes the
-       configuration while a disabled channel's sample is at ingress, and the
-       bench is locked, so that case is a listed gap.
+       compared with the model) and ``resets``; the change while only
+       disabled samples are at ingress in the ``disabled`` runs of the
+       directed benches, at the lane's pins and through the register file
    * - P2
      - The plan did not say which ``BIST_EN`` the collar's gate follows. A
        gate that waits for the macro's ``BIST_EN`` register never opens, and

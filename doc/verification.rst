@@ -2,15 +2,16 @@ Erode-XPC verification
 ======================
 
 The design is verified by a bit-exact Python model, a self-checking top-level
-testbench written from the specification, assertions in the RTL and the
-sign-off command's function checks. The lane is tested where it stands, as
-the four lanes of the top's bench.
+testbench written from the specification, two directed testbenches, assertions
+in the RTL and the sign-off command's function checks. The lane is tested
+where it stands, as the four lanes of the top's bench, and alone at its pins
+for the cases that the top cannot reach.
 
 Reference model
 ---------------
 
 ``model/xpc_model.py`` implements the specification's arithmetic, the hazard
-table, the telemetry and the register map. Its 47 unit tests run with
+table, the telemetry and the register map. Its 48 unit tests run with
 ``make model-test``. The convergence test (R1) drives Gaussian samples at
 128 rms per component with -20 dB of conjugate-symmetric leakage and gives an
 XPD of 19.95 dB at the input and 33.46 dB at the output after 800 to 1,000
@@ -129,6 +130,107 @@ The twelve runs take about 4 s of simulation together, 1.1 s of it in
 resets fall 0.5 ns after time 0, so that every asynchronous clear acts from
 whatever state a gate-level run starts in.
 
+Directed benches
+----------------
+
+The top's bench is locked, so the cases that it leaves open are tested by two
+benches of their own: ``tb/xpc_directed_lane_tb.sv`` drives one lane at its
+pins, and ``tb/xpc_directed_top_tb.sv`` drives the top through its ports and
+the register file. Both import the model of the top's bench
+(``tb/xpc_tb_model.sv``) and check every egress sample against it, bit-exact
+and at the latency of the level (five edges at the lane, seven at the top).
+They also check that no sample of a disabled channel leaves and that the
+egress data hold while ``out_valid`` is low. A configuration change is exact
+for the samples taken after it has settled, which is four edges at the
+lane's pins and the configuration window of the top's bench at the top (81
+cycles at 6.25 ns). The benches take no sample of an enabled channel before
+then.
+
+.. list-table:: Lane runs
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``enables``
+     - each channel's enable raised and lowered alone with every other
+       channel off, then lowered and raised alone with every other channel
+       on; all 16 channels offered after each of the 64 changes
+   * - ``disabled``
+     - channels 0 to 7 enabled; step, leakage, averaging and freeze changed
+       twice, each time while only samples of channels 8 to 15 are taken,
+       from three edges before the change to eight after it; the enabled
+       samples after it must follow the new values at egress and in the
+       snapshot (design review, P1)
+   * - ``late``
+     - a sample at ``cfg_snap_addr`` taken on the third edge after
+       ``in_ready`` falls for a clear; its egress sample leaves, and after
+       the sweep every telemetry word reads zero
+   * - ``egress``
+     - a core reset after traffic; the egress data are zero from the reset
+       until the next sample
+   * - ``collar``
+     - with ``test_mode`` high, the lane in BIST and every collar holding a
+       port A read, a core reset pulse shorter than a ``clk`` period; the
+       BIST that follows with no operation must leave ``bist_fail`` zero
+
+.. list-table:: Top runs
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``release``
+     - ``RELEASE`` reads ``0x030000A0`` and refuses a write that would change
+       it, ``ID`` still reads ``0x58504302``, and ``0x010``, ``0x014``,
+       ``0x01C``, ``0x020``, ``0x058`` and the unaligned ``0x019`` to ``0x01B``
+       are refused for reads and writes
+   * - ``enables``
+     - ``ENABLE`` of every lane changed in one channel alone, as in the
+       lane's run, with a different channel in each lane
+   * - ``disabled``
+     - ``ADAPT`` of every lane written twice while only disabled channels
+       stream, for the whole configuration window; enabled traffic after it
+       and every telemetry word of every lane
+
+``make directed`` runs both benches through the simulator at the core clock's
+period, in about a second. ``make directed-bad`` runs them on seven copies of
+the RTL, each with one file edited by a sed file under ``tests/cases``, and
+passes only if each copy fails its named check.
+
+.. list-table:: Bad cases of the directed benches
+   :header-rows: 1
+
+   * - Case
+     - Edit
+     - Run that fails
+   * - ``xpc_lane_request_gate_bad.sed``, at the lane and at the top
+     - bit 9 of ``cfg_enable`` inverted in the comparison that opens the gate
+       of the request registers
+     - ``enables`` of both benches: channel 9 keeps its old enable
+   * - ``xpc_lane_config_mark_bad.sed``
+     - the ingress configuration register loads with every offered sample,
+       while only enabled samples are marked, as P1 found in the plan
+     - ``disabled``: the enabled samples keep the old step and freeze
+   * - ``xpc_lane_drain_bad.sed``
+     - the ingress valid left out of ``pipeline_empty``
+     - ``late``: ``TEL_SNAP_POWER`` reads ``0x7F800000`` after the sweep
+   * - ``xpc_lane_egress_gate_bad.sed``
+     - the reset term inverted in the egress gate's enable
+     - ``egress``: the data show the cross-weight outputs after the reset
+   * - ``xpc_lane_collar_reset_bad.sed``
+     - the collar's ``a_read`` without reset
+     - ``collar``: ``bist_fail`` reads ``0b010101``
+   * - ``xpc_regfile_release_bad.sed``
+     - the grade written as 140 MHz
+     - ``release``: ``RELEASE`` reads ``0x0300008C``
+
+Each level's sign-off configuration names its directed bench as an extra
+bench (``[[extra_bench]]``), the lane's five runs and the top's three, so
+that its coverage and mutant checks count them. The sign-off's bench check
+runs only the design's bench, whose twelve runs are the most that it takes,
+and a release run (``--release``) leaves extra benches out. At a release the
+mutants in the table of killed survivors below, and any drawn in
+``RELEASE``, therefore count as survivors again.
+
 Assertions
 ----------
 
@@ -197,22 +299,6 @@ the reasons given.
        leakage, and every sweep clears both, so ``b_re`` equals ``a_re`` at
        every address after every write-back. Whenever ``b_re`` clips high,
        ``a_re`` clips high in the same update and raises the flag.
-   * - ``xpc_lane_sequencer.sv``, ``pipeline_empty`` (lane)
-     - the ingress valid left out of the drain condition
-     - The top's ingress register takes the lane's registered ``in_ready``
-       one edge late, so the last sample reaches the lane ingress register
-       on the second edge after ``in_ready`` falls, while the lane still
-       stops. The ingress register is therefore empty whenever the drain
-       condition is evaluated. The lane alone would show it, since it takes
-       samples for three cycles after lowering ``in_ready``.
-   * - ``xpc_lane_sequencer.sv``, egress gate enable (lane)
-     - reset term inverted in the gate enable
-     - The egress register then loads the held cross-weight outputs on every
-       edge out of reset, which differs only after a core reset, while
-       ``out_valid`` is low. The top's egress register loads the lane's data
-       only with the lane's ``out_valid``, so no top port changes. The clock activity check (``make lane-clock-activity``) bounds the
-       egress register's clock at quarter load and idle, where this mutant
-       clocks it on every edge.
    * - ``xpc_lane_bist.sv``, background
      - background inverted on one collar
      - It is inverted alike on write and compare, and March C- runs both
@@ -254,28 +340,54 @@ the reasons given.
        cycles before the top does, while the collar makes no access, and the
        March and its compare run as before. Outside the BIST state the term
        is still low, so mission mode is unchanged.
-   * - ``xpc_lane_bist.sv``, ``a_read`` of a collar (release 2.0's draw)
-     - the collar's read flag without reset
-     - The collar's gate is open in reset and the root gate too, so the flag
-       loads the low ``bist_read`` term on the first edge of a core reset
-       and is zero before any access, as with its reset.
-   * - ``xpc_lane.sv``, gate of the request registers (top's draw of
-       release 2.0)
-     - one bit of ``cfg_enable`` inverted in the comparison that opens the
-       gate
-     - While that bit is steady the comparison sees a change on every edge,
-       so the gate stays open and the registers reload their own values.
-       Only a change of that bit alone, with no other request changing on
-       the same edge, leaves the gate shut and the old enable in place. The
-       bench changes several channels' enables at once, so it does not reach
-       that case, which is a listed gap. The clock activity check fails on
-       the steady part, where it finds the enable registers clocked on every
-       edge.
    * - ``xpc_lane_sequencer.sv``, root gate enable
      - stage valids stuck at 1
      - The root gate stays open while the lane is idle. Every register
        behind it holds by its own enable or reloads its value, so only
        power changes.
+
+The survivors below are killed by the directed benches, each shown by its bad
+case above. They stay survivors of the top's bench alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Mutant
+     - Run that kills it, and what the ports show
+   * - ``xpc_lane.sv``, gate of the request registers (top's draw of
+       release 2.0)
+     - one bit of ``cfg_enable`` inverted in the comparison that opens the
+       gate
+     - ``enables`` at the lane and at the top. A change of that channel's
+       enable alone leaves the gate shut, so the channel keeps its old
+       enable and its samples leave, or are dropped, against the model. The
+       runs change each of the 16 bits alone, so every bit's mutant is
+       caught, wherever the registers sit.
+   * - ``xpc_lane_sequencer.sv``, ``pipeline_empty`` (lane)
+     - the ingress valid left out of the drain condition
+     - ``late`` at the lane. The top's ingress register empties before the
+       lane drains, so only the lane alone, which takes samples for three
+       cycles after lowering ``in_ready``, can hold a sample at ingress when
+       the drain condition is first evaluated. The sweep then starts at
+       once, and the sample's write-back, nine edges later, takes the sweep's
+       word into the snapshot (``TEL_SNAP_POWER`` ``0x7F800000`` after the
+       sweep, where zero is due).
+   * - ``xpc_lane_sequencer.sv``, egress gate enable (lane)
+     - reset term inverted in the gate enable
+     - ``egress`` at the lane. The egress register loads the held
+       cross-weight outputs on every edge out of reset, so the lane's data
+       ports show them after a core reset while ``out_valid`` is low. The
+       top's egress register loads the lane's data only with ``out_valid``,
+       so no top port shows it.
+   * - ``xpc_lane_bist.sv``, ``a_read`` of a collar (release 2.0's draw)
+     - the collar's read flag without reset
+     - ``collar`` at the lane. In mission mode the reset synchronizer holds
+       the lane's reset for two edges, on which the open gate loads the flag
+       low, as argued before. Under ``test_mode`` the reset comes straight
+       from the pin, and a pulse between two edges leaves the flag set. The
+       next BIST start opens the collar's gate, the stale flag starts a
+       compare with no read, and ``bist_fail`` rises with no operation.
 
 Other known weaknesses: the sign-off's bench reaches no counter near all
 ones, so a mutant of the counters' hold survives there and only the counter

@@ -82,15 +82,17 @@ Figures from the power, flat timing, current density, antenna, counter,
 clock activity and BIST scripts are the project's own checks, not the
 sign-off command's; `doc/verification.rst` says what each leaves out. Still
 open: the top's own cells had no power measure (9.63 mW, 9.42 in 1.1); the
-locked bench changes no configuration while a disabled channel's sample is
-at ingress and no single channel's enable alone, and one surviving top mutant
-shows the second gap; `apb_prdata` outside an access is not tested; the
+cases that the locked bench leaves open (a configuration change at a disabled
+channel's sample, a single channel's enable changed alone, four mutant
+survivors) are covered by the directed benches, which a release run of the
+sign-off leaves out; `apb_prdata` outside an access is not tested; the
 counter bench deposits at gate level through the flops' data path, not into
 their state; the flat, power and current density figures rest on one
 nominal extraction scaled per corner and leave glitch power out; metal fill
 and density are left to the chip; `ID` reads 0x58504302 in releases 1.1 and
 2.0 alike, because the locked bench and the interface fix it, so software
-cannot tell the two apart.
+cannot tell the two apart. From release 3.0 on, `RELEASE` (0x018) gives the
+release and the grade.
 
 ## Layout of the repository
 
