@@ -271,6 +271,46 @@ there at both levels, on the synthesized and the final netlists.
      - 26 of 30 (4 set aside)
      - 19 of 20
 
+At 6.25 ns the ``resets`` run fails on any RTL, that of release 2.0
+included, with ``bench: trial due at 21400000 ps starts at 23037000 ps``. Its
+trials start on the common period of ``clk`` and ``pclk``, which is 7.14 us at
+7.14 ns but 100 ns at 6.25 ns, shorter than one trial, so every trial after
+the first starts late. The bench is locked, so the run stays failed until it
+is mended, and coverage and mutants do not run at either level, since every
+run must pass with no mutant on. The figures of release 3.0 below therefore
+come from each level's sign-off configuration with a copy of the design file
+that leaves ``resets`` out. The copy stays in the build folder.
+
+.. list-table:: Release 3.0 at 6.25 ns, without ``resets``
+   :header-rows: 1
+
+   * - Level
+     - Coverage, lines and branches of the design's bench
+     - Mutants caught, all
+     - Mutants caught, control
+   * - lane
+     - 98.4%, 96.1%
+     - 29 of 30 (2 proved equivalent, 1 set aside), 29 by the design's
+       bench alone
+     - 20 of 20, 17 by the design's bench alone
+   * - top
+     - 98.1%, 96.0%
+     - 25 of 30 (4 set aside), 24 by the design's bench alone
+     - 19 of 20, 19 by the design's bench alone
+
+Both levels' coverage passes with the directed runs added. At the lane the
+directed runs catch the three control mutants of the earlier survivors that
+the draw picks again (``late`` the egress gate's reset term and
+``pipeline_empty``, ``collar`` the read flag without reset). At the top the
+``enables`` run catches the inverted enable bit of the request gate (lane 2,
+channel 0). Two of the top's five survivors, ``cfg_stale`` stuck at 0 in the
+ingress accept and ``apb_reset_seen`` stuck at 0, act only on the APB reset
+and are left to the ``resets`` run, which is not in these figures, so the top
+misses the bar of 26 here. The other three (the collar's background, the
+start condition of ``element`` and ``read_weight``), the top's control
+survivor ``bist_en_q`` without reset and the lane's ``bist_en`` stuck at 1
+are listed below.
+
 Of the survivors of earlier draws, the read turned into a write-through in a
 collar (``a_write``) is caught by the ``faults`` run, the inverted BIST done
 edge (``done_last``) by the ``bist`` run, and the command taken in the cycle
