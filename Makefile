@@ -331,7 +331,7 @@ $(eval $(call level,top,xpc_top))
 views: lane-views top-views
 
 # checks of every landing: the model's tests, the function checks of both levels on the RTL, the counter
-# bench on the RTL with its bad case, the base
+# bench on the RTL with its bad case, the directed benches with theirs, the base
 # layouts and the metal-only change of both levels with the change's bad case and the proof of each changed
 # netlist against the RTL,
 # the floorplan checks of the base placement, the lane's hand-off views, which the top's early run reads at
@@ -353,8 +353,10 @@ top-function:
 # 6.25 ns and shorter than a trial, so that run fails at 6.25 ns whatever the design and coverage and mutants
 # cannot run (signoff/pending). The same checks run on a copy of each design file with clk at 6.26 ns, where
 # the common period is 6.26 us. Each must pass here, since the pending rows of the levels cover this
-# variant's name too.
+# variant's name too. The copies must differ from the originals in the clock and the design file alone.
 SCHEDULE_CHECKS := design,bench,coverage,mutants
+schedule_copies = diff <(sed 's/"period_ns": 6.26, "target_ns": 6.26/"period_ns": 6.25, "target_ns": 6.25/' designs/$(1)_schedule.json) \
+  designs/$(1).json && diff <(sed 's/_schedule.json/.json/' signoff/$(1)-schedule.toml) signoff/$(1).toml
 schedule_passed = $(PYTHON) -c "import json, sys; report = json.load(open('$(1)/report.json')); \
   failed = [name for name in '$(SCHEDULE_CHECKS)'.split(',') if report['checks'][name]['status'] != 'pass']; \
   print('schedule variant:', ', '.join(name + ' ' + report['checks'][name]['status'] for name in '$(SCHEDULE_CHECKS)'.split(','))); \
@@ -362,14 +364,16 @@ schedule_passed = $(PYTHON) -c "import json, sys; report = json.load(open('$(1)/
 
 .PHONY: lane-function-schedule top-function-schedule
 lane-function-schedule:
+	$(call schedule_copies,xpc_lane)
 	$(SIGNOFF) run signoff/xpc_lane-schedule.toml --only $(SCHEDULE_CHECKS) --out build/signoff/xpc_lane.schedule -j $(THREADS)
 	$(call schedule_passed,build/signoff/xpc_lane.schedule)
 
 top-function-schedule:
+	$(call schedule_copies,xpc_top)
 	$(SIGNOFF) run signoff/xpc_top-schedule.toml --only $(SCHEDULE_CHECKS) --out build/signoff/xpc_top.schedule -j $(THREADS)
 	$(call schedule_passed,build/signoff/xpc_top.schedule)
 
-ci: model-test lane-function top-function lane-function-schedule top-function-schedule counter-hold counter-hold-bad lane-eco lane-eco-bad lane-eq lane-check lane-check-bad \
+ci: model-test lane-function top-function lane-function-schedule top-function-schedule counter-hold counter-hold-bad directed directed-bad lane-eco lane-eco-bad lane-eq lane-check lane-check-bad \
   lane-early lane-views lane-views-compare lane-views-compare-bad top-eco top-eq top-check top-early current-density-bad \
   lane-clock-activity-bad
 
