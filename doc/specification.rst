@@ -236,17 +236,27 @@ Configuration in flight
 
 The step, leak, averaging shift and freeze of a sample are carried by
 registers that are clocked only while a configuration change is in flight,
-because at a steady load every sample carries the same values. A sample of an
-enabled channel is marked as it enters the lane ingress register when its
-configuration differs from the ingress configuration register, which holds the
-configuration of the last marked sample and loads only for a marked sample.
-Samples of disabled channels are neither marked nor compared, since they do
-not enter the pipeline. The first enabled sample after a core reset is marked
-too. A marker bit per stage on the root branch, reset by the core reset,
-follows the sample, and while any marker is set all the stage configuration
-registers shift by one stage on every edge. When no marker is set, every
+because at a steady load every sample carries the same values. The lane
+ingress register takes ``cfg_step``, ``cfg_leak``, ``cfg_avg``,
+``cfg_freeze`` and ``cfg_snap_addr`` with every sample it loads, so these
+inputs are registered at their pins like the sample, and the comparisons
+that use them run behind it.
+
+A sample of an enabled channel is marked in the lane ingress register when
+its configuration differs from the configuration register of R, which holds
+the configuration of the last marked sample and loads only on the edge at
+which a marked sample enters R. Samples of disabled channels are neither
+marked nor compared, since they do not enter the pipeline. The first enabled
+sample after a core reset is marked too. A marker bit per stage on the root
+branch, reset by the core reset, is set as the marked sample enters R and
+follows it, and while any marker is set the configuration registers of R + 1
+to R + 7 shift by one stage on every edge. When no marker is set, every
 sample in flight carries the configuration of the last marked sample, which
-the registers already hold.
+the registers already hold. The lane asserts that the configuration register
+of R holds the configuration taken with each sample that enters R.
+
+The snapshot address is compared with the sample's address in the same cycle,
+and the result enters R with the sample.
 
 Hazards
 ~~~~~~~
@@ -280,10 +290,16 @@ Channel enables, freeze and clear
 ---------------------------------
 
 The channel enables, ``cfg_clear`` and ``bist_req`` are registered at the
-lane's pins on the ungated clock, because they also open the root gate, so a
-change of ``cfg_enable`` applies to samples offered from the next cycle on. A sample of a disabled channel is
-accepted and discarded at the lane ingress register. It reads and writes no macro, gives no egress sample and leaves every
-counter unchanged.
+lane's pins on every edge of the ungated clock, because they also open the
+root gate. A clock gate for them would need the pins in its enable. A change
+of ``cfg_enable`` applies to samples offered from the next cycle on.
+
+The lane ingress register loads every sample offered while the lane accepts,
+and its clock gate is opened by ``in_valid`` alone. The channel enable of the
+sample is looked up from ``in_chan`` and the registered enables and taken
+into the valid of the lane ingress register on the same edge, so a sample of
+a disabled channel is discarded there. It reads and writes no macro, gives no
+egress sample and leaves every counter unchanged.
 
 A clear sweep writes the initial state to all 256 addresses through port B. It
 runs after the release of the core reset, after BIST and on an APB command.
@@ -295,9 +311,9 @@ raises ``in_ready`` again one cycle after the last sweep write.
 Memory BIST
 -----------
 
-BIST runs March C- at 140 MHz on all twelve macros in parallel, first through
-port A and then through port B, with the background words ``0x00000000`` and
-``0xFFFFFFFF``::
+BIST runs March C- at the core clock on all twelve macros in parallel, first
+through port A and then through port B, with the background words
+``0x00000000`` and ``0xFFFFFFFF``::
 
    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
@@ -305,16 +321,47 @@ The controller in the top stops every lane first (each lane lowers
 ``in_ready`` and drains as for a clear) and waits until all four report idle.
 It then raises ``bist_en`` with no access for one cycle before and after each
 change, as the macro's datasheet requires, and broadcasts address, operation,
-port and background to the four lane collars. Each collar holds the macro's
-BIST inputs in registers next to it, compares read data and keeps a sticky
-fail bit per macro and port (6 bits per lane, 24 in all). The fail bits are
-cleared at the start of a BIST. When the March is done, each lane sweeps and
-opens again.
+port and background to the four lanes. Each lane registers these inputs at
+its pins behind a clock gate that is open only in its BIST state, and each
+collar holds the macro's BIST inputs in registers next to it. Each port's
+read data goes into a register of the collar with no logic in front, and the
+whole word is compared with the background behind it. A mismatch sets a
+sticky fail bit per macro and port (6 bits per lane, 24 in all). The fail
+bits are cleared at the start of a BIST. When the March is done, each lane
+sweeps and opens again.
+
+.. list-table:: BIST operation, from the edge at which the controller registers it
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - ``t``
+     - controller output register
+   * - ``t + 1``
+     - register at the lane's pins
+   * - ``t + 2``
+     - collar register next to the macro
+   * - ``t + 3``
+     - operation latched by the macro
+   * - ``t + 4``
+     - read data registered in the collar
+   * - ``t + 5``
+     - fail bit set
+
+``bist_en`` takes the same path, with the ``BIST_EN`` register beside each
+macro in place of the collar register, so the idle cycles around its changes
+reach the macros unchanged.
+
+The controller registers its last read at ``t``, then spends one gap cycle,
+one cycle to lower ``bist_en`` and eight drain cycles, and takes the fail
+bits at ``t + 11``, on the edge at which it lowers ``bist_req``. The last fail
+bit is set at ``t + 5``, so the bits are complete six edges before they are
+taken. The lane asserts that ``bist_req`` stays high for four edges after a
+read reaches its pins.
 
 The March takes 10 operations on each of 256 addresses for each port, 5,120
 cycles. With the stop, the idle cycles around ``bist_en`` and the hand-over,
-a BIST takes at most 5,200 ``clk`` cycles from its start to done, about
-37 us.
+a BIST takes at most 5,200 ``clk`` cycles from its start to done.
 
 The SRAM wrapper holds ``MEN``, ``BIST_MEN`` and ``BIST_EN`` low while
 ``test_mode`` is high, so scan shift never accesses a macro. ``A_DLY`` and
@@ -347,21 +394,24 @@ drains. The data registers of each pipeline stage have their own gate, opened
 by the valid of the sample they take. The valid flops sit on the root branch,
 so a bubble clears them. The telemetry word register has its own gate on the
 ungated branch, opened by a telemetry request, so it answers while the root
-gate is closed. Each entry of the weight store has its own gate, and the stage
-configuration registers share one, opened by the markers (see *Weight store*
-and *Configuration in flight*). The registers of each BIST collar share a gate
-that is open while the lane is in its BIST state, while the fail bits are
-cleared, and until the collar's operation, check and mismatch registers have
-returned to zero, so in mission mode the collars are not clocked. Those
-registers have an asynchronous reset. Three small groups have gates that open
-only when their registers would change: the channel enable, clear and BIST
-request registers at the lane's pins, on the ungated branch (open when an input
-differs from its register), the clear sweep's address counter (open during a
-sweep and on its return to zero) and the configuration markers (open while a
-marker is set or a marked sample enters, the first after a core reset
-included). The ``BIST_EN`` register beside each
-macro stays on the root branch, outside the collar's gate. At least 90% of the flops of each level sit behind a clock
-gate.
+gate is closed. Each entry of the weight store has its own gate, the
+configuration registers of R + 1 to R + 7 share one, opened by the markers,
+and the configuration register of R has one opened by a marked sample (see
+*Weight store* and *Configuration in flight*). The registers of each BIST
+collar share a gate that is open while the lane is in its BIST state, while
+the fail bits are cleared, and until the collar's operation and read flags
+have returned to zero, and each port's read data register has a gate opened
+by its read flag, so in mission mode the collars are not clocked. The
+registers at the BIST pins have a gate of their own, open in the lane's BIST
+state. The collar's flags and fail bits and the operation bits at the pins
+have an asynchronous reset. Two small groups have gates that open only when
+their registers would change: the clear sweep's address counter (open during
+a sweep and on its return to zero) and the configuration markers (open while
+a marker is set or a marked sample enters R, the first after a core reset
+included). The channel enable, clear and BIST request registers at the
+lane's pins sit on the ungated branch with no gate. The ``BIST_EN`` register
+beside each macro stays on the root branch, outside the collar's gate. At
+least 90% of the flops of each level sit behind a clock gate.
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in each lane and in the top. In ``test_mode`` the reset
@@ -422,10 +472,27 @@ Port budgets across the lane boundary
 
 Every lane port is registered next to its pin, and so is every top port. A
 lane-to-top path therefore runs from a register in one level to a register in
-the other across the spine. The lane is given 2.6 ns of the 7.14 ns period
-inside its boundary (2.45 ns usable after uncertainty and derate), so the
-outside of each lane port is budgeted at 4.5 ns, which covers the spine
-wiring of up to 1.8 mm and the top's register.
+the other across the spine. The lane is given 2.65 ns of the 6.25 ns period
+inside its boundary, so the outside of each lane port is budgeted at 3.6 ns,
+which covers the spine wiring of up to 1.8 mm and the top's register.
+
+A register at an input pin takes the pin through the port buffer alone, and
+its clock gate's enable does not depend on that pin. Two groups of inputs
+reach more than that inside the lane's share.
+
+.. list-table:: Inputs with logic inside the lane's share
+   :header-rows: 1
+
+   * - Inputs
+     - Logic
+     - Reason
+   * - ``in_valid``, ``in_chan``
+     - the lane ingress register's clock gate (``in_valid``), and the valid of
+       the register with the channel enable lookup
+     - the read at R follows the lane ingress register with no cycle between
+   * - ``tel_req``, ``tel_sel``
+     - the telemetry word register's clock gate and its word select
+     - the top takes ``tel_data`` two edges after it raises ``tel_req``
 
 Floorplan
 ---------
