@@ -66,21 +66,13 @@ module xpc_lane #(
     .rst_n_out (reset_n)
   );
 
-  // requests registered on the free clock, since they open the root gate
-  // their gate opens only when a request changes
+  // requests registered at the pins on the free clock, since they open the root gate
+  // A gate that opened on a change would need the pins in its enable.
   logic [15:0] enable;
   logic        clear;
   logic        bist_request;
-  logic        request_clk;
 
-  xpc_clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (({cfg_enable, cfg_clear, bist_req} != {enable, clear, bist_request}) | !reset_n),
-    .test_enable (scan_en),
-    .gated_clk   (request_clk)
-  );
-
-  always_ff @(posedge request_clk or negedge reset_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       enable <= '0;
       clear <= 1'b0;
