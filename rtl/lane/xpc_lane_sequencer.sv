@@ -218,21 +218,25 @@ module xpc_lane_sequencer #(
     end
   end
 
-  // ingress register, disabled channels stop here
-  logic       ingress_take;
-  logic       ingress_clk;
-  logic [7:0] ingress_address;
-  logic [9:0] ingress_h_re;
-  logic [9:0] ingress_h_im;
-  logic [9:0] ingress_v_re;
-  logic [9:0] ingress_v_im;
-  logic       ingress_snap;
+  // ingress register, with the configuration of the sample
+  // Its gate sees in_valid alone. The channel enable goes only into the valid
+  // flop, so a disabled channel's sample is loaded and then dropped here.
+  logic        ingress_load;
+  logic        ingress_clk;
+  logic [7:0]  ingress_address;
+  logic [9:0]  ingress_h_re;
+  logic [9:0]  ingress_h_im;
+  logic [9:0]  ingress_v_re;
+  logic [9:0]  ingress_v_im;
+  logic [12:0] ingress_config;
+  logic [7:0]  ingress_snap_address;
+  logic        ingress_snap;
 
-  assign ingress_take = in_valid & accepting & cfg_enable[in_chan];
+  assign ingress_load = in_valid & accepting;
 
   xpc_clock_gate u_ingress_gate (
     .clk         (clk),
-    .enable      (ingress_take),
+    .enable      (ingress_load),
     .test_enable (scan_en),
     .gated_clk   (ingress_clk)
   );
@@ -243,48 +247,47 @@ module xpc_lane_sequencer #(
     ingress_h_im <= in_h_im;
     ingress_v_re <= in_v_re;
     ingress_v_im <= in_v_im;
-    ingress_snap <= {in_dwell, in_chan} == cfg_snap_addr;
+    ingress_config <= {cfg_freeze, cfg_avg, cfg_leak, cfg_step};
+    ingress_snap_address <= cfg_snap_addr;
   end
 
-  // configuration of the sample, loaded only when it differs from the last accepted one
-  logic [12:0] config_now;
-  logic [12:0] ingress_config;
+  assign ingress_snap = ingress_address == ingress_snap_address;
+
+  // marking against the configuration of R, which holds the last marked one
+  logic [12:0] config_0;
   logic        config_fresh;
-  logic        config_changed;
-  logic        config_take;
-  logic        config_ingress_clk;
-  logic [7:0]  config_marker;
+  logic        config_mark;
+  logic        config_0_clk;
+  logic [6:0]  config_marker;
   logic        config_clk;
 
-  assign config_now = {cfg_freeze, cfg_avg, cfg_leak, cfg_step};
-  assign config_changed = config_fresh | (config_now != ingress_config);
-  assign config_take = ingress_take & config_changed;
+  assign config_mark = ingress_valid & (config_fresh | (ingress_config != config_0));
 
   xpc_clock_gate u_config_ingress_gate (
     .clk         (clk),
-    .enable      (config_take),
+    .enable      (config_mark),
     .test_enable (scan_en),
-    .gated_clk   (config_ingress_clk)
+    .gated_clk   (config_0_clk)
   );
 
-  always_ff @(posedge config_ingress_clk) begin
-    ingress_config <= config_now;
+  always_ff @(posedge config_0_clk) begin
+    config_0 <= ingress_config;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_fresh <= 1'b1;
-    end else if (ingress_take) begin
+    end else if (ingress_valid) begin
       config_fresh <= 1'b0;
     end
   end
 
-  // a marker follows each changed sample, and the stage registers shift while one is in flight
+  // a marker follows each marked sample from R, and the stage registers behind R shift while one is in flight
   logic marker_clk;
 
   xpc_clock_gate u_marker_gate (
     .clk         (clk),
-    .enable      (config_take | (|config_marker) | !rst_n),
+    .enable      (config_mark | (|config_marker) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (marker_clk)
   );
@@ -293,7 +296,7 @@ module xpc_lane_sequencer #(
     if (!rst_n) begin
       config_marker <= '0;
     end else begin
-      config_marker <= {config_marker[6:0], config_take};
+      config_marker <= {config_marker[5:0], config_mark};
     end
   end
 
@@ -310,7 +313,7 @@ module xpc_lane_sequencer #(
       ingress_valid <= 1'b0;
       stage_valid <= '0;
     end else begin
-      ingress_valid <= ingress_take;
+      ingress_valid <= ingress_load & cfg_enable[in_chan];
       stage_valid <= {stage_valid[7:0], ingress_valid};
     end
   end
@@ -357,12 +360,8 @@ module xpc_lane_sequencer #(
   logic       frozen_0;
   logic [3:0] step_0;
   logic [3:0] average_0;
-  logic [3:0] ingress_step;
-  logic [3:0] ingress_leak;
-  logic [3:0] ingress_average;
-  logic       ingress_freeze;
 
-  assign {ingress_freeze, ingress_average, ingress_leak, ingress_step} = ingress_config;
+  assign {frozen_0, average_0, leak_0, step_0} = config_0;
 
   xpc_clock_gate u_stage0_gate (
     .clk         (clk),
@@ -378,13 +377,6 @@ module xpc_lane_sequencer #(
   assign frozen[0] = frozen_0;
   assign step[0] = step_0;
   assign average[0] = average_0;
-
-  always_ff @(posedge config_clk) begin
-    leak_0 <= ingress_leak;
-    frozen_0 <= ingress_freeze;
-    step_0 <= ingress_step;
-    average_0 <= ingress_average;
-  end
 
   always_ff @(posedge stage_clk[0]) begin
     address_0 <= ingress_address;
@@ -587,5 +579,8 @@ module xpc_lane_sequencer #(
 
   assert property (@(posedge clk) disable iff (!rst_n) sweep_write |-> !ingress_valid && !(|stage_valid))
     else $error("sweep write with samples in flight");
+
+  assert property (@(posedge clk) disable iff (!rst_n) stage_valid[0] |-> config_0 == $past(ingress_config))
+    else $error("sample at R without the configuration it was taken with");
 
 endmodule
