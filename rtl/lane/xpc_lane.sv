@@ -296,8 +296,49 @@ module xpc_lane #(
     .saturated    (saturated)
   );
 
+  // BIST registers at the pins, clocked only in the lane's BIST state and to clear the fail bits
+  // The controller raises bist_en and starts operations only after every lane
+  // is idle, and ends them before it lowers bist_req.
+  logic       bist_mode;
+  logic [5:0] collar_fail;
+  logic       bist_pin_clk;
+  logic       bist_en_q;
+  logic       bist_port_q;
+  logic       bist_write_q;
+  logic       bist_read_q;
+  logic [7:0] bist_addr_q;
+  logic       bist_data_q;
+
+  assign bist_mode = bist_idle;
+
+  xpc_clock_gate u_bist_pin_gate (
+    .clk         (root_clk),
+    .enable      (bist_mode | bist_start | !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (bist_pin_clk)
+  );
+
+  always_ff @(posedge bist_pin_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bist_en_q <= 1'b0;
+      bist_write_q <= 1'b0;
+      bist_read_q <= 1'b0;
+      bist_fail <= '0;
+    end else begin
+      bist_en_q <= bist_en;
+      bist_write_q <= bist_write;
+      bist_read_q <= bist_read;
+      bist_fail <= bist_start ? 6'b000000 : collar_fail;
+    end
+  end
+
+  always_ff @(posedge bist_pin_clk) begin
+    bist_port_q <= bist_port;
+    bist_addr_q <= bist_addr;
+    bist_data_q <= bist_data;
+  end
+
   // state macros and their collars
-  logic        bist_mode;
   logic        macro_bist_en;
   logic [2:0]  collar_a_enable;
   logic [2:0]  collar_a_write;
@@ -314,8 +355,7 @@ module xpc_lane #(
   logic [31:0] macro_write_data [0:2];
 
   // bist_en reaches the macros only while the lane is in BIST
-  assign bist_mode = bist_idle;
-  assign macro_bist_en = bist_en & bist_mode;
+  assign macro_bist_en = bist_en_q & bist_mode;
 
   assign macro_read = {read_power, read_weight, read_weight};
   assign macro_write = {write_power, write_weight, write_weight};
@@ -333,11 +373,11 @@ module xpc_lane #(
       .scan_en     (scan_en),
       .enable      (bist_mode),
       .clear       (bist_start),
-      .bist_port   (bist_port),
-      .bist_write  (bist_write),
-      .bist_read   (bist_read),
-      .bist_addr   (bist_addr),
-      .bist_data   (bist_data),
+      .bist_port   (bist_port_q),
+      .bist_write  (bist_write_q),
+      .bist_read   (bist_read_q),
+      .bist_addr   (bist_addr_q),
+      .bist_data   (bist_data_q),
       .a_enable    (collar_a_enable[macro]),
       .a_write     (collar_a_write[macro]),
       .a_read      (collar_a_read[macro]),
@@ -348,7 +388,7 @@ module xpc_lane #(
       .data        (collar_data[macro]),
       .a_read_data (a_read_data[macro]),
       .b_read_data (b_read_data[macro]),
-      .fail        (bist_fail[2*macro+1:2*macro])
+      .fail        (collar_fail[2*macro+1:2*macro])
     );
 
     xpc_sram u_sram (
@@ -397,6 +437,12 @@ module xpc_lane #(
   assert property (@(posedge clk) disable iff (!reset_n)
     sample_write |-> $past(ingress_valid, 9) && ($past(read_address, 9) == write_address))
     else $error("write-back not nine edges after its read");
+
+  // the controller takes the fail bits on the edge at which it lowers bist_req
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !bist_req |-> !$past(bist_read_q, 1) && !$past(bist_read_q, 2) && !$past(bist_read_q, 3) && !$past(bist_read_q, 4)
+                  && !$past(bist_read_q, 5))
+    else $error("BIST read still in a collar when the fail bits are taken");
 
   assert property (@(posedge clk) disable iff (!reset_n)
     WEIGHT_BITS >= 4 && WEIGHT_BITS <= 16)

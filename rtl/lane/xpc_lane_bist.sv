@@ -69,15 +69,20 @@ module xpc_lane_bist (
   // In mission mode the collar's registers are all zero and stay so, so their
   // gate opens only for BIST, a clear of the fail bits, and until they have
   // returned to zero. Like the root gate, it also opens in reset.
-  logic       check_a;
-  logic       check_b;
-  logic       expected;
-  logic [3:0] bytes_a;
-  logic [3:0] bytes_b;
-  logic [3:0] mismatch_a;
-  logic [3:0] mismatch_b;
+  logic        check_a;
+  logic        check_b;
+  logic        compare_a;
+  logic        compare_b;
+  logic        check_background;
+  logic        expected;
+  logic        word_a_clk;
+  logic        word_b_clk;
+  logic [31:0] word_a;
+  logic [31:0] word_b;
+  logic        differ_a;
+  logic        differ_b;
 
-  assign collar_busy = a_enable | b_enable | check_a | check_b | (|mismatch_a) | (|mismatch_b);
+  assign collar_busy = a_enable | b_enable | check_a | check_b | compare_a | compare_b;
 
   xpc_clock_gate u_collar_gate (
     .clk         (clk),
@@ -86,36 +91,52 @@ module xpc_lane_bist (
     .gated_clk   (collar_clk)
   );
 
-  // the macro latches an operation one edge after the collar; its read data is compared byte by byte on the
-  // edge after that, and the fail bit takes the bytes one edge later, since the macro's access time leaves no
-  // room for a full 32-bit reduction in the same cycle
+  // the macro latches an operation one edge after the collar, its read data is registered on the edge after
+  // that with nothing in front, and the fail bit takes the compare of the whole word one edge later
 
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_a <= 1'b0;
       check_b <= 1'b0;
+      check_background <= 1'b0;
+      compare_a <= 1'b0;
+      compare_b <= 1'b0;
       expected <= 1'b0;
     end else begin
       check_a <= a_read;
       check_b <= b_read;
-      expected <= background;
+      check_background <= background;
+      compare_a <= check_a;
+      compare_b <= check_b;
+      expected <= check_background;
     end
   end
 
-  for (genvar index = 0; index < 4; index++) begin : g_byte
-    assign bytes_a[index] = expected ? !(&a_read_data[8*index+:8]) : (|a_read_data[8*index+:8]);
-    assign bytes_b[index] = expected ? !(&b_read_data[8*index+:8]) : (|b_read_data[8*index+:8]);
+  // read data registers, one per port
+  xpc_clock_gate u_word_a_gate (
+    .clk         (clk),
+    .enable      (check_a),
+    .test_enable (scan_en),
+    .gated_clk   (word_a_clk)
+  );
+
+  always_ff @(posedge word_a_clk) begin
+    word_a <= a_read_data;
   end
 
-  always_ff @(posedge collar_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mismatch_a <= '0;
-      mismatch_b <= '0;
-    end else begin
-      mismatch_a <= check_a ? bytes_a : 4'b0000;
-      mismatch_b <= check_b ? bytes_b : 4'b0000;
-    end
+  xpc_clock_gate u_word_b_gate (
+    .clk         (clk),
+    .enable      (check_b),
+    .test_enable (scan_en),
+    .gated_clk   (word_b_clk)
+  );
+
+  always_ff @(posedge word_b_clk) begin
+    word_b <= b_read_data;
   end
+
+  assign differ_a = |(word_a ^ {32{expected}});
+  assign differ_b = |(word_b ^ {32{expected}});
 
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,9 +144,13 @@ module xpc_lane_bist (
     end else if (clear) begin
       fail <= '0;
     end else begin
-      fail[0] <= fail[0] | (|mismatch_a);
-      fail[1] <= fail[1] | (|mismatch_b);
+      fail[0] <= fail[0] | (compare_a & differ_a);
+      fail[1] <= fail[1] | (compare_b & differ_b);
     end
   end
+
+  // the fail bit takes every read on the second edge after the macro latched it
+  assert property (@(posedge clk) disable iff (!rst_n) compare_a == $past(a_read, 2) && compare_b == $past(b_read, 2))
+    else $error("BIST read not compared");
 
 endmodule
