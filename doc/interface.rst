@@ -452,7 +452,8 @@ Lane ports
    * - ``cfg_enable``
      - in
      - 16
-     - channel enables, registered on the ungated clock
+     - channel enables, registered at the pins on every edge of the ungated
+       clock
    * - ``cfg_step``, ``cfg_leak``, ``cfg_avg``
      - in
      - 4 each
@@ -468,7 +469,8 @@ Lane ports
    * - ``cfg_clear``
      - in
      - 1
-     - one-cycle request for a clear sweep, registered on the ungated clock
+     - one-cycle request for a clear sweep, registered at the pins on every
+       edge of the ungated clock
    * - ``tel_sel``
      - in
      - 3
@@ -490,8 +492,8 @@ Lane ports
    * - ``bist_req``
      - in
      - 1
-     - level, registered on the ungated clock; the lane stops, drains and
-       hands its macros to the collar
+     - level, registered at the pins on every edge of the ungated clock; the
+       lane stops, drains and hands its macros to the collar
    * - ``bist_idle``
      - out
      - 1
@@ -499,7 +501,8 @@ Lane ports
    * - ``bist_en``
      - in
      - 1
-     - the macros' ``BIST_EN``, through a register next to each macro
+     - the macros' ``BIST_EN``, through a register at the pins and a register
+       next to each macro
    * - ``bist_port``
      - in
      - 1
@@ -529,7 +532,10 @@ with each sample at the lane ingress register. The lane's configuration ports
 see every lane register's value within two ``clk`` cycles of the top's
 transfer capture.
 
-A BIST operation presented at edge ``t`` reaches the macro's pins through the
-collar register at ``t + 1`` and is latched by the macro at ``t + 2``; read
-data is compared byte by byte at ``t + 3`` and the fail bit is set at
-``t + 4``.
+A BIST operation presented at edge ``t`` is registered at the lane's pins at
+``t + 1``, reaches the macro's pins through the collar register at ``t + 2``
+and is latched by the macro at ``t + 3``. Read data is registered at ``t + 4``,
+the fail bit is set at ``t + 5`` and ``bist_fail`` shows it from ``t + 6``.
+The BIST inputs are registered only while the lane shows ``bist_idle``, so
+operations start after its rise, and ``bist_req`` falls no earlier than
+``t + 7`` for the last read at ``t``.

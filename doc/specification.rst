@@ -326,8 +326,9 @@ its pins behind a clock gate that is open only in its BIST state, and each
 collar holds the macro's BIST inputs in registers next to it. Each port's
 read data goes into a register of the collar with no logic in front, and the
 whole word is compared with the background behind it. A mismatch sets a
-sticky fail bit per macro and port (6 bits per lane, 24 in all). The fail
-bits are cleared at the start of a BIST. When the March is done, each lane
+sticky fail bit per macro and port (6 bits per lane, 24 in all), and the
+lane registers the fail bits again at its pins. The fail bits are cleared at
+the start of a BIST. When the March is done, each lane
 sweeps and opens again.
 
 .. list-table:: BIST operation, from the edge at which the controller registers it
@@ -347,6 +348,8 @@ sweeps and opens again.
      - read data registered in the collar
    * - ``t + 5``
      - fail bit set
+   * - ``t + 6``
+     - fail bits registered at the lane's pins
 
 ``bist_en`` takes the same path, with the ``BIST_EN`` register beside each
 macro in place of the collar register, so the idle cycles around its changes
@@ -355,9 +358,9 @@ reach the macros unchanged.
 The controller registers its last read at ``t``, then spends one gap cycle,
 one cycle to lower ``bist_en`` and eight drain cycles, and takes the fail
 bits at ``t + 11``, on the edge at which it lowers ``bist_req``. The last fail
-bit is set at ``t + 5``, so the bits are complete six edges before they are
-taken. The lane asserts that ``bist_req`` stays high for four edges after a
-read reaches its pins.
+bit reaches the lane's pins at ``t + 6``, so the bits are complete five edges
+before they are taken. The lane asserts that ``bist_req`` stays high for five
+edges after a read reaches its pins.
 
 The March takes 10 operations on each of 256 addresses for each port, 5,120
 cycles. With the stop, the idle cycles around ``bist_en`` and the hand-over,
@@ -403,8 +406,8 @@ the fail bits are cleared, and until the collar's operation and read flags
 have returned to zero, and each port's read data register has a gate opened
 by its read flag, so in mission mode the collars are not clocked. The
 registers at the BIST pins have a gate of their own, open in the lane's BIST
-state. The collar's flags and fail bits and the operation bits at the pins
-have an asynchronous reset. Two small groups have gates that open only when
+state and when the fail bits are cleared. The collar's flags and fail bits
+and the operation and fail bits at the pins have an asynchronous reset. Two small groups have gates that open only when
 their registers would change: the clear sweep's address counter (open during
 a sweep and on its return to zero) and the configuration markers (open while
 a marker is set or a marked sample enters R, the first after a core reset
