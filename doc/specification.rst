@@ -475,9 +475,10 @@ Port budgets across the lane boundary
 
 Every lane port is registered next to its pin, and so is every top port. A
 lane-to-top path therefore runs from a register in one level to a register in
-the other across the spine. The lane is given 2.65 ns of the 6.25 ns period
-inside its boundary, so the outside of each lane port is budgeted at 3.6 ns,
-which covers the spine wiring of up to 1.8 mm and the top's register.
+the other across the spine. Of the 6.25 ns period, an input keeps 2.65 ns
+inside the lane and gives 3.6 ns outside, and an output keeps 1.45 ns inside
+and gives 4.8 ns outside, for the long telemetry wires. The outside share
+covers the spine wiring of up to 1.8 mm and the top's register.
 
 A register at an input pin takes the pin through the port buffer alone, and
 its clock gate's enable does not depend on that pin. Two groups of inputs
