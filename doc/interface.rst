@@ -274,15 +274,18 @@ command toggle for each lane's clear and for BIST) cross to ``clk`` together
 as one transfer word. The word is loaded into transfer registers that have no
 reset, only while no transfer is pending, and a four-phase request and
 acknowledge handshake moves it. The core side copies it on the edge after it
-sees the request and answers with the acknowledge. A write sets the register
-at once and marks the word for sending; a write while a transfer is pending is
+sees the request and answers with the acknowledge. It drives the lanes'
+``cfg_enable`` from that copy and ``ADAPT`` and ``SNAP_ADDR`` one edge later,
+because a lane registers its enables at its pins but takes the other fields
+with each sample, so every sample sees either all of a transfer or none of
+it. A write sets the register at once and marks the word for sending; a write while a transfer is pending is
 sent by the next transfer. The lanes therefore take each write within two
 transfers, about 16 ``pclk`` cycles.
 
 A telemetry read sends the lane and word to the core side by a second
-handshake. The core side sets ``tel_sel`` of that lane, raises ``tel_req`` for
-one cycle, takes ``tel_data`` two cycles later into a held register, and
-acknowledges. The read completes with that word.
+handshake. On the edge that starts it, the core side sets ``tel_sel`` of that
+lane and raises ``tel_req`` for one cycle. It takes ``tel_data`` three cycles
+later into a held register, and acknowledges. The read completes with that word.
 
 ``STATUS`` bits come through two-flop synchronizers and may lag the core side
 by three ``pclk`` cycles. A lane is busy from the ``CLEAR`` write until its
@@ -486,12 +489,14 @@ Lane ports
      - in
      - 3
      - word select, 0 to 5 in the order of the lane registers ``0x10`` to
-       ``0x24``; 6 and 7 read zero
+       ``0x24``; 6 and 7 read zero; registered at the pins on every edge of
+       the ungated clock
    * - ``tel_req``
      - in
      - 1
-     - one-cycle request; ``tel_data`` takes the selected word at the next
-       edge
+     - one-cycle request, registered at the pins on every edge of the
+       ungated clock; ``tel_data`` takes the selected word on the second edge
+       after the request
    * - ``tel_data``
      - out
      - 32

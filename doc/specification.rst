@@ -552,8 +552,8 @@ lane 1's telemetry word to the top's crossing registers in the west zone at
 of each release's layout against the budgets.
 
 A register at an input pin takes the pin through the port buffer alone, and
-its clock gate's enable does not depend on that pin. Two groups of inputs
-reach more than that inside the lane's share.
+its clock gate's enable does not depend on that pin. One group of inputs
+reaches more than that inside the lane's share.
 
 .. list-table:: Inputs with logic inside the lane's share
    :header-rows: 1
@@ -565,9 +565,11 @@ reach more than that inside the lane's share.
      - the lane ingress register's clock gate (``in_valid``), and the valid of
        the register with the channel enable lookup
      - the read at R follows the lane ingress register with no cycle between
-   * - ``tel_req``, ``tel_sel``
-     - the telemetry word register's clock gate and its word select
-     - the top takes ``tel_data`` two edges after it raises ``tel_req``
+
+The telemetry request and select are registered at the pins too. The top's
+crossing sends them on the edge that starts its handshake, one edge earlier
+than release 2.0 did, so the word still reaches the crossing's held register
+on the same edge.
 
 Floorplan
 ---------

@@ -202,13 +202,14 @@ passes only if each copy fails its named check.
    * - Case
      - Edit
      - Run that fails
-   * - ``xpc_lane_request_gate_bad.sed``, at the lane and at the top
-     - bit 9 of ``cfg_enable`` inverted in the comparison that opens the gate
-       of the request registers
-     - ``enables`` of both benches: channel 9 keeps its old enable
+   * - ``xpc_lane_request_bad.sed``, at the lane and at the top
+     - bit 9 of the channel enable registers at the pins held at 1
+     - ``enables`` of both benches: channel 9 stays enabled when it is
+       lowered alone
    * - ``xpc_lane_config_mark_bad.sed``
-     - the ingress configuration register loads with every offered sample,
-       while only enabled samples are marked, as P1 found in the plan
+     - the configuration register of R loads for every offered sample whose
+       configuration differs, while only enabled samples are marked, as P1
+       found in the plan
      - ``disabled``: the enabled samples keep the old step and freeze
    * - ``xpc_lane_drain_bad.sed``
      - the ingress valid left out of ``pipeline_empty``

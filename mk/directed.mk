@@ -35,8 +35,8 @@ directed-bad-$(1):
 directed-bad: directed-bad-$(1)
 endef
 
-$(eval $(call directed_case,request-lane,xpc_lane_request_gate_bad.sed,rtl/lane/xpc_lane.sv,lane,enables,single enables))
-$(eval $(call directed_case,request-top,xpc_lane_request_gate_bad.sed,rtl/lane/xpc_lane.sv,top,enables,single enables))
+$(eval $(call directed_case,request-lane,xpc_lane_request_bad.sed,rtl/lane/xpc_lane.sv,lane,enables,single enables))
+$(eval $(call directed_case,request-top,xpc_lane_request_bad.sed,rtl/lane/xpc_lane.sv,top,enables,single enables))
 $(eval $(call directed_case,config-mark,xpc_lane_config_mark_bad.sed,rtl/lane/xpc_lane_sequencer.sv,lane,disabled,change at a disabled sample))
 $(eval $(call directed_case,drain,xpc_lane_drain_bad.sed,rtl/lane/xpc_lane_sequencer.sv,lane,late,sample on the last edge before drain))
 $(eval $(call directed_case,egress-gate,xpc_lane_egress_gate_bad.sed,rtl/lane/xpc_lane_sequencer.sv,lane,egress,egress after a core reset))

@@ -119,8 +119,8 @@ reason = "the transfer word, loaded only while no transfer is pending and copied
 [[crossing]]
 scheme = "qualified"
 from = ["u_regfile.tel_lane", "u_regfile.tel_word"]
-to = ["u_crossing.tel_lane_q", "u_crossing.tel_word_q"]
-reason = "the telemetry lane and word, held from before the request until its acknowledge is seen and copied on the synchronized request"
+to = ["u_crossing.tel_lane_q", "u_crossing.lane_tel_sel", "u_crossing.lane_tel_req"]
+reason = "the telemetry lane and word, held from before the request until its acknowledge is seen, copied and sent to the lanes on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -249,11 +249,13 @@ module xpc_directed_lane_tb;
   endtask
 
   // telemetry word over the lane's own request, after every write-back has landed
+  // The request and the select are registered at the pins, so the word follows on the second edge.
   task automatic read_telemetry(int sel, output logic [31:0] data);
     tel_sel = 3'(sel);
     tel_req = 1;
     step();
     tel_req = 0;
+    step();
     data = tel_data;
   endtask
 

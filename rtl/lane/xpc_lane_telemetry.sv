@@ -85,19 +85,34 @@ module xpc_lane_telemetry (
     end
   end
 
+  // request and select registered at the pins on the free clock
+  // A gate for them would need the request pin in its enable.
+  logic       request;
+  logic [2:0] select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      select <= '0;
+    end else begin
+      request <= tel_req;
+      select <= tel_sel;
+    end
+  end
+
   // the word register gates the ungated clock, so it answers while the root gate is closed
   logic        word_clk;
   logic [31:0] selected;
 
   xpc_clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (tel_req | !rst_n),
+    .enable      (request | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
 
   always_comb begin
-    case (tel_sel)
+    case (select)
       3'd0: selected = count[0];
       3'd1: selected = count[1];
       3'd2: selected = count[2];

@@ -53,7 +53,6 @@ module xpc_crossing (
   logic       tel_start;
   logic [1:0] tel_phase;
   logic [1:0] tel_lane_q;
-  logic [2:0] tel_word_q;
   logic       tel_request_clk;
   logic       tel_select_clk;
   logic       tel_value_clk;
@@ -101,20 +100,37 @@ module xpc_crossing (
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable <= '0;
+      toggle_held <= '0;
+    end else begin
+      cfg_enable <= word_enable;
+      toggle_held <= word_toggle;
+    end
+  end
+
+  // The lanes register the enables at their pins and take the other fields into their ingress register with
+  // each sample, so the other fields leave here one edge later and a transfer reaches every sample whole.
+  logic adapt_clk;
+
+  xpc_clock_gate u_adapt_gate (
+    .clk         (clk),
+    .enable      (capture_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (adapt_clk)
+  );
+
+  always_ff @(posedge adapt_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_step <= {4{4'd8}};
       cfg_leak <= '0;
       cfg_avg <= {4{4'd4}};
       cfg_freeze <= '0;
       cfg_snap_addr <= '0;
-      toggle_held <= '0;
     end else begin
-      cfg_enable <= word_enable;
       cfg_step <= word_step;
       cfg_leak <= word_leak;
       cfg_avg <= word_avg;
       cfg_freeze <= word_freeze;
       cfg_snap_addr <= word_snap_addr;
-      toggle_held <= word_toggle;
     end
   end
 
@@ -196,7 +212,7 @@ module xpc_crossing (
         tel_ack <= 1'b0;
       end
       for (int lane = 0; lane < 4; lane++) begin
-        lane_tel_req[lane] <= tel_phase == 2'd1 && tel_lane_q == 2'(lane);
+        lane_tel_req[lane] <= tel_start && tel_lane == 2'(lane);
       end
     end
   end
@@ -211,16 +227,16 @@ module xpc_crossing (
   always_ff @(posedge tel_request_clk or negedge rst_n) begin
     if (!rst_n) begin
       tel_lane_q <= '0;
-      tel_word_q <= '0;
     end else begin
       tel_lane_q <= tel_lane;
-      tel_word_q <= tel_word;
     end
   end
 
+  // The lanes register the request and the select at their pins, so both leave here on the edge that
+  // starts the handshake, and the word still arrives for the edge that ends it.
   xpc_clock_gate u_tel_select_gate (
     .clk         (clk),
-    .enable      (tel_phase == 2'd1 || !rst_n),
+    .enable      (tel_start || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (tel_select_clk)
   );
@@ -229,7 +245,7 @@ module xpc_crossing (
     if (!rst_n) begin
       lane_tel_sel <= '0;
     end else begin
-      lane_tel_sel[tel_lane_q] <= tel_word_q;
+      lane_tel_sel[tel_lane] <= tel_word;
     end
   end
 

@@ -1,1 +1,1 @@
-s/\.enable      (config_take),/.enable      (in_valid \& accepting \& config_changed),/
+s/\.enable      (config_mark),/.enable      (config_fresh | (ingress_config != config_0)),/
