@@ -32,6 +32,7 @@ KIT_WORDS = $(DONT_USE_CELLS) $(SCAN_CELLS) $(CLOCK_GATE_CELL) $(TIEHI_CELL_AND_
 # from the clock tree on: the corners, the extraction rules and the cells' layout
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FAST_CELLS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TYP_CELLS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 KLAYOUT ?= klayout
@@ -142,6 +143,11 @@ $(1)_CORNER_FILES = $$($(1)_KIT_FILES) $$(FAST_CELLS) $$($(1)_FAST_LIBS)
 $(1)_ROUTED := $$(addprefix $$($(1)_DIR)/,4_cts.odb 5_1_grt.odb 5_2_route.odb 6_final.odb)
 $$($(1)_ROUTED): private export FAST_LIB_FILES = $$(FAST_CELLS)
 $$($(1)_ROUTED): private export FAST_ADDITIONAL_LIBS = $$($(1)_FAST_LIBS)
+# the final stages time and repair the typical corner too
+$(1)_TYP_LIBS = $$(call $(1)_corner_libs,typ_1p20V_25C)
+$(1)_FINAL_CORNER_FILES = $$($(1)_CORNER_FILES) $$(TYP_CELLS) $$($(1)_TYP_LIBS)
+$$($(1)_DIR)/6_final.odb $$($(1)_DIR)/7_eco.odb: private export TYP_LIB_FILES = $$(TYP_CELLS)
+$$($(1)_DIR)/6_final.odb $$($(1)_DIR)/7_eco.odb: private export TYP_ADDITIONAL_LIBS = $$($(1)_TYP_LIBS)
 $(1)_CTS_TCL ?= flow/cts.tcl
 
 $(call stamp,$$($(1)_DIR)/4_cts.stamp,$$($(1)_DIR)/3_place.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl $$($(1)_CTS_TCL) flow/shift_repair.tcl $$(REPAIR_OPTIONS_TCL) $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
@@ -157,9 +163,9 @@ $(call stamp,$$($(1)_DIR)/5_2_route.stamp,$$($(1)_DIR)/5_1_grt.def $$($(1)_SDC_D
 $$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/5_2_route.stamp
 	$$(call layout,flow/detail_route.tcl,$$($(1)_DIR)/5_2_route.log,routed route_violations antennas)
 
-$(call stamp,$$($(1)_DIR)/6_final.stamp,$$($(1)_DIR)/5_2_route.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/final.tcl $$($(1)_CORNER_FILES) $$(RCX_RULES),$$(THREADS) $$(KIT_WORDS))
+$(call stamp,$$($(1)_DIR)/6_final.stamp,$$($(1)_DIR)/5_2_route.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/final.tcl $$(REPAIR_OPTIONS_TCL) $$($(1)_FINAL_CORNER_FILES) $$(RCX_RULES),$$(THREADS) $$(KIT_WORDS))
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
-	$$(call layout,flow/final.tcl,$$($(1)_DIR)/6_final.log,placement power_grid routed route_violations antennas)
+	$$(call layout,flow/final.tcl,$$($(1)_DIR)/6_final.log,placement power_grid routed route_violations antennas hold)
 
 # The DEF reader looks for a relative LEF path beside the DEF and, not finding it, makes a block of no
 # size, which puts a mirrored block a block's height off its place. The LEFs are therefore named in full.
@@ -181,7 +187,7 @@ $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.sdc: $$($(1
 # the difference mapped onto spare cells, then only the touched nets routed again.
 ifneq ($$($(1)_ECO_BASE),)
 $(1)_ECO := $$($(1)_DIR)/7_eco
-$(call stamp,$$($(1)_DIR)/7_eco.stamp,$$($(1)_ECO_BASE).def $$($(1)_ECO_BASE).v $$($(1)_DIR)/1_synth/synth.v $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/eco_patch.py flow/eco_route.tcl scripts/netlist.py tools/tools.mk $$($(1)_CORNER_FILES) $$(RCX_RULES),$$(THREADS) $$(KIT_WORDS))
+$(call stamp,$$($(1)_DIR)/7_eco.stamp,$$($(1)_ECO_BASE).def $$($(1)_ECO_BASE).v $$($(1)_DIR)/1_synth/synth.v $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/eco_patch.py flow/eco_route.tcl scripts/netlist.py tools/tools.mk $$(REPAIR_OPTIONS_TCL) $$($(1)_FINAL_CORNER_FILES) $$(RCX_RULES),$$(THREADS) $$(KIT_WORDS))
 $$($(1)_DIR)/7_eco.odb: private export FAST_LIB_FILES = $$(FAST_CELLS)
 $$($(1)_DIR)/7_eco.odb: private export FAST_ADDITIONAL_LIBS = $$($(1)_FAST_LIBS)
 $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/7_eco.stamp
@@ -195,7 +201,7 @@ $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/7_eco.stamp
 	  --base-def $$($(1)_ECO_BASE).def --settings $$($(1)_SETTINGS) $$(foreach lib,$$(LIB_FILES) $$($(1)_ADDITIONAL_LIBS),--lib $$(lib)) \
 	  --mapped $$($(1)_ECO)/mapped.v --skip-port 'scan_out*' --out $$($(1)_ECO) | tee $$($(1)_ECO)/place.log
 	ECO_BASE=$$($(1)_ECO_BASE) ECO_EDITS=$$($(1)_ECO)/edits.tcl \
-	  $$(call layout,flow/eco_route.tcl,$$($(1)_DIR)/7_eco.log,placement power_grid routed route_violations antennas)
+	  $$(call layout,flow/eco_route.tcl,$$($(1)_DIR)/7_eco.log,placement power_grid routed route_violations antennas hold)
 
 $$($(1)_DIR)/7_eco.def $$($(1)_DIR)/7_eco.v $$($(1)_DIR)/7_eco.sdc: $$($(1)_DIR)/7_eco.odb
 

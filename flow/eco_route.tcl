@@ -1,10 +1,14 @@
 source flow/load.tcl
-set ::clock_tree_built 1
 read_db $::env(ECO_BASE).odb
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(REPAIR_OPTIONS_TCL)]} {
+  source $::env(REPAIR_OPTIONS_TCL)
+}
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 set block [ord::get_db_block]
 
 # the base's names: brackets inside a hierarchical name are escaped in the database
@@ -76,6 +80,17 @@ if {[file size $::env(ECO_EDITS)] == 0} {
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
   # every gap keeps the base's fill, so this adds nothing
+  filler_placement $::env(FILL_CELLS)
+}
+
+# Hold repair on the extracted routes. A metal-only change cannot mend setup, and on a new base the
+# final stage has repaired both already, so then nothing changes here.
+extract_step 7_eco
+time_extracted 7_eco
+report_corners "routed"
+if {[worst_slack -min] < 0} {
+  remove_fillers
+  repair_routed 7_eco hold
   filler_placement $::env(FILL_CELLS)
 }
 

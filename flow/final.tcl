@@ -1,7 +1,17 @@
 source flow/load.tcl
-set ::clock_tree_built 1
 load_step 5_2_route
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(REPAIR_OPTIONS_TCL)]} {
+  source $::env(REPAIR_OPTIONS_TCL)
+}
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+
+# repair on the extracted routes
+extract_step 6_final
+time_extracted 6_final
+report_corners "routed"
+repair_routed 6_final {setup hold}
 
 # fill, without decap cells, which break Metal1 spacing on this kit
 filler_placement $::env(FILL_CELLS)

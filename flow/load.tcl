@@ -2,19 +2,32 @@ source $::env(FLOW_SETTINGS)
 set stage_dir $::env(LEVEL_DIR)
 
 read_lef $::env(TECH_LEF)
+# The platform's wire values for estimates overwrite the cut layers' resistance in the technology, which
+# extraction reads too (2 milliohm a via against 20 ohm in the LEF), so the LEF's values are kept for it.
+set ::cut_resistance {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT"} {
+    dict set ::cut_resistance [$layer getName] [$layer getResistance]
+  }
+}
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 
-# the stages from the clock tree on time the slow and the fast corner together
+# the stages from the clock tree on time the slow and the fast corner together, the final stages the
+# typical one too
 if {[info exists ::env(FAST_LIB_FILES)]} {
-  define_corners slow fast
-  foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-    read_liberty -corner slow $lib
+  set corner_libs [list slow [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]]
+  if {[info exists ::env(TYP_LIB_FILES)]} {
+    lappend corner_libs typ [concat $::env(TYP_LIB_FILES) $::env(TYP_ADDITIONAL_LIBS)]
   }
-  foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_ADDITIONAL_LIBS)] {
-    read_liberty -corner fast $lib
+  lappend corner_libs fast [concat $::env(FAST_LIB_FILES) $::env(FAST_ADDITIONAL_LIBS)]
+  define_corners {*}[dict keys $corner_libs]
+  dict for {corner libs} $corner_libs {
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
   }
 } else {
   foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
@@ -91,6 +104,99 @@ proc scan_twin {master_name} {
   return $twin
 }
 
+# The extraction rules hold one nominal model, so each corner's parasitics are that model with the
+# capacitance scaled as the sign-off timing scales it.
+proc extract_step {name} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::cut_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::stage_dir/$name.spef
+  source $::env(SET_RC_TCL)
+
+  set file [open $::stage_dir/$name.spef]
+  set nominal [read $file]
+  close $file
+  foreach {corner scale} $::env(WIRE_CAPACITANCE) {
+    set file [open $::stage_dir/${name}_$corner.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+    close $file
+  }
+  read_corner_parasitics $name
+}
+
+proc read_corner_parasitics {name} {
+  foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    read_spef -corner $corner $::stage_dir/${name}_$corner.spef
+  }
+}
+
+# The port budgets count from the register nearest the mean clock arrival, which the constraints pick
+# when read. A routed stage is loaded with ideal port clocks and gets them again once its wires are
+# extracted, and the parasitics are read once more since the constraints change the loads.
+proc time_extracted {name} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  read_corner_parasitics $name
+}
+
+# Repair of the kinds given (setup, hold) on the extracted wires, then only the nets whose pins changed
+# are routed again, until the stage meets hold and setup no longer gains.
+proc repair_routed {name kinds} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $::env(ROUTED_REPAIR_ROUNDS)} {incr round} {
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    set setup_open [expr {"setup" in $kinds && $setup < 0 && (![info exists last_setup] || $setup > $last_setup + 0.001)}]
+    if {$hold >= 0 && !$setup_open} {
+      break
+    }
+    set last_setup $setup
+    puts [format "routed repair, round %d: setup wns %.3f ns, hold wns %.3f ns" $round $setup $hold]
+
+    set before [net_pins $block]
+    global_route -start_incremental
+    if {$setup_open} {
+      repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT)
+    }
+    repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+    detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+    set rerouted 0
+    dict for {net pins} [net_pins $block] {
+      if {![dict exists $before $net] || [dict get $before $net] ne $pins} {
+        set found [$block findNet $net]
+        if {[$found getWire] ne "NULL"} {
+          odb::dbWire_destroy [$found getWire]
+        }
+        incr rerouted
+      }
+    }
+    global_route -end_incremental -congestion_report_file $::stage_dir/${name}_congestion_repair.rpt
+    detailed_route -output_drc $::stage_dir/${name}_repair_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+      -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    puts "routed repair, round $round: $rerouted nets routed again"
+    extract_step $name
+  }
+  report_corners "$name after routed repair"
+}
+
+# each signal net's pins with their places
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+    }]]
+  }
+  return $pins
+}
+
 # the routed design with its netlist, constraints and each corner's parasitics, then its timing
 proc finish_step {name} {
   # a net named like an instance stops netlist readers, so such a net takes a suffix
@@ -105,21 +211,7 @@ proc finish_step {name} {
   write_verilog -remove_cells $::env(FILL_CELLS) $::stage_dir/$name.v
   write_sdc $::stage_dir/$name.sdc
 
-  # The extraction rules hold one nominal model, so each corner's parasitics are that model with the
-  # capacitance scaled as the sign-off timing scales it.
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::stage_dir/$name.spef
-  set file [open $::stage_dir/$name.spef]
-  set nominal [read $file]
-  close $file
-  foreach {corner scale} $::env(WIRE_CAPACITANCE) {
-    set file [open $::stage_dir/${name}_$corner.spef w]
-    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
-    close $file
-  }
-  read_spef -corner slow $::stage_dir/${name}_slow.spef
-  read_spef -corner fast $::stage_dir/${name}_fast.spef
+  extract_step $name
 
   require_constrained
   report_clock_latency -corner slow

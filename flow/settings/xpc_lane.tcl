@@ -79,3 +79,6 @@ set ::env(ANTENNA_MARGIN) 10
 set ::env(FILL_CELLS) {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # capacitance of each corner's extracted wires against the rules' nominal
 set ::env(WIRE_CAPACITANCE) {slow 1.12 typ 1.0 fast 0.88}
+# repair on the extracted routes: each round routes the changed nets again and extracts anew
+set ::env(ROUTED_REPAIR_ROUNDS) 3
+set ::env(ROUTED_HOLD_MARGIN) 0.02
