@@ -13,8 +13,15 @@ unset_dont_use $::env(HOLD_DELAY_CELLS)
 estimate_parasitics -placement
 report_corners "shift"
 repair_design
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Shift has slack to spare at its period, and a repair that recovers area there undoes what mission
+# mode's repair sized. No cell here gets smaller and no buffer goes, and setup is repaired only where
+# shift misses its margin.
+if {[worst_slack -max] < $::env(CTS_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_size_down \
+    -skip_buffer_removal
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_size_down
 
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
