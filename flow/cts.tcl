@@ -51,6 +51,23 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 
+# The macros' clock pins stay out of the tree build and get a branch of their own after it.
+set macro_clock_pins {}
+if {[info exists ::env(MACRO_CLOCK_LEAD)]} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin $::env(MACRO_CLOCK_PINS) {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict lappend macro_clock_pins [$inst getName] [list $pin [[$iterm getNet] getName]]
+        $iterm disconnect
+      }
+    }
+  }
+}
+
 # tree
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
@@ -78,6 +95,91 @@ foreach net $roots {
       -net_name ${name}_leaf_net
     puts "clock net $name: a buffer before $registers registers"
   }
+}
+
+# Each macro gets a buffer of its own from the net that fed its clock pins, and delay buffers ahead of
+# it until the pins lead the registers that its read data reaches by the set amount.
+proc mid_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [mid_arrival $pin]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+if {[dict size $macro_clock_pins]} {
+  set heads {}
+  set macro_buffers {}
+  dict for {name pins} $macro_clock_pins {
+    set inst [$block findInst $name]
+    set loads {}
+    set x 0
+    set y 0
+    foreach entry $pins {
+      lassign $entry pin net
+      set iterm [$inst findITerm $pin]
+      $iterm connect [$block findNet $net]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+      lappend loads $name/$pin
+    }
+    set place [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
+    set prefix [regsub -all {\W} $name _]_clk
+    set buffer [insert_buffer -load_pins $loads -buffer_cell $::env(MACRO_CLOCK_BUFFER) -buffer_name $prefix \
+      -net_name ${prefix}_net -location $place]
+    dict set heads $name [list $buffer $loads $place]
+    lappend macro_buffers [get_name $buffer]
+  }
+
+  # The gate that fed the macros is weak, so their branch starts with a buffer beside it.
+  set root_net [$block findNet [lindex [dict values $macro_clock_pins] 0 0 1]]
+  set root_driver [[lindex [lmap iterm [$root_net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getInst]
+  set branch [insert_buffer -load_pins [lmap head [dict values $heads] { string cat [get_name [lindex $head 0]] /A }] \
+    -buffer_cell $::env(MACRO_CLOCK_BRANCH_BUFFER) -buffer_name macro_clk_branch -net_name macro_clk_branch_net \
+    -location [lmap value [$root_driver getLocation] { ord::dbu_to_microns $value }]]
+  lappend macro_buffers [get_name $branch]
+
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set capture_pins {}
+  foreach name [dict keys $macro_clock_pins] {
+    foreach end [get_fanout -from [get_pins $name/*DOUT*] -endpoints_only] {
+      set cell [get_cells -of_objects $end]
+      if {[get_property $cell is_sequential]} {
+        lappend capture_pins {*}[get_pins -of_objects $cell -filter "is_register_clock"]
+      }
+    }
+  }
+  set capture_pins [lsort -unique $capture_pins]
+  set target [expr {[mean_arrival $capture_pins] - $::env(MACRO_CLOCK_LEAD)}]
+
+  dict for {name head} $heads {
+    lassign $head buffer loads place
+    set arrival [mean_arrival [get_pins $loads]]
+    set step 0
+    for {set round 0} {$round < 20 && $target - $arrival > $step / 2} {incr round} {
+      set prefix [regsub -all {\W} $name _]_clk_delay
+      set buffer [insert_buffer -load_pins [list [get_name $buffer]/A] -buffer_cell $::env(MACRO_CLOCK_DELAY_BUFFER) \
+        -buffer_name $prefix -net_name ${prefix}_net -location $place]
+      estimate_parasitics -placement
+      set later [mean_arrival [get_pins $loads]]
+      set step [expr {$later - $arrival}]
+      set arrival $later
+      lappend macro_buffers [get_name $buffer]
+    }
+    puts [format "macro clock %s: %.3f ns at the slow corner, %d delay buffers, read data captured at %.3f ns" \
+      $name $arrival $round [expr {$target + $::env(MACRO_CLOCK_LEAD)}]]
+  }
+  set_dont_touch $macro_buffers
+  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 }
 
 # port budgets count from the mean arrival of the built tree

@@ -63,6 +63,13 @@ set ::env(CTS_MAX_SKEW) 0.15
 set ::env(CTS_BUFFERS) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # extracted wires at the slow corner come out slower than the estimates
 set ::env(CTS_SETUP_MARGIN) 0.2
+# The macros' clock-to-output takes 5.6 ns of the period at the slow corner, against several ns to spare
+# on their inputs, so their clock pins are built apart and lead the registers that capture the read data.
+set ::env(MACRO_CLOCK_PINS) {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set ::env(MACRO_CLOCK_LEAD) 0.3
+set ::env(MACRO_CLOCK_BRANCH_BUFFER) sg13g2_buf_8
+set ::env(MACRO_CLOCK_BUFFER) sg13g2_buf_4
+set ::env(MACRO_CLOCK_DELAY_BUFFER) sg13g2_buf_2
 # hold margin at both corners, with delay cells for the SRAMs' inputs
 set ::env(HOLD_SLACK_MARGIN) 0.1
 set ::env(HOLD_DELAY_CELLS) {sg13g2_dlygate4sd*}
