@@ -123,12 +123,19 @@ foreach net $roots {
   }
 }
 
-# the mean of a hardened block's clock tree paths, from its model at the slew on its clock pin
+# The mean of a hardened block's register clock tree paths, from its model at the slew on its clock pin:
+# the midpoint of its earliest and latest sink, moved by the offset that the block's view notes where
+# sinks such as macros lead its registers.
 proc model_insertion {lib pin slew} {
   set file [open $lib]
   set text [read $file]
   close $file
   set start [string first "pin(\"$pin\")" $text]
+  set offset 0.0
+  set note [string first "register_clock_tree_path_offset" $text $start]
+  if {$start >= 0 && $note >= 0 && $note < [string first "timing" $text $start]} {
+    regexp -start $note {register_clock_tree_path_offset : ([-0-9.]+)} $text -> offset
+  }
   set sum 0.0
   foreach kind {min max} {
     set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
@@ -145,7 +152,7 @@ proc model_insertion {lib pin slew} {
     lassign [lrange $values $i $i+1] y0 y1
     set sum [expr {$sum + $y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
   }
-  return [expr {$sum / 2}]
+  return [expr {$sum / 2 + $offset}]
 }
 
 # mean clk arrival at the slow corner, midway between early and late: the lanes' registers behind their

@@ -87,6 +87,41 @@ foreach pin $::env(VIEW_ASYNC_INPUTS) {
     [string range $text $start $end]]
   set text [string replace $text $start $end $body]
 }
+# The model's clock tree paths run to the earliest and the latest sink, and the macros' clock pins lead
+# the registers on purpose, so the midpoint of the two is no register mean. Each clock pin's group
+# notes how far the registers' mean lies from that midpoint, for a parent that balances to it.
+foreach clock [all_clocks] {
+  set sum 0.0
+  set registers 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [get_property $pin instance]
+    if {[get_property $inst is_macro] || [get_property $inst is_clock_gate]} {
+      continue
+    }
+    with_output_to_variable arrival [list report_arrival -digits 6 $pin]
+    if {[regexp "\\([get_name $clock] \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $arrival -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2}]
+      incr registers
+    }
+  }
+  foreach port [get_ports -quiet [get_property $clock sources]] {
+    set name [get_name $port]
+    set start [string first "pin(\"$name\")" $text]
+    set paths {}
+    foreach kind {min max} {
+      set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
+      if {$start < 0 || $at < 0 || ![regexp -start $at {values\("([-0-9.e]+),} $text -> first]} {
+        error "$lib gives no $kind clock tree path at $name"
+      }
+      lappend paths $first
+    }
+    set offset [expr {$sum / $registers - ([lindex $paths 0] + [lindex $paths 1]) / 2}]
+    set at [expr {[string first "\{" $text $start] + 1}]
+    set note [format "\n      /* register_clock_tree_path_offset : %.6f */" $offset]
+    set text [string range $text 0 [expr {$at - 1}]]$note[string range $text $at end]
+  }
+}
+
 set file [open $lib w]
 puts -nonewline $file $text
 close $file
