@@ -138,6 +138,11 @@ proc read_corner_parasitics {name} {
 # extracted, and the parasitics are read once more since the constraints change the loads.
 proc time_extracted {name} {
   set ::clock_tree_built 1
+  # a port with a delay for each of two clocks would lose one to the other's first line
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+  }
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   read_corner_parasitics $name
