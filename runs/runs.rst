@@ -249,3 +249,13 @@ placement tool's design area, macros and lanes included.
      - 
      - 0
      - 3,093 s in all; final DEFs equal to the record runs'
+   * - flow against sign-off, shift repair, macro clock lead (``flow_timing_3_0``)
+     - ``653ecd4``
+     - lane and top
+     - release 2.0's RTL at 6.25 ns to GDS and views; sign-off ``timing`` alone
+     - -0.375, -0.135 (flow); -0.324, -0.105 (sign-off)
+     - -12.64, -0.32 (flow)
+     - +0.096, +0.096 (flow, fast); +0.119, +0.124 (sign-off)
+     - 
+     - 
+     - flat clock skew 0.438 ns, latest arrival 2.918 ns
