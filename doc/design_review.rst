@@ -297,3 +297,127 @@ each reset alone, scan shift with every gate forced open, the state loop of
 9 edges, and the flops behind gates well over 90%. The plan's wording of the
 forwarding at distance 9 was made exact: the copy of the write data is taken
 on the edge at which port B latches it.
+
+Review of the 160 MHz grade
+---------------------------
+
+The plan for the 160 MHz grade was first reviewed as a whole, against the
+140 MHz run records and the kit's Liberty, and the limits and the plan
+carried its fixes (G1 to G4). The changed microarchitecture was then
+reviewed by two reviewers who had no part in it and got the requirements,
+the plan and the changed specification. One read the datapath (the read
+capture, the stores, the carry-save products, the port budget split and the
+earlier macro clock), the other the registers at the lane's pins, the lane
+ingress register and the BIST collar. They worked cases cycle by cycle and
+ran a cycle model of the marking against random configuration changes,
+bubbles and resets. The reviews ran while the first layouts of the changed
+RTL were built, and every fix went in before the layouts of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With 4.5 ns outside the lane, 1.75 ns were left inside, and the worst
+       140 MHz lane path, ``bist_write`` into a collar's clock-gate enable
+       through eight cells, missed by 0.81 ns.
+     - serious
+     - Every lane input from the top is registered at its pin, with no pin
+       in a gate enable (the ingress group into the ingress register, whose
+       gate follows ``in_valid`` alone). The budget is split by direction,
+       3.6 ns outside an input and 4.8 ns outside an output, from the spine
+       figures.
+     - the lane's sign-off ``slack`` at 6.25 ns; ``make spine-budget``;
+       the top's sign-off and ``make flat-timing``
+   * - G2
+     - The read capture had the forwarding select in front of it, and the
+       collar's byte compare sat behind the macro's output; with the macro's
+       5.56 ns access, both missed.
+     - serious
+     - Capture registers with nothing in front; the select moves to R + 2,
+       the collar compares a registered word one edge later; the macros are
+       clocked 0.3 ns ahead of their capture registers.
+     - setup of every macro output at the slow corner in ``func`` and
+       ``bist``; ``bist`` and ``faults`` runs; ``make bist-netlist``;
+       ``make clock-insertion``
+   * - G3
+     - Bringing every carry-save register back would put the lane at
+       52.25 mW, over its target.
+     - serious
+     - Carry-save registers only where a product no longer fits; values that
+       wait go into gated stores.
+     - the sign-off's ``power`` at both levels (``test=full``)
+   * - G4
+     - Top port budgets scaled with the clock would have missed at the chip.
+     - serious
+     - The budgets stay in ns as the requirements give them.
+     - the top's sign-off port budgets; ``make flat-timing``
+   * - S1
+     - The plan allowed an earlier macro clock but stated no amount, and
+       with nothing in front of the capture registers the read still missed
+       by 0.14 ns, since the tree clocked the macros 0.15 ns after them.
+     - serious
+     - The macros' clock pins hang on a branch of their own from the root
+       gate, 0.3 ns ahead of their capture registers at the slow corner
+       (*Clock insertion budget*); the flat skew keeps within 0.7 ns.
+     - setup of the capture registers in sign-off; ``make clock-insertion``
+   * - S2
+     - The top balanced its registers to the midpoint of the lane model's
+       earliest and latest sink, which the earlier macros pull down, so the
+       top's capture clock moved early and each lane output's outside part
+       grew.
+     - minor
+     - Each lane view notes how far its registers' mean lies from that
+       midpoint, and the top's tree adds it.
+     - ``make spine-budget``; ``make top-views-compare``
+   * - S3
+     - The register of ``bist_en`` at the pins had no stated reset, so a core
+       reset in the middle of BIST could leave the macros on their BIST ports.
+     - serious if built so
+     - The register has the asynchronous reset, and the macros' ``BIST_EN``
+       also takes the lane's BIST state.
+     - ``bist`` and ``resets`` runs; the directed ``collar`` run
+   * - S4
+     - A compare one edge later must carry the expected value and a compare
+       flag of its own, or element boundaries give false fails and two-step
+       elements skip their reads.
+     - minor
+     - The read flag, the expected value and the read data are registered
+       together, and the fail bit takes the compare of the whole word.
+     - ``bist`` and ``faults`` runs; an assertion that every read is compared
+   * - S5
+     - The interface still gave release 2.0's BIST timing.
+     - minor
+     - The interface gives the operation at the pins at ``t + 1``, the
+       collar at ``t + 2``, the macro at ``t + 3``, the registered word at
+       ``t + 4`` and the fail bit at ``t + 5``.
+     - wording
+   * - S6
+     - A transfer that carries both ``ENABLE`` and ``ADAPT`` reached the lane
+       with ``ADAPT`` one edge ahead of ``ENABLE``, so one sample could take
+       the new freeze with the old enable, a combination that the register
+       file never held. Release 2.0 had the same skew; the bench always
+       writes ``ADAPT`` first.
+     - minor
+     - The top's crossing sends ``ADAPT`` and ``SNAP_ADDR`` one edge after
+       ``ENABLE``, so that every sample sees a transfer whole.
+     - the directed ``enables`` and ``disabled`` runs at both levels
+
+The reviewers also worked these cases and found them sound: the weight store
+of five entries against its write at R + 2 and its read at R + 7 (the read
+is on the edge of the next write, never after it), bubbles, a channel enabled
+or disabled alone, an all-disabled drain, each reset alone, clear sweeps and
+BIST in mid-traffic; the forwarded word at ``k = 9`` from traffic of period
+9, which needs the held copy as a second register; hazards at ``k`` of 1, 8,
+9 and 10 with freeze; the exact widths of the carry-save splits; the marking
+behind the lane ingress register, a change that meets only disabled samples
+(P1), changes in the same cycle as a sample and the first sample after a
+reset; the idle cycles around each change of ``BIST_EN``; the fail bits
+complete six edges before the controller takes them; the macros' input setup
+and hold with the earlier clock; and the split of the period between the
+lane and the top.

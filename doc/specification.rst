@@ -516,6 +516,21 @@ Clock insertion budget
 The top's own registers are balanced to the lanes' mean arrival. Skew is at
 most 0.7 ns, measured flat over every ``clk`` register and macro clock pin.
 
+The macros of a lane are clocked 0.3 ns ahead of the registers that capture
+their read data, at the slow corner. The macro's clock-to-output of 5.6 ns
+with the late derate leaves only a setup time and a short wire in front of a
+capture register at 6.25 ns, and the lead gives that path its margin, while
+the macros' inputs, which come from registers beside them or from the
+sequencer a cycle earlier, have more than a nanosecond to spare. The macros'
+clock pins are left out of the tree build and hang afterwards on a branch of
+their own from the root gate, a buffer beside the gate and one per macro,
+with delay buffers ahead of each until the lead is reached. The lead widens
+the spread of the lane's arrivals, and the flat skew over the top and four
+lanes stays within the limit (figures in the README). Each lane view gives
+the offset of its registers' mean arrival from the midpoint of its earliest
+and latest sink, so that the top balances its registers to the lanes'
+registers rather than to the earlier macros.
+
 Port budgets across the lane boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
