@@ -1,7 +1,8 @@
 set clk_period 6.25
 set pclk_period 20.0
-# the core reset's bound, the lanes' outside share of the clk period
-set core_reset_bound 3.6
+# The core reset is released through a synchronizer in the top and in each lane, so its bound is no share
+# of the clk period. It stays that of release 2.0, which covers the distribution to the four lanes.
+set core_reset_bound 4.5
 
 # mission mode, with the test controls held
 set_case_analysis 0 [get_ports test_mode]
