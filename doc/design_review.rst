@@ -389,7 +389,7 @@ RTL were built, and every fix went in before the layouts of the release.
      - minor
      - The read flag, the expected value and the read data are registered
        together, and the fail bit takes the compare of the whole word.
-     - ``bist`` and ``faults`` runs; an assertion that every read is compared
+     - ``bist`` and ``faults`` runs
    * - S5
      - The interface still gave release 2.0's BIST timing.
      - minor

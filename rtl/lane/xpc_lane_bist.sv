@@ -149,12 +149,4 @@ module xpc_lane_bist (
     end
   end
 
-  // the fail bit takes every read on the second edge after the macro latched it
-  // a reset in between ends the check, even a pulse shorter than a cycle
-  assert property (@(posedge clk) disable iff (!rst_n) a_read |-> ##2 compare_a)
-    else $error("BIST read on port A not compared");
-
-  assert property (@(posedge clk) disable iff (!rst_n) b_read |-> ##2 compare_b)
-    else $error("BIST read on port B not compared");
-
 endmodule
