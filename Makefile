@@ -364,9 +364,22 @@ SCHEDULE_CHECKS := design,bench,coverage,mutants
 schedule_copies = diff <(sed 's/"period_ns": 6.26, "target_ns": 6.26/"period_ns": 6.25, "target_ns": 6.25/' designs/$(1)_schedule.json) \
   designs/$(1).json && diff <(sed 's/_schedule.json/.json/' signoff/$(1)-schedule.toml) signoff/$(1).toml
 schedule_passed = $(PYTHON) -c "import json, sys; report = json.load(open('$(1)/report.json')); \
-  failed = [name for name in '$(SCHEDULE_CHECKS)'.split(',') if report['checks'][name]['status'] != 'pass']; \
-  print('schedule variant:', ', '.join(name + ' ' + report['checks'][name]['status'] for name in '$(SCHEDULE_CHECKS)'.split(','))); \
+  names = '$(or $(2),$(SCHEDULE_CHECKS))'.split(','); \
+  failed = [name for name in names if report['checks'][name]['status'] != 'pass']; \
+  print('schedule variant:', ', '.join(name + ' ' + report['checks'][name]['status'] for name in names)); \
   sys.exit(1 if failed else 0)"
+
+# the same for the runs on the netlists, once the layouts are built
+.PHONY: lane-gatesim-schedule top-gatesim-schedule
+lane-gatesim-schedule:
+	$(call schedule_copies,xpc_lane)
+	$(SIGNOFF) run signoff/xpc_lane-schedule.toml --only gatesim --out build/signoff/xpc_lane.gatesim_schedule -j $(THREADS)
+	$(call schedule_passed,build/signoff/xpc_lane.gatesim_schedule,gatesim)
+
+top-gatesim-schedule:
+	$(call schedule_copies,xpc_top)
+	$(SIGNOFF) run signoff/xpc_top-schedule.toml --only gatesim --out build/signoff/xpc_top.gatesim_schedule -j $(THREADS)
+	$(call schedule_passed,build/signoff/xpc_top.gatesim_schedule,gatesim)
 
 .PHONY: lane-function-schedule top-function-schedule
 lane-function-schedule:
@@ -471,7 +484,8 @@ include $(wildcard mk/*.mk)
 # target fails at the end if any of them failed.
 OWN_CHECKS := lane-scan top-scan lane-xprop top-xprop lane-gating top-gating flat-timing clock-insertion \
   power-ratio power-tables lane-utilization top-utilization bist-netlist top-antenna top-abstract-check \
-  lane-views-compare top-views-compare current-density counter-hold-netlist lane-clock-activity spine-budget
+  lane-views-compare top-views-compare current-density counter-hold-netlist lane-clock-activity spine-budget \
+  lane-gatesim-schedule top-gatesim-schedule
 .PHONY: signoff
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
