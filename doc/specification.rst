@@ -3,13 +3,14 @@ Erode-XPC specification
 
 Erode-XPC is the dual-polarization subband cross-polar canceller of a
 frequency-reuse transparent satellite processor. It is built in IHP SG13G2 for
-a core clock of 140 MHz (7.14 ns). Four identical lane partitions (``xpc_lane``,
+a core clock of 160 MHz (6.25 ns), the grade of release 3.0; releases 1.0 to
+2.0 ran at 140 MHz (7.14 ns). Four identical lane partitions (``xpc_lane``,
 instances ``u_lane0`` to ``u_lane3``) sit under one top (``xpc_top``). Each lane
 takes one horizontal (``h``) and one vertical (``v``) complex subband sample per
 cycle, serves 16 subbands round-robin, cancels the cross-polar leakage with a
 2x2 complex matrix of unit diagonal, and adapts both cross weights by
 normalized LMS toward zero output cross-correlation. Four lanes carry
-560.2 MS/s per polarization.
+640 MS/s per polarization.
 
 The ports and registers are specified in the interface document
 (*Erode-XPC interface*). This document fixes the arithmetic, the pipeline, the
@@ -427,7 +428,7 @@ Clocks, gating and reset
      - Period in ``shift``
      - Domain
    * - ``clk``
-     - 7.14 ns
+     - 6.25 ns
      - 50 ns
      - lanes, ingress, egress, BIST, the core side of the crossings
    * - ``pclk``
@@ -806,7 +807,9 @@ connects one of them to the read path, so that a metal-only change can set
 the byte. The base layers of release 1.1 carry revision ``0x01``, and the
 metal-only change of that release sets ``0x02``. Release 2.0 is a new base
 whose ties give ``0x02`` from the start, because the interface fixes ``ID``
-at ``0x58504302``. A metal-only change on release 2.0 would set ``0x03``.
+at ``0x58504302``. Release 3.0 is again a new base with ``0x02``, for the
+same reason, and its ``RELEASE`` register gives the release and the grade
+(interface). A metal-only change on release 3.0 would set ``0x03``.
 
 IR drop budget
 ~~~~~~~~~~~~~~

@@ -62,8 +62,8 @@ output_ns = [0.0, 9.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "bist"]
-input_ns = [0.0, 1.428]
-output_ns = [0.0, 1.428]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
 
 [[timing.port]]
 name = "scan_*"
