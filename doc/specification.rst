@@ -595,13 +595,14 @@ Size
 
 The planned sizes are the cell counts of synthesis, before scan, the clock
 trees and repair. The lane is planned at about 19,000 cells and synthesizes
-to 19,819 at ``WEIGHT_BITS`` of 12 in release 2.0 (19,869 in release 1.0). The top was first estimated at about
+to 19,239 at ``WEIGHT_BITS`` of 12 in release 3.0 (19,819 in release 2.0,
+19,869 in release 1.0). The top was first estimated at about
 11,000 cells without a breakdown. Its planned size is corrected to about
-2,000, since it synthesizes to 1,972 cells, 1,110 of them flops, with every
+2,000, since it synthesizes to 2,003 cells, 1,107 of them flops, with every
 function of the top present: the ingress and egress registers of four lanes,
 the APB register file, the crossings between ``pclk`` and ``clk``, and the
 BIST controller for the twelve macros. Four lanes and the top come to about
-81,400 cells at synthesis.
+79,000 cells at synthesis.
 
 .. list-table:: Flops of the top by function
    :header-rows: 1
@@ -615,7 +616,7 @@ BIST controller for the twelve macros. Four lanes and the top come to about
    * - register file
      - 411
    * - crossings
-     - 243
+     - 240
    * - BIST controller
      - 56
    * - reset synchronizers
@@ -773,7 +774,7 @@ and the ties left free take the inputs of logic that a change leaves unused.
 
 An island of 16 cells holds what a change of up to about 30 gates needs when
 two or three islands share it. The lane has 16 islands (256 cells, 1.2% of
-its 22,052 cells at placement in release 2.0), one for each sixteenth of its logic by cell
+its 21,570 cells at placement in release 3.0), one for each sixteenth of its logic by cell
 area, so that islands stand about 270 um apart and no cell is more than about
 200 um from one. The top has two (32 cells), one in the west zone and one in
 the east zone, because a channel wider than a fifth of the core parts two

@@ -1,18 +1,18 @@
 name,figure,value
-xpc_lane,bench_throughput_msps,560.2
-xpc_lane,cell_area_um2,336586
+xpc_lane,bench_throughput_msps,640
+xpc_lane,cell_area_um2,354898
 xpc_lane,core_area_um2,1.16705e+06
 xpc_lane,die_area_um2,1.20021e+06
-xpc_lane,excepted_endpoints,846
+xpc_lane,excepted_endpoints,832
 xpc_lane,exceptions,9
-xpc_lane,hold_slack_ns,0.027493
+xpc_lane,hold_slack_ns,0.051826
 xpc_lane,max_delays_ns,7.6
-xpc_lane,period_ns,7.14
-xpc_lane,power_mw,43.2173
-xpc_lane,setup_slack_ns,0.078062
-xpc_lane,synth_cells,19816
-xpc_lane,timed_endpoints,16272
-xpc_lane,wire_length_um,1.23039e+06
+xpc_lane,period_ns,6.25
+xpc_lane,power_mw,51.3756
+xpc_lane,setup_slack_ns,0.148038
+xpc_lane,synth_cells,19239
+xpc_lane,timed_endpoints,18890
+xpc_lane,wire_length_um,1.22644e+06
 xpc_top,bench_throughput_msps,560.2
 xpc_top,cell_area_um2,112634
 xpc_top,core_area_um2,8.60582e+06
