@@ -13,17 +13,17 @@ xpc_lane,setup_slack_ns,0.148038
 xpc_lane,synth_cells,19239
 xpc_lane,timed_endpoints,18890
 xpc_lane,wire_length_um,1.22644e+06
-xpc_top,bench_throughput_msps,560.2
-xpc_top,cell_area_um2,112634
+xpc_top,bench_throughput_msps,640
+xpc_top,cell_area_um2,115996
 xpc_top,core_area_um2,8.60582e+06
 xpc_top,die_area_um2,8.69719e+06
-xpc_top,excepted_endpoints,5572
+xpc_top,excepted_endpoints,5642
 xpc_top,exceptions,15
-xpc_top,hold_slack_ns,0.103773
-xpc_top,max_delays_ns,100.64
-xpc_top,period_ns,7.14
-xpc_top,power_mw,182.498
-xpc_top,setup_slack_ns,0.922572
-xpc_top,synth_cells,1990
-xpc_top,timed_endpoints,12629
-xpc_top,wire_length_um,1.68183e+06
+xpc_top,hold_slack_ns,0.084437
+xpc_top,max_delays_ns,99.75
+xpc_top,period_ns,6.25
+xpc_top,power_mw,216.133
+xpc_top,setup_slack_ns,0.753128
+xpc_top,synth_cells,2003
+xpc_top,timed_endpoints,12603
+xpc_top,wire_length_um,1.68681e+06
