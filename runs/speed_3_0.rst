@@ -111,3 +111,50 @@ stage ended at -0.008 ns before the macro lead was merged, with only the
 macro outputs below +0.11 ns; with it the routed lane ends at +0.127 ns setup
 (slow) and +0.032 ns hold (fast) in the flow's timer, and the sign-off gives
 +0.148 ns and +0.052 ns.
+
+Power of each change
+--------------------
+
+Each set of changes was built alone on the flow of release 3.0 from the same
+sources otherwise, routed to the final stage at four threads, and measured by
+the sign-off's ``power`` check (typical corner, ``test=full``, 6.25 ns). The
+partial states miss timing, so their repair buffers differ from the merged
+one's; the differences are the cost of each set as built.
+
+.. list-table:: Lane at full load, 6.25 ns
+   :header-rows: 1
+
+   * - State
+     - Cells at synthesis
+     - Registers
+     - Final setup, slow (flow)
+     - Power (mW)
+   * - release 2.0's RTL
+     - 20,271
+     - 1,978
+     - -0.375 ns
+     - 51.337
+   * - with the pin registers, ingress register and collar
+     - 20,740
+     - 2,180
+     - -0.036 ns
+     - 52.583 (+1.25)
+   * - with the datapath changes
+     - 19,303
+     - 2,147
+     - -0.265 ns
+     - 50.814 (-0.52)
+   * - release 3.0, all changes
+     - 19,239
+     - 2,353
+     - +0.127 ns (sign-off +0.148 ns)
+     - 51.376 (+0.04)
+
+The pin registers cost about 1.25 mW: 38 flops and four telemetry flops
+clocked every cycle, the configuration taken into the lane ingress register
+with every sample, and the larger BIST collars, whose registers are clocked
+only in BIST but add area and wire. The datapath changes save about 0.5 mW
+although they add flops, because the rounding by a round bit after the shift
+removed about 1,000 cells of logic and the store's read select left the
+update path. Release 2.0's RTL on the trial flow of commit d6a34f4 measured
+51.308 mW. The target of 52.0 mW holds with 0.62 mW to spare.
