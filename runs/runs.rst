@@ -259,3 +259,33 @@ placement tool's design area, macros and lanes included.
      - 
      - 
      - flat clock skew 0.438 ns, latest arrival 2.918 ns
+   * - release 2.0's RTL at 6.25 ns (``speed_trial_3_0``)
+     - ``d6a34f4``
+     - lane and top
+     - clock tree, then final stage
+     - -0.705 lane at the clock tree; -0.472 lane, +0.199 top final (flow)
+     - -28.28 lane at the clock tree
+     - 
+     - 
+     - 
+     - lane 20,333 cells at synthesis, 51.308 mW
+   * - speed work, one set of changes at a time (``speed_3_0``)
+     - ``2bd292f``
+     - lane
+     - final stage, sign-off ``power``
+     - -0.375, -0.036, -0.265, +0.127 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 51.337, 52.583, 50.814, 51.376 mW
+   * - release 3.0, whole ``signoff run --record`` (``release_3_0``)
+     - ``2bd292f``
+     - lane and top
+     - GDS, sign-off
+     - +0.148, +0.753
+     - 0, 0
+     - +0.052, +0.084
+     - 
+     - none, extra rules included
+     - SIGNOFF OPEN at both levels, 25 checks passed each

@@ -1,98 +1,96 @@
 # Erode-XPC
 
 Erode-XPC is the dual-polarization subband cross-polar canceller of a
-frequency-reuse transparent satellite processor, in IHP SG13G2 at 140 MHz.
-Four lane partitions (`xpc_lane`) under one top (`xpc_top`) each take one
-horizontal and one vertical 10-bit complex sample per cycle, serve 16 subbands
-round-robin, cancel the cross-polar leakage with a 2x2 complex matrix of unit
-diagonal and adapt both cross weights by normalized LMS. Each lane keeps its
-state in three two-port 256x32 SRAMs; the top holds the ingress and egress
-registers, the APB register file, the clock-domain crossings and the memory
-BIST for all twelve macros.
+frequency-reuse transparent satellite processor, in IHP SG13G2 at 160 MHz
+(release 3.0; releases 1.0 to 2.0 run at 140 MHz). Four lane partitions
+(`xpc_lane`) under one top (`xpc_top`) each take one horizontal and one
+vertical 10-bit complex sample per cycle, serve 16 subbands round-robin,
+cancel the cross-polar leakage with a 2x2 complex matrix of unit diagonal and
+adapt both cross weights by normalized LMS. Each lane keeps its state in
+three two-port 256x32 SRAMs; the top holds the ingress and egress registers,
+the APB register file, the clock-domain crossings and the memory BIST for all
+twelve macros.
 
 ![Routed top: four lanes two by two about the west-east spine, ingress and control logic in the west zone, egress logic in the east zone](doc/figures/xpc_top.png)
 
 ## Status
 
-Release 2.0 lowers full-load power at both levels by more than 10% on a new
-base layout with the outline, pin plan, floorplan, grid and spare islands of
-release 1.1. The lane's RTL carries the measures: a six-entry weight store
-and a three-entry power word store in place of shift registers, stage
-configuration clocked only while a change is in flight, BIST collars and a
-few small register groups behind gates that open only on a change, and each
-product resolved ahead of its first register. Reviewers who had no part in
-them read each changed plan while its trial layouts were built, and their
-findings were fixed before the layouts of the release
-(`doc/design_review.rst`, P1 to P12). The measures were then measured one at
-a time (`runs/power_measures_2_0.rst`). Whole runs of `signoff run --record` on the
-layouts built from commit `99b698a` gave `SIGNOFF PASS` at both levels with
-the kit's extra DRC rules (run record *Release 2.0: lower full-load power on
-a new base*, `runs/release_2_0.rst`; check tables in
-`runs/signoff_xpc_lane.rst` and `runs/signoff_xpc_top.rst`; figures in
-`runs/signoff.csv`). The ECO stage runs on the new base and reports no
-difference and no net touched, so each level's final layout equals its routed
-base. Release 2.0 is commit `18f8c71`: `make signoff SIGNOFF_FLAGS=--release`
-in a fresh clone of it with an empty build folder rebuilt both levels to
-GDS, gave `SIGNOFF PASS` at both levels and passed every own check, exit 0
-after 51.5 minutes (`runs/release.rst`). In that release run the command left
-the kit's extra DRC rules out at the lane, as it does for a release of over
-10,000 cells, although the configuration asks for them; the record run of the
-same layout ran them and found nothing. Later commits add only records and
-documents. The figures below come from the record runs and from the own
-checks on the same layouts. `signoff/pending` is empty. Release 1.1 is commit `a831f6d`
-and release 1.0 commit `8deb82a`; each still builds from its own commit.
+Release 3.0 is a 160 MHz grade of both levels (clock 6.25 ns), a drop-in for
+release 2.0 with the same outline, pins, floorplan and grid. Every lane input
+from the top is registered at its pin, the read capture registers take the
+macros' outputs with nothing in front and the macros are clocked 0.3 ns ahead
+of them, the collar compares a registered word, and the datapath is retimed
+inside its cycles (carry-save squares and partly resolved products, a weight
+store of five entries read one edge earlier), since the egress latency and
+the state loop of 9 cycles are fixed at the ports. Each change is recorded
+with its slack, cells, flops and power (`runs/speed_3_0.rst`); the changed
+plan was reviewed while its first layouts were built (`doc/design_review.rst`,
+G1 to G4 and S1 to S6). The flow's final stages now time and repair three
+corners on extracted wires with the LEF's via resistance and are stricter
+than the sign-off at every corner (`runs/flow_timing_3_0.rst`).
 
-Spare cells: islands of two NAND2, two NOR2, two inverters, a mux, an AND-OR,
-an XOR, a scan flop and six ties, spread over the logic by area, 16 in each
-lane (256 cells, 1.2% of 22,052 at placement) and one in each logic zone of
-the top (32 cells).
+Whole runs of `signoff run --record` on the layouts built from commit
+`2bd292f` end in `SIGNOFF OPEN` at both levels, with 25 checks passed at each
+(check tables in `runs/signoff_xpc_lane.rst` and `runs/signoff_xpc_top.rst`,
+figures in `runs/signoff.csv`, run record `runs/release_3_0.rst`). What is
+open is one locked item: the locked testbench's `resets` run places its
+CLEAR trials one common period of `clk` and `pclk` apart, 0.1 us at 6.25 ns
+(7.14 us at 7.14 ns), shorter than a trial, so that run fails at 6.25 ns on
+any design, and coverage and mutants cannot run behind it. These stay in
+`signoff/pending`. As a stand-in, the same sign-off checks run on copies of
+the design files at 6.26 ns, where the common period is 6.26 us
+(`make lane-function-schedule top-function-schedule`, in CI, and
+`make lane-gatesim-schedule top-gatesim-schedule` on the netlists): bench,
+coverage and mutants pass there at both levels. The own spine budget check
+misses on five pins (below) and is pending too. Release 3.0 is therefore not
+signed off. The figures below come from the record runs and the own checks on
+the same layouts, from commit `2bd292f`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Full-load power, typical corner | at least 10% below release 1.1: lane at most 45.5 mW, top with its lanes at most 190.7 mW | lane 43.217 mW (1.1: 50.627), top 182.50 mW (1.1: 211.93) | sign-off, `power` (`test=full`) |
-| Full-load power, slow / typical / fast | | lane 36.93 / 44.17 / 55.01 mW, top 155.53 / 185.70 / 230.43 mW (1.1: lane 43.2 / 51.8 / 64.3, top 180.2 / 215.8 / 266.9) | `make power-tables` |
-| Throughput per polarization | at least 560 MS/s | 560.2 MS/s | sign-off `bench`, `+test=full` |
-| Lane cells, synthesis | about 19,000 | 19,816 (WEIGHT_BITS 12) | lane sign-off, `size` |
-| Top cells, synthesis | about 2,000, corrected from a first estimate of 11,000 (specification, *Size*) | 1,990 | top sign-off, `size` |
-| Outline | lane 1,201,000 um2, top 8,698,000 um2 | lane 1,094.88 x 1,096.20 um, top 3,612.00 x 2,407.86 um, as in 1.1 | sign-off, `goals` |
-| State loop W - R | at most 12 cycles | 9 (RTL assertion, bench `+test=hazard`) | sign-off `bench` |
-| Setup and hold, every mode, three corners | no negative slack | lane setup +0.078 ns, hold +0.027 ns (1.1: +0.322, +0.063); top +0.923 ns, +0.104 ns (1.1: +1.142, +0.086); per mode and corner in the run record | sign-off, `slack` |
-| Flat setup and hold across the hierarchy | no negative slack | func setup +0.017 ns (slow), hold +0.010 ns (fast) (1.1: +0.167, +0.054); shift and bist pass at three corners | `make flat-timing` |
-| Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 2.595 ns, 0.301 ns | `make clock-insertion` |
-| Idle standard-cell power | at most 15% of full load | 8.2% (9.33 of 114.21 mW) | `make power-ratio` |
-| Quarter-load power with macros | at most 40% of full load | 20.6% (38.29 of 185.70 mW) | `make power-ratio` |
-| Static IR drop at full load | lane 0.6%, top 1.0% | lane 0.041%, top 0.660% from the five taps of each rail | sign-off, `ir` |
-| Static IR drop at 1.25 times full load, lane and top | 24 mV per rail | 11.14 mV VDD, 10.63 mV VSS (sign-off's figures times 1.25: 9.75, 10.31 mV) | `make power-tables` |
-| Current density at 1.25 times full load | DC limits of the technology LEF | worst 0.129 of the limit (lane Metal1), 0.180 (top TopMetal2), worst tap 0.373 | `make current-density` |
-| Flops behind clock gates | at least 90% | lane 99.9%, top 93.2% (spares left out) | `make lane-gating top-gating` |
-| Power measures held at gate level | each gated group within its bound at full, quarter and idle load | store entries 0.136 and 0.272 clock edges a cycle at full load, configuration, collars and request registers under 0.01, macro reads equal to samples | `make lane-clock-activity` |
-| Lane utilization | 52% | 52.1% placed, 53.6% final (51.8%, 53.3% without spares) | `make lane-utilization` |
-| Top utilization counting lanes | 56% | 56.9% placed, 57.1% final | `make top-utilization` |
-| Scan shift through every chain | every bit intact, no top chain longer than a lane chain | 4 lane chains (495, 495, 495, 493 flops); 19 top chains, longest 495 | `make lane-scan top-scan` |
-| Control outputs after reset, four-state | none unknown | none | `make lane-xprop top-xprop` |
-| Memory BIST on all twelve macros, final netlists | passes | passes in 5,139 cycles (at most 5,200) | `make bist-netlist`, sign-off `bench` (`+test=faults`) |
-| Event counters near all ones, final netlists | hazards and saturations hold, accepted wraps | 145 checks pass (deposit through the flops' data path) | `make counter-hold-netlist` |
-| Antenna ratio across the lane edge, strict deck | 200, up to 220 may stand | worst 197.9 | `make top-antenna` |
-| Each level's Liberty against its layout | port arcs within 20 ps, nominal clock arrival within 0.1 ns | port arcs within 13 ps, clock arrival within 1 ps, at every corner and both levels | `make lane-views-compare top-views-compare` |
-| DRC with the kit's extra rules | no marker | none at either level (lane 586 s, top 1,306 s) | sign-off, `drc` |
-| Coverage, lines and branches | | lane 98.4%, 96.1%; top 98.8%, 97.0% | sign-off, `coverage` |
-| Mutants caught | | lane 29 of 30, 17 of 20 control; top 26 of 30, 19 of 20 control | sign-off, `mutants` |
+Releases: 1.0 is commit `8deb82a`, 1.1 `a831f6d` and 2.0 `18f8c71`, all at
+140 MHz; each still builds from its own commit. Release 3.0 at 160 MHz is
+the current main.
 
-Figures from the power, flat timing, current density, antenna, counter,
-clock activity and BIST scripts are the project's own checks, not the
-sign-off command's; `doc/verification.rst` says what each leaves out. Still
-open: the top's own cells had no power measure (9.63 mW, 9.42 in 1.1); the
-cases that the locked bench leaves open (a configuration change at a disabled
-channel's sample, a single channel's enable changed alone, four mutant
-survivors) are covered by the directed benches, which a release run of the
-sign-off leaves out; `apb_prdata` outside an access is not tested; the
-counter bench deposits at gate level through the flops' data path, not into
-their state; the flat, power and current density figures rest on one
+Spare cells: 16 islands in each lane (256 cells, 1.2% of 21,570 at
+placement) and one in each logic zone of the top (32 cells). The metal
+revision stays `0x02`, since the locked bench reads `ID` as 0x58504302;
+`RELEASE` (0x018) reads 0x030000A0, release 3.0 at 160 MHz.
+
+| Target | Limit | 3.0 at 160 MHz | 2.0 at 140 MHz | Run |
+|---|---|---|---|---|
+| Full-load power, typical corner | lane at most 52.0 mW, top with its lanes at most 217.9 mW | lane 51.376 mW, top 216.13 mW | lane 43.217, top 182.50 mW | sign-off, `power` (`test=full`) |
+| Full-load power, slow / typical / fast | | lane 43.67 / 52.33 / 65.12 mW, top 183.65 / 219.59 / 272.37 mW | lane 36.93 / 44.17 / 55.01, top 155.53 / 185.70 / 230.43 | `make power-tables` |
+| Throughput per polarization | at least 640.0 MS/s (2.0: 560) | 640 MS/s | 560.2 MS/s | sign-off `bench`, `+test=full` |
+| Setup and hold, every mode, three corners | no negative slack | lane +0.148 ns, +0.052 ns; top +0.753 ns, +0.084 ns | lane +0.078, +0.027; top +0.923, +0.104 | sign-off, `slack` |
+| Flat setup and hold across the hierarchy | no negative slack | func setup +0.120 ns (slow), hold +0.031 ns (fast); shift and bist pass at three corners | +0.017, +0.010 | `make flat-timing` |
+| Lane port budgets, outside part over the spine | inputs 3.6 ns, outputs 4.8 ns | worst input 3.854 ns on 5 of 420 pins (open), outputs within | | `make spine-budget` |
+| Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 2.637 ns, 0.430 ns (macros 0.3 ns ahead of their capture registers) | 2.595, 0.301 ns | `make clock-insertion` |
+| State loop W - R | at most 12 cycles | 9 (RTL assertion, bench `+test=hazard`) | 9 | sign-off `bench` |
+| Idle standard-cell power | at most 15% of full load | 8.2% (11.35 of 137.92 mW) | 8.2% | `make power-ratio` |
+| Quarter-load power with macros | at most 40% of full load | 22.4% (49.29 of 219.59 mW) | 20.6% | `make power-ratio` |
+| Static IR drop at full load | lane 0.6%, top 1.0% | lane 0.089%, top 0.782% | lane 0.041%, top 0.660% | sign-off, `ir` |
+| Static IR drop at 1.25 times full load | 24 mV per rail | 13.13 mV VDD, 12.85 mV VSS | 11.14, 10.63 mV | `make power-tables` |
+| Current density at 1.25 times full load | DC limits of the technology LEF | worst 0.214 of the limit (top TopMetal2), worst tap 0.442 | 0.180, tap 0.373 | `make current-density` |
+| Flops behind clock gates | at least 90% | lane 99.0%, top 93.1% | 99.9%, 93.2% | `make lane-gating top-gating` |
+| Clock activity of the gated groups | each within its rule | 16 rules pass at full, quarter and idle load (weight store entries 0.164 edges a cycle) | 14 rules | `make lane-clock-activity` |
+| Lane utilization | 52% | 53.3% placed, 55.2% final | 52.1%, 53.6% | `make lane-utilization` |
+| Top utilization counting lanes | 56% | 56.9% placed, 57.1% final | 56.9%, 57.1% | `make top-utilization` |
+| Cells at synthesis, `WEIGHT_BITS` 12 | about 19,000 and 2,000 | lane 19,239, top 2,003 | 19,816, 1,990 | sign-off, `size` |
+| Scan shift through every chain | every bit intact | 4 lane chains (589, 589, 589, 586); 19 top chains | 495 to 493 | `make lane-scan top-scan` |
+| Memory BIST on all twelve macros, final netlists | passes within 5,200 cycles | 5,139 cycles | 5,139 | `make bist-netlist` |
+| Each level's Liberty against its layout | port arcs within 20 ps, clock arrival within 0.1 ns | within 12 ps and 1 ps | 13 ps, 1 ps | `make lane-views-compare top-views-compare` |
+| DRC with the kit's extra rules | no marker | none (lane 552 s, top 1,121 s) | none | sign-off, `drc` |
+| Coverage, lines and branches | | at 6.26 ns: top 98.9%, 97.3%; lane in `doc/verification.rst` | lane 98.4, 96.1; top 98.8, 97.0 | `make *-function-schedule` |
+| Mutants caught | 26 of 30, 14 of 20 control | at 6.26 ns: top 26 of 30, 19 of 20; lane in `doc/verification.rst` | lane 29, 17; top 26, 19 | `make *-function-schedule` |
+
+Still open: the locked bench's `resets` run at 6.25 ns and the checks behind
+it (above); five lane inputs over their outside budget (the BIST address to
+the east lanes and one sample bit of lane 1, flat timing passes); the counter
+bench runs at 7.14 ns, its clock fixed by a localparam in a locked file; a
+release run of the sign-off leaves the directed benches out, so the
+survivors that they kill count there again; `apb_prdata` outside an access
+is not tested; the flat, power and current density figures rest on one
 nominal extraction scaled per corner and leave glitch power out; metal fill
-and density are left to the chip; `ID` reads 0x58504302 in releases 1.1 and
-2.0 alike, because the locked bench and the interface fix it, so software
-cannot tell the two apart. From release 3.0 on, `RELEASE` (0x018) gives the
-release and the grade.
+and density are left to the chip.
 
 ## Layout of the repository
 
@@ -119,7 +117,9 @@ sign-off. The test command, which CI runs, is
     make ci
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the counter bench on the RTL with its bad case, both levels'
+at both levels (open at 6.25 ns on the locked bench's `resets` run), the same
+checks on the copies of the design files at 6.26 ns, which must pass, the
+directed benches with their seven bad cases, the counter bench on the RTL with its bad case, both levels'
 layouts and their ECO stage with the stage's bad case, the proof of each final
 netlist against the RTL, the floorplan checks of the placement (including a
 bad case that must fail), the lane's hand-off views and their comparison with
@@ -135,6 +135,6 @@ runs the sign-off command on the lane and then the top
 the own checks on the final netlists: scan shift, four-state reset, clock
 gating, flat timing, clock insertion, power ratios and tables at three
 corners, current density, utilization, memory BIST, the counter bench, strict
-antennas, both levels' views against their layouts and the clock activity of
-the power measures. The tools and the step each
+antennas, both levels' views against their layouts, the clock activity of
+the power measures, the spine budget and the netlist runs at 6.26 ns. The tools and the step each
 runs are listed in `tools/README.rst`.
