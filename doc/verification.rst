@@ -276,28 +276,37 @@ At 6.25 ns the ``resets`` run fails on any RTL, that of release 2.0
 included, with ``bench: trial due at 21400000 ps starts at 23037000 ps``. Its
 trials start on the common period of ``clk`` and ``pclk``, which is 7.14 us at
 7.14 ns but 100 ns at 6.25 ns, shorter than one trial, so every trial after
-the first starts late. The bench is locked, so the run stays failed until it
-is mended, and coverage and mutants do not run at either level, since every
-run must pass with no mutant on. The figures of release 3.0 below therefore
-come from each level's sign-off configuration with a copy of the design file
-that leaves ``resets`` out. The copy stays in the build folder.
+the first starts late. The bench is locked, so the run stays failed and
+pending, and coverage and mutants do not run at either level, since every
+run must pass with no mutant on. ``make lane-function-schedule`` and
+``make top-function-schedule`` run the same checks on copies of the design
+files that differ only in ``clk`` at 6.26 ns, where the common period is
+6.26 us; CI runs both, and both must pass. The figures of release 3.0 below
+come from those runs on commit ``2bd292f``, with the directed runs added as
+extra benches.
 
-.. list-table:: Release 3.0 at 6.25 ns, without ``resets``
+.. list-table:: Release 3.0 at 6.26 ns, every run of the bench included
    :header-rows: 1
 
    * - Level
-     - Coverage, lines and branches of the design's bench
+     - Bench
+     - Coverage, lines and branches
      - Mutants caught, all
      - Mutants caught, control
    * - lane
-     - 98.4%, 96.1%
-     - 29 of 30 (2 proved equivalent, 1 set aside), 29 by the design's
-       bench alone
-     - 20 of 20, 17 by the design's bench alone
+     - 12 runs pass
+     - 98.5%, 96.4%
+     - 30 of 30 (1 proved equivalent, 2 set aside)
+     - 18 of 20
    * - top
-     - 98.1%, 96.0%
-     - 25 of 30 (4 set aside), 24 by the design's bench alone
-     - 19 of 20, 19 by the design's bench alone
+     - 12 runs pass
+     - 98.9%, 97.3%
+     - 26 of 30 (3 set aside)
+     - 19 of 20
+
+The earlier figures of this release, from copies that left ``resets`` out,
+had the top at 25 of 30; with ``resets`` in, the two survivors that act only
+on the APB reset are caught.
 
 Both levels' coverage passes with the directed runs added. At the lane the
 directed runs catch the three control mutants of the earlier survivors that
