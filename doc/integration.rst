@@ -7,12 +7,21 @@ of the top, one per feeder link, and connects their supply taps, ports and
 test controls. This document says what the block expects of its neighbours
 and how its views are built.
 
-This is release 2.0, a new base layout built from the current sources, which
-lowers full-load power against release 1.1 (*Power and IR*). The figures below
-come from the layouts of commit ``99b698a`` (no later commit changes an input of the layout),
-signed off at both levels in the whole runs of run ``release_2_0`` (run record
-*Release 2.0: lower full-load power on a new base*), and from the own checks on
-those layouts.
+This is release 3.0, the 160 MHz grade (``clk`` at 6.25 ns), a new base
+layout that is a drop-in for release 2.0 (140 MHz): the same outline, pins,
+supply taps and grid. Its figures come from the layouts of commit
+``2bd292f``, judged by whole sign-off runs at both levels (run record
+*Release 3.0: the 160 MHz grade*), which end open on the locked testbench's
+``resets`` run alone, and from the own checks on those layouts. Where a table
+below still gives a figure of release 2.0, it says so.
+
+Inside each lane the macros are clocked 0.3 ns ahead of the registers that
+capture their read data. The lane's Liberty carries this in its earliest
+clock tree path, and a comment at its clock pin gives how far its registers'
+mean arrival lies from the midpoint of its earliest and latest sink, which
+the top's tree uses to balance its own registers to the lanes' registers. A
+parent that balances to a lane model must do the same. ``RELEASE`` (0x018)
+reads 0x030000A0.
 
 Views
 -----
@@ -229,7 +238,7 @@ Port budgets
 
 Each budget is the share of the period outside the block, counted from the
 mean arrival of the clock at the block's registers. Every minimum delay is
-0 ns. ``clk`` runs at 7.14 ns and ``pclk`` at 20.0 ns in ``func`` and
+0 ns. ``clk`` runs at 6.25 ns and ``pclk`` at 20.0 ns in ``func`` and
 ``bist``, and both at 50 ns in ``shift``.
 
 .. list-table:: Port budgets outside the block
@@ -345,11 +354,11 @@ These are the lengths of the final netlists, from ``make top-scan`` on the
 layouts of ``99b698a``, where every chain shifts intact. No chain holds a
 spare flop. The longest chain sets the load time, 495 shifts or 24.75 us.
 
-Memory BIST tests all twelve macros at 140 MHz in mission mode (``test_mode``
+Memory BIST tests all twelve macros at the core clock in mission mode (``test_mode``
 low). It is started by writing 1 to bit 0 of ``CTRL``. ``STATUS`` bit 4 shows
 it running and bit 5 done, and ``BIST_FAIL`` then holds a fail bit for each
 macro and port (24 bits). The lanes stop and drain first and sweep after. A
-BIST takes at most 5,200 ``clk`` cycles (about 37 us) from the start to done,
+BIST takes at most 5,200 ``clk`` cycles (about 33 us) from the start to done,
 and the gate-level run of the final netlists took 5,139 (*Erode-XPC
 verification*, *Memory BIST*).
 
