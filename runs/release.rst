@@ -215,3 +215,23 @@ notes say (*Erode-XPC integration notes*, *Metal fill and density*).
      - worst ratio 199.8 against 200
    * - ``top-abstract-check``, ``top-views-compare``
      - LEF equal to the final DEF; every port's Liberty arc within 10 ps
+
+Release 3.0
+-----------
+
+A fresh clone of commit ``2bd292f`` with an empty build folder and an empty
+``HOME`` ran ``make signoff SIGNOFF_FLAGS=--release`` at the default eight
+threads. It rebuilt both levels to GDS and their views, ran the sign-off at
+both levels and then every own check, in 44 min 32 s, and ended with exit 2.
+The final DEFs of both levels are byte-equal to those of the record runs.
+
+Under the release bars both levels end in ``SIGNOFF FAIL``, with 25 checks
+passed at each. The failures are exactly the pending items, which a release
+may not leave open: the locked bench's ``resets`` run at 6.25 ns, coverage
+and mutants behind it, gate-level ``resets`` on both netlists, and at the top
+``levels``. Every own check passed but the spine budget, which missed on the
+same five lane inputs as on the record layouts (worst 3.854 ns against
+3.6 ns). The gate-level runs on copies of the design files at 6.26 ns passed
+at both levels. The check that the project's copies of the locked files are
+unchanged printed N/A in the clone, which has no locked copy beside it; it
+passes in the working checkout.
