@@ -43,8 +43,12 @@ the design files at 6.26 ns, where the common period is 6.26 us
 `make lane-gatesim-schedule top-gatesim-schedule` on the netlists): bench,
 coverage and mutants pass there at both levels. The own spine budget check
 misses on five pins (below) and is pending too. Release 3.0 is therefore not
-signed off. The figures below come from the record runs and the own checks on
-the same layouts, from commit `2bd292f`.
+signed off. A fresh clone of `2bd292f` with an empty build folder rebuilt
+both levels under `make signoff SIGNOFF_FLAGS=--release` with final DEFs
+byte-equal to the record runs', failed the release bars on the pending items
+alone and passed every own check but the spine budget (44.5 minutes,
+`runs/release.rst`). The figures below come from the record runs and the own
+checks on the same layouts, from commit `2bd292f`.
 
 Releases: 1.0 is commit `8deb82a`, 1.1 `a831f6d` and 2.0 `18f8c71`, all at
 140 MHz; each still builds from its own commit. Release 3.0 at 160 MHz is
