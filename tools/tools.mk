@@ -34,6 +34,11 @@ top-%: LAYOUT_ALLOW := STA-3792,STA-3793
 # density is not judged.
 %/5_2_route.odb %/6_final.odb %/7_eco.odb: LAYOUT_ALLOW += DRT-9890
 
+# The final stages time every mode in one session, and the timer notes at each change of mode that a command
+# naming no scene takes the mode's first one (STA-1556). The flow names the scene wherever a figure is read
+# or judged, and its setup and hold repair take every scene, so the note is let pass there.
+%/6_final.odb %/7_eco.odb: LAYOUT_ALLOW += STA-1556
+
 # the allowed codes, parted by commas, as added up by several rules
 comma := ,
 allowed = $(subst $(eval) ,$(comma),$(strip $(LAYOUT_ALLOW)))
