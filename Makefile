@@ -148,6 +148,9 @@ $(1)_TYP_LIBS = $$(call $(1)_corner_libs,typ_1p20V_25C)
 $(1)_FINAL_CORNER_FILES = $$($(1)_CORNER_FILES) $$(TYP_CELLS) $$($(1)_TYP_LIBS)
 $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/7_eco.odb: private export TYP_LIB_FILES = $$(TYP_CELLS)
 $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/7_eco.odb: private export TYP_ADDITIONAL_LIBS = $$($(1)_TYP_LIBS)
+# and every mode, the constraints' own first
+$(1)_MODES := func shift bist
+$$($(1)_DIR)/6_final.odb $$($(1)_DIR)/7_eco.odb: private export MODE_SDC_FILES = $$(foreach mode,$$($(1)_MODES),$$(mode) constraints/$(2)_$$(mode).sdc)
 $(1)_CTS_TCL ?= flow/cts.tcl
 
 $(call stamp,$$($(1)_DIR)/4_cts.stamp,$$($(1)_DIR)/3_place.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl $$($(1)_CTS_TCL) flow/shift_repair.tcl $$(REPAIR_OPTIONS_TCL) $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
@@ -213,7 +216,7 @@ endif
 # own; the products of a stage hang on its database, whose recipe writes them all
 $(1)_VIEWS := $$($(1)_DIR)/7_views
 $(1)_VIEW_DEPS = $$($(1)_FINAL).odb $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/write_views.tcl flow/load.tcl
-$(1)_VIEW_MODES := func shift bist
+$(1)_VIEW_MODES := $$($(1)_MODES)
 
 $$($(1)_VIEWS)/$(2).lef: $$($(1)_VIEW_DEPS)
 	$$(call final_view,$(1),abstract,slow_1p08V_125C)

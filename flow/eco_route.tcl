@@ -1,4 +1,5 @@
 source flow/load.tcl
+define_modes
 read_db $::env(ECO_BASE).odb
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)

@@ -1,4 +1,5 @@
 source flow/load.tcl
+define_modes
 load_step 5_2_route
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -7,7 +8,7 @@ if {[info exists ::env(REPAIR_OPTIONS_TCL)]} {
 }
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 
-# repair on the extracted routes
+# repair on the extracted routes, in every mode
 extract_step 6_final
 time_extracted 6_final
 report_corners "routed"

@@ -73,10 +73,22 @@ proc save_step {name} {
   write_def $::stage_dir/$name.def
 }
 
-# the flow stops on a timing endpoint that no constraint reaches
+# the flow stops on a timing endpoint that no constraint reaches, in any mode
 proc require_constrained {} {
-  if {![check_setup -verbose -unconstrained_endpoints]} {
-    error "unconstrained endpoints, listed above"
+  set modes [lsort -unique [lmap {scene entry} $::scene_modes { lindex $entry 0 }]]
+  if {![llength $modes]} {
+    set modes {{}}
+  }
+  foreach mode $modes {
+    if {$mode ne ""} {
+      set_mode $mode
+    }
+    if {![check_setup -verbose -unconstrained_endpoints]} {
+      error "unconstrained endpoints in mode $mode, listed above"
+    }
+  }
+  if {[dict size $::scene_modes]} {
+    set_mode [lindex $::env(MODE_SDC_FILES) 0]
   }
 }
 
@@ -86,12 +98,86 @@ proc report_setup {label} {
   report_checks -path_delay max -fields {slew cap fanout} -digits 3
 }
 
-# setup and hold at each corner of the session
+# Each scene's mode and corner. The stages before the final one time one mode, whose scenes are the corners.
+set ::scene_modes {}
+
+# The final stages time every mode of MODE_SDC_FILES at every corner in one session. The first mode takes the
+# corners' own scenes, and every other mode gets a scene for each corner, named after both.
+proc define_modes {} {
+  set first [lindex $::env(MODE_SDC_FILES) 0]
+  set_mode $first
+  foreach scene [sta::scenes] {
+    dict set ::scene_modes [$scene name] [list $first [$scene name]]
+  }
+  foreach {mode sdc} [lrange $::env(MODE_SDC_FILES) 2 end] {
+    set_mode $mode
+    dict for {corner libs} $::corner_libs {
+      define_scene ${mode}_$corner -mode $mode -liberty $libs
+      dict set ::scene_modes ${mode}_$corner [list $mode $corner]
+    }
+  }
+  set_mode $first
+  set ::env(SDC_FILE) [lindex $::env(MODE_SDC_FILES) 1]
+}
+
+proc scene_names {} {
+  lmap scene [sta::scenes] { $scene name }
+}
+
+proc scene_corner {scene} {
+  if {[dict exists $::scene_modes $scene]} {
+    return [lindex [dict get $::scene_modes $scene] 1]
+  }
+  return $scene
+}
+
+proc scene_label {scene} {
+  if {[dict exists $::scene_modes $scene]} {
+    return [join [dict get $::scene_modes $scene]]
+  }
+  return $scene
+}
+
+# setup and hold at each corner of the session, in each mode
 proc report_corners {label} {
-  foreach corner [lmap scene [sta::scenes] { $scene name }] {
-    puts [format "%s, %s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns, tns %.3f ns" $label $corner \
-      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  foreach scene [scene_names] {
+    puts [format "%s, %s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns, tns %.3f ns" $label [scene_label $scene] \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+}
+
+proc setup_by_scene {} {
+  set slacks {}
+  foreach scene [scene_names] {
+    dict set slacks $scene [worst_slack -max -scene $scene]
+  }
+  return $slacks
+}
+
+# A repair may trade setup for hold only where setup keeps positive slack: a scene below zero must not have
+# lost more than a picosecond against the slacks given.
+proc require_setup_kept {before} {
+  dict for {scene slack} $before {
+    set now [worst_slack -max -scene $scene]
+    if {$now < 0 && $now < $slack - 0.001} {
+      error [format "setup in %s fell from %.3f to %.3f ns in repair" [scene_label $scene] $slack $now]
+    }
+  }
+}
+
+# the stage fails on a hold miss in any mode, named with its worst end
+proc require_hold {} {
+  set missed 0
+  foreach scene [scene_names] {
+    if {[worst_slack -min -scene $scene] < 0} {
+      puts [format "hold missed in %s: %.3f ns" [scene_label $scene] [worst_slack -min -scene $scene]]
+      report_checks -path_delay min -scenes $scene -slack_max 0 -group_path_count 10 -format end
+      incr missed
+    }
+  }
+  if {$missed} {
+    error "hold missed in $missed scenes, listed above"
   }
 }
 
@@ -128,23 +214,37 @@ proc extract_step {name} {
 }
 
 proc read_corner_parasitics {name} {
-  foreach corner [lmap scene [sta::scenes] { $scene name }] {
-    read_spef -corner $corner $::stage_dir/${name}_$corner.spef
+  foreach scene [scene_names] {
+    read_spef -corner $scene $::stage_dir/${name}_[scene_corner $scene].spef
   }
 }
 
 # The port budgets count from the register nearest the mean clock arrival, which the constraints pick
 # when read. A routed stage is loaded with ideal port clocks and gets them again once its wires are
-# extracted, and the parasitics are read once more since the constraints change the loads.
+# extracted, and the parasitics are read once more since the constraints change the loads. With several
+# modes, each reads its own constraints again.
 proc time_extracted {name} {
   set ::clock_tree_built 1
-  # a port with a delay for each of two clocks would lose one to the other's first line
-  foreach clock [all_clocks] {
-    unset_input_delay -clock $clock [all_inputs]
-    unset_output_delay -clock $clock [all_outputs]
+  if {[dict size $::scene_modes]} {
+    set modes $::env(MODE_SDC_FILES)
+  } else {
+    set modes [list {} $::env(SDC_FILE)]
   }
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
+  foreach {mode sdc} $modes {
+    if {$mode ne ""} {
+      set_mode $mode
+    }
+    # a port with a delay for each of two clocks would lose one to the other's first line
+    foreach clock [all_clocks] {
+      unset_input_delay -clock $clock [all_inputs]
+      unset_output_delay -clock $clock [all_outputs]
+    }
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+  }
+  if {[dict size $::scene_modes]} {
+    set_mode [lindex $modes 0]
+  }
   read_corner_parasitics $name
 }
 
@@ -152,6 +252,7 @@ proc time_extracted {name} {
 # are routed again, until the stage meets hold and setup no longer gains.
 proc repair_routed {name kinds} {
   set block [ord::get_db_block]
+  set setup_before [setup_by_scene]
   for {set round 1} {$round <= $::env(ROUTED_REPAIR_ROUNDS)} {incr round} {
     set setup [worst_slack -max]
     set hold [worst_slack -min]
@@ -186,6 +287,7 @@ proc repair_routed {name kinds} {
     extract_step $name
   }
   report_corners "$name after routed repair"
+  require_setup_kept $setup_before
 }
 
 # each signal net's pins with their places
@@ -223,7 +325,13 @@ proc finish_step {name} {
   report_clock_skew -corner slow
   report_corners $name
   report_setup $name
-  report_checks -path_delay min -corner fast -group_path_count 5 -format end
+  foreach scene [scene_names] {
+    if {[scene_corner $scene] eq "fast"} {
+      puts "hold, [scene_label $scene]"
+      report_checks -path_delay min -scenes $scene -group_path_count 5 -format end
+    }
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_design_area
+  require_hold
 }
