@@ -150,7 +150,8 @@ $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/7_eco.odb: private export TYP_LIB_FILES = 
 $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/7_eco.odb: private export TYP_ADDITIONAL_LIBS = $$($(1)_TYP_LIBS)
 # and every mode, the constraints' own first
 $(1)_MODES := func shift bist
-$$($(1)_DIR)/6_final.odb $$($(1)_DIR)/7_eco.odb: private export MODE_SDC_FILES = $$(foreach mode,$$($(1)_MODES),$$(mode) constraints/$(2)_$$(mode).sdc)
+$(1)_MODE_SDC_FILES = $$(foreach mode,$$($(1)_MODES),$$(mode) constraints/$(2)_$$(mode).sdc)
+$$($(1)_DIR)/6_final.odb $$($(1)_DIR)/7_eco.odb: private export MODE_SDC_FILES = $$($(1)_MODE_SDC_FILES)
 $(1)_CTS_TCL ?= flow/cts.tcl
 
 $(call stamp,$$($(1)_DIR)/4_cts.stamp,$$($(1)_DIR)/3_place.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl $$($(1)_CTS_TCL) flow/shift_repair.tcl $$(REPAIR_OPTIONS_TCL) $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
@@ -205,6 +206,7 @@ $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/7_eco.stamp
 	  --mapped $$($(1)_ECO)/mapped.v --skip-port 'scan_out*' --out $$($(1)_ECO) | tee $$($(1)_ECO)/place.log
 	ECO_BASE=$$($(1)_ECO_BASE) ECO_EDITS=$$($(1)_ECO)/edits.tcl \
 	  $$(call layout,flow/eco_route.tcl,$$($(1)_DIR)/7_eco.log,placement power_grid routed route_violations antennas hold)
+	$$(PYTHON) flow/eco_patch.py hold --record $$($(1)_DIR)/7_eco_hold.txt --out $$($(1)_ECO) | tee -a $$($(1)_ECO)/place.log
 
 $$($(1)_DIR)/7_eco.def $$($(1)_DIR)/7_eco.v $$($(1)_DIR)/7_eco.sdc: $$($(1)_DIR)/7_eco.odb
 
@@ -395,7 +397,7 @@ top-function-schedule:
 	$(SIGNOFF) run signoff/xpc_top-schedule.toml --only $(SCHEDULE_CHECKS) --out build/signoff/xpc_top.schedule -j $(THREADS)
 	$(call schedule_passed,build/signoff/xpc_top.schedule)
 
-ci: model-test lane-function top-function lane-function-schedule top-function-schedule counter-hold counter-hold-bad directed directed-bad lane-eco lane-eco-bad lane-eq lane-check lane-check-bad \
+ci: model-test lane-function top-function lane-function-schedule top-function-schedule counter-hold counter-hold-bad directed directed-bad lane-eco lane-eco-bad lane-eco-hold lane-eco-hold-bad lane-frozen-bad lane-eq lane-check lane-check-bad \
   lane-early lane-views lane-views-compare lane-views-compare-bad top-eco top-eq top-check top-early current-density-bad \
   lane-clock-activity-bad
 

@@ -789,6 +789,31 @@ def place(args):
     print(f"{'PASS' if not left else 'FAIL'} patched base equals the new netlist at every register, clock gate, macro and port")
     return 1 if left else 0
 
+def hold(args):
+    """Adds the spares that the router's hold repair took to the change's record."""
+    path = os.path.join(args.out, "eco.json")
+    with open(path) as file:
+        report = json.load(file)
+    ends = []
+    for line in open(args.record):
+        if not line.strip():
+            continue
+        pin, net, slack, scene, spares, cells = line.rstrip("\n").split("\t")
+        ends.append({"pin": pin, "net": net, "slack": float(slack), "scene": scene, "spares": spares.split()})
+        for spare, cell in zip(spares.split(), cells.split()):
+            if spare in report["spares"]:
+                fail(f"{spare} is taken twice")
+            report["spares"].append(spare)
+            report["spares_used"][cell] = report["spares_used"].get(cell, 0) + 1
+    report["spares"].sort()
+    report["hold_ends"] = ends
+    with open(path, "w") as file:
+        json.dump(report, file, indent=1)
+    taken = sum(len(end["spares"]) for end in ends)
+    print(f"{taken} spares taken for hold at {len(ends)} ends, {sum(report['spares_used'].values())} spares used in all")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="A metal-only change: the patch that the base lacks, then its place on spare cells.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -811,10 +836,13 @@ def main():
     step.add_argument("--settings", required=True)
     step.add_argument("--skip-port", action="append", default=[])
     step.add_argument("--out", required=True)
+    step = commands.add_parser("hold", help="add the spares that the hold repair took to the change's record")
+    step.add_argument("--record", required=True, help="the router's list of hold ends and the spares ahead of them")
+    step.add_argument("--out", required=True)
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
     os.makedirs(args.out, exist_ok=True)
-    return find(args) if args.command == "find" else place(args)
+    return {"find": find, "place": place, "hold": hold}[args.command](args)
 
 
 if __name__ == "__main__":

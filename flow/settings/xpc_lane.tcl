@@ -89,3 +89,6 @@ set ::env(WIRE_CAPACITANCE) {slow 1.12 typ 1.0 fast 0.88}
 # repair on the extracted routes: each round routes the changed nets again and extracts anew
 set ::env(ROUTED_REPAIR_ROUNDS) 3
 set ::env(ROUTED_HOLD_MARGIN) 0.02
+# the hold delay of one spare pair with its wires at the fast corner, by which a metal-only change
+# counts the spares that an end needs
+set ::env(ECO_HOLD_STAGE_DELAY) 0.05
