@@ -5,7 +5,7 @@ COUNTER_BENCH := tb/xpc_counter_tb.sv
 COUNTER_TB := xpc_counter_tb
 
 # a run of the bench on the files and options $(2), listed in $(1).f, from the project's root
-counter_hold = printf '%s\n' $(2) > $(1).f && $(call simulation,$(COUNTER_TB),$(1).f)
+counter_hold = printf '%s\n' $(2) > $(1).f && $(call simulation,$(COUNTER_TB),$(1).f) +period_ns=$(CLK_PERIOD)
 
 # passes only where the run $(1) exits 0 with its log $(2) ending in BENCH PASS
 counter_passed = status=0; $(1) > $(2) 2>&1 || status=$$?; grep -h "^FAIL\|^checks:\|^BENCH" $(2); \

@@ -4,7 +4,7 @@ module xpc_counter_tb;
   timeprecision 1ps;
 
   localparam int LANES = 4;
-  localparam real CLK_NS = 7.14;
+  real period_ns = 6.25;
   localparam real PCLK_NS = 20.0;
   localparam real PCLK_PHASE_NS = 3.31;
   localparam real WATCHDOG_US = 150.0;
@@ -394,8 +394,10 @@ module xpc_counter_tb;
     logic [31:0] id;
     bit ok;
 
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
     fork
-      forever #(CLK_NS / 2.0) clk = ~clk;
+      forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(PCLK_PHASE_NS);
         forever #(PCLK_NS / 2.0) pclk = ~pclk;

@@ -1070,7 +1070,8 @@ module xpc_tb;
     trial = 1;
     for (int lane = 0; lane < LANES; lane++)
       for (int ahead = 1; ahead <= 3; ahead++) begin
-        clear_trial(lane, first_ps + trial * common_ps, fell_at - ahead, fall);
+        first_ps = (longint'($rtoi($realtime * 1000.0)) / common_ps + 1) * common_ps;
+        clear_trial(lane, first_ps, fell_at - ahead, fall);
         trial++;
       end
     set_test_mode(0);
