@@ -538,38 +538,50 @@ Port budgets across the lane boundary
 Every lane port is registered next to its pin, and so is every top port. A
 lane-to-top path therefore runs from a register in one level to a register in
 the other across the spine. The budgets count from the mean clock arrival of
-the lane's registers, and the period of 6.25 ns is split differently for the
-two directions, because an input must still reach its register's setup while
-an output leaves a register at once.
+the lane's registers, and the period of 6.25 ns is split by what each group
+needs inside the lane. An output leaves a register at once. An input that
+goes straight into its pin register needs only the port buffer, the wire and
+the setup, while ``in_valid`` and ``in_chan`` also pass the channel enable
+lookup into the valid register and reach the ingress clock gate's enable.
 
 .. list-table:: Lane port budgets at 6.25 ns
    :header-rows: 1
 
-   * - Direction
+   * - Ports
      - Outside the lane
      - Inside the lane, before uncertainty
      - What the inside covers
-   * - input
+   * - ``in_valid``, ``in_chan``
      - 3.6 ns
      - 2.65 ns
+     - port buffer, channel enable lookup into the valid register, ingress
+       clock gate enable
+   * - every other input (samples, ``in_dwell``, ``cfg_*``, ``tel_req``,
+       ``tel_sel``, ``bist_*``)
+     - 4.2 ns
+     - 2.05 ns
      - port buffer, wire to the register at the pin, setup
-   * - output
+   * - every output
      - 4.8 ns
      - 1.45 ns
      - clock-to-output of the register at the pin, port buffer
 
-Release 2.0's RTL laid out at 6.25 ns gives the outside figures that these
-budgets must hold (own check ``make spine-budget``, flat at the slow corner
-with each level's extracted wires): the slowest input came from the top's
-configuration registers to lane 1 at 3.30 ns, and the slowest output was
-lane 1's telemetry word to the top's crossing registers in the west zone at
-4.66 ns, which an even split of 3.6 ns each way would have missed
-(*Release 2.0 at 6.25 ns*, runs). The check measures every pin of every lane
-of each release's layout against the budgets.
-
-A register at an input pin takes the pin through the port buffer alone, and
-its clock gate's enable does not depend on that pin. One group of inputs
-reaches more than that inside the lane's share.
+Release 2.0's RTL laid out at 6.25 ns gave the outside figures that first
+set these budgets (own check ``make spine-budget``, flat at the slow corner
+with each level's extracted wires): the slowest output was lane 1's
+telemetry word to the top's crossing registers in the west zone at 4.66 ns,
+which an even split of 3.6 ns each way would have missed (*Release 2.0 at
+6.25 ns*, runs). Release 3.0's first layouts then put five inputs at 3.75 to
+3.85 ns outside, over a single input budget of 3.6 ns: bits 0 and 6 of the
+BIST address from the top's controller in the west zone to the east lanes
+1 and 3, and bit 2 of lane 1's ``in_v_re``. Each of them goes straight into
+a register at its pin. The lane's slow view gives such a pin at most 0.34 ns
+of setup after its clock pin (``in_dwell``), against 0.95 ns for ``in_chan``,
+so the pin registers' inputs take 4.2 ns outside and leave 2.05 ns inside,
+which the lane's sign-off times. ``in_valid`` and ``in_chan`` keep 3.6 ns; the
+slowest of them came to 3.33 ns. The check measures every pin of every lane
+of each release's layout against its group's budget, and the lane's sign-off
+holds its constraints to the same split (``[[timing.port]]``).
 
 .. list-table:: Inputs with logic inside the lane's share
    :header-rows: 1

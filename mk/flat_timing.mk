@@ -88,13 +88,19 @@ clock-insertion-bad:
 # port budgets
 SPINE_DIR := build/checks/spine_budget
 SPINE_INPUT_NS := 3.6
+SPINE_REGISTERED_INPUT_NS := 4.2
 SPINE_OUTPUT_NS := 4.8
+# the inputs behind the channel enable lookup and the ingress clock gate; every other input is registered
+# at its pin
+SPINE_CONTROL_INPUTS := in_valid in_chan*
+spine_budgets = FLAT_SPINE_BUDGET="input $(1) registered_input $(2) output $(3)" FLAT_SPINE_CONTROL="$(SPINE_CONTROL_INPUTS)"
 SPINE_UNCERTAINTY_NS := 0.2
 
 .PHONY: spine-budget
 spine-budget:
 	@mkdir -p $(SPINE_DIR)
-	@FLAT_SPINE=$(SPINE_DIR)/spine.txt FLAT_CLOCK=clk FLAT_SPINE_BUDGET="input $(SPINE_INPUT_NS) output $(SPINE_OUTPUT_NS)" \
+	@FLAT_SPINE=$(SPINE_DIR)/spine.txt FLAT_CLOCK=clk \
+	  $(call spine_budgets,$(SPINE_INPUT_NS),$(SPINE_REGISTERED_INPUT_NS),$(SPINE_OUTPUT_NS)) \
 	  FLAT_SPINE_UNCERTAINTY=$(SPINE_UNCERTAINTY_NS) \
 	  $(call flat_session,func,$(INSERTION_CORNER),$(SPINE_DIR)/spine,$(FLAT_NETLISTS),$(flat_slow_lanes)) || \
 	  { grep -h "^FAIL" $(SPINE_DIR)/spine.log $(SPINE_DIR)/spine.txt | head -20; exit 1; }
@@ -102,13 +108,13 @@ spine-budget:
 	@for direction in input output; do \
 	  awk -v direction=$$direction '$$2 == direction && $$5 + 0 >= worst { worst = $$5 + 0; line = $$0 } END { print line }' \
 	  $(SPINE_DIR)/spine.txt; done
-	@echo "PASS spine budget: $$(grep -c '^PASS' $(SPINE_DIR)/spine.txt) lane pins within their outside budgets ($(SPINE_INPUT_NS) ns before an input, $(SPINE_OUTPUT_NS) ns after an output)"
+	@echo "PASS spine budget: $$(grep -c '^PASS' $(SPINE_DIR)/spine.txt) lane pins within their outside budgets ($(SPINE_INPUT_NS) ns before $(SPINE_CONTROL_INPUTS), $(SPINE_REGISTERED_INPUT_NS) ns before every other input, $(SPINE_OUTPUT_NS) ns after an output)"
 
 # the same layouts against budgets of 1 ns each way, which no spine meets
 .PHONY: spine-budget-bad
 spine-budget-bad:
 	@mkdir -p $(SPINE_DIR)
-	@$(call flat_refused,FLAT_SPINE=$(SPINE_DIR)/spine_bad.txt FLAT_CLOCK=clk FLAT_SPINE_BUDGET="input 1.0 output 1.0" \
+	@$(call flat_refused,FLAT_SPINE=$(SPINE_DIR)/spine_bad.txt FLAT_CLOCK=clk $(call spine_budgets,1.0,1.0,1.0) \
 	  FLAT_SPINE_UNCERTAINTY=$(SPINE_UNCERTAINTY_NS) \
 	  $(call flat_session,func,$(INSERTION_CORNER),$(SPINE_DIR)/spine_bad,$(FLAT_NETLISTS),$(flat_slow_lanes)),$(SPINE_DIR)/spine_bad.log,"FAIL func slow spine:")
 	@grep -c "^FAIL input" $(SPINE_DIR)/spine_bad.txt | sed 's/$$/ inputs over 1 ns/'

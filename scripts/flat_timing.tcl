@@ -210,7 +210,17 @@ if {[info exists ::env(FLAT_SPINE)]} {
         set required [expr {[get_property $last arrival] + [get_property $path slack]}]
         set outside [expr {$period - $::env(FLAT_SPINE_UNCERTAINTY) + $mean - $required}]
       }
-      set budget [dict get $::env(FLAT_SPINE_BUDGET) $direction]
+      set kind $direction
+      if {$direction eq "input"} {
+        set port [string range $name [string length $instance/] end]
+        set kind registered_input
+        foreach pattern $::env(FLAT_SPINE_CONTROL) {
+          if {[string match $pattern $port]} {
+            set kind input
+          }
+        }
+      }
+      set budget [dict get $::env(FLAT_SPINE_BUDGET) $kind]
       set verdict [expr {$outside <= $budget ? "PASS" : "FAIL"}]
       incr over [expr {$verdict eq "FAIL"}]
       puts $file [format "%s %s %s outside %.3f ns, budget %.3f ns, %s -> %s" $verdict $direction $name $outside \

@@ -24,13 +24,67 @@ name = "bist"
 sdc = ["constraints/xpc_lane_bist.sdc"]
 
 # every lane port is registered next to its pin; of the 6.25 ns period the spine and the top's register take
-# 3.6 ns before an input and 4.8 ns after an output
+# 3.6 ns before in_valid and in_chan, which reach the ingress clock gate and the channel enable lookup, and
+# 4.8 ns after an output
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 3.6]
 output_ns = [0.0, 4.8]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# inputs with no logic before their pin register, unlike in_valid and in_chan, leave the spine 4.2 ns
+[[timing.port]]
+name = "in_h_*"
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "in_v_*"
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "in_dwell*"
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "tel_sel*"
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "tel_req"
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "bist_req"
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "bist_en"
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "bist_port"
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "bist_write"
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "bist_read"
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "bist_addr*"
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "bist_data"
+input_ns = [0.0, 4.2]
 
 [[crossing]]
 scheme = "reset"
