@@ -51,6 +51,8 @@ allowed = $(subst $(eval) ,$(comma),$(strip $(LAYOUT_ALLOW)))
 
 # the place-and-route tool's own repair options, sourced by the stages from the clock tree on
 export REPAIR_OPTIONS_TCL := tools/repair_options.tcl
+# and its routing options for the ECO stage
+export ECO_ROUTE_OPTIONS_TCL := tools/eco_route_options.tcl
 
 # a Python script $(1) on DEF files, with its log $(2)
 layout_python = $(OPENROAD) -python -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
