@@ -191,7 +191,7 @@ $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.sdc: $$($(1
 # the difference mapped onto spare cells, then only the touched nets routed again.
 ifneq ($$($(1)_ECO_BASE),)
 $(1)_ECO := $$($(1)_DIR)/7_eco
-$(call stamp,$$($(1)_DIR)/7_eco.stamp,$$($(1)_ECO_BASE).def $$($(1)_ECO_BASE).v $$($(1)_DIR)/1_synth/synth.v $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/eco_patch.py flow/eco_route.tcl scripts/netlist.py tools/tools.mk $$(REPAIR_OPTIONS_TCL) $$($(1)_FINAL_CORNER_FILES) $$(RCX_RULES),$$(THREADS) $$(KIT_WORDS))
+$(call stamp,$$($(1)_DIR)/7_eco.stamp,$$($(1)_ECO_BASE).def $$($(1)_ECO_BASE).v $$($(1)_DIR)/1_synth/synth.v $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/eco_patch.py flow/eco_route.tcl scripts/netlist.py tools/tools.mk $$(REPAIR_OPTIONS_TCL) $$(ECO_ROUTE_OPTIONS_TCL) $$($(1)_FINAL_CORNER_FILES) $$(RCX_RULES),$$(THREADS) $$(KIT_WORDS))
 $$($(1)_DIR)/7_eco.odb: private export FAST_LIB_FILES = $$(FAST_CELLS)
 $$($(1)_DIR)/7_eco.odb: private export FAST_ADDITIONAL_LIBS = $$($(1)_FAST_LIBS)
 $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/7_eco.stamp

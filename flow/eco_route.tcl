@@ -5,6 +5,10 @@ read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
+set ::eco_route_args {}
+if {[info exists ::env(ECO_ROUTE_OPTIONS_TCL)]} {
+  source $::env(ECO_ROUTE_OPTIONS_TCL)
+}
 
 # the base's names: brackets inside a hierarchical name are escaped in the database
 proc find_object {kind name} {
@@ -50,9 +54,50 @@ proc eco_connect {inst pin name} {
   lappend ::touched $net
 }
 
+# every cell of the base with its master, place, orientation and status
+proc base_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+
+# The router's antenna repair puts diodes on new wires and moves fill aside, which a metal-only change may
+# not do. Cells that the base lacks go, and the base's cells are put back as they were.
+proc restore_cells {cells} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]]} {
+      puts "restored base: [$inst getName] ([[$inst getMaster] getName]) taken out"
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  set restored 0
+  dict for {name entry} $cells {
+    lassign $entry master x y orient status
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    } elseif {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] eq [list $master $x $y $orient]} {
+      continue
+    }
+    $inst setLocation $x $y
+    $inst setOrient $orient
+    $inst setPlacementStatus $status
+    puts "restored base: $name ($master) put back"
+    incr restored
+  }
+  return [expr {$removed + $restored}]
+}
+
 # The touched nets lose their wires and are routed again. A net left with no pin goes, and one left with
 # its driver alone keeps neither wire nor guides, which the antenna check would take for an open route.
 proc route_touched {} {
+  set cells [base_cells]
   global_route -start_incremental
   set rerouted 0
   foreach net [lsort -unique $::touched] {
@@ -71,8 +116,13 @@ proc route_touched {} {
     incr rerouted
   }
   global_route -end_incremental -congestion_report_file $::stage_dir/7_eco_congestion.rpt
+  restore_cells $cells
   detailed_route -output_drc $::stage_dir/7_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}$::eco_route_args
+  if {[restore_cells $cells]} {
+    error "the router changed the base's cells after detailed routing, listed above"
+  }
+  global_connect
   set ::touched {}
   return $rerouted
 }

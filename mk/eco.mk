@@ -35,7 +35,7 @@ $(LANE_ECO_HOLD)/7_eco.odb lane-eco-hold-bad: private export TYP_LIB_FILES = $(T
 $(LANE_ECO_HOLD)/7_eco.odb lane-eco-hold-bad: private export TYP_ADDITIONAL_LIBS = $(lane_TYP_LIBS)
 $(LANE_ECO_HOLD)/7_eco.odb lane-eco-hold-bad: private export MODE_SDC_FILES = $(lane_MODE_SDC_FILES)
 
-$(LANE_ECO_HOLD)/7_eco.odb: $(lane_ECO_BASE).odb $(ECO_HOLD_CASE) flow/eco_route.tcl flow/load.tcl
+$(LANE_ECO_HOLD)/7_eco.odb: $(lane_ECO_BASE).odb $(ECO_HOLD_CASE) flow/eco_route.tcl flow/load.tcl $(ECO_ROUTE_OPTIONS_TCL)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call lane_eco_hold_run,$(@D),)
 
