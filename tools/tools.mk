@@ -37,13 +37,13 @@ top-%: LAYOUT_ALLOW := STA-3792,STA-3793
 # The final stages time every mode in one session, and the timer notes at each change of mode that a command
 # naming no scene takes the mode's first one (STA-1556). The flow names the scene wherever a figure is read
 # or judged, and its setup and hold repair take every scene, so the note is let pass there.
-%/6_final.odb %/7_eco.odb: LAYOUT_ALLOW += STA-1556
+%/6_final.odb %/7_eco.odb: private LAYOUT_ALLOW += STA-1556
 
 # The ECO stage's hold repair wires spares onto nets whose extracted parasitics are loaded, which the timer
 # notes until the next extraction (STA-3192). Every figure is read after the nets are routed and extracted
 # again. The stage's refused case runs under a target of its own and lets the same codes pass.
-%/7_eco.odb: LAYOUT_ALLOW += STA-3192
-lane-eco-hold-bad: LAYOUT_ALLOW += DRT-9890 STA-1556 STA-3192
+%/7_eco.odb: private LAYOUT_ALLOW += STA-3192
+lane-eco-hold-bad: private LAYOUT_ALLOW += DRT-9890 STA-1556 STA-3192
 
 # the allowed codes, parted by commas, as added up by several rules
 comma := ,
