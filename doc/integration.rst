@@ -395,6 +395,19 @@ Only the touched nets are then routed again. ``make lane-eq`` and
 ``make lane-eco-bad`` sets the stage's empty patch against the new netlist
 with one NAND turned into a NOR, and passes only if the stage refuses it.
 
+The stage times ``func``, ``shift`` and ``bist`` at the slow, typical and
+fast corners on the extracted wires, as the final stage does, and fails on a
+hold miss in any of them. It mends such a miss with free spares only
+(*Erode-XPC specification*, *Spare cells*), and adds, removes, resizes and
+moves no cell. The spares it takes are listed under ``hold_ends`` in
+``7_eco/eco.json``, and they are no longer free for a later change. ``make
+lane-eco-hold`` routes a short path into the first memory's BIST address on
+the lane's base and must see it mended with the base's cells unchanged.
+``make lane-eco-hold-bad`` runs the same change with no spare to take and
+passes only if the stage stops and names the end. ``make lane-frozen-bad``
+passes only if the cell comparison refuses a layout with one cell added,
+removed, resized and moved.
+
 A later metal-only change on release 2.0 takes the same stage with the routed
 layouts of 2.0 (``build/xpc_lane/6_final`` and ``build/xpc_top/6_final``) as
 its base. That base must stay the layout of ``99b698a`` while the RTL

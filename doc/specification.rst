@@ -801,6 +801,15 @@ the tree builder clocks them, and no scan chain holds them. The spares add
 3,222 um2 to the lane (53.3% utilization at placement, 53.1% without them) and
 403 um2 to the top.
 
+A metal-only change repairs hold with spares and new metal alone. Each end
+that misses in any mode gets a delay ahead of it from the nearest island with
+free spares: an inverter pair, or else an AND-OR, mux or XOR with its other
+inputs left tied low, or else two NAND or NOR gates with their inputs joined.
+Such a delay is counted as 0.05 ns at the fast corner. Only the touched nets
+are routed again, and the routes cure antennas with metal bridges, not diodes.
+Where the free spares cannot close an end, the change fails and names the end,
+its net and its slack.
+
 In the placed lane of release 2.0, islands 0, 2, 8 and 9 stand in the south
 area, 3 to 7, 12 and 13 in the weight channel, 10, 11, 14 and 15 in the east
 column, and 1 in the gap between the power macro and ``w_vh``.

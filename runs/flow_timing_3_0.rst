@@ -195,13 +195,193 @@ buffers instead of one, and its clock tree stage ends at -0.740 ns of setup
 against -0.846 ns before. The lane's views still match its layout within
 0.012 ns.
 
+Every mode in the final stages
+------------------------------
+
+The final stage and the ECO stage now time ``func``, ``shift`` and ``bist``
+at the slow, typical and fast corners in one session, each mode from its own
+SDC. The timer of the place-and-route tool holds several modes (``set_mode``,
+``define_scene``): the func mode keeps the three corners' scenes, and shift
+and BIST get a scene for each corner. Each mode's constraints are read again
+once the wires are extracted, with the port delays cleared and the clocks
+propagated, and every scene reads its corner's parasitics. Setup and hold
+repair take all nine scenes together, a stage fails on a hold miss in any
+scene, and a repair may not take a scene's setup below zero or lower it
+there by more than 1 ps. The designs have no generated clock, so the mixing
+of corners in a divided clock's latency (sign-off's closing notes) does not
+arise.
+
+Two checks were run on the lane's final layout before the merge of
+``0a78f26``. The nine scenes of one session gave the same worst setup and
+hold, to 0.1 ps, as three sessions of one mode each. A hold repair with a
+margin of 0.07 ns in that session found 11 ends (10 in func and BIST at the
+macros' BIST pins, one in shift alone at the scan input of
+``u_sequencer.ingress_h_re[0]``), and took shift's fast hold from +0.050 to
++0.089 ns. In the builds below no stage needed a repair round, since every
+mode met hold on the routed wires.
+
+The figures are those of commit ``926a61c`` (main's ``0a78f26`` merged),
+built with ``make THREADS=4 lane-eco top-eco``, against ``signoff run
+signoff/xpc_lane.toml --only timing --out build/signoff_timing_lane`` and the
+same for the top. BIST mode holds the same case analysis as func and gives
+the same figures at both levels.
+
+.. list-table:: Lane, worst slack (ns), flow's ``7_eco`` / sign-off
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, flow / sign-off
+     - Hold, flow / sign-off
+   * - func, bist
+     - slow
+     - +0.183 / +0.219
+     - +0.222 / +0.248
+   * - func, bist
+     - typical
+     - +0.582 / +0.720
+     - +0.119 / +0.140
+   * - func, bist
+     - fast
+     - +0.795 / +0.891
+     - +0.052 / +0.068
+   * - shift
+     - slow
+     - +1.251 / +1.308
+     - +0.285 / +0.339
+   * - shift
+     - typical
+     - +2.707 / +2.742
+     - +0.144 / +0.193
+   * - shift
+     - fast
+     - +3.551 / +3.573
+     - +0.069 / +0.105
+
+.. list-table:: Top, worst slack (ns), flow's ``7_eco`` / sign-off
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, flow / sign-off
+     - Hold, flow / sign-off
+   * - func, bist
+     - slow
+     - +0.173 / +0.150
+     - +0.438 / +0.476
+   * - func, bist
+     - typical
+     - +1.358 / +1.376
+     - +0.226 / +0.259
+   * - func, bist
+     - fast
+     - +1.750 / +1.771
+     - +0.103 / +0.131
+   * - shift
+     - slow
+     - +4.614 / +4.709
+     - +0.307 / +0.336
+   * - shift
+     - typical
+     - +6.606 / +6.670
+     - +0.161 / +0.185
+   * - shift
+     - fast
+     - +7.522 / +7.554
+     - +0.080 / +0.098
+
+The flow is the stricter in every mode and corner but one. At the top's slow
+corner both timers find the same worst setup path, from the lane view's
+``u_lane1/tel_data[17]`` through ``load_slew505`` (``sg13g2_buf_1`` into
+0.25 pF, 1.6 ns of slew) to ``u_crossing.tel_value[17]``. The flow gives the
+``sg13g2_a22oi_1`` behind that buffer 1.142 ns, and sign-off 1.180 ns::
+
+    flow:     0.253    1.592    1.502    6.033 ^ load_slew505/X (sg13g2_buf_1)
+              0.048    0.770    1.142    7.175 v _1739_/Y (sg13g2_a22oi_1)
+    sign-off: 254.1029 1.6008   1.5307   6.0330 ^ load_slew505/X (sg13g2_buf_1)
+              50.0870  0.7970   1.1805   7.2135 v _1739_/Y (sg13g2_a22oi_1)
+
+This is func mode, timed as before, and the path meets timing in both. Why
+the two timers part on so slow an edge was not found.
+
+Hold in a metal-only change
+---------------------------
+
+A hold miss in the ECO stage was mended with ``repair_timing``, which added
+buffers outside the spares. The stage now puts delays from free spares ahead
+of each end that misses in any mode, counting one delay for each 0.05 ns of
+the miss, routes only the touched nets again, extracts and times every mode,
+and repeats for up to three rounds. An inverter pair of the nearest island
+is taken first, then an AND-OR, mux or XOR that passes its first input, then
+two NAND or NOR gates. An end that no free spare can reach stops the stage
+with its name, net and slack. The spares taken go into ``7_eco/eco.json``
+(``hold_ends``), and the patch step counts them as used, since their inputs
+are no longer tied.
+
+The first run of the positive case showed that the router also changes base
+layers. Its antenna cure at the end of detailed routing put a diode
+(``ANTENNA_3``) on the new wire and moved fill aside, and the cell comparison
+refused the layout (1 cell removed, 3 added). The ECO stage's routes now cure
+antennas with metal bridges alone, cells that global routing adds are taken
+out again and the base's fill put back, and a cell change after detailed
+routing stops the stage.
+
+The case ``tests/cases/xpc_lane_eco_short_path.tcl`` connects the first
+memory's ``B_BIST_ADDR[2]`` straight to the register with the earliest clock
+within 200 um of the pin (``u_sequencer.forward_w_hv[12]`` in this build),
+on the lane's ``6_final``.
+
+.. list-table:: Lane, the short path before and after the spare repair (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Edit routed
+     - After one round
+   * - hold, func and bist, slow / typical / fast
+     - -0.065 / -0.079 / -0.100
+     - +0.227 / +0.122 / +0.053
+   * - hold, shift, fast
+     - +0.069
+     - +0.069
+   * - setup, func, slow
+     - +0.183
+     - +0.183
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+
+The stage took ``spare5_inv_2_0``, ``spare5_inv_2_1`` and
+``spare5_a21o_1_0`` and routed 6 nets again::
+
+    spare hold repair, round 1: 1 ends miss hold
+      g_macro[0].u_sram.u_macro/B_BIST_ADDR[2] (net u_sequencer.forward_w_hv\[12\], -0.100 ns in func fast): spare5_inv_2_0, spare5_inv_2_1, spare5_a21o_1_0 ahead
+    spare hold repair, round 1: 6 nets routed again
+    PASS base layers: 0 added, 0 removed, 0 resized, 0 moved
+
+``make lane-eco-hold`` runs this case and compares every cell of the result
+with the base DEF (``scripts/frozen_cells.py``, since the lane's sign-off
+settings have no ``[frozen]`` table). ``make lane-eco-hold-bad`` runs it
+with ``ECO_HOLD_SPARES=0`` and passes only if the stage stops::
+
+    hold miss at g_macro[0].u_sram.u_macro/B_BIST_ADDR[2] (net u_sequencer.forward_w_hv\[12\], -0.100 ns in func fast): no free spare is left to delay it, and a metal-only change adds no cell
+
+``make lane-frozen-bad`` passes only if the cell comparison refuses the
+positive case's DEF with one spare resized, one moved, one removed and one
+buffer added. On the current base both levels' ECO stages still report
+``no edits: 0 nets routed again`` and pass. The top has no hold case of its
+own, and a real metal-only change has not yet taken this path.
+
 Not checked
 -----------
 
-- Shift and BIST modes are not timed in the final stages. Sign-off's shift
-  hold is +0.119 ns (lane) and +0.090 ns (top) at the fast corner.
-- On a real metal-only change, a hold repair in the ECO stage adds cells
-  outside the spares.
+- Until commit ``892ccef`` the final and ECO stages timed func mode alone,
+  and shift and BIST were judged only at sign-off. Both stages now time every
+  mode (*Every mode in the final stages*, below).
+- Until commit ``2deb2c8`` a hold repair in the ECO stage added buffers
+  outside the spares. It now takes spares alone (*Hold in a metal-only
+  change*, below).
+- At the top's slow corner the flow reads func and BIST setup 23 ps less
+  strictly than sign-off, on one path (below). The cause is not settled.
 - The top's reset recovery at the lanes' ``rst_n`` (-0.105 ns in sign-off,
   -0.14 ns in the flow's timer, -0.19 ns there without the lead) and the
   lane's own setup miss remain for the RTL and constraint work.
