@@ -62,4 +62,5 @@ extra_rules = true
 [[extra_bench]]
 top = "xpc_directed_lane_tb"
 files = ["tb/xpc_tb_model.sv", "tb/xpc_directed_lane_tb.sv"]
-plusargs = ["+test=enables", "+test=disabled", "+test=late", "+test=egress", "+test=collar"]
+plusargs = ["+test=enables", "+test=disabled", "+test=late", "+test=egress", "+test=collar", "+test=early",
+            "+test=sticky"]

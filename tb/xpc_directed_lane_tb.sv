@@ -433,6 +433,94 @@ module xpc_directed_lane_tb;
     verdict("collar after a reset pulse in BIST", "no fail bit in a BIST with no operation after a reset that cut off a read");
   endtask
 
+  task automatic wait_bist_idle();
+    int waited = 0;
+    while (bist_idle !== 1'b1 && waited < SWEEP_LIMIT) begin
+      step();
+      waited++;
+    end
+    if (bist_idle !== 1'b1) fail("bist_idle did not rise");
+  endtask
+
+  task automatic present_bist(bit port, bit write, bit read, int address, bit data);
+    bist_port = port;
+    bist_write = write;
+    bist_read = read;
+    bist_addr = 8'(address);
+    bist_data = data;
+  endtask
+
+  task automatic check_fail_bits(logic [5:0] value, int cycles, string when);
+    for (int i = 0; i < cycles; i++) begin
+      if (bist_fail !== value) begin
+        fail($sformatf("bist_fail 0b%06b %s, expected 0b%06b", bist_fail, when, value));
+        break;
+      end
+      step();
+    end
+  endtask
+
+  // BIST operations presented while the lane runs and while it stops, withdrawn on the edge after bist_idle
+  // rises. None is registered, so no collar reads and no fail bit rises.
+  task automatic test_early_operation();
+    configure(16'hFFFF, 4, 0, 3, 0);
+    step(SETTLE_CYCLES + 1);
+    present_bist(0, 0, 1, 'h11, 1);
+    burst(3, 16'hFFFF);
+    drain();
+
+    // the edge that clears the fail bits takes the pins, so they are quiet there
+    present_bist(0, 0, 0, 0, 0);
+    bist_req = 1;
+    step(3);
+    present_bist(0, 0, 1, 'h11, 1);
+    wait_bist_idle();
+    present_bist(0, 0, 0, 0, 0);
+    check_fail_bits(6'b000000, 12, "after reads presented before bist_idle");
+
+    bist_req = 0;
+    wait_open();
+    model.clear();
+    burst(3, 16'hFFFF);
+    drain();
+    check_all_telemetry();
+    verdict("BIST inputs outside bist_idle", "port A reads presented in mission mode and while the lane stops set no fail bit");
+  endtask
+
+  // Failing reads on both ports set all six bits, which hold through the sweep after BIST and clear two
+  // edges after bist_req rises again, ahead of any operation.
+  task automatic test_fail_clear();
+    drain();
+    bist_req = 1;
+    wait_bist_idle();
+    bist_en = 1;
+    step(2);
+    present_bist(0, 0, 1, 'h11, 1);
+    step();
+    present_bist(1, 0, 1, 'h11, 1);
+    step();
+    present_bist(0, 0, 0, 0, 0);
+    step(8);
+    // weights are zero and the power word is not all ones after the sweep
+    if (bist_fail !== 6'b111111) fail($sformatf("bench: bist_fail 0b%06b after reads of ones, expected 0b111111", bist_fail));
+    bist_en = 0;
+    step(2);
+    bist_req = 0;
+    wait_open();
+    model.clear();
+    check_fail_bits(6'b111111, 20, "in mission mode after BIST");
+
+    // the stop and the first cycles of BIST, with no operation
+    bist_req = 1;
+    step(2);
+    check_fail_bits(6'b000000, 16, "after bist_req rose");
+    wait_bist_idle();
+    bist_req = 0;
+    wait_open();
+    model.clear();
+    verdict("fail bits held and cleared", "six bits set by reads of ones hold through the sweep and clear as bist_req rises");
+  endtask
+
   // watchdog and run selection
 
   initial begin
@@ -461,7 +549,9 @@ module xpc_directed_lane_tb;
     if (test_name == "all" || test_name == "late") test_late_sample();
     if (test_name == "all" || test_name == "egress") test_egress_reset();
     if (test_name == "all" || test_name == "collar") test_collar_reset();
-    if (!(test_name inside {"all", "enables", "disabled", "late", "egress", "collar"}))
+    if (test_name == "all" || test_name == "early") test_early_operation();
+    if (test_name == "all" || test_name == "sticky") test_fail_clear();
+    if (!(test_name inside {"all", "enables", "disabled", "late", "egress", "collar", "early", "sticky"}))
       fail($sformatf("unknown test %s", test_name));
 
     drain();
