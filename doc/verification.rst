@@ -172,6 +172,17 @@ then.
      - with ``test_mode`` high, the lane in BIST and every collar holding a
        port A read, a core reset pulse shorter than a ``clk`` period; the
        BIST that follows with no operation must leave ``bist_fail`` zero
+   * - ``early``
+     - port A reads of ones presented at the BIST pins while the lane runs
+       traffic and again while it stops for BIST, withdrawn in the cycle after
+       ``bist_idle`` rises; ``bist_fail`` must stay zero for twelve cycles
+       into the BIST state. The pins are quiet on the edge that clears the
+       fail bits, which the specification lets through the pin gate
+   * - ``sticky``
+     - port A and port B reads of ones after the sweep set all six fail bits,
+       which must hold through the sweep after BIST and in mission mode, and
+       read zero from the second edge after ``bist_req`` rises again through
+       the stop and the first cycles of the next BIST
 
 .. list-table:: Top runs
    :header-rows: 1
@@ -192,7 +203,7 @@ then.
        and every telemetry word of every lane
 
 ``make directed`` runs both benches through the simulator at the core clock's
-period, in about a second. ``make directed-bad`` runs them on seven copies of
+period, in about a second. ``make directed-bad`` runs them on nine copies of
 the RTL, each with one file edited by a sed file under ``tests/cases``, and
 passes only if each copy fails its named check.
 
@@ -223,9 +234,16 @@ passes only if each copy fails its named check.
    * - ``xpc_regfile_release_bad.sed``
      - the grade written as 140 MHz
      - ``release``: ``RELEASE`` reads ``0x0300008C``
+   * - ``xpc_lane_bist_pin_gate_bad.sed``
+     - the enable of the BIST pin gate tied high
+     - ``early``: ``bist_fail`` reads ``0b010101``
+   * - ``xpc_lane_fail_clear_bad.sed``
+     - bit 4 of the value loaded into ``bist_fail`` at the start of a BIST
+       set
+     - ``sticky``: ``bist_fail`` reads ``0b010000`` after ``bist_req`` rises
 
 Each level's sign-off configuration names its directed bench as an extra
-bench (``[[extra_bench]]``), the lane's five runs and the top's three, so
+bench (``[[extra_bench]]``), the lane's seven runs and the top's three, so
 that its coverage and mutant checks count them. The sign-off's bench check
 runs only the design's bench, whose twelve runs are the most that it takes,
 and a release run (``--release``) leaves extra benches out. At a release the
@@ -318,8 +336,43 @@ ingress accept and ``apb_reset_seen`` stuck at 0, act only on the APB reset
 and are left to the ``resets`` run, which is not in these figures, so the top
 misses the bar of 26 here. The other three (the collar's background, the
 start condition of ``element`` and ``read_weight``), the top's control
-survivor ``bist_en_q`` without reset and the lane's ``bist_en`` stuck at 1
-are listed below.
+survivor ``bist_en_q`` without reset and the lane's two control survivors,
+the BIST pin gate stuck open and ``bist_request`` without reset, are taken up
+below.
+
+With copies of ``tb/xpc_tb.sv`` and ``tb/xpc_counter_tb.sv`` in which the
+``resets`` run passes at 6.25 ns, the mutant check runs at the design's own
+period. The figures below come from ``signoff run signoff/xpc_lane.toml
+--only mutants`` and the same for the top, on commit ``6e9e074`` with those
+two copies and with the ``early`` and ``sticky`` runs in the lane's extra
+bench. Every run passed with no mutant on at both levels.
+
+.. list-table:: Release 3.0 at 6.25 ns, mutant check alone
+   :header-rows: 1
+
+   * - Level
+     - Mutants caught, all
+     - Mutants caught, control
+     - Design's bench alone, all and control
+   * - lane
+     - 30 of 30 (1 proved equivalent, 2 set aside)
+     - 19 of 20
+     - 96.7%, 75.0%
+   * - top
+     - 26 of 30 (3 set aside)
+     - 19 of 20 (1 set aside)
+     - 86.7%, 95.0%
+
+At the lane, ``early`` catches the BIST pin gate's enable stuck at 1
+(mutant 94), which every other run left alive, and the lane's last control
+survivor is ``bist_request`` without reset (109). The top's survivors are the
+collar's background in lane 3 (0), bit 4 of the fail-bit clear value in lane
+3 (11), the start condition of ``element`` (14), ``read_weight`` in lane 0
+(25) and, in the control draw, ``bist_en_q`` without reset in lane 1 (100).
+No top port shows any of them, for the reasons in the next section, so no top
+run was added. Both checks still report a failure, and only on the rows of
+``signoff/pending`` that expect the mutant check to fail at 6.25 ns, which
+the check asks to remove once the corrected bench is in place.
 
 Of the survivors of earlier draws, the read turned into a write-through in a
 collar (``a_write``) is caught by the ``faults`` run, the inverted BIST done
@@ -333,8 +386,8 @@ Survivors and known weaknesses
 ------------------------------
 
 The surviving mutants of the draw at each level are listed below. None
-changes a port, a register or a telemetry word that the bench can reach, for
-the reasons given.
+changes a port, a register or a telemetry word that the benches of its level
+can reach, for the reasons given.
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +413,33 @@ the reasons given.
      - The extra reads go to the held ingress address, and their data is
        captured only with a sample's stage valid; power only. They break the
        datasheet rule on accesses next to a change of ``BIST_EN``, which the
-       SRAM wrapper's assertion reports in the ``bist`` run on a copy of the
-       RTL with this change, but the mutant runs leave assertions out.
+       SRAM wrapper's assertion reports in the lane's ``sticky`` run on a
+       copy of the RTL with this change, but the mutant runs leave assertions
+       out and the kit's model ignores the rule.
+   * - ``xpc_lane.sv``, clear value of ``bist_fail`` (top, lane 3)
+     - bit 4 of the value loaded at the start of a BIST set
+     - The lane's ``bist_fail[4]`` reads 1 from the start of a BIST until the
+       first edge of its BIST state, after which the register follows the
+       collars again. The top's controller takes the fail bits only as it
+       lowers ``bist_req`` at the end of the March, so no top port or
+       register shows it. The lane's ``sticky`` run catches the same change
+       at the lane's pins (``xpc_lane_fail_clear_bad.sed``), but a mutant
+       drawn inside the top's lanes is judged by the top's benches alone.
+   * - ``xpc_lane.sv``, ``bist_request`` (lane, control)
+     - the BIST request register at the pins without reset
+     - The register takes ``bist_req`` on every edge of the ungated clock,
+       in reset too. At the top the controller is reset from the same
+       ``rst_n`` through a synchronizer of its own, so ``bist_req`` is low
+       through every core reset and the register reads low at the release
+       either way. At the lane alone, a request held through a
+       core reset is seen one edge earlier after the release. The lane still
+       stops, drains and raises ``bist_idle`` on the same edge, and the fail
+       bits are already zero from the reset. What moves is the edge on which
+       the fail-bit clear opens the pin gate, one edge before the unmutated
+       lane's, and both lie before ``bist_idle`` rises, where the interface
+       starts no operation. A test would have to present an operation on
+       exactly the one edge between them, which is fixed by the register
+       inside rather than by a port, so the mutant is not killed.
    * - ``xpc_bist.sv``, ``element`` (top)
      - the start condition inverted in the logic of ``element``, so that
        ``element`` is cleared while the controller waits and not when a
@@ -438,6 +516,15 @@ case above. They stay survivors of the top's bench alone.
        from the pin, and a pulse between two edges leaves the flag set. The
        next BIST start opens the collar's gate, the stale flag starts a
        compare with no read, and ``bist_fail`` rises with no operation.
+   * - ``xpc_lane.sv``, BIST pin gate (lane, control)
+     - the gate's enable stuck at 1
+     - ``early`` at the lane. The registers at the BIST pins then take the
+       pins on every edge, so an operation present on the edge at which
+       ``bist_idle`` rises reaches the collars in the first cycle of the
+       BIST state. The read compares the macro's idle output with a
+       background of ones, and ``bist_fail`` reads ``0b010101``. The top's
+       controller presents operations only after every lane is idle, so no
+       top port shows it.
 
 Other known weaknesses: the sign-off's bench reaches no counter near all
 ones, so a mutant of the counters' hold survives there and only the counter

@@ -123,7 +123,7 @@ sign-off. The test command, which CI runs, is
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels (open at 6.25 ns on the locked bench's `resets` run), the same
 checks on the copies of the design files at 6.26 ns, which must pass, the
-directed benches with their seven bad cases, the counter bench on the RTL with its bad case, both levels'
+directed benches with their nine bad cases, the counter bench on the RTL with its bad case, both levels'
 layouts and their ECO stage with the stage's bad case, the proof of each final
 netlist against the RTL, the floorplan checks of the placement (including a
 bad case that must fail), the lane's hand-off views and their comparison with
