@@ -331,7 +331,7 @@ RTL were built, and every fix went in before the layouts of the release.
        in a gate enable (the ingress group into the ingress register, whose
        gate follows ``in_valid`` alone). The budget is split by direction,
        3.6 ns outside an input and 4.8 ns outside an output, from the spine
-       figures.
+       figures. The input budget was later split by group (B1 to B4).
      - the lane's sign-off ``slack`` at 6.25 ns; ``make spine-budget``;
        the top's sign-off and ``make flat-timing``
    * - G2
@@ -421,3 +421,73 @@ reset; the idle cycles around each change of ``BIST_EN``; the fail bits
 complete six edges before the controller takes them; the macros' input setup
 and hold with the earlier clock; and the split of the period between the
 lane and the top.
+
+Review of the split input budgets
+---------------------------------
+
+Release 3.0's first layouts left five lane inputs over the single input
+budget of 3.6 ns, and the inputs registered straight at their pins were
+given 4.2 ns outside, while ``in_valid`` and ``in_chan`` kept 3.6 ns
+(*Port budgets across the lane boundary*, specification). One reviewer who
+had no part in the change got the requirements, the plan, the changed
+budget section, the lane's constraints and sign-off settings and the RTL of
+the lane and of the top's drivers, and read them without running a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The specification argued the split from the lane view's setup at
+       its tables' last input slew (0.34 ns for ``in_dwell``). With the
+       lane's mean latency of 1.78 ns that gives 3.93 ns outside, less than
+       the 4.2 ns chosen.
+     - minor
+     - The split is argued from the lane's sign-off slack at 4.2 ns (+0.47 ns
+       on the slowest registered input) and the spine's slowest input
+       (3.85 ns).
+     - the lane's sign-off ``slack``; ``make spine-budget``
+   * - B2
+     - The spine check put every input other than ``in_valid`` and
+       ``in_chan`` under 4.2 ns, so an input added later with logic inside
+       would have been held to the looser budget; and its summary printed
+       the largest outside figure (``bist_addr[0]``, 0.35 ns margin) where
+       ``in_valid`` had the least margin (0.27 ns).
+     - minor
+     - Both groups are listed, an input in neither fails the check, and the
+       summary gives the least margin of each direction.
+     - ``make spine-budget``, which fails on 56 pins when the BIST inputs
+       are left out of the list
+   * - B3
+     - The shift constraints gave the scan inputs the variable now described
+       as the budget of ``in_valid`` and ``in_chan``. ``scan_en`` reaches the
+       clock gates' test enables and the scan flops' selects, so it must not
+       join the 4.2 ns group.
+     - minor
+     - The scan inputs keep 3.6 ns, with the reason beside them.
+     - the lane's sign-off ``slack`` in shift mode
+   * - B4
+     - No lane sign-off had yet timed the 2.05 ns inside share, and the
+       README and G1 still gave the single input budget.
+     - minor
+     - The lane's sign-off timing ran on the new constraints, whose
+       effective copy carries 4.2 ns on those inputs, and the documents
+       give the split.
+     - the record runs of release 3.0
+
+The reviewer also worked these cases and found them sound: every input of
+the 4.2 ns group reaches a register at its pin with no gate enable, select or
+reset on the way, and the BIST pin registers' gate takes registered
+enables alone; every port has exactly one input or output delay; func, shift
+and bist source the same split; each share adds up to 6.25 ns; the sign-off
+entries name the same ports as the constraints and only tighten the default;
+every lane input is driven from a ``clk`` register of the top; the telemetry
+handshake still spans one full cycle; the minimum delays and the port hold
+are unchanged; and the top's own port budgets are untouched. Whether the
+slew at a lane pin after a long spine wire raises the lane's inside need is
+covered only by flat timing.

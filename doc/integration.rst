@@ -266,7 +266,7 @@ mean arrival of the clock at the block's registers. Every minimum delay is
      - 9.0 ns
    * - ``scan_in`` and ``scan_out`` of chains 0 to 16 and 18
      - ``clk``
-     - ``scan_out`` 1.428 ns, ``scan_in`` held at 0
+     - ``scan_out`` 1.25 ns, ``scan_in`` held at 0
      - 10.0 ns
    * - ``scan_in[17]`` and ``scan_out[17]``
      - ``pclk``

@@ -575,13 +575,18 @@ which an even split of 3.6 ns each way would have missed (*Release 2.0 at
 3.85 ns outside, over a single input budget of 3.6 ns: bits 0 and 6 of the
 BIST address from the top's controller in the west zone to the east lanes
 1 and 3, and bit 2 of lane 1's ``in_v_re``. Each of them goes straight into
-a register at its pin. The lane's slow view gives such a pin at most 0.34 ns
-of setup after its clock pin (``in_dwell``), against 0.95 ns for ``in_chan``,
-so the pin registers' inputs take 4.2 ns outside and leave 2.05 ns inside,
-which the lane's sign-off times. ``in_valid`` and ``in_chan`` keep 3.6 ns; the
-slowest of them came to 3.33 ns. The check measures every pin of every lane
-of each release's layout against its group's budget, and the lane's sign-off
-holds its constraints to the same split (``[[timing.port]]``).
+a register at its pin, as do all the inputs of the 4.2 ns group. With 4.2 ns
+outside, the lane's sign-off leaves the slowest of them 0.47 ns of setup
+slack at the slow corner (``in_h_re[1]`` into the ingress register), and the
+top's side reaches 3.85 ns at most, 0.35 ns within the budget. ``in_valid``
+and ``in_chan`` keep 3.6 ns: inside the lane ``in_chan`` leaves 0.40 ns, and
+outside the slowest of them came to 3.33 ns. The scan inputs, of which
+``scan_en`` reaches the clock gates' test enables and the scan flops'
+selects, keep 3.6 ns in shift mode, and ``rst_n`` is bounded by its own
+maximum delay. The check measures every pin of every lane of each release's
+layout against its group's budget and fails on an input in no group, and the
+lane's sign-off holds its constraints to the same split
+(``[[timing.port]]``).
 
 .. list-table:: Inputs with logic inside the lane's share
    :header-rows: 1

@@ -90,10 +90,12 @@ SPINE_DIR := build/checks/spine_budget
 SPINE_INPUT_NS := 3.6
 SPINE_REGISTERED_INPUT_NS := 4.2
 SPINE_OUTPUT_NS := 4.8
-# the inputs behind the channel enable lookup and the ingress clock gate; every other input is registered
-# at its pin
+# the inputs behind the channel enable lookup and the ingress clock gate, and those registered straight at
+# their pins; an input in neither list fails the check
 SPINE_CONTROL_INPUTS := in_valid in_chan*
-spine_budgets = FLAT_SPINE_BUDGET="input $(1) registered_input $(2) output $(3)" FLAT_SPINE_CONTROL="$(SPINE_CONTROL_INPUTS)"
+SPINE_REGISTERED_INPUTS := in_h_* in_v_* in_dwell* cfg_* tel_sel* tel_req bist_*
+spine_budgets = FLAT_SPINE_BUDGET="input $(1) registered_input $(2) output $(3)" \
+  FLAT_SPINE_CONTROL="$(SPINE_CONTROL_INPUTS)" FLAT_SPINE_REGISTERED="$(SPINE_REGISTERED_INPUTS)"
 SPINE_UNCERTAINTY_NS := 0.2
 
 .PHONY: spine-budget
@@ -106,9 +108,9 @@ spine-budget:
 	  { grep -h "^FAIL" $(SPINE_DIR)/spine.log $(SPINE_DIR)/spine.txt | head -20; exit 1; }
 	@grep -h "^block" $(SPINE_DIR)/spine.txt
 	@for direction in input output; do \
-	  awk -v direction=$$direction '$$2 == direction && $$5 + 0 >= worst { worst = $$5 + 0; line = $$0 } END { print line }' \
-	  $(SPINE_DIR)/spine.txt; done
-	@echo "PASS spine budget: $$(grep -c '^PASS' $(SPINE_DIR)/spine.txt) lane pins within their outside budgets ($(SPINE_INPUT_NS) ns before $(SPINE_CONTROL_INPUTS), $(SPINE_REGISTERED_INPUT_NS) ns before every other input, $(SPINE_OUTPUT_NS) ns after an output)"
+	  awk -v direction=$$direction '$$2 == direction && (line == "" || $$8 - $$5 < least) { least = $$8 - $$5; line = $$0 } \
+	  END { printf "least margin %.3f ns: %s\n", least, line }' $(SPINE_DIR)/spine.txt; done
+	@echo "PASS spine budget: $$(grep -c '^PASS' $(SPINE_DIR)/spine.txt) lane pins within their outside budgets ($(SPINE_INPUT_NS) ns before $(SPINE_CONTROL_INPUTS), $(SPINE_REGISTERED_INPUT_NS) ns before $(SPINE_REGISTERED_INPUTS), $(SPINE_OUTPUT_NS) ns after an output)"
 
 # the same layouts against budgets of 1 ns each way, which no spine meets
 .PHONY: spine-budget-bad

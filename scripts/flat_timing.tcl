@@ -213,11 +213,18 @@ if {[info exists ::env(FLAT_SPINE)]} {
       set kind $direction
       if {$direction eq "input"} {
         set port [string range $name [string length $instance/] end]
-        set kind registered_input
-        foreach pattern $::env(FLAT_SPINE_CONTROL) {
-          if {[string match $pattern $port]} {
-            set kind input
+        set kind ""
+        foreach {group patterns} [list input $::env(FLAT_SPINE_CONTROL) registered_input $::env(FLAT_SPINE_REGISTERED)] {
+          foreach pattern $patterns {
+            if {[string match $pattern $port] && $kind eq ""} {
+              set kind $group
+            }
           }
+        }
+        if {$kind eq ""} {
+          puts $file "FAIL input $name in no budget group"
+          incr over
+          continue
         }
       }
       set budget [dict get $::env(FLAT_SPINE_BUDGET) $kind]
