@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 
 from check_floorplan import UTILIZATION_TOLERANCE, Report, read_def, read_lef, read_settings
@@ -32,6 +33,32 @@ def figures(design, masters, sites, fill, spare_prefix):
     return {"core": core, "core_area": area, "cells": cells, "blocks": blocks, "rows": rows, "fill": filler,
             "spares": spares, "utilization": 100.0 * (cells + blocks) / area, "density": 100.0 * cells / rows,
             "without_spares": 100.0 * (cells - spares + blocks) / area}
+
+
+# instance kinds by master and by the names that synthesis, repair and the tree builder give
+KINDS = (("spares", lambda name, master, spare: spare and name.startswith(spare)),
+         ("flops", lambda name, master, spare: re.match(r"sg13g2_(s?df|dll|dlh)", master)),
+         ("clock gates", lambda name, master, spare: "lgcp" in master),
+         ("hold repair", lambda name, master, spare: "dlygate" in master or re.match(r"hold\d", name)),
+         ("ties", lambda name, master, spare: "tie" in master),
+         ("antenna diodes", lambda name, master, spare: "antenna" in master),
+         ("clock tree", lambda name, master, spare: re.match(r"(clkbuf|clkload|cts)", name)),
+         ("repair and port buffers", lambda name, master, spare:
+          re.match(r"(rebuffer|split|load_slew|max_cap|max_length|wire|input|output|fanout)\d", name)),
+         ("logic", lambda name, master, spare: True))
+
+
+def kinds(design, masters, fill, spare_prefix):
+    """Count and area of the standard cells of each kind, fill left out."""
+    found = {kind: [0, 0.0] for kind, _ in KINDS}
+    for name, (master, *_) in design["components"].items():
+        if masters[master]["block"] or master in fill:
+            continue
+        kind = next(kind for kind, test in KINDS if test(name, master, spare_prefix))
+        width, height = masters[master]["size"]
+        found[kind][0] += 1
+        found[kind][1] += width * height
+    return found
 
 
 def blocks_of(design, masters):
@@ -88,6 +115,13 @@ def main():
     # the rows leave out the blocks and their keep-outs
     print(f"cell density in the rows final {at_final['density']:.1f}%, at placement {at_place['density']:.1f}%, "
           f"rows {at_final['rows']:.0f} um2")
+
+    print("cells by kind, count and um2 at placement, then final")
+    placed_kinds = kinds(placed, masters, fill, settings.get("SPARE_PREFIX"))
+    final_kinds = kinds(final, masters, fill, settings.get("SPARE_PREFIX"))
+    for kind, _ in KINDS:
+        print(f"  {kind:24s} {placed_kinds[kind][0]:7d} {placed_kinds[kind][1]:10.0f} "
+              f"{final_kinds[kind][0]:7d} {final_kinds[kind][1]:10.0f}")
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
