@@ -289,3 +289,43 @@ placement tool's design area, macros and lanes included.
      - 
      - none, extra rules included
      - SIGNOFF OPEN at both levels, 25 checks passed each
+   * - bench trial schedule at 6.25 ns (``bench_schedule_3_0``)
+     - ``18f8c71``, ``0453fe9``
+     - lane and top
+     - bench on RTL and netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release 2.0 logs equal under both schedules; 3.0 resets passes
+   * - split lane input budgets, 4.2 ns for pin registers (``release_3_0``)
+     - ``0a78f26``
+     - lane and top
+     - GDS
+     - +0.183, +0.173
+     - 0, 0
+     - +0.052, +0.103
+     - 
+     - 
+     - spine budget 780 of 780 pins
+   * - every mode in the final and ECO stages (``flow_timing_3_0``)
+     - ``926a61c``
+     - lane and top
+     - GDS, sign-off timing
+     - +0.183, +0.173
+     - 0, 0
+     - +0.052, +0.103
+     - 
+     - 
+     - flow stricter but top slow setup by 23 ps
+   * - release 3.0, whole ``signoff run --record`` (``release_3_0``)
+     - ``681688b``
+     - lane and top
+     - GDS, sign-off
+     - +0.219, +0.150
+     - 0, 0
+     - +0.068, +0.098
+     - 
+     - none, extra rules included
+     - SIGNOFF FAIL on the lock alone, 28 checks passed each; lane 55.1% final

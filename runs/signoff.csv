@@ -1,29 +1,29 @@
 name,figure,value
 xpc_lane,bench_throughput_msps,640
-xpc_lane,cell_area_um2,354898
+xpc_lane,cell_area_um2,353884
 xpc_lane,core_area_um2,1.16705e+06
 xpc_lane,die_area_um2,1.20021e+06
 xpc_lane,excepted_endpoints,832
 xpc_lane,exceptions,9
-xpc_lane,hold_slack_ns,0.051826
+xpc_lane,hold_slack_ns,0.06757
 xpc_lane,max_delays_ns,7.6
 xpc_lane,period_ns,6.25
-xpc_lane,power_mw,51.3756
-xpc_lane,setup_slack_ns,0.148038
+xpc_lane,power_mw,51.1186
+xpc_lane,setup_slack_ns,0.219031
 xpc_lane,synth_cells,19239
 xpc_lane,timed_endpoints,18890
-xpc_lane,wire_length_um,1.22644e+06
+xpc_lane,wire_length_um,1.22143e+06
 xpc_top,bench_throughput_msps,640
-xpc_top,cell_area_um2,115996
+xpc_top,cell_area_um2,118232
 xpc_top,core_area_um2,8.60582e+06
 xpc_top,die_area_um2,8.69719e+06
 xpc_top,excepted_endpoints,5642
 xpc_top,exceptions,15
-xpc_top,hold_slack_ns,0.084437
+xpc_top,hold_slack_ns,0.097647
 xpc_top,max_delays_ns,99.75
 xpc_top,period_ns,6.25
-xpc_top,power_mw,216.133
-xpc_top,setup_slack_ns,0.753128
-xpc_top,synth_cells,2003
+xpc_top,power_mw,215.353
+xpc_top,setup_slack_ns,0.150481
+xpc_top,synth_cells,1997
 xpc_top,timed_endpoints,12603
-xpc_top,wire_length_um,1.68681e+06
+xpc_top,wire_length_um,1.70369e+06
