@@ -687,6 +687,17 @@ at the size of their scan twins.
    * - die
      - 1,094.88 x 1,096.20 um, 1,200,208 um2
 
+The outline has stayed frozen since release 1.0. Release 3.0's cells fill it
+to 53.3% at placement and 55.1% at the final stage, within the plan's three
+points and above release 2.0's 52.1% and 53.6%. At placement the speed grade
+added 375 flops (1,978 to 2,353, 23,765 um2) and 5 clock gates, while the
+rounding and the store's read select removed 902 logic cells (8,116 um2) and
+repair needed 1,296 um2 fewer buffers, for 14,448 um2 more in all. The final
+stage adds 35 more clock buffers and about the same hold repair as release
+2.0. These counts come from the utilization check of commit ``681688b``,
+run on the layouts of both releases; the top's figure counts the lanes' outlines and stays at
+56.9% placed.
+
 .. figure:: figures/xpc_lane.png
    :width: 400
 
