@@ -577,10 +577,12 @@ BIST address from the top's controller in the west zone to the east lanes
 1 and 3, and bit 2 of lane 1's ``in_v_re``. Each of them goes straight into
 a register at its pin, as do all the inputs of the 4.2 ns group. With 4.2 ns
 outside, the lane's sign-off leaves the slowest of them 0.47 ns of setup
-slack at the slow corner (``in_h_re[1]`` into the ingress register), and the
-top's side reaches 3.85 ns at most, 0.35 ns within the budget. ``in_valid``
-and ``in_chan`` keep 3.6 ns: inside the lane ``in_chan`` leaves 0.40 ns, and
-outside the slowest of them came to 3.33 ns. The scan inputs, of which
+slack at the slow corner (``in_h_re[1]`` into the ingress register). On
+release 3.0's final layouts the top's side of this group reaches 3.89 ns at
+most (lane 1's ``in_v_re[3]``), 0.31 ns within the budget (release run of
+``598fa06``, runs). ``in_valid`` and ``in_chan`` keep 3.6 ns: inside the
+lane ``in_chan`` leaves 0.40 ns, and outside the slowest of them comes to
+2.77 ns on the same layouts. The scan inputs, of which
 ``scan_en`` reaches the clock gates' test enables and the scan flops'
 selects, keep 3.6 ns in shift mode, and ``rst_n`` is bounded by its own
 maximum delay. The check measures every pin of every lane of each release's

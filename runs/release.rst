@@ -216,8 +216,8 @@ notes say (*Erode-XPC integration notes*, *Metal fill and density*).
    * - ``top-abstract-check``, ``top-views-compare``
      - LEF equal to the final DEF; every port's Liberty arc within 10 ps
 
-Release 3.0
------------
+Release 3.0, first release run
+------------------------------
 
 A fresh clone of commit ``2bd292f`` with an empty build folder and an empty
 ``HOME`` ran ``make signoff SIGNOFF_FLAGS=--release`` at the default eight
@@ -235,3 +235,112 @@ same five lane inputs as on the record layouts (worst 3.854 ns against
 at both levels. The check that the project's copies of the locked files are
 unchanged printed N/A in the clone, which has no locked copy beside it; it
 passes in the working checkout.
+
+Release 3.0 with the bench fixes
+--------------------------------
+
+A fresh clone of commit ``598fa06``, placed beside the locked copies of the
+specification's files so that ``lock`` compares them, ran
+``make signoff SIGNOFF_FLAGS=--release`` with an empty build folder and an
+empty ``HOME`` at the default eight threads. It rebuilt both levels to GDS
+and their views, ran the sign-off at the lane and then the top, and then
+every own check on the final netlists, in 2,383 s (39 min 43 s), and ended
+with exit 2. Later commits change only this record and the README. The build
+folder of the record runs on ``681688b`` was lost with its machine, so the
+final DEFs could not be compared byte for byte; the sources of the layouts
+are the same in both commits (``git diff 681688b 598fa06`` touches only
+documents, records and pictures), every figure below equals the record runs'
+to the last digit printed, and the sign-off's ``record`` check, which
+compares the figures with the record runs' and is not applicable in a record
+run, passed at both levels; it is the 29th passed check at each level beside
+the record runs' 28.
+
+.. list-table:: Verdicts of the release run of 598fa06
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks
+     - Main figures
+   * - lane
+     - ``SIGNOFF FAIL``
+     - 29 passed; failed: lock; not applicable: frozen, rebuilt, levels,
+       faults
+     - setup +0.219 ns, hold +0.068 ns, 51.119 mW, 19,239 cells at synthesis
+   * - top
+     - ``SIGNOFF FAIL``
+     - 29 passed; failed: lock, levels; not applicable: frozen, rebuilt,
+       faults
+     - setup +0.150 ns, hold +0.098 ns, 215.35 mW, 1,997 cells at synthesis
+
+At each level ``lock`` printed ``fail files: 2 of 8 locked files are missing
+or changed: tb/xpc_counter_tb.sv, tb/xpc_tb.sv``, exactly the two items of
+``signoff/pending``; its other two items passed. At the top ``levels`` fails
+only because the lane's report says FAIL. Every other check passed under the
+release bars, ``bench`` (15 items at the lane), ``coverage``, ``mutants`` and
+``gatesim`` (24 items) included, at 6.25 ns. The release run has no directed
+benches, so the lane's ``mutants`` check lists six survivors (11, 94, 95, 97,
+99, 109) and still passes; 94 is killed by the directed benches of the record
+runs. The sign-off noted that the kit's extra DRC rules were not run at the
+lane under the release bars (a release of over 10,000 cells) and that metal
+density was not checked; the record runs ran the extra rules, clean.
+
+.. list-table:: Own checks of the release run of 598fa06
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``lane-scan``, ``top-scan``
+     - 4 lane chains (589, 589, 589, 586 flops) and 19 top chains shift
+       intact; no chain ends on a synchronizer's first stage
+   * - ``lane-xprop``, ``top-xprop``
+     - no control output unknown after reset
+   * - ``lane-gating``, ``top-gating``
+     - 99.0% (2,329 of 2,353) and 93.1% (1,031 of 1,107) of flops behind
+       clock gates
+   * - ``flat-timing``
+     - every mode passes at three corners; func setup +0.147 ns (slow), hold
+       +0.050 ns (fast); shift hold +0.043 ns (fast); bist as func
+   * - ``clock-insertion``
+     - 2.874 ns against 5.1 ns, skew 0.529 ns against 0.7 ns
+   * - ``power-ratio``
+     - idle 8.3% (11.402 of 137.084 mW), quarter 22.6% (49.334 of
+       218.753 mW)
+   * - ``power-tables``
+     - full load lane 43.457 / 52.059 / 64.787 mW and top 182.982 /
+       218.753 / 271.251 mW at slow / typical / fast; drop at 1.25 times full
+       load 12.998 mV (VDD) and 12.799 mV (VSS) against 24 mV
+   * - ``current-density``
+     - worst 0.213 of the limit (top TopMetal2), worst tap 0.440
+   * - ``lane-utilization``, ``top-utilization``
+     - 53.3% and 56.9% at placement
+   * - ``bist-netlist``
+     - all twelve macros pass in 5,139 cycles
+   * - ``top-antenna``
+     - worst ratio 198.4 against 200 (Metal4 and up), 658 nets at or above
+       100, no via at or above 10
+   * - ``top-abstract-check``, ``lane-views-compare``, ``top-views-compare``
+     - LEF equal to the final DEF; every port's Liberty arc within 16 ps,
+       clock arrival within 1 ps
+   * - ``counter-hold-netlist``
+     - passes on the final netlists
+   * - ``lane-clock-activity``
+     - every rule passes at full, quarter and idle load
+   * - ``spine-budget``
+     - 780 lane pins within their outside budgets: ``in_valid`` and
+       ``in_chan`` at most 2.766 ns against 3.6 ns, the other inputs at most
+       3.893 ns against 4.2 ns (least margin 0.307 ns, lane 1
+       ``in_v_re[3]``), outputs at most 4.122 ns against 4.8 ns
+
+The spine budget's figures differ from those written earlier for the record
+layouts (least margin 0.272 ns at lane 1's ``in_valid``, registered inputs
+at most 3.854 ns). Every other figure of this run equals the record runs',
+and the earlier spine figures could not be traced to a run whose output
+survives, so this run's replace them in the README and in
+``runs/release_3_0.rst``.
+
+Before this run, a start of the same target in a clone that stood alone, with
+no locked copies beside it, printed ``SIGNOFF PASS`` for the lane with
+``lock`` not applicable; it was stopped there, since a release run must
+compare the lock, and its figures are not used.
+

@@ -141,8 +141,10 @@ outside budget. Setup repair after routing stops at zero slack, so nothing
 mends it; a larger buffer on that net is the first change to make where the
 top needs the margin back. The own checks on the same layouts all pass: flat
 func setup +0.147 ns and hold +0.050 ns, flat skew 0.529 ns and insertion
-2.874 ns, the spine budget on all 780 lane pins (least margin 0.272 ns, lane
-1's ``in_valid``), IR at 1.25 times full load 13.00 mV and 12.80 mV, and
+2.874 ns, the spine budget on all 780 lane pins (least margin 0.307 ns, lane
+1's ``in_v_re[3]`` at 3.893 ns of 4.2 ns, from the release run of ``598fa06``
+in ``runs/release.rst``; an earlier 0.272 ns written here could not be traced
+to a surviving run), IR at 1.25 times full load 13.00 mV and 12.80 mV, and
 the strict antenna deck at 198.4 against 200.
 
 Flat insertion rose from 2.637 to 2.874 ns and flat skew from 0.430 to

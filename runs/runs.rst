@@ -329,3 +329,13 @@ placement tool's design area, macros and lanes included.
      - 
      - none, extra rules included
      - SIGNOFF FAIL on the lock alone, 28 checks passed each; lane 55.1% final
+   * - release 3.0, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone (``release``)
+     - ``598fa06``
+     - lane and top
+     - GDS, sign-off, own checks
+     - +0.219, +0.150
+     - 0, 0
+     - +0.068, +0.098
+     - 
+     - none (lane without the extra rules under the release bars)
+     - SIGNOFF FAIL on the lock alone (top: levels behind it), 29 checks passed each; own checks all pass; 2,383 s, exit 2

@@ -46,7 +46,8 @@ exactly `tb/xpc_tb.sv` and `tb/xpc_counter_tb.sv`, whose locked copies lack
 the two bench fixes. The sign-off takes no pending row for the lock, so the
 two items stand in `signoff/pending` under the project's keys, and at the
 top `levels` fails only because the lane's run does. Release 3.0 is
-therefore not signed off. RELEASE_RUN_PLACEHOLDER The figures below come
+therefore not signed off. A fresh clone of commit `598fa06`, beside the locked copies, ran `make signoff
+SIGNOFF_FLAGS=--release` from an empty build folder in 39 min 43 s and ended with exit 2: `SIGNOFF FAIL` at both levels with 29 checks passed at each (the record runs' 28 and `record`, which compares the figures with theirs), `lock` failing on the same two files (and at the top `levels` behind it), every other figure equal to the record runs', and every own check passed, the spine budget included (`runs/release.rst`). The figures below come
 from the record runs and the own checks on the same layouts, from commit
 `681688b`.
 
@@ -77,7 +78,7 @@ the lanes' outlines, so it stays at 56.9% placed and 57.2% final.
 | Throughput per polarization | at least 640.0 MS/s (2.0: 560) | 640 MS/s | 560.2 MS/s | sign-off `bench`, `+test=full` |
 | Setup and hold, every mode, three corners | no negative slack | lane +0.219 ns, +0.068 ns; top +0.150 ns, +0.098 ns | lane +0.078, +0.027; top +0.923, +0.104 | sign-off, `slack` |
 | Flat setup and hold across the hierarchy | no negative slack | func setup +0.147 ns (slow), hold +0.050 ns (fast); shift hold +0.043 ns (fast); bist as func | +0.017, +0.010 | `make flat-timing` |
-| Lane port budgets, outside part over the spine | `in_valid`, `in_chan` 3.6 ns; other inputs 4.2 ns; outputs 4.8 ns | all 780 pins within; least margin 0.272 ns (lane 1 `in_valid`, 3.328 ns); registered inputs at most 3.854 ns; outputs at most 4.122 ns | | `make spine-budget` |
+| Lane port budgets, outside part over the spine | `in_valid`, `in_chan` 3.6 ns; other inputs 4.2 ns; outputs 4.8 ns | all 780 pins within; `in_valid`, `in_chan` at most 2.766 ns; other inputs at most 3.893 ns (least margin 0.307 ns, lane 1 `in_v_re[3]`); outputs at most 4.122 ns (release run of `598fa06`) | | `make spine-budget` |
 | Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 2.874 ns, 0.529 ns (macros 0.3 ns ahead of their capture registers) | 2.595, 0.301 ns | `make clock-insertion` |
 | State loop W - R | at most 12 cycles | 9 (RTL assertion, bench `+test=hazard`) | 9 | sign-off `bench` |
 | Idle standard-cell power | at most 15% of full load | 8.3% (11.40 of 137.08 mW) | 8.2% | `make power-ratio` |
