@@ -146,7 +146,8 @@ sign-off. The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, `signoff run --only design,bench,coverage,mutants`
+In a clean clone of commit `31ec5d0` with an empty `HOME` it passed in
+477 s (8 minutes). It runs the model's tests, `signoff run --only design,bench,coverage,mutants`
 at both levels at 6.25 ns (the lock is left out while the two bench files
 differ from their locked copies), the bench's `resets` run with the bad case
 of the earlier trial schedule, the counter bench on the RTL with its bad
