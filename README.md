@@ -156,7 +156,10 @@ and their ECO stage with the stage's bad case, the spare hold repair's case
 and its two bad cases, the proof of each final netlist against the RTL, the
 floorplan checks of the placement (including a bad case that must fail), the
 lane's hand-off views and their comparison with its layout (with a bad case),
-`signoff run --early` on both placed levels, the current density check's bad
+`signoff run --early` on both placed levels (an early run always includes
+the lock and takes no `--only`, so `scripts/early_verdict.py` passes it only
+where every check passed or the lock alone fails, on exactly the files of the
+lock rows in `signoff/pending`, with a bad case), the current density check's bad
 cases and the clock activity check's bad
 case. `make lane-route` and `make top-route` build each level's final layout
 to GDS, and `make lane-eco` and `make top-eco` run the ECO stage on it. `make views` builds both levels' hand-off views (GDS, LEF, Liberty for
