@@ -146,8 +146,9 @@ sign-off. The test command, which CI runs, is
 
     make ci
 
-In a clean clone of commit `31ec5d0` with an empty `HOME` it passed in
-477 s (8 minutes). It runs the model's tests, `signoff run --only design,bench,coverage,mutants`
+In a clean clone of commit `0be4e7d`, placed where the sign-off finds the
+locked files (so that its lock check runs), with an empty `HOME` it passed in
+447 s (7.5 minutes). It runs the model's tests, `signoff run --only design,bench,coverage,mutants`
 at both levels at 6.25 ns (the lock is left out while the two bench files
 differ from their locked copies), the bench's `resets` run with the bad case
 of the earlier trial schedule, the counter bench on the RTL with its bad
