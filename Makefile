@@ -133,12 +133,8 @@ $(1)-synth: $$($(1)_DIR)/1_synth/synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-place: $$($(1)_DIR)/3_place.odb
 $(1)-eq: $$($(1)_DIR)/4_eq/proof.done
-# The early run always includes the lock and takes no --only; while the bench files differ from their locked
-# copies it fails on the lock alone, and scripts/early_verdict.py passes it only then (signoff/pending).
 $(1)-early: $$($(1)_PLACED).def
-	status=0; $$(call signoff_early,$$($(1)_SIGNOFF),$$<) > $$($(1)_DIR)/early.log 2>&1 || status=$$$$?; \
-	  cat $$($(1)_DIR)/early.log; \
-	  $$(PYTHON) scripts/early_verdict.py --log $$($(1)_DIR)/early.log --status $$$$status --pending signoff/pending --level $(2)
+	$$(call signoff_early,$$($(1)_SIGNOFF),$$<)
 $(1)-check: $$($(1)_PLACED).def
 	$$(call check_floorplan,$$<,$$($(1)_SETTINGS),$$($(1)_ADDITIONAL_LEFS)) | tee $$($(1)_DIR)/check_floorplan.log
 
@@ -352,9 +348,7 @@ views: lane-views top-views
 # the floorplan checks of the base placement, the lane's hand-off views, which the top's early run reads at
 # every corner, with their comparison against the lane's layout and its bad case, both levels' constraints on
 # their layouts, and the current density check's bad cases
-# The lock is left out while the project's tb/xpc_tb.sv and tb/xpc_counter_tb.sv carry the fixes that their
-# locked copies lack (signoff/pending); it fails on exactly those two files.
-FUNCTION_CHECKS ?= design,bench,coverage,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: model-test lane-function top-function ci
 model-test:
@@ -366,19 +360,8 @@ lane-function:
 top-function:
 	$(SIGNOFF) run $(top_SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/xpc_top.function -j $(THREADS)
 
-# the early verdict's bad case, written for it from the lane's early log: besides the lock, the constraints
-# check fails, the lock fails on a third file, and a line follows that no check prints
-EARLY_VERDICT_BAD_CASE := tests/cases/xpc_early_verdict_bad.log
-EARLY_VERDICT_BAD_FINDINGS := "FAIL early verdict: line 12: Traceback" "FAIL early verdict: checks besides the lock did not pass: sdc FAIL" \
-  "FAIL early verdict: the lock fails on tb/xpc_counter_tb.sv, tb/xpc_lane_tb.sv, tb/xpc_tb.sv;"
-.PHONY: early-verdict-bad
-early-verdict-bad:
-	@mkdir -p $(lane_DIR)
-	$(call refused,$(PYTHON) scripts/early_verdict.py --log $(EARLY_VERDICT_BAD_CASE) --status 1 --pending signoff/pending --level xpc_lane,$(lane_DIR)/early_verdict_bad.log,$(EARLY_VERDICT_BAD_FINDINGS))
-	@echo "the early verdict refuses the bad case"
-
 ci: model-test lane-function top-function bench-schedule bench-schedule-bad counter-hold counter-hold-bad directed directed-bad lane-eco lane-eco-bad lane-eco-hold lane-eco-hold-bad lane-frozen-bad lane-eq lane-check lane-check-bad \
-  lane-early lane-views lane-views-compare lane-views-compare-bad top-eco top-eq top-check top-early early-verdict-bad current-density-bad \
+  lane-early lane-views lane-views-compare lane-views-compare-bad top-eco top-eq top-check top-early current-density-bad \
   lane-clock-activity-bad
 
 # own checks of a placed netlist: the scan shift through every chain, the control outputs from all-X through

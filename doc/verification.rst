@@ -264,10 +264,10 @@ Function checks
 ---------------
 
 ``make lane-function`` and ``make top-function`` run
-``signoff run --only design,bench,coverage,mutants`` at each level at the
-design's period of 6.25 ns, and CI runs both. The lock is left out of them
-while ``tb/xpc_tb.sv`` and ``tb/xpc_counter_tb.sv`` carry fixes that their
-locked copies lack (*Bench trial schedule at 6.25 ns*, runs). The ``resets``
+``signoff run --only lock,design,bench,coverage,mutants`` at each level at
+the design's period of 6.25 ns, and CI runs both. The locked copies of
+``tb/xpc_tb.sv`` and ``tb/xpc_counter_tb.sv`` carry the two fixes of
+*Bench trial schedule at 6.25 ns* (runs), and the lock passes. The ``resets``
 run now starts each CLEAR trial at the first common period of ``clk`` and
 ``pclk`` after the previous trial; the earlier schedule put trial n at n
 common periods after the first, 0.1 us apart at 6.25 ns, shorter than a trial,

@@ -121,3 +121,8 @@ sign-off takes no pending row for the lock, so the two items stand in
 ``signoff/pending`` under the project's keys ``lock-bench-schedule`` and
 ``lock-counter-period``, and CI runs the function checks without the lock
 until the locked copies carry the fix.
+
+The locked copies have since been replaced by these two files of commit
+``0453fe9``: ``signoff run --only lock`` passes at both levels ("3 of 3 items
+passed" at the lane), the two rows and the early runs' stand-in check are
+gone, and CI runs the function checks with the lock again.

@@ -148,20 +148,16 @@ sign-off. The test command, which CI runs, is
 
 In a clean clone of commit `0be4e7d`, placed where the sign-off finds the
 locked files (so that its lock check runs), with an empty `HOME` it passed in
-447 s (7.5 minutes). It runs the model's tests, `signoff run --only design,bench,coverage,mutants`
-at both levels at 6.25 ns (the lock is left out while the two bench files
-differ from their locked copies), the bench's `resets` run with the bad case
+447 s (7.5 minutes). It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
+at both levels at 6.25 ns, the bench's `resets` run with the bad case
 of the earlier trial schedule, the counter bench on the RTL with its bad
 case, the directed benches with their nine bad cases, both levels' layouts
 and their ECO stage with the stage's bad case, the spare hold repair's case
 and its two bad cases, the proof of each final netlist against the RTL, the
 floorplan checks of the placement (including a bad case that must fail), the
 lane's hand-off views and their comparison with its layout (with a bad case),
-`signoff run --early` on both placed levels (an early run always includes
-the lock and takes no `--only`, so `scripts/early_verdict.py` passes it only
-where every check passed or the lock alone fails, on exactly the files of the
-lock rows in `signoff/pending`, with a bad case), the current density check's bad
-cases and the clock activity check's bad
+`signoff run --early` on both placed levels (which fails on any failed
+check, the lock included), the current density check's bad cases and the clock activity check's bad
 case. `make lane-route` and `make top-route` build each level's final layout
 to GDS, and `make lane-eco` and `make top-eco` run the ECO stage on it. `make views` builds both levels' hand-off views (GDS, LEF, Liberty for
 each corner, netlist, SPEF for each corner and the SDC of every mode); stages
