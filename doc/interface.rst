@@ -162,6 +162,16 @@ An access to an address that the map does not list, to an address with
 ``apb_paddr[1:0]`` not zero, or a write to a read-only register completes
 with ``apb_pslverr`` high, changes nothing and reads zero.
 
+``apb_prdata`` is a register that changes only at the ``pclk`` edge that
+raises ``apb_pready``. For a read that is taken it then holds the register's
+word through the access phase; a write, a refused access and a telemetry read
+cut off by a core reset load zero. Outside the access phase of a read, in
+idle cycles, setup phases and a telemetry read's wait, the port therefore
+shows the word of the last response, and zero from ``presetn`` until the
+first. It never shows a register that no read has addressed. The directed
+top bench's ``prdata`` run checks this in every ``pclk`` cycle of a window
+of idle cycles, reads, writes, refused accesses and a telemetry read.
+
 .. list-table:: Global registers
    :header-rows: 1
 

@@ -201,9 +201,16 @@ then.
      - ``ADAPT`` of every lane written twice while only disabled channels
        stream, for the whole configuration window; enabled traffic after it
        and every telemetry word of every lane
+   * - ``prdata``
+     - in every ``pclk`` cycle of a window of idle cycles, reads, writes,
+       back-to-back accesses, refused accesses and a telemetry read with its
+       wait, ``apb_prdata`` changes only at the edge that raises
+       ``apb_pready``, loads zero for a write or a refused access, and holds
+       the last response's word in between (*Register file*, interface); zero
+       before the first access in a run of its own
 
 ``make directed`` runs both benches through the simulator at the core clock's
-period, in about a second. ``make directed-bad`` runs them on nine copies of
+period, in about a second. ``make directed-bad`` runs them on ten copies of
 the RTL, each with one file edited by a sed file under ``tests/cases``, and
 passes only if each copy fails its named check.
 
@@ -234,6 +241,11 @@ passes only if each copy fails its named check.
    * - ``xpc_regfile_release_bad.sed``
      - the grade written as 140 MHz
      - ``release``: ``RELEASE`` reads ``0x0300008C``
+   * - ``xpc_regfile_prdata_bad.sed``
+     - the read data register loaded on every ``pclk`` edge, outside a
+       response with the word that ``apb_paddr`` decodes to
+     - ``prdata``: ``apb_prdata`` changes in idle cycles, setup phases and a
+       telemetry wait, and shows the written ``SNAP`` after a write
    * - ``xpc_lane_bist_pin_gate_bad.sed``
      - the enable of the BIST pin gate tied high
      - ``early``: ``bist_fail`` reads ``0b010101``
@@ -243,7 +255,7 @@ passes only if each copy fails its named check.
      - ``sticky``: ``bist_fail`` reads ``0b010000`` after ``bist_req`` rises
 
 Each level's sign-off configuration names its directed bench as an extra
-bench (``[[extra_bench]]``), the lane's seven runs and the top's three, so
+bench (``[[extra_bench]]``), the lane's seven runs and the top's four, so
 that its coverage and mutant checks count them. The sign-off's bench check
 runs only the design's bench, whose twelve runs are the most that it takes,
 and a release run (``--release``) leaves extra benches out. At a release the

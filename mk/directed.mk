@@ -42,5 +42,6 @@ $(eval $(call directed_case,drain,xpc_lane_drain_bad.sed,rtl/lane/xpc_lane_seque
 $(eval $(call directed_case,egress-gate,xpc_lane_egress_gate_bad.sed,rtl/lane/xpc_lane_sequencer.sv,lane,egress,egress after a core reset))
 $(eval $(call directed_case,collar-reset,xpc_lane_collar_reset_bad.sed,rtl/lane/xpc_lane_bist.sv,lane,collar,collar after a reset pulse in BIST))
 $(eval $(call directed_case,release,xpc_regfile_release_bad.sed,rtl/top/xpc_regfile.sv,top,release,release register))
+$(eval $(call directed_case,prdata,xpc_regfile_prdata_bad.sed,rtl/top/xpc_regfile.sv,top,prdata,read data outside an access))
 $(eval $(call directed_case,bist-pin-gate,xpc_lane_bist_pin_gate_bad.sed,rtl/lane/xpc_lane.sv,lane,early,BIST inputs outside bist_idle))
 $(eval $(call directed_case,fail-clear,xpc_lane_fail_clear_bad.sed,rtl/lane/xpc_lane.sv,lane,sticky,fail bits held and cleared))

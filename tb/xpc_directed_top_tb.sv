@@ -393,6 +393,83 @@ module xpc_directed_top_tb;
     verdict("change at a disabled sample", "ADAPT changed twice under disabled traffic; egress and snapshot follow the new values");
   endtask
 
+  // apb_prdata outside the access phase of a read: the port changes only at the pclk edge that raises
+  // apb_pready, to the read word for a read that is taken and to zero for a write or a refused access,
+  // and holds that value in idle cycles, setup phases and telemetry waits until the next response
+  bit prdata_watch = 0;
+  logic [31:0] prdata_last;
+  logic prdata_ready_last;
+  int prdata_cycles[4];
+
+  always @(negedge pclk)
+    if (prdata_watch) begin
+      automatic bit rose = apb_pready === 1'b1 && prdata_ready_last !== 1'b1;
+      if (apb_prdata !== prdata_last && !rose)
+        fail($sformatf("apb_prdata changed from 0x%08x to 0x%08x outside a response (psel %b, penable %b, pready %b)",
+                       prdata_last, apb_prdata, apb_psel, apb_penable, apb_pready));
+      if (rose && (apb_pwrite === 1'b1 || apb_pslverr === 1'b1) && apb_prdata !== 32'h0)
+        fail($sformatf("apb_prdata reads 0x%08x at the response of a %s", apb_prdata,
+                       apb_pslverr === 1'b1 ? "refused access" : "write"));
+      if (apb_psel !== 1'b1) prdata_cycles[0]++;
+      else if (apb_penable !== 1'b1) prdata_cycles[1]++;
+      else if (apb_pready === 1'b1) prdata_cycles[2]++;
+      else prdata_cycles[3]++;
+      prdata_last = apb_prdata;
+      prdata_ready_last = apb_pready;
+    end
+
+  task automatic idle_pclk(int n);
+    repeat (n) @(negedge pclk);
+  endtask
+
+  task automatic expect_prdata(logic [31:0] value, string after);
+    idle_pclk(3);
+    if (apb_prdata !== value)
+      fail($sformatf("apb_prdata reads 0x%08x in idle cycles after %s, expected 0x%08x", apb_prdata, after, value));
+  endtask
+
+  task automatic test_prdata();
+    logic [31:0] data;
+    bit err;
+    @(negedge pclk);
+    // no access since the resets in a run of its own: zero
+    if (test_name == "prdata" && apb_prdata !== 32'h0)
+      fail($sformatf("apb_prdata reads 0x%08x before the first access", apb_prdata));
+    prdata_last = apb_prdata;
+    prdata_ready_last = apb_pready;
+    prdata_cycles = '{default: 0};
+    prdata_watch = 1;
+    idle_pclk(4);
+    expect_reg(ADDR_ID, ID_VALUE);
+    expect_prdata(ID_VALUE, "a read of ID");
+    set_snap(0, 8'h5A);
+    expect_prdata(32'h0, "a write");
+    expect_reg(lane_addr(0, SNAP_OFFSET), 32'h5A);
+    expect_prdata(32'h5A, "a read of SNAP");
+    // back to back: a read, a write of another value and a read again, with no idle cycle between
+    expect_reg(ADDR_RELEASE, RELEASE_VALUE);
+    set_snap(0, 8'hA5);
+    expect_reg(ADDR_ID, ID_VALUE);
+    expect_prdata(ID_VALUE, "a read after a write");
+    refused_access(0, 'h010);
+    expect_prdata(32'h0, "a refused read");
+    expect_reg(lane_addr(0, SNAP_OFFSET), 32'hA5);
+    // a telemetry read waits with pready low, through which the port keeps the previous word
+    apb_access(0, lane_addr(0, TEL_OFFSET), 0, data, err);
+    if (err || data !== models[0].telemetry(0))
+      fail($sformatf("lane 0 telemetry word 0 reads 0x%08x (pslverr %b), expected 0x%08x", data, err,
+                     models[0].telemetry(0)));
+    expect_prdata(models[0].telemetry(0), "a telemetry read");
+    refused_access(1, ADDR_RELEASE);
+    expect_prdata(32'h0, "a refused write");
+    idle_pclk(2);
+    prdata_watch = 0;
+    if (prdata_cycles[3] == 0) fail("no telemetry wait was watched");
+    verdict("read data outside an access", $sformatf("%0d pclk cycles watched (%0d idle, %0d setup, %0d access, %0d waiting); checked that apb_prdata changes only where apb_pready rises and holds the last response between",
+                                                     prdata_cycles.sum(), prdata_cycles[0], prdata_cycles[1],
+                                                     prdata_cycles[2], prdata_cycles[3]));
+  endtask
+
   // watchdog and run selection
 
   initial begin
@@ -439,7 +516,8 @@ module xpc_directed_top_tb;
     if (test_name == "all" || test_name == "release") test_release();
     if (test_name == "all" || test_name == "enables") test_enables();
     if (test_name == "all" || test_name == "disabled") test_disabled_change();
-    if (!(test_name inside {"all", "release", "enables", "disabled"}))
+    if (test_name == "all" || test_name == "prdata") test_prdata();
+    if (!(test_name inside {"all", "release", "enables", "disabled", "prdata"}))
       fail($sformatf("unknown test %s", test_name));
 
     drain();

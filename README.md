@@ -151,7 +151,7 @@ locked files (so that its lock check runs), with an empty `HOME` it passed in
 447 s (7.5 minutes). It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels at 6.25 ns, the bench's `resets` run with the bad case
 of the earlier trial schedule, the counter bench on the RTL with its bad
-case, the directed benches with their nine bad cases, both levels' layouts
+case, the directed benches with their ten bad cases, both levels' layouts
 and their ECO stage with the stage's bad case, the spare hold repair's case
 and its two bad cases, the proof of each final netlist against the RTL, the
 floorplan checks of the placement (including a bad case that must fail), the
