@@ -1,5 +1,6 @@
 source flow/load.tcl
 load_step 3_place
+bound_slews
 set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(REPAIR_OPTIONS_TCL)]} {
   source $::env(REPAIR_OPTIONS_TCL)

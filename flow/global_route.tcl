@@ -1,6 +1,7 @@
 source flow/load.tcl
 set ::clock_tree_built 1
 load_step 4_cts
+bound_slews
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(REPAIR_OPTIONS_TCL)]} {

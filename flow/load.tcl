@@ -35,6 +35,15 @@ if {[info exists ::env(FAST_LIB_FILES)]} {
   }
 }
 
+# A level may bound its edges in the flow below the library's limit (MAX_SLEW_NS): repair then buffers or
+# sizes up a driver whose edge is slower, and no resize for area makes one. Sign-off keeps the library's
+# limit; the bound is the flow's alone, set in each mode after its constraints.
+proc bound_slews {} {
+  if {[info exists ::env(MAX_SLEW_NS)]} {
+    set_max_transition $::env(MAX_SLEW_NS) [current_design]
+  }
+}
+
 # a saved step: the design, then its constraints and wire values
 proc load_step {name} {
   read_db $::stage_dir/$name.odb
@@ -240,6 +249,7 @@ proc time_extracted {name} {
       unset_output_delay -clock $clock [all_outputs]
     }
     read_sdc $sdc
+    bound_slews
     set_propagated_clock [all_clocks]
   }
   if {[dict size $::scene_modes]} {

@@ -1,5 +1,6 @@
 source flow/load.tcl
 load_def_step 3_2_spare_cells
+bound_slews
 set_dont_use $::env(DONT_USE_CELLS)
 
 # repair leaves the nets of ports under case analysis alone, so any still over the fanout limit gets a tree here

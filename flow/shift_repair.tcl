@@ -2,6 +2,7 @@ source flow/load.tcl
 set ::clock_tree_built 1
 set ::env(SDC_FILE) $::env(SHIFT_SDC_FILE)
 load_step 4_1_cts
+bound_slews
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(REPAIR_OPTIONS_TCL)]} {

@@ -80,6 +80,10 @@ set ::env(DFT_CHAINS) {clk {16 18} pclk {17}}
 # repair
 set ::env(TNS_END_PERCENT) 100
 set ::env(SETUP_SLACK_MARGIN) 0.0
+# The sizing after the tree shrank slew buffers on the spine for area, down to a sg13g2_buf_1 that drove
+# 0.25 pF at 1.6 ns; on so slow an edge the flow's timer read the path 23 ps better than sign-off. The flow
+# keeps every edge within 1.0 ns, which every pin of the placement already meets.
+set ::env(MAX_SLEW_NS) 1.0
 set ::env(MAX_FANOUT) 8
 set ::env(BUFFER_TREE_PORTS) {scan_en test_mode}
 
