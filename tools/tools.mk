@@ -43,7 +43,7 @@ top-%: LAYOUT_ALLOW := STA-3792,STA-3793
 # notes until the next extraction (STA-3192). Every figure is read after the nets are routed and extracted
 # again. The stage's refused case runs under a target of its own and lets the same codes pass.
 %/7_eco.odb: private LAYOUT_ALLOW += STA-3192
-lane-eco-hold-bad: private LAYOUT_ALLOW += DRT-9890 STA-1556 STA-3192
+lane-eco-hold-bad top-eco-hold-bad: private LAYOUT_ALLOW += DRT-9890 STA-1556 STA-3192
 
 # the allowed codes, parted by commas, as added up by several rules
 comma := ,
