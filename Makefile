@@ -360,7 +360,7 @@ lane-function:
 top-function:
 	$(SIGNOFF) run $(top_SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/xpc_top.function -j $(THREADS)
 
-ci: model-test lane-function top-function bench-schedule bench-schedule-bad counter-hold counter-hold-bad directed directed-bad lane-eco lane-eco-bad lane-eco-hold lane-eco-hold-bad lane-frozen-bad lane-eq lane-check lane-check-bad \
+ci: model-test lane-function top-function bench-schedule bench-schedule-bad counter-hold counter-hold-bad directed directed-bad lane-eco lane-eco-bad lane-eco-hold lane-eco-hold-bad top-eco-hold top-eco-hold-bad lane-frozen-bad lane-eq lane-check lane-check-bad \
   lane-early lane-views lane-views-compare lane-views-compare-bad top-eco top-eq top-check top-early current-density-bad \
   lane-clock-activity-bad
 
