@@ -406,7 +406,13 @@ the lane's base and must see it mended with the base's cells unchanged.
 ``make lane-eco-hold-bad`` runs the same change with no spare to take and
 passes only if the stage stops and names the end. ``make lane-frozen-bad``
 passes only if the cell comparison refuses a layout with one cell added,
-removed, resized and moved.
+removed, resized and moved. The top's registers are balanced to the lanes'
+mean clock arrival, so no two of them near a spare island miss hold when
+wired straight together; ``make top-eco-hold`` therefore takes an island's
+spare flop, clocks it from a branch of the tree nearer the root, and wires the
+nearest register's D from its Q, and must see the miss mended with spares
+and the base's cells unchanged. ``make top-eco-hold-bad`` runs it with no
+spare to take and passes only if the stage stops and names the end.
 
 A later metal-only change on release 2.0 takes the same stage with the routed
 layouts of 2.0 (``build/xpc_lane/6_final`` and ``build/xpc_top/6_final``) as

@@ -14,16 +14,16 @@ xpc_lane,synth_cells,19239
 xpc_lane,timed_endpoints,18890
 xpc_lane,wire_length_um,1.22143e+06
 xpc_top,bench_throughput_msps,640
-xpc_top,cell_area_um2,118232
+xpc_top,cell_area_um2,122572
 xpc_top,core_area_um2,8.60582e+06
 xpc_top,die_area_um2,8.69719e+06
 xpc_top,excepted_endpoints,5642
 xpc_top,exceptions,15
-xpc_top,hold_slack_ns,0.097647
+xpc_top,hold_slack_ns,0.092767
 xpc_top,max_delays_ns,99.75
 xpc_top,period_ns,6.25
-xpc_top,power_mw,215.353
-xpc_top,setup_slack_ns,0.150481
+xpc_top,power_mw,215.84
+xpc_top,setup_slack_ns,0.638818
 xpc_top,synth_cells,1997
 xpc_top,timed_endpoints,12603
-xpc_top,wire_length_um,1.70369e+06
+xpc_top,wire_length_um,1.69804e+06
