@@ -388,3 +388,13 @@ Not checked
 - The bench's ``test=resets`` fails on this RTL at 6.25 ns (trial due at
   21,400 ns starts at 23,037 ns), so bench, coverage and mutants fail in the
   lane's function checks. The flow changes touch no RTL.
+
+Since
+-----
+
+Two items above were taken up for the release 3.0 sign-off (*Release 3.0
+sign-off*, ``runs/release_3_0.rst``): the top's flow now keeps every edge
+within 1.0 ns, which removed the slow edge on which the flow read 23 ps less
+strictly than sign-off (the flow is the stricter on every top path compared
+afterwards), and the top has a spare hold case of its own (``make
+top-eco-hold``, ``make top-eco-hold-bad``).

@@ -344,3 +344,100 @@ no locked copies beside it, printed ``SIGNOFF PASS`` for the lane with
 ``lock`` not applicable; it was stopped there, since a release run must
 compare the lock, and its figures are not used.
 
+
+Release 3.0 sign-off
+--------------------
+
+Release 3.0 is commit ``8f2c7d5``. A fresh clone of it, placed beside the
+locked copies of the specification's files so that ``lock`` compares them
+(and with the locked bench files now equal to the project's), ran
+``make signoff SIGNOFF_FLAGS=--release`` with an empty build folder and an
+empty ``HOME`` at the default eight threads. It rebuilt both levels to GDS and
+their views, ran the sign-off at the lane and then the top, and then every
+own check on the final netlists, in 3,163 s (52 min 43 s), and ended with
+exit 0. The final DEFs of both levels are byte-equal to those of the record
+runs on ``2913620`` (``7_eco.def``: lane ``cfbbe38e...``, top
+``2e0c1b13...``); between the two commits only records, the top's picture,
+the integration notes and a report script changed.
+
+.. list-table:: Verdicts of the release run of 8f2c7d5
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks
+     - Main figures
+   * - lane
+     - ``SIGNOFF PASS``
+     - 30 passed; not applicable: frozen, rebuilt, levels, faults
+     - setup +0.219 ns, hold +0.068 ns, 51.119 mW, 19,239 cells at synthesis
+   * - top
+     - ``SIGNOFF PASS``
+     - 31 passed; not applicable: frozen, rebuilt, faults
+     - setup +0.639 ns, hold +0.093 ns, 215.84 mW, 1,997 cells at synthesis
+
+``lock`` passed at both levels (3 of 3 items), ``levels`` at the top, and
+``record`` at both (16 of 16 figures within 2% of ``runs/signoff.csv``), with
+every figure equal to the record runs'. ``bench`` (15 items at the lane, 16
+at the top), ``coverage``, ``mutants`` and ``gatesim`` (24 items) passed at
+6.25 ns. A release run leaves the directed benches out, so the lane's
+``mutants`` check lists six survivors (11, 94, 95, 97, 99, 109) and still
+passes; the record runs, with the directed benches, kill all but one. The
+sign-off noted that the kit's extra DRC rules were not run at the lane under
+the release bars (a release of over 10,000 cells) and that metal density was
+not checked at either level; the record runs ran the extra rules, clean.
+
+.. list-table:: Own checks of the release run of 8f2c7d5
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``lane-scan``, ``top-scan``
+     - 4 lane chains (589, 589, 589, 586 flops) and 19 top chains shift
+       intact; no chain ends on a synchronizer's first stage
+   * - ``lane-xprop``, ``top-xprop``
+     - no control output unknown after reset
+   * - ``lane-gating``, ``top-gating``
+     - 99.0% and 93.1% of flops behind clock gates (98.4% with the lanes')
+   * - ``flat-timing``
+     - every mode passes at three corners: func setup +0.191 ns (slow), hold
+       +0.050 ns (fast); shift hold +0.056 ns (fast); bist as func
+   * - ``clock-insertion``
+     - 2.821 ns, skew 0.469 ns; each lane 1.929 ns inside its clock pin at the
+       latest
+   * - ``power-ratio``
+     - idle 8.5% (11.657 of 137.299 mW), quarter 22.7% (49.606 of
+       218.968 mW)
+   * - ``power-tables``
+     - lane 43.46 / 52.06 / 64.79 mW, top 183.10 / 218.97 / 271.54 mW (slow,
+       typical, fast); at 1.25 times full load 13.01 mV (VDD) and 12.82 mV
+       (VSS) for lane and top, against 24 mV
+   * - ``current-density``
+     - worst 0.213 of the limit (top TopMetal2), worst tap 0.441
+   * - ``lane-utilization``, ``top-utilization``
+     - 53.3% placed, 55.1% final; 56.9% placed, 57.2% final
+   * - ``bist-netlist``
+     - all twelve macros pass in 5,139 cycles (limit 5,200)
+   * - ``top-antenna``
+     - strict deck worst 198.6 against 200 (Metal4 and up), 752 nets at or
+       above 100, no via ratio at or above 10
+   * - ``top-abstract-check``, ``lane-views-compare``, ``top-views-compare``
+     - LEF equal to the final DEF; every port arc within 13 ps, clock arrival
+       within 1 ps
+   * - ``counter-hold-netlist``
+     - 145 checks, none failed
+   * - ``lane-clock-activity``
+     - every rule passes at full, quarter and idle load (weight store entries
+       0.164 edges a cycle)
+   * - ``spine-budget``
+     - all 780 lane pins: ``in_valid``, ``in_chan`` at most 2.280 ns of 3.6;
+       registered inputs at most 2.969 ns of 4.2 (least margin 1.231 ns, lane 3
+       ``bist_data``); outputs at most 3.306 ns of 4.8
+
+Against the release run of ``598fa06`` the lane's figures are the same. The
+top's changed through the flow's slew bound (*Slow edges on the top's
+spine*, ``runs/release_3_0.rst``): the buffers and larger drivers on the
+spine took the registered inputs' worst outside part from 3.893 to
+2.969 ns and raised flat setup from +0.147 to +0.191 ns, full load at the
+typical corner from 218.75 to 218.97 mW in the own power run, and insertion
+and skew fell from 2.874 and 0.529 ns to 2.821 and 0.469 ns.

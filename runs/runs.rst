@@ -339,3 +339,53 @@ placement tool's design area, macros and lanes included.
      - 
      - none (lane without the extra rules under the release bars)
      - SIGNOFF FAIL on the lock alone (top: levels behind it), 29 checks passed each; own checks all pass; 2,383 s, exit 2
+   * - ``apb_prdata`` outside an access, directed top bench ``prdata`` (``release_3_0``)
+     - ``f850934``
+     - top
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes; bad case fails with 7 errors
+   * - top slew bound of 1.0 ns in the flow (``release_3_0``)
+     - ``fe51534``
+     - top
+     - GDS
+     - +0.536 (flow's final stage)
+     - 0
+     - +0.065 (flow)
+     - 
+     - 
+     - 0 pins above 1.0 ns (444 before); +4,340 um2 of cells
+   * - spare hold case at the top (``release_3_0``)
+     - ``2913620``
+     - top
+     - ECO stage on the routed base
+     - +0.536
+     - 0
+     - -0.052 before, +0.027 after
+     - 
+     - 
+     - 3 spares taken, no base cell changed
+   * - release 3.0, whole ``signoff run --record`` (``release_3_0``)
+     - ``2913620``
+     - lane and top
+     - GDS, sign-off
+     - +0.219, +0.639
+     - 0, 0
+     - +0.068, +0.093
+     - 
+     - none, extra rules included
+     - SIGNOFF PASS at both levels, 29 and 30 checks passed
+   * - release 3.0, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone (``release``)
+     - ``8f2c7d5``
+     - lane and top
+     - GDS, sign-off, own checks
+     - +0.219, +0.639
+     - 0, 0
+     - +0.068, +0.093
+     - 
+     - none (lane without the extra rules under the release bars)
+     - SIGNOFF PASS at both levels, 30 and 31 checks passed; own checks all pass; DEFs byte-equal to the record runs'; 3,163 s, exit 0

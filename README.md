@@ -15,11 +15,27 @@ twelve macros.
 
 ## Status
 
-Release 3.0 is a 160 MHz grade of both levels (clock 6.25 ns), a drop-in for
-release 2.0 with the same outline, pins, floorplan and grid. Every lane input
-from the top is registered at its pin, the read capture registers take the
-macros' outputs with nothing in front and the macros are clocked 0.3 ns ahead
-of them, the collar compares a registered word, and the datapath is retimed
+Release 3.0, commit `8f2c7d5`, is signed off at 160 MHz (clock 6.25 ns).
+Whole runs of `signoff run --record` on its layouts (built at commit
+`2913620`, whose layout sources `8f2c7d5` keeps) end in `SIGNOFF PASS` at
+both levels: the lane with 29 checks passed, the top with 30, `lock` passing
+at both and `levels` at the top, DRC with the kit's extra rules included and
+clean (check tables and worst paths in `runs/signoff_xpc_lane.rst` and
+`runs/signoff_xpc_top.rst`, figures in `runs/signoff.csv`, run record
+`runs/release_3_0.rst`, *Release 3.0 sign-off*). A fresh clone of `8f2c7d5`,
+beside the locked copies, ran `make signoff SIGNOFF_FLAGS=--release` from an
+empty build folder with an empty `HOME` in 52 min 43 s and ended with exit 0:
+`SIGNOFF PASS` at both levels under the release bars (lane 30, top 31 checks
+passed, `record` included), final DEFs byte-equal to the record runs', and
+every own check passing (`runs/release.rst`). The figures below come from
+those runs, on the layouts of `2913620`; later commits change only documents
+and run records.
+
+Release 3.0 is a 160 MHz grade of both levels, a drop-in for release 2.0
+with the same outline, pins, floorplan and grid. Every lane input from the
+top is registered at its pin, the read capture registers take the macros'
+outputs with nothing in front and the macros are clocked 0.3 ns ahead of
+them, the collar compares a registered word, and the datapath is retimed
 inside its cycles (carry-save squares and partly resolved products, a weight
 store of five entries read one edge earlier), since the egress latency and
 the state loop of 9 cycles are fixed at the ports. Each change is recorded
@@ -27,33 +43,29 @@ with its slack, cells, flops and power (`runs/speed_3_0.rst`); the changed
 plan was reviewed while its first layouts were built (`doc/design_review.rst`,
 G1 to G4, S1 to S6, and B1 to B4 for the split input budgets).
 
-The testbench's `resets` run now starts each CLEAR trial at the first common
+The testbench's `resets` run starts each CLEAR trial at the first common
 period of `clk` and `pclk` after the previous trial, and the counter bench
-takes its clock period from `+period_ns`; with these two fixes every function
-check runs at 6.25 ns (`runs/bench_schedule_3_0.rst`). The lane's inputs that
-go straight into a register at their pin take 4.2 ns outside the lane, while
-`in_valid` and `in_chan` keep 3.6 ns. The flow's final and ECO stages time
-and repair func, shift and bist at three corners on extracted wires
-(`runs/flow_timing_3_0.rst`), and the ECO stage repairs hold with spare cells
-and metal alone and stops on an end that the spares cannot mend.
-
-Whole runs of `signoff run --record` on the layouts of commit `681688b` end
-in `SIGNOFF FAIL` at both levels on the `lock` check alone, with 28 checks
-passed at each, DRC with the kit's extra rules included (check tables in
-`runs/signoff_xpc_lane.rst` and `runs/signoff_xpc_top.rst`, figures in
-`runs/signoff.csv`, run record `runs/release_3_0.rst`). The lock fails on
-exactly `tb/xpc_tb.sv` and `tb/xpc_counter_tb.sv`, whose locked copies lack
-the two bench fixes. The sign-off takes no pending row for the lock, so the
-two items stand in `signoff/pending` under the project's keys, and at the
-top `levels` fails only because the lane's run does. Release 3.0 is
-therefore not signed off. A fresh clone of commit `598fa06`, beside the locked copies, ran `make signoff
-SIGNOFF_FLAGS=--release` from an empty build folder in 39 min 43 s and ended with exit 2: `SIGNOFF FAIL` at both levels with 29 checks passed at each (the record runs' 28 and `record`, which compares the figures with theirs), `lock` failing on the same two files (and at the top `levels` behind it), every other figure equal to the record runs', and every own check passed, the spine budget included (`runs/release.rst`). The figures below come
-from the record runs and the own checks on the same layouts, from commit
-`681688b`.
+takes its clock period from `+period_ns`; the locked copies of both files
+carry these fixes, and every function check runs at 6.25 ns
+(`runs/bench_schedule_3_0.rst`). The lane's inputs that go straight into a
+register at their pin take 4.2 ns outside the lane, while `in_valid` and
+`in_chan` keep 3.6 ns. The flow's final and ECO stages time and repair func,
+shift and bist at three corners on extracted wires
+(`runs/flow_timing_3_0.rst`), and the top's flow keeps every edge within
+1.0 ns, so that it reads each path at least as strictly as sign-off. The ECO
+stage repairs hold with spare cells and metal alone and stops on an end that
+the spares cannot mend; each level has a case for it (`make lane-eco-hold`,
+`make top-eco-hold`). `apb_prdata` outside an access is specified
+(`doc/interface.rst`, *Register file*) and checked in every cycle by the
+directed top bench. The lane's clock tree is one cell deeper than at release
+2.0's layouts, from a different choice of the tree builder on the placement
+that the split input budgets gave; it costs 0.2 ns of insertion in each lane
+and the top, within the limits, and is recorded in `runs/release_3_0.rst`
+(*The lane's longer clock tree*).
 
 Releases: 1.0 is commit `8deb82a`, 1.1 `a831f6d` and 2.0 `18f8c71`, all at
-140 MHz; each still builds from its own commit. Release 3.0 at 160 MHz is
-the current main.
+140 MHz, and 3.0 `8f2c7d5` at 160 MHz; each still builds from its own
+commit.
 
 Spare cells: 16 islands in each lane (256 cells, 1.2% of 21,551 at
 placement) and one in each logic zone of the top (32 cells). The metal
@@ -73,19 +85,19 @@ the lanes' outlines, so it stays at 56.9% placed and 57.2% final.
 
 | Target | Limit | 3.0 at 160 MHz | 2.0 at 140 MHz | Run |
 |---|---|---|---|---|
-| Full-load power, typical corner | lane at most 52.0 mW, top with its lanes at most 217.9 mW | lane 51.119 mW, top 215.35 mW | lane 43.217, top 182.50 mW | sign-off, `power` (`test=full`) |
-| Full-load power, slow / typical / fast | | lane 43.46 / 52.06 / 64.79 mW, top 182.98 / 218.75 / 271.25 mW | lane 36.93 / 44.17 / 55.01, top 155.53 / 185.70 / 230.43 | `make power-tables` |
+| Full-load power, typical corner | lane at most 52.0 mW, top with its lanes at most 217.9 mW | lane 51.119 mW, top 215.84 mW | lane 43.217, top 182.50 mW | sign-off, `power` (`test=full`) |
+| Full-load power, slow / typical / fast | | lane 43.46 / 52.06 / 64.79 mW, top 183.10 / 218.97 / 271.54 mW | lane 36.93 / 44.17 / 55.01, top 155.53 / 185.70 / 230.43 | `make power-tables` |
 | Throughput per polarization | at least 640.0 MS/s (2.0: 560) | 640 MS/s | 560.2 MS/s | sign-off `bench`, `+test=full` |
-| Setup and hold, every mode, three corners | no negative slack | lane +0.219 ns, +0.068 ns; top +0.150 ns, +0.098 ns | lane +0.078, +0.027; top +0.923, +0.104 | sign-off, `slack` |
-| Flat setup and hold across the hierarchy | no negative slack | func setup +0.147 ns (slow), hold +0.050 ns (fast); shift hold +0.043 ns (fast); bist as func | +0.017, +0.010 | `make flat-timing` |
-| Lane port budgets, outside part over the spine | `in_valid`, `in_chan` 3.6 ns; other inputs 4.2 ns; outputs 4.8 ns | all 780 pins within; `in_valid`, `in_chan` at most 2.766 ns; other inputs at most 3.893 ns (least margin 0.307 ns, lane 1 `in_v_re[3]`); outputs at most 4.122 ns (release run of `598fa06`) | | `make spine-budget` |
-| Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 2.874 ns, 0.529 ns (macros 0.3 ns ahead of their capture registers) | 2.595, 0.301 ns | `make clock-insertion` |
+| Setup and hold, every mode, three corners | no negative slack | lane +0.219 ns, +0.068 ns; top +0.639 ns, +0.093 ns | lane +0.078, +0.027; top +0.923, +0.104 | sign-off, `slack` |
+| Flat setup and hold across the hierarchy | no negative slack | func setup +0.191 ns (slow), hold +0.050 ns (fast); shift hold +0.056 ns (fast); bist as func | +0.017, +0.010 | `make flat-timing` |
+| Lane port budgets, outside part over the spine | `in_valid`, `in_chan` 3.6 ns; other inputs 4.2 ns; outputs 4.8 ns | all 780 pins within; `in_valid`, `in_chan` at most 2.280 ns; other inputs at most 2.969 ns (least margin 1.231 ns, lane 3 `bist_data`); outputs at most 3.306 ns | | `make spine-budget` |
+| Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 2.821 ns, 0.469 ns (macros 0.3 ns ahead of their capture registers) | 2.595, 0.301 ns | `make clock-insertion` |
 | State loop W - R | at most 12 cycles | 9 (RTL assertion, bench `+test=hazard`) | 9 | sign-off `bench` |
-| Idle standard-cell power | at most 15% of full load | 8.3% (11.40 of 137.08 mW) | 8.2% | `make power-ratio` |
-| Quarter-load power with macros | at most 40% of full load | 22.6% (49.33 of 218.75 mW) | 20.6% | `make power-ratio` |
-| Static IR drop at full load | lane 0.6%, top 1.0% | lane 0.127%, top 0.778% | lane 0.041%, top 0.660% | sign-off, `ir` |
-| Static IR drop at 1.25 times full load | 24 mV per rail | 13.00 mV VDD, 12.80 mV VSS | 11.14, 10.63 mV | `make power-tables` |
-| Current density at 1.25 times full load | DC limits of the technology LEF | worst 0.213 of the limit (top TopMetal2), worst tap 0.440 | 0.180, tap 0.373 | `make current-density` |
+| Idle standard-cell power | at most 15% of full load | 8.5% (11.66 of 137.30 mW) | 8.2% | `make power-ratio` |
+| Quarter-load power with macros | at most 40% of full load | 22.7% (49.61 of 218.97 mW) | 20.6% | `make power-ratio` |
+| Static IR drop at full load | lane 0.6%, top 1.0% | lane 0.127%, top 0.780% | lane 0.041%, top 0.660% | sign-off, `ir` |
+| Static IR drop at 1.25 times full load | 24 mV per rail | 13.01 mV VDD, 12.82 mV VSS | 11.14, 10.63 mV | `make power-tables` |
+| Current density at 1.25 times full load | DC limits of the technology LEF | worst 0.213 of the limit (top TopMetal2), worst tap 0.441 | 0.180, tap 0.373 | `make current-density` |
 | Flops behind clock gates | at least 90% | lane 99.0%, top 93.1% | 99.9%, 93.2% | `make lane-gating top-gating` |
 | Clock activity of the gated groups | each within its rule | 16 rules pass at full, quarter and idle load (weight store entries 0.164 edges a cycle) | 14 rules | `make lane-clock-activity` |
 | Lane utilization | 52% (plus or minus 3) | 53.3% placed, 55.1% final | 52.1%, 53.6% | `make lane-utilization` |
@@ -93,9 +105,9 @@ the lanes' outlines, so it stays at 56.9% placed and 57.2% final.
 | Cells at synthesis, `WEIGHT_BITS` 12 | about 19,000 and 2,000 | lane 19,239, top 1,997 | 19,816, 1,990 | sign-off, `size` |
 | Scan shift through every chain | every bit intact | 4 lane chains (589, 589, 589, 586); 19 top chains | 495 to 493 | `make lane-scan top-scan` |
 | Memory BIST on all twelve macros, final netlists | passes within 5,200 cycles | 5,139 cycles | 5,139 | `make bist-netlist` |
-| Each level's Liberty against its layout | port arcs within 20 ps, clock arrival within 0.1 ns | within 16 ps and 1 ps | 13 ps, 1 ps | `make lane-views-compare top-views-compare` |
-| DRC with the kit's extra rules | no marker | none (lane 562 s, top 1,270 s) | none | sign-off, `drc` |
-| Strict antenna deck, top | ratio at most 220 | worst 198.4 against 200 (Metal4 and up, cumulative), 658 nets at or above 100, no via ratio at or above 10 | | `make top-antenna` |
+| Each level's Liberty against its layout | port arcs within 20 ps, clock arrival within 0.1 ns | within 13 ps and 1 ps | 13 ps, 1 ps | `make lane-views-compare top-views-compare` |
+| DRC with the kit's extra rules | no marker | none (lane 628 s, top 1,448 s) | none | sign-off, `drc` |
+| Strict antenna deck, top | ratio at most 220 | worst 198.6 against 200 (Metal4 and up, cumulative), 752 nets at or above 100, no via ratio at or above 10 | | `make top-antenna` |
 
 Function checks at 6.25 ns, from the same record runs (every run of the
 bench, `resets` included, with the directed benches as extra benches):
@@ -108,19 +120,17 @@ bench, `resets` included, with the directed benches as extra benches):
 The survivors (lane 1, top 5) change no port that the benches can reach;
 each is argued in `doc/verification.rst`.
 
-Still open: the lock check, until the locked copies of the two bench files
-carry the fixes of `runs/bench_schedule_3_0.rst`; CI leaves the lock out of
-its function checks meanwhile. The top's worst setup path, lane 1's telemetry
-word through a weak slew buffer on the spine, reads 23 ps less strictly in
-the flow's final stage than in sign-off at the slow corner, the one figure in
-which the flow is not the stricter (`runs/flow_timing_3_0.rst`); both meet.
-The spare hold repair has been run on a test case only, not on a real
-metal-only change, and the top has no case of its own. A release run of the
-sign-off leaves the directed benches out, so the survivors that they kill
-count there again. `apb_prdata` outside an access is not tested. The flat,
-power and current density figures rest on one nominal extraction scaled per
-corner and leave glitch power out. Metal fill and density are left to the
-chip.
+Still open: the spare hold repair has been run on its two test cases only,
+not on a real metal-only change, and the top's case makes its hold miss by
+moving a spare flop's clock, since no end near the top's islands misses
+hold when wired straight (`runs/release_3_0.rst`, *The top's spare hold
+case*). A release run of the sign-off leaves the directed benches out, so
+the survivors that they kill count there again (the lane's `mutants` check
+lists six and still passes). Six survivors (lane 1, top 5) are argued, not
+killed. The lane's clock tree is one cell deeper than the builder made it at
+release 2.0's layouts; this is recorded, not mended. The flat, power and
+current density figures rest on one nominal extraction scaled per corner and
+leave glitch power out. Metal fill and density are left to the chip.
 
 ## Layout of the repository
 
@@ -146,14 +156,15 @@ sign-off. The test command, which CI runs, is
 
     make ci
 
-In a clean clone of commit `0be4e7d`, placed where the sign-off finds the
+In a clean clone of commit `8f2c7d5`, placed where the sign-off finds the
 locked files (so that its lock check runs), with an empty `HOME` it passed in
-447 s (7.5 minutes). It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
+623 s (10.4 minutes); later commits change only documents and run records.
+It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels at 6.25 ns, the bench's `resets` run with the bad case
 of the earlier trial schedule, the counter bench on the RTL with its bad
 case, the directed benches with their ten bad cases, both levels' layouts
 and their ECO stage with the stage's bad case, the spare hold repair's case
-and its two bad cases, the proof of each final netlist against the RTL, the
+at each level with its bad cases, the proof of each final netlist against the RTL, the
 floorplan checks of the placement (including a bad case that must fail), the
 lane's hand-off views and their comparison with its layout (with a bad case),
 `signoff run --early` on both placed levels (which fails on any failed
