@@ -260,7 +260,8 @@ The top's worst setup path above ran through ``load_slew505``, which the
 placement's repair had put in as a ``sg13g2_buf_4``; the sizing after the
 tree, which takes cells down for area where paths meet, made it a
 ``sg13g2_buf_1`` driving 0.25 pF at 1.6 ns. That sizing took 1,101 cells
-down at once, and on the final layout of ``681688b`` 111 pins had an edge
+down at once, and on the final layout of ``0245671`` (the layout sources of
+``681688b``, rebuilt at the start of this work) 111 pins had an edge
 slower than 1.263 ns (the libraries' last table point below their 2.5 ns
 limit), 444 slower than 1.0 ns. The two timers agree on the buffer's edge
 (1.592 and 1.601 ns) and part on the delays behind it (the flow 1.502 and

@@ -52,7 +52,8 @@ register at their pin take 4.2 ns outside the lane, while `in_valid` and
 `in_chan` keep 3.6 ns. The flow's final and ECO stages time and repair func,
 shift and bist at three corners on extracted wires
 (`runs/flow_timing_3_0.rst`), and the top's flow keeps every edge within
-1.0 ns, so that it reads each path at least as strictly as sign-off. The ECO
+1.0 ns, after which the flow reads each of the top's worst paths at least as
+strictly as sign-off. The ECO
 stage repairs hold with spare cells and metal alone and stops on an end that
 the spares cannot mend; each level has a case for it (`make lane-eco-hold`,
 `make top-eco-hold`). `apb_prdata` outside an access is specified
