@@ -58,8 +58,8 @@ stage repairs hold with spare cells and metal alone and stops on an end that
 the spares cannot mend; each level has a case for it (`make lane-eco-hold`,
 `make top-eco-hold`). `apb_prdata` outside an access is specified
 (`doc/interface.rst`, *Register file*) and checked in every cycle by the
-directed top bench. The lane's clock tree is one cell deeper than at release
-2.0's layouts, from a different choice of the tree builder on the placement
+directed top bench. The lane's clock tree is one cell deeper than on the first
+3.0 layouts (commit `2bd292f`), from a different choice of the tree builder on the placement
 that the split input budgets gave; it costs 0.2 ns of insertion in each lane
 and the top, within the limits, and is recorded in `runs/release_3_0.rst`
 (*The lane's longer clock tree*).
@@ -128,8 +128,8 @@ hold when wired straight (`runs/release_3_0.rst`, *The top's spare hold
 case*). A release run of the sign-off leaves the directed benches out, so
 the survivors that they kill count there again (the lane's `mutants` check
 lists six and still passes). Six survivors (lane 1, top 5) are argued, not
-killed. The lane's clock tree is one cell deeper than the builder made it at
-release 2.0's layouts; this is recorded, not mended. The flat, power and
+killed. The lane's clock tree is one cell deeper than the builder made it on the
+first 3.0 layouts (`2bd292f`); this is recorded, not mended. The flat, power and
 current density figures rest on one nominal extraction scaled per corner and
 leave glitch power out. Metal fill and density are left to the chip.
 
