@@ -25,6 +25,20 @@ CLK_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('designs/x
 ifeq ($(CLK_PERIOD),)
 $(error the core clock's period cannot be read from designs/xpc_lane.json)
 endif
+# The outline that the levels are built in: the standard one, which keeps the requirements' floorplan figures,
+# or the compact one of release 4.0 in at least 15% less area. Both take the same synthesized netlists and the
+# same flow scripts; each outline has its own settings, pin tables, sign-off configurations and build folders.
+OUTLINE ?= standard
+ifeq ($(OUTLINE),standard)
+OUTLINE_SUFFIX :=
+else ifeq ($(OUTLINE),compact)
+OUTLINE_SUFFIX := _compact
+else
+$(error OUTLINE is standard or compact, not $(OUTLINE))
+endif
+# the own checks' folder of the outline
+CHECKS_DIR := build/checks$(OUTLINE_SUFFIX)
+
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(LIB_FILES) $(SET_RC_TCL)
 KIT_WORDS = $(DONT_USE_CELLS) $(SCAN_CELLS) $(CLOCK_GATE_CELL) $(TIEHI_CELL_AND_PORT) $(TIELO_CELL_AND_PORT) \
   $(PORT_BUFFER_CELL) $(DFT_GATE_CELL)
@@ -41,14 +55,17 @@ KLAYOUT_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 # lane level
 LANE_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/common/*.v)) $(sort $(wildcard rtl/lane/*.sv rtl/lane/*.v))
-LANE_SIGNOFF ?= signoff/xpc_lane.toml
+LANE_SIGNOFF ?= signoff/xpc_lane$(OUTLINE_SUFFIX).toml
 lane_DESIGN_NAME := xpc_lane
+lane_LEVEL := xpc_lane$(OUTLINE_SUFFIX)
 lane_VERILOG_FILES = $(LANE_RTL)
 lane_ADDITIONAL_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 lane_ADDITIONAL_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 lane_SDC_FILE := constraints/xpc_lane_func.sdc
 lane_SDC_DEPS := $(wildcard constraints/xpc_lane*.sdc)
-lane_SETTINGS := flow/settings/xpc_lane.tcl
+lane_SETTINGS := flow/settings/xpc_lane$(OUTLINE_SUFFIX).tcl
+# the compact outline's settings read the standard ones and set what differs
+lane_SETTINGS_DEPS := $(if $(OUTLINE_SUFFIX),flow/settings/xpc_lane.tcl) $(lane_SETTINGS)
 lane_SIGNOFF := $(LANE_SIGNOFF)
 lane_EQ_CLOCKS := clk
 # the proof starts from the core reset, since synthesis codes the stores' slot counters anew
@@ -59,9 +76,9 @@ lane_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 lane_ASYNC_INPUTS := rst_n
 
 FLOORPLAN_SCRIPTS := flow/load.tcl flow/floorplan.tcl flow/tracks.tcl flow/place_macros_pins.py flow/pin_table.py \
-  flow/settings/xpc_lane_pins.txt flow/power_grid.tcl flow/scan_swap.tcl flow/supplies.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/load.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.py flow/repair.tcl flow/buffer_tree.tcl \
-  flow/detail_place.tcl
+  flow/settings_file.py flow/settings/xpc_lane$(OUTLINE_SUFFIX)_pins.txt flow/power_grid.tcl flow/scan_swap.tcl flow/supplies.tcl flow/pdn.tcl
+PLACE_SCRIPTS := flow/load.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.py flow/settings_file.py \
+  flow/repair.tcl flow/buffer_tree.tcl flow/detail_place.tcl
 
 # a stamp $(1) whose date moves only when the content of the files $(2) or the words $(3) change
 define stamp
@@ -71,9 +88,15 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# the stages of one level: $(1) the target prefix, $(2) the design
+# a level's synthesis in the compact outline: the standard outline's, made there and copied whole
+shared_synthesis = $(MAKE) --no-print-directory OUTLINE=standard $(1)-synth && cp -r build/$(2)/1_synth/. $(3)/ && \
+  cmp build/$(2)/1_synth/synth.v $(3)/synth.v
+
+# the stages of one level: $(1) the target prefix, $(2) the level, which names its build folder, $(3) the design
 define level
 $(1)_DIR := build/$(2)
+# the settings files that the level's settings read, its own last
+$(1)_SETTINGS_DEPS ?= $$($(1)_SETTINGS)
 
 $(1)-% $$($(1)_DIR)/%: export DESIGN_NAME := $$($(1)_DESIGN_NAME)
 $(1)-% $$($(1)_DIR)/%: export VERILOG_FILES := $$($(1)_VERILOG_FILES)
@@ -100,16 +123,16 @@ $(1)_PLACE_SCRIPTS ?= $$(PLACE_SCRIPTS)
 $(call stamp,$$($(1)_DIR)/1_synth.stamp,$$($(1)_VERILOG_FILES) $$($(1)_SDC_DEPS) tools/synth.tcl $$($(1)_KIT_FILES),$$(THREADS) $$(KIT_WORDS))
 $$($(1)_DIR)/1_synth/synth.v: $$($(1)_DIR)/1_synth.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
-	$$(call synthesize,$$(@D))
+	$$(if $$(OUTLINE_SUFFIX),$$(call shared_synthesis,$(1),$(3),$$(@D)),$$(call synthesize,$$(@D)))
 	$$(call synthesis_summary,$$(@D))
 
-$(call stamp,$$($(1)_DIR)/2_floorplan.stamp,$$($(1)_DIR)/1_synth/synth.v $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) $$($(1)_FLOORPLAN_SCRIPTS) $$($(1)_KIT_FILES),$$(THREADS) $$(KIT_WORDS))
+$(call stamp,$$($(1)_DIR)/2_floorplan.stamp,$$($(1)_DIR)/1_synth/synth.v $$($(1)_SDC_DEPS) $$($(1)_SETTINGS_DEPS) $$($(1)_FLOORPLAN_SCRIPTS) $$($(1)_KIT_FILES),$$(THREADS) $$(KIT_WORDS))
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
 	$$(call layout,$$($(1)_FLOORPLAN_TCL),$$($(1)_DIR)/2_1_floorplan.log,)
 	$$(call layout_python,$$($(1)_MACROS_PINS),$$($(1)_DIR)/2_2_macros_pins.log)
 	$$(call layout,flow/power_grid.tcl,$$($(1)_DIR)/2_3_power_grid.log,power_grid)
 
-$(call stamp,$$($(1)_DIR)/3_place.stamp,$$($(1)_DIR)/2_floorplan.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) $$($(1)_PLACE_SCRIPTS) $$($(1)_KIT_FILES),$$(THREADS) $$(KIT_WORDS))
+$(call stamp,$$($(1)_DIR)/3_place.stamp,$$($(1)_DIR)/2_floorplan.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS_DEPS) $$($(1)_PLACE_SCRIPTS) $$($(1)_KIT_FILES),$$(THREADS) $$(KIT_WORDS))
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.stamp
 	$$(call layout,flow/global_place.tcl,$$($(1)_DIR)/3_1_global_place.log,clocked)
 	$$(call layout,flow/scan_stitch.tcl,$$($(1)_DIR)/3_2_scan_stitch.log,clocked)
@@ -150,24 +173,24 @@ $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/7_eco.odb: private export TYP_LIB_FILES = 
 $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/7_eco.odb: private export TYP_ADDITIONAL_LIBS = $$($(1)_TYP_LIBS)
 # and every mode, the constraints' own first
 $(1)_MODES := func shift bist
-$(1)_MODE_SDC_FILES = $$(foreach mode,$$($(1)_MODES),$$(mode) constraints/$(2)_$$(mode).sdc)
+$(1)_MODE_SDC_FILES = $$(foreach mode,$$($(1)_MODES),$$(mode) constraints/$(3)_$$(mode).sdc)
 $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/7_eco.odb: private export MODE_SDC_FILES = $$($(1)_MODE_SDC_FILES)
 $(1)_CTS_TCL ?= flow/cts.tcl
 
-$(call stamp,$$($(1)_DIR)/4_cts.stamp,$$($(1)_DIR)/3_place.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl $$($(1)_CTS_TCL) flow/shift_repair.tcl $$(REPAIR_OPTIONS_TCL) $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
+$(call stamp,$$($(1)_DIR)/4_cts.stamp,$$($(1)_DIR)/3_place.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS_DEPS) flow/load.tcl $$($(1)_CTS_TCL) flow/shift_repair.tcl $$(REPAIR_OPTIONS_TCL) $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
 	$$(call layout,$$($(1)_CTS_TCL),$$($(1)_DIR)/4_1_cts.log,placement)
 	$$(call layout,flow/shift_repair.tcl,$$($(1)_DIR)/4_2_shift_repair.log,placement)
 
-$(call stamp,$$($(1)_DIR)/5_1_grt.stamp,$$($(1)_DIR)/4_cts.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/global_route.tcl $$(REPAIR_OPTIONS_TCL) $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
+$(call stamp,$$($(1)_DIR)/5_1_grt.stamp,$$($(1)_DIR)/4_cts.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS_DEPS) flow/load.tcl flow/global_route.tcl $$(REPAIR_OPTIONS_TCL) $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/5_1_grt.stamp
 	$$(call layout,flow/global_route.tcl,$$($(1)_DIR)/5_1_grt.log,placement)
 
-$(call stamp,$$($(1)_DIR)/5_2_route.stamp,$$($(1)_DIR)/5_1_grt.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/detail_route.tcl $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
+$(call stamp,$$($(1)_DIR)/5_2_route.stamp,$$($(1)_DIR)/5_1_grt.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS_DEPS) flow/load.tcl flow/detail_route.tcl $$($(1)_CORNER_FILES),$$(THREADS) $$(KIT_WORDS))
 $$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/5_2_route.stamp
 	$$(call layout,flow/detail_route.tcl,$$($(1)_DIR)/5_2_route.log,routed route_violations antennas)
 
-$(call stamp,$$($(1)_DIR)/6_final.stamp,$$($(1)_DIR)/5_2_route.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/final.tcl $$(REPAIR_OPTIONS_TCL) $$($(1)_FINAL_CORNER_FILES) $$(RCX_RULES),$$(THREADS) $$(KIT_WORDS))
+$(call stamp,$$($(1)_DIR)/6_final.stamp,$$($(1)_DIR)/5_2_route.def $$($(1)_SDC_DEPS) $$($(1)_SETTINGS_DEPS) flow/load.tcl flow/final.tcl $$(REPAIR_OPTIONS_TCL) $$($(1)_FINAL_CORNER_FILES) $$(RCX_RULES),$$(THREADS) $$(KIT_WORDS))
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
 	$$(call layout,flow/final.tcl,$$($(1)_DIR)/6_final.log,placement power_grid routed route_violations antennas hold)
 
@@ -191,7 +214,7 @@ $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.sdc: $$($(1
 # the difference mapped onto spare cells, then only the touched nets routed again.
 ifneq ($$($(1)_ECO_BASE),)
 $(1)_ECO := $$($(1)_DIR)/7_eco
-$(call stamp,$$($(1)_DIR)/7_eco.stamp,$$($(1)_ECO_BASE).def $$($(1)_ECO_BASE).v $$($(1)_DIR)/1_synth/synth.v $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/load.tcl flow/eco_patch.py flow/eco_route.tcl scripts/netlist.py tools/tools.mk $$(REPAIR_OPTIONS_TCL) $$(ECO_ROUTE_OPTIONS_TCL) $$($(1)_FINAL_CORNER_FILES) $$(RCX_RULES),$$(THREADS) $$(KIT_WORDS))
+$(call stamp,$$($(1)_DIR)/7_eco.stamp,$$($(1)_ECO_BASE).def $$($(1)_ECO_BASE).v $$($(1)_DIR)/1_synth/synth.v $$($(1)_SDC_DEPS) $$($(1)_SETTINGS_DEPS) flow/load.tcl flow/eco_patch.py flow/settings_file.py flow/eco_route.tcl scripts/netlist.py tools/tools.mk $$(REPAIR_OPTIONS_TCL) $$(ECO_ROUTE_OPTIONS_TCL) $$($(1)_FINAL_CORNER_FILES) $$(RCX_RULES),$$(THREADS) $$(KIT_WORDS))
 $$($(1)_DIR)/7_eco.odb: private export FAST_LIB_FILES = $$(FAST_CELLS)
 $$($(1)_DIR)/7_eco.odb: private export FAST_ADDITIONAL_LIBS = $$($(1)_FAST_LIBS)
 $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/7_eco.stamp
@@ -217,37 +240,37 @@ endif
 # the hand-off views of the final layout, each timing view and each mode's constraints from a session of its
 # own; the products of a stage hang on its database, whose recipe writes them all
 $(1)_VIEWS := $$($(1)_DIR)/7_views
-$(1)_VIEW_DEPS = $$($(1)_FINAL).odb $$($(1)_SDC_DEPS) $$($(1)_SETTINGS) flow/write_views.tcl flow/load.tcl
+$(1)_VIEW_DEPS = $$($(1)_FINAL).odb $$($(1)_SDC_DEPS) $$($(1)_SETTINGS_DEPS) flow/write_views.tcl flow/load.tcl
 $(1)_VIEW_MODES := $$($(1)_MODES)
 
-$$($(1)_VIEWS)/$(2).lef: $$($(1)_VIEW_DEPS)
+$$($(1)_VIEWS)/$(3).lef: $$($(1)_VIEW_DEPS)
 	$$(call final_view,$(1),abstract,slow_1p08V_125C)
 
-$$($(1)_VIEWS)/$(2)_%.lib: $$($(1)_VIEW_DEPS)
+$$($(1)_VIEWS)/$(3)_%.lib: $$($(1)_VIEW_DEPS)
 	$$(call final_view,$(1),$$*,$$*)
 
 # a corner's view also reads the blocks' views of that corner
-$$(foreach corner,$$(CORNERS),$$(eval $$($(1)_VIEWS)/$(2)_$$(corner).lib: $$(call $(1)_corner_libs,$$(corner))))
+$$(foreach corner,$$(CORNERS),$$(eval $$($(1)_VIEWS)/$(3)_$$(corner).lib: $$(call $(1)_corner_libs,$$(corner))))
 
 # each mode's constraints as signed off, written out whole at the slow corner
-$$($(1)_VIEWS)/$(2)_%.sdc: $$($(1)_VIEW_DEPS)
+$$($(1)_VIEWS)/$(3)_%.sdc: $$($(1)_VIEW_DEPS)
 	$$(call final_view,$(1),$$*,slow_1p08V_125C,$$*)
 	! grep -n "^ *source" $$@
 
-$$($(1)_VIEWS)/$(2)_%.spef: $$($(1)_FINAL).odb
+$$($(1)_VIEWS)/$(3)_%.spef: $$($(1)_FINAL).odb
 	mkdir -p $$(@D) && cp $$($(1)_FINAL)_$$(call corner_speed,$$*).spef $$@
 
-$$($(1)_VIEWS)/$(2).v: $$($(1)_FINAL).odb
+$$($(1)_VIEWS)/$(3).v: $$($(1)_FINAL).odb
 	mkdir -p $$(@D) && cp $$($(1)_FINAL).v $$@
 
-$$($(1)_VIEWS)/$(2).gds: $$($(1)_FINAL).gds
+$$($(1)_VIEWS)/$(3).gds: $$($(1)_FINAL).gds
 	mkdir -p $$(@D) && cp $$< $$@
 
 .PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-views $(1)-picture
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
 $(1)-groute: $$($(1)_DIR)/5_1_grt.odb
 $(1)-route: $$($(1)_FINAL).gds
-$(1)-views: $$(addprefix $$($(1)_VIEWS)/$(2),.gds .lef .v $$(foreach corner,$$(CORNERS),_$$(corner).lib _$$(corner).spef) \
+$(1)-views: $$(addprefix $$($(1)_VIEWS)/$(3),.gds .lef .v $$(foreach corner,$$(CORNERS),_$$(corner).lib _$$(corner).spef) \
   $$(foreach mode,$$($(1)_VIEW_MODES),_$$(mode).sdc))
 $(1)-picture: $$($(1)_FINAL).png
 endef
@@ -276,7 +299,7 @@ top_ECO_BASE = $(top_DIR)/6_final
 top_FINAL = $(top_DIR)/7_eco
 top_PROOF_NETLIST = $(top_DIR)/7_eco.v
 
-$(eval $(call level,lane,xpc_lane))
+$(eval $(call level,lane,$(lane_LEVEL),$(lane_DESIGN_NAME)))
 
 # the floorplan check must refuse a layout that misses its targets: this passes only where it fails
 LANE_BAD_CASE := tests/cases/xpc_lane_bad.def
@@ -312,8 +335,9 @@ corner_sram = $(KIT)/sg13g2_sram/lib/$(SRAM)_$(subst m40C,m55C,$(1)).lib
 
 # top level, with the lanes as hardened blocks
 TOP_RTL ?= $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv rtl/top/*.v))
-TOP_SIGNOFF ?= signoff/xpc_top.toml
+TOP_SIGNOFF ?= signoff/xpc_top$(OUTLINE_SUFFIX).toml
 top_DESIGN_NAME := xpc_top
+top_LEVEL := xpc_top$(OUTLINE_SUFFIX)
 top_VERILOG_FILES = $(TOP_RTL)
 top_BLACKBOXES := xpc_lane
 # the routed lane's hand-off views and GDS
@@ -325,17 +349,18 @@ top_GDS = $(lane_FINAL).gds
 top_ASYNC_INPUTS := rst_n presetn
 top_SDC_FILE := constraints/xpc_top_func.sdc
 top_SDC_DEPS := $(wildcard constraints/xpc_top*.sdc)
-top_SETTINGS := flow/settings/xpc_top.tcl
+top_SETTINGS := flow/settings/xpc_top$(OUTLINE_SUFFIX).tcl
+top_SETTINGS_DEPS := $(if $(OUTLINE_SUFFIX),flow/settings/xpc_top.tcl) $(top_SETTINGS)
 top_SIGNOFF := $(TOP_SIGNOFF)
 top_EQ_CLOCKS := clk pclk
 top_FLOORPLAN_TCL := flow/top_floorplan.tcl
 top_MACROS_PINS := flow/place_lanes_pins.py
 top_CTS_TCL := flow/top_cts.tcl
 top_FLOORPLAN_SCRIPTS := flow/load.tcl flow/top_floorplan.tcl flow/tracks.tcl flow/place_lanes_pins.py flow/pin_table.py \
-  flow/settings/xpc_top_pins.txt flow/power_grid.tcl flow/scan_swap.tcl flow/supplies.tcl flow/top_pdn.tcl
+  flow/settings_file.py flow/settings/xpc_top$(OUTLINE_SUFFIX)_pins.txt flow/power_grid.tcl flow/scan_swap.tcl flow/supplies.tcl flow/top_pdn.tcl
 top_PLACE_SCRIPTS := $(PLACE_SCRIPTS) flow/top_regions.tcl
 
-$(eval $(call level,top,xpc_top))
+$(eval $(call level,top,$(top_LEVEL),$(top_DESIGN_NAME)))
 
 # the hand-off views of both levels
 .PHONY: views
@@ -447,16 +472,21 @@ lane-gating-bad:
 # own checks of the routed design
 include $(wildcard mk/*.mk)
 
-# The whole sign-off from a clean checkout: both levels to GDS, the sign-off command on each level, the lane
-# first because the top reads its run, then the own checks on the final netlists. Every part runs, and the
-# target fails at the end if any of them failed.
+# The whole sign-off from a clean checkout, for each outline in turn (the standard one first, whose synthesized
+# netlists the compact one takes): both levels to GDS, the sign-off command on each level, the lane first
+# because the top reads its run, then the own checks on the final netlists. Every part runs, and the target
+# fails at the end if any of them failed.
 OWN_CHECKS := lane-scan top-scan lane-xprop top-xprop lane-gating top-gating flat-timing clock-insertion \
   power-ratio power-tables lane-utilization top-utilization bist-netlist top-antenna top-abstract-check \
   lane-views-compare top-views-compare current-density counter-hold-netlist lane-clock-activity spine-budget
-.PHONY: signoff
+.PHONY: signoff signoff-outline
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
-signoff: lane-route lane-views top-route top-views top-picture
+signoff:
+	status=0; for outline in standard compact; do $(MAKE) --no-print-directory OUTLINE=$$outline signoff-outline || status=1; done; \
+	exit $$status
+
+signoff-outline: lane-route lane-views top-route top-views top-picture
 	status=0; \
 	$(SIGNOFF) run $(lane_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(top_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

@@ -9,6 +9,9 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
 import netlist  # noqa: E402
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from settings_file import read_settings  # noqa: E402
+
 # random patterns in blocks whose bits are one with a chance of 1/2, 1/2, 15/16, 255/256 and 1/16, so that wide
 # ANDs and ORs of register bits, such as a counter at all ones, also take both values
 BLOCK = 1024
@@ -18,16 +21,6 @@ MASK = (1 << WIDTH) - 1
 
 CLOCK_PINS = {"CLK", "GCLK"}
 SCAN_PINS = {"SCD", "SCE"}
-
-
-def read_settings(path):
-    settings = {}
-    with open(path) as text:
-        for line in text:
-            found = re.match(r"\s*set ::env\((\w+)\)\s+(.*?)\s*$", line)
-            if found:
-                settings[found[1]] = found[2].strip("{}\"")
-    return settings
 
 
 def fail(message):

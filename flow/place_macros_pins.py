@@ -8,16 +8,7 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from pin_table import place_from_table  # noqa: E402
-
-
-def read_settings(path):
-    settings = {}
-    with open(path) as text:
-        for line in text:
-            found = re.match(r"\s*set ::env\((\w+)\)\s+(.*?)\s*$", line)
-            if found:
-                settings[found[1]] = found[2].strip("{}\"")
-    return settings
+from settings_file import read_settings  # noqa: E402
 
 
 def fail(message):

@@ -6,15 +6,8 @@ import sys
 import odb
 from openroad import Design, Tech
 
-
-def read_settings(path):
-    settings = {}
-    with open(path) as text:
-        for line in text:
-            found = re.match(r"\s*set ::env\((\w+)\)\s+(.*?)\s*$", line)
-            if found:
-                settings[found[1]] = found[2].strip("{}\"")
-    return settings
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from settings_file import read_settings  # noqa: E402
 
 
 def fail(message):

@@ -2,7 +2,7 @@
 # a lane input whose diode only a higher metal joins. The strict copy, made at run time from the kit's
 # deck, counts no diode, and lists every net above a share of each limit, so that the worst ratios show.
 # A ratio of up to 220 against the limit of 200 may stand.
-ANTENNA_DIR := build/checks/antenna
+ANTENNA_DIR := $(CHECKS_DIR)/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS := 4
 ANTENNA_LISTED_SHARE := 0.5

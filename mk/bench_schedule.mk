@@ -1,7 +1,7 @@
 # The bench's resets run at the design's period, on the bench and on a copy with the trial schedule of its
 # earlier revision, which placed CLEAR trial n at n common periods of clk and pclk after the first. At
 # 6.25 ns that period is 0.1 us, shorter than a trial, so the copy must fail on its schedule.
-BENCH_SCHEDULE_DIR := build/checks/bench_schedule
+BENCH_SCHEDULE_DIR := $(CHECKS_DIR)/bench_schedule
 BENCH_SCHEDULE_BAD_CASE := tests/cases/xpc_tb_schedule_bad.sed
 BENCH_SCHEDULE_BAD_FINDINGS := "ERROR [0-9.]* ns cycle [0-9]*: bench: trial due at" "BENCH FAIL"
 

@@ -1,6 +1,6 @@
 # Memory BIST over APB on the top's netlist with the lanes' netlists. The specification gives the March
 # (5,120 accesses) but no total, so the run is held to the 5,200 cycles of the integration notes.
-BIST_DIR := build/checks/bist_netlist
+BIST_DIR := $(CHECKS_DIR)/bist_netlist
 BIST_CYCLES := 5200
 bist_netlist = $(PYTHON) scripts/bist_netlist.py $(call netlist_args,$(TOP_NETLIST)) --block $(LANE_NETLIST) \
   --cycle-limit $(BIST_CYCLES) --clk-ns $(CLK_PERIOD) $(1) $(call simulation_args,$(2))

@@ -1,6 +1,6 @@
 # The telemetry counters near all ones, from a deposit on their registers: the hazard and saturation
 # counters must hold there and the accepted counter must wrap, on the RTL and on the final netlists.
-COUNTER_DIR := build/checks/counter_hold
+COUNTER_DIR := $(CHECKS_DIR)/counter_hold
 COUNTER_BENCH := tb/xpc_counter_tb.sv
 COUNTER_TB := xpc_counter_tb
 

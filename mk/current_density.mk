@@ -1,6 +1,6 @@
 # current density of every supply wire and via at 1.25 times full load, from the currents of each level's
 # sign-off IR run, against the DC limits of the technology LEF
-CURRENT_DIR ?= build/checks/current_density
+CURRENT_DIR ?= $(CHECKS_DIR)/current_density
 CURRENT_SIGNOFF_DIR ?= build/signoff
 CURRENT_SCALE := 1.25
 
@@ -14,7 +14,7 @@ current_density = $(PYTHON) scripts/current_density.py --ir-dir $(1) --def $(2) 
 
 # the run's currents and the final DEF stay off the prerequisites, so that this check never starts a
 # layout stage or a sign-off run
-level_current_density = $(call current_density,$(CURRENT_SIGNOFF_DIR)/$($(1)_DESIGN_NAME)/ir,$($(1)_FINAL).def,\
+level_current_density = $(call current_density,$(CURRENT_SIGNOFF_DIR)/$($(1)_LEVEL)/ir,$($(1)_FINAL).def,\
   $(TECH_LEF),$($(1)_DESIGN_NAME),$($(1)_CURRENT_OPTIONS) --table $(CURRENT_DIR)/$($(1)_DESIGN_NAME).rst)
 
 .PHONY: lane-current-density top-current-density current-density current-density-bad

@@ -1,6 +1,6 @@
 # The directed benches, on the lane alone and on the top, for the cases that the locked bench leaves open,
 # at the core clock's period.
-DIRECTED_DIR := build/checks/directed
+DIRECTED_DIR := $(CHECKS_DIR)/directed
 DIRECTED_lane_TB := xpc_directed_lane_tb
 DIRECTED_top_TB := xpc_directed_top_tb
 DIRECTED_lane_FILES = $(SIM_MODELS) $(LANE_RTL) tb/xpc_tb_model.sv tb/$(DIRECTED_lane_TB).sv

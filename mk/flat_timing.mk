@@ -1,6 +1,6 @@
 # flat timing of the routed top through the lanes' own netlists, with each level's parasitics as its
 # sign-off run extracted them, every mode at every corner, one session each
-FLAT_DIR := build/checks/flat_timing
+FLAT_DIR := $(CHECKS_DIR)/flat_timing
 # A sign-off folder of an earlier commit is timed with that commit's constraints, since port names may
 # have changed since.
 SIGNOFF_DIR ?= build/signoff
@@ -8,11 +8,11 @@ FLAT_SDC_DIR ?= constraints
 FLAT_MODES := func shift bist
 FLAT_CORNERS := $(CORNERS)
 FLAT_LANES := u_lane0 u_lane1 u_lane2 u_lane3
-flat_layout = $(SIGNOFF_DIR)/$($(1)_DESIGN_NAME)/layout/final.v
+flat_layout = $(SIGNOFF_DIR)/$($(1)_LEVEL)/layout/final.v
 FLAT_NETLISTS = $(call flat_layout,top) $(call flat_layout,lane)
 
 # the parasitics of the level $(1) at the corner $(2), maximum RC at slow and minimum at fast
-flat_spef = $(SIGNOFF_DIR)/$($(1)_DESIGN_NAME)/parasitics/$(2).spef
+flat_spef = $(SIGNOFF_DIR)/$($(1)_LEVEL)/parasitics/$(2).spef
 flat_lanes = $(foreach lane,$(FLAT_LANES),$(lane) $(call flat_spef,lane,$(1)))
 
 # A session in mode $(1) at corner $(2), named $(3), on the netlists $(4) and the lanes' parasitics $(5).
@@ -35,7 +35,7 @@ flat-timing:
 	exit $$status
 
 # clock arrival at every clk register and SRAM clock pin, flat at the slow corner with the tree propagated
-INSERTION_DIR := build/checks/clock_insertion
+INSERTION_DIR := $(CHECKS_DIR)/clock_insertion
 INSERTION_CORNER := $(filter slow_%,$(CORNERS))
 CLOCK_INSERTION_NS := 5.1
 CLOCK_SKEW_NS := 0.7
@@ -86,7 +86,7 @@ clock-insertion-bad:
 
 # the outside part of every setup path over a lane's edge, flat at the slow corner, against the lane's
 # port budgets
-SPINE_DIR := build/checks/spine_budget
+SPINE_DIR := $(CHECKS_DIR)/spine_budget
 SPINE_INPUT_NS := 3.6
 SPINE_REGISTERED_INPUT_NS := 4.2
 SPINE_OUTPUT_NS := 4.8

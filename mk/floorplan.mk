@@ -9,5 +9,5 @@ $(1)-freeze-pins:
 	tail -1 $$($(1)_DIR)/freeze_pins.log
 endef
 
-$(eval $(call freeze_pins,lane,xpc_lane))
-$(eval $(call freeze_pins,top,xpc_top))
+$(eval $(call freeze_pins,lane,$(lane_LEVEL)))
+$(eval $(call freeze_pins,top,$(top_LEVEL)))

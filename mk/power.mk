@@ -1,6 +1,6 @@
 # Standard-cell power at idle and power with macros at quarter load, each against full load, from the
 # testbench's full, quarter and idle runs on the final netlists at the typical corner
-POWER_DIR := build/checks/power
+POWER_DIR := $(CHECKS_DIR)/power
 POWER_THREADS := 4
 POWER_CORNER := typ_1p20V_25C
 POWER_BENCH := tb/xpc_tb_model.sv tb/xpc_tb.sv

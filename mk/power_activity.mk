@@ -1,7 +1,7 @@
 # Clock and macro activity of the lane's final netlist in the full, quarter and idle runs of the power check,
 # against the rules of constraints/xpc_lane_clock_activity.txt. The runs are those of the power check, and a
 # missing one fails the check.
-ACTIVITY_DIR := build/checks/clock_activity
+ACTIVITY_DIR := $(CHECKS_DIR)/clock_activity
 ACTIVITY_RULES := constraints/xpc_lane_clock_activity.txt
 ACTIVITY_READ_PINS := A_MEN A_REN
 clock_activity = $(PYTHON) scripts/clock_activity.py --rules $(1) $(foreach run,$(2),--workload $(run)) \

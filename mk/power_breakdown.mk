@@ -1,7 +1,7 @@
 # The power of one run of the lane by unit, kind and register group. The flops' clock-pin power comes from a
 # second power run of the same activity with every other flop pin held still.
 BREAKDOWN_RUN ?= full
-BREAKDOWN_DIR := build/checks/power_breakdown
+BREAKDOWN_DIR := $(CHECKS_DIR)/power_breakdown
 BREAKDOWN_OUT ?= $(BREAKDOWN_DIR)/xpc_lane_$(BREAKDOWN_RUN).rst
 BREAKDOWN_TITLE ?= Power breakdown of the lane
 BREAKDOWN_SOURCE ?= the $(BREAKDOWN_RUN) run of the lane's power check (``$(lane_POWER_DIR)/$(BREAKDOWN_RUN)``)

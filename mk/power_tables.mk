@@ -1,5 +1,5 @@
 # power tables and static IR drop of both levels, on the power check's runs
-POWER_TABLES_DIR := build/checks/power_tables
+POWER_TABLES_DIR := $(CHECKS_DIR)/power_tables
 SIGNOFF_DIR := build/signoff
 POWER_VOLTS := 1.2
 IR_SCALE := 1.25
@@ -52,12 +52,12 @@ $(eval $(call power_grid,top,$(top_GRID_DIR)))
 power_tables = $(PYTHON) scripts/power_tables.py check \
   $(foreach level,lane top,--$(level)-power $($(level)_POWER_DIR) --$(level)-settings $($(level)_SIGNOFF) \
   --$(level)-def $($(level)_FINAL).def $(foreach block,$($(level)_POWER_BLOCK_INSTANCES),--$(level)-block $(block))) \
-  --lane-grid $(1) --top-grid $(2) --lane-signoff $(3) --top-signoff $(SIGNOFF_DIR)/xpc_top/report.json \
+  --lane-grid $(1) --top-grid $(2) --lane-signoff $(3) --top-signoff $(SIGNOFF_DIR)/$(top_LEVEL)/report.json \
   --volts $(POWER_VOLTS) --scale $(IR_SCALE) --limit $(IR_LIMIT) --annotated $(POWER_ANNOTATED) $(if $(4),--out $(4))
 
 .PHONY: power-tables power-tables-bad
 power-tables: $(lane_GRID_DIR)/grid.done $(top_GRID_DIR)/grid.done
-	$(call power_tables,$(lane_GRID_DIR),$(top_GRID_DIR),$(SIGNOFF_DIR)/xpc_lane/report.json,$(POWER_TABLES_DIR)/power_tables.rst) \
+	$(call power_tables,$(lane_GRID_DIR),$(top_GRID_DIR),$(SIGNOFF_DIR)/$(lane_LEVEL)/report.json,$(POWER_TABLES_DIR)/power_tables.rst) \
 	  | tee $(POWER_TABLES_DIR)/power_tables.log
 
 # The check must refuse a top whose lanes draw far more at 1.25 times full load than the power runs give, and

@@ -1,6 +1,6 @@
 # Power of a level's placed or clocked stage, before routing: the bench's full run on the stage's netlist,
 # then the typical corner with wires estimated from placement, as make lane-stage-power STAGE=3_place
-STAGE_POWER_DIR := build/checks/stage_power
+STAGE_POWER_DIR := $(CHECKS_DIR)/stage_power
 STAGE_POWER_STAGES := 3_place 4_cts
 # the tree is built in 4_cts, and the stages before it time an ideal clock
 stage_clock = $(if $(filter 2_% 3_%,$(1)),ideal,propagated)

@@ -1,5 +1,5 @@
 # utilization of each level, held to the plan at placement and reported at the final stage
-UTILIZATION_DIR := build/checks/utilization
+UTILIZATION_DIR := $(CHECKS_DIR)/utilization
 
 # the placed DEF $(1) and final DEF $(2) of a level with the settings $(3) and its blocks' LEFs $(4); the DEFs
 # stay off the prerequisites, so that this check never starts a layout stage

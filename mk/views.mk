@@ -1,5 +1,5 @@
 # each level's hand-off views against its routed layout, and the tables of the top's pins and supply taps
-VIEWS_CHECK_DIR ?= build/checks/views
+VIEWS_CHECK_DIR ?= $(CHECKS_DIR)/views
 SIGNOFF_DIR ?= build/signoff
 VIEW_PORT_TOLERANCE := 0.02
 VIEW_LATENCY_TOLERANCE := 0.1
@@ -7,8 +7,8 @@ VIEW_TRANSITION := 0.1
 VIEW_LOAD := 0.01
 lane_VIEW_CLOCKS = clk $(CLK_PERIOD)
 top_VIEW_CLOCKS = clk $(CLK_PERIOD) pclk 20.0
-TOP_PIN_TABLE := doc/top_pins.rst
-TOP_TAP_TABLE := doc/top_taps.rst
+TOP_PIN_TABLE := doc/top_pins$(OUTLINE_SUFFIX).rst
+TOP_TAP_TABLE := doc/top_taps$(OUTLINE_SUFFIX).rst
 
 # The inputs stay off the prerequisites, so that these targets never start a layout stage; a missing
 # one stops its session. $(1) is the level, $(2) the report without its extension.
@@ -49,7 +49,7 @@ top-abstract-check:
 top-pin-table:
 	$(PYTHON) scripts/pin_table.py table --def $(top_FINAL).def --design $(top_DESIGN_NAME) --out $(TOP_PIN_TABLE)
 	$(PYTHON) scripts/pin_table.py taps --def $(top_FINAL).def --design $(top_DESIGN_NAME) \
-	  --config $(top_SIGNOFF) --ir-dir $(SIGNOFF_DIR)/$(top_DESIGN_NAME)/ir --out $(TOP_TAP_TABLE)
+	  --config $(top_SIGNOFF) --ir-dir $(SIGNOFF_DIR)/$(top_LEVEL)/ir --out $(TOP_TAP_TABLE)
 
 # Each must refuse its bad case: a slow model of each level with one input's setup arc turned to hold, one
 # output moved to another clock or edge and the latest clk arrival at 4 ns, an abstract with a smaller

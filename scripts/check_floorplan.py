@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from settings_file import read_settings  # noqa: E402
 
 UTILIZATION_TOLERANCE = 3.0
 LEAST_MACRO_SPACE = 40.0
@@ -12,16 +16,6 @@ SUPPLY_PIN_LAYER = "TopMetal1"
 TRACK_PITCH = {"X": 0.48, "Y": 0.42}
 ROLES = ["w_hv", "w_vh", "power"]
 INGRESS, EGRESS, CLOCK = "in_*", "out_*", "clk"
-
-
-def read_settings(path):
-    settings = {}
-    with open(path) as text:
-        for line in text:
-            found = re.match(r"\s*set ::env\((\w+)\)\s+(.*?)\s*$", line)
-            if found:
-                settings[found[1]] = found[2].strip("{}\"")
-    return settings
 
 
 def read_lef(paths):
