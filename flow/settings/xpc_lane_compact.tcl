@@ -10,10 +10,10 @@ set ::env(CORE_AREA) {7.68 7.56 1010.40 994.14}
 set ::env(CORE_UTILIZATION) 63
 
 # macros
-# The core is 94.5 um lower than the standard one's. A 400 um weight channel would leave 96 um under the power
-# macro for the pins' registers, power estimator, ingress, egress and control, which fill 72,000 um2 of cells
-# there in the standard outline; a 320 um channel gives them 176 um, as much as before less 10 um, and the
-# channel's 144,000 um2 fill 60% of its rows, with the 260 um east column taking the rest.
+# The core is 94.5 um lower than the standard one's. A 400 um weight channel would leave 56 um under the power
+# macro's halo for the pins' registers, power estimator, ingress, egress and control, which fill 72,000 um2 of
+# cells there in the standard outline. A 320 um channel leaves them 134 um (145 um before), the channel's
+# 144,000 um2 fill 60% of its rows, and the east column of 220 um takes the rest.
 set ::env(MACRO_PLACE_CHANNEL) {40 320}
 
 # pins
