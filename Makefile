@@ -77,7 +77,7 @@ lane_ASYNC_INPUTS := rst_n
 
 FLOORPLAN_SCRIPTS := flow/load.tcl flow/floorplan.tcl flow/tracks.tcl flow/place_macros_pins.py flow/pin_table.py \
   flow/settings_file.py flow/settings/xpc_lane$(OUTLINE_SUFFIX)_pins.txt flow/power_grid.tcl flow/scan_swap.tcl flow/supplies.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/load.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.py flow/settings_file.py \
+PLACE_SCRIPTS := flow/load.tcl flow/lane_regions.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.py flow/settings_file.py \
   flow/repair.tcl flow/buffer_tree.tcl flow/detail_place.tcl
 
 # a stamp $(1) whose date moves only when the content of the files $(2) or the words $(3) change

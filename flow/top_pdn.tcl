@@ -23,6 +23,8 @@ set block [ord::get_db_block]
 set top_layer [[[ord::get_db] getTech] findLayer TopMetal2]
 set die [$block getDieArea]
 set tap_length [expr {round($::env(SUPPLY_TAP_LENGTH) * [$block getDbUnitsPerMicron])}]
+# a share of the width can fall between the manufacturing grid's points, which the rules forbid for a pin
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
 foreach name {VDD VSS} {
   set straps {}
   foreach swire [[$block findNet $name] getSWires] {
@@ -40,7 +42,7 @@ foreach name {VDD VSS} {
   foreach {edge shares} $::env(SUPPLY_TAPS) {
     lassign [lindex $straps [expr {$edge eq "north" ? "end" : 0}]] bottom top
     foreach share $shares {
-      set x [expr {round([$die xMin] + $share * [$die dx])}]
+      set x [expr {round(([$die xMin] + $share * [$die dx]) / $grid) * $grid}]
       set bpin [odb::dbBPin_create $bterm]
       odb::dbBox_create $bpin $top_layer [expr {$x - $tap_length / 2}] $bottom [expr {$x + $tap_length / 2}] $top
       $bpin setPlacementStatus FIRM

@@ -21,5 +21,8 @@ set ::env(MACRO_PLACE_CHANNEL) {40 320}
 set ::env(PIN_TABLE) flow/settings/xpc_lane_compact_pins.txt
 
 # global placement
+# the registers at the pins stay in a band along the pin edge, filled to half
+set ::env(REGIONS_TCL) flow/lane_regions.tcl
+set ::env(PIN_REGISTER_DENSITY) 0.5
 # the free rows hold the same cells in 20% less area
 set ::env(PLACE_DENSITY) 0.62
