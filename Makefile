@@ -372,7 +372,7 @@ views: lane-views top-views
 # netlist against the RTL,
 # the floorplan checks of the base placement, the lane's hand-off views, which the top's early run reads at
 # every corner, with their comparison against the lane's layout and its bad case, both levels' constraints on
-# their layouts, and the current density check's bad cases
+# their layouts, the current density check's bad cases and the compact outline's floorplan checks
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: model-test lane-function top-function ci
@@ -387,7 +387,13 @@ top-function:
 
 ci: model-test lane-function top-function bench-schedule bench-schedule-bad counter-hold counter-hold-bad directed directed-bad lane-eco lane-eco-bad lane-eco-hold lane-eco-hold-bad top-eco-hold top-eco-hold-bad lane-frozen-bad lane-eq lane-check lane-check-bad \
   lane-early lane-views lane-views-compare lane-views-compare-bad top-eco top-eq top-check top-early current-density-bad \
-  lane-clock-activity-bad
+  lane-clock-activity-bad compact-check
+
+# the compact outline's floorplan checks, on its lane's placement and, with that lane routed for its views,
+# the top's
+.PHONY: compact-check
+compact-check:
+	$(MAKE) --no-print-directory OUTLINE=compact lane-check top-check
 
 # own checks of a placed netlist: the scan shift through every chain, the control outputs from all-X through
 # the resets, and the share of flops behind clock gates
