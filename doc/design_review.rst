@@ -491,3 +491,53 @@ handshake still spans one full cycle; the minimum delays and the port hold
 are unchanged; and the top's own port budgets are untouched. Whether the
 slew at a lane pin after a long spine wire raises the lane's inside need is
 covered only by flat timing.
+
+Review of the compact outline
+-----------------------------
+
+The compact outline of release 4.0 (*Compact outline*, specification) was
+read by one reviewer who had no part in it, with the requirements, the whole
+plan, the standard outline's specification, settings, run records and
+layout pictures, the lane's ports and pin table, and the macro's LEF. The
+reviewer recomputed the outlines, the macro stack, the pin edge, the density
+of the free rows, IR drop, current density, the clock and the spine. Two
+findings were taken into the plan. The ids are this review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan counted about 550 nets at the spine's busiest cut. The lane
+       has 157 ports from the west zone (``in_``, ``cfg_``, ``tel_``,
+       ``bist_``, scan, ``rst_n``, ``test_mode``), 628 nets for four lanes
+       before the top's own. A 200 um spine has about 858 Metal3 and Metal5
+       tracks after the layer adjustments.
+     - minor
+     - About 630 nets are planned, which the spine still holds at 200 um.
+     - The compact top's global route and congestion report: 592 routed
+       nets cross the lanes' west edge (593 in the standard outline), and
+       the route ends with one track over the adjusted capacity on one gcell
+       edge and no edge short of tracks, as in the standard outline.
+   * - C2
+     - With a 400 um weight channel the south area under the power macro
+       falls from about 190 um to about 96 um, while it holds the pins'
+       registers, the power estimator, ingress, egress and control.
+     - moderate
+     - The channel is 320 um and the south area 134 um to the macros' halo
+       (145 um in the standard outline). The east column, 220 um wide, takes
+       what the two areas cannot. The registers at the lane's pins are held
+       to a band along the pin edge during global placement, since the first
+       compact placement pulled ingress registers up to 500 um from their
+       pins and overflowed global routing in the strip west of the macros.
+     - The compact lane's placement by area (cells over rows: south area
+       52.3%, channel 57.0%, east column 48.7%, against 46.8%, 45.6% and
+       34.0% in the standard outline), its global route (196 tracks over the
+       adjusted capacity, 271 in the standard lane), its picture, and its
+       worst setup paths: +0.153 ns at placement (+0.155 ns standard) and
+       +0.224 ns at sign-off (+0.219 ns standard).

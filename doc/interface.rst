@@ -206,7 +206,9 @@ of idle cycles, reads, writes, refused accesses and a telemetry read.
 ``ID`` reads the same in every release of one base and metal revision, so
 software tells releases and grades apart by ``RELEASE``. Releases 1.1 and 2.0
 have no ``RELEASE`` and refuse its address. ``0x010`` and ``0x014`` are not
-listed and stay refused.
+listed and stay refused. The standard and compact outlines are built from the
+same netlists (*Erode-XPC specification*, section *Compact outline*), so with
+the RTL unchanged ``RELEASE`` reads the same on both.
 
 .. list-table:: Lane registers, at ``0x100 + 0x40 * i``
    :header-rows: 1

@@ -764,6 +764,149 @@ on the south.
    in the west zone, the egress logic in the east zone, ``clk`` entering under
    the channel.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+The standard outline above keeps the floorplan figures of the requirements,
+with the partitions at 52% utilization and the top starting at 56%. The
+compact outline of release 4.0 departs from the 52% on purpose, for a chip
+with less room. It holds the same netlists at the same 6.25 ns clock in at
+least 15% less area at each level, and plans the lane at about 63%. Its
+levels are ``xpc_lane_compact`` and ``xpc_top_compact``. Both outlines are
+built by the same flow scripts, each from the settings of its levels, and the
+outline is chosen on the command line (``make OUTLINE=compact top-route``,
+for example). The standard outline is the default.
+
+The die-area goals are 1,020,000 um2 for the lane and 7,392,000 um2 for the
+top, 85% of the standard dies. The top's goal binds first. At 1.5:1 and
+7,392,000 um2 the top is at most 2,219.9 um high. Less the spine (200.34 um
+on the row grid) and the margins (15.12 um), each lane may be 1,002.2 um
+high, which leaves a core of 987.1 um, or 261 rows of 3.78 um. The lane is
+then as wide as its own goal allows on the site grid.
+
+.. list-table:: Compact lane outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells at synthesis, flops as scan flops
+     - 316,228 um2
+   * - three macros of 702.83 x 136.97 um
+     - 288,800 um2
+   * - core on the site and row grid (0.48 x 3.78 um)
+     - 1,002.72 x 986.58 um (2,089 sites by 261 rows), 989,263 um2
+   * - margins to the die edge, as in the standard outline
+     - 7.68 um west and east, 7.56 um south and north
+   * - die
+     - 1,018.08 x 1,001.70 um, 1,019,811 um2 (85.0% of the standard die)
+   * - utilization at synthesis
+     - 61.2% of the core (51.8% in the standard outline)
+   * - aspect ratio
+     - 1.02:1
+
+.. figure:: figures/xpc_lane_compact.png
+   :width: 400
+
+   The compact lane, with the three macros at the west side, a weight channel
+   of 320 um, the logic in the south area and the east column, and the pins
+   on the south edge.
+
+The lane keeps the standard outline's order from north to south at the new
+height, with the macros at x 48.0 um, 40 um from the west core edge.
+
+.. list-table:: Macros of the compact lane, north to south
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left corner (um)
+   * - ``w_hv``, against the north edge with its pins down
+     - R0
+     - 48.00, 816.48
+   * - ``w_vh``, facing ``w_hv`` across the weight channel with its pins up
+     - MX
+     - 48.00, 359.10
+   * - power macro, back to back under ``w_vh`` with its pins down
+     - R0
+     - 48.00, 181.44
+
+The core is 94.5 um shorter than the standard core, and the height is taken
+from the logic areas according to the cells that each holds. In the
+standard layout the south area holds about 72,000 um2 of cells (the
+registers at the pins, power estimator, ingress, egress and control) at 52%
+of its rows, while the weight channel holds about 144,000 um2 at 48%. A
+channel kept at 400 um would leave only about 96 um under the power macro
+for the south area. The compact outline therefore narrows the channel to
+320 um (320.41 um between the macros). The south area is then 133.9 um high
+to the macros' halo (145.2 um in the standard outline), and the east column
+of 219.6 um (296.4 um) takes the cells that the two areas cannot hold. The
+capture registers stay next to the macros' pins, because the channel and
+the south area still face them.
+
+The registers at the lane's pins (194 of them, every flop whose D is an
+input or whose Q drives an output) are held to a band along the pin edge
+during global placement, ten rows high over the pins' extent and filled to
+half. The denser compact lane needs this. Without the band the placer pulled
+ingress registers toward their loads in the channel, up to 500 um from their
+pins, and their nets crossed the lane in the 40 um strip west of the macros,
+where global routing overflowed. The standard outline places them next to
+their pins without the band.
+
+The lane has the same 207 pins in the same order on the south edge, 3.36 um
+apart, with ``clk`` at the centre (x 508.8 um). The edge is 77 um shorter
+than the standard one. As in the standard outline, the pin positions are
+frozen as a table in the compact lane's settings.
+
+.. list-table:: Compact top outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core height, two lanes of 1,001.70 um and a spine of 200.34 um on the
+       row grid
+     - 2,203.74 um (583 rows)
+   * - die height, with margins of 7.56 um
+     - 2,218.86 um
+   * - die width at 1.5:1, core on the site grid with margins of 7.68 um
+     - 3,327.84 um (core 3,312.48 um, 6,901 sites)
+   * - die
+     - 3,327.84 x 2,218.86 um, 7,384,011 um2 (84.9% of the standard die)
+   * - utilization at synthesis, four lane outlines and 78,984 um2 of cells
+     - 57.0% (56.7% in the standard outline)
+
+The lanes form the same 2x2 block about the spine as in the standard outline.
+``u_lane0`` and ``u_lane1`` are R0 at y 1,209.60 um, and ``u_lane2`` and
+``u_lane3`` are MX at y 7.56 um. The west column is at x 604.80 um and the
+east column at x 1,637.76 um. The spine is 200.34 um high and the channel
+between the west and east lanes 14.88 um wide (at most 30 um). The side
+zones are 597.12 um wide in the west (ingress and control) and 664.32 um in
+the east (egress).
+
+The west lanes' TopMetal1 supply pins lie on the top's strap grid with no
+offset. The grid has a pitch of 50.4 um, with VDD and VSS straps alternating
+every 25.2 um. No channel between 5 and 30 um on the site grid puts the east
+lanes on the grid as well, because a lane of 1,018.08 um plus the channel
+would have to be a multiple of 50.4 um. The east lanes' pins therefore lie
+0.24 um (half a site) off the grid. The lanes' supply pins are joined from
+the TopMetal2 straps above, which cross them at any position, so the offset
+changes no connection. The floorplan check allows an offset of half a site.
+
+The top's grid, supply taps, spare islands and pin groups are those of the
+standard outline. The taps stand at the same shares of the die's width (1/6,
+1/2 and 5/6 on the north edge, 1/4 and 3/4 on the south), each on the
+manufacturing grid of 5 nm. The ingress groups
+sit on the west edge level with their lanes, the egress groups on the east
+edge, and the APB and test pins on the south edge below the west zone.
+``clk`` enters on the south edge under the channel (x 1,630.1 um). The 521
+pins are frozen as a table in the compact top's settings.
+
+.. figure:: figures/xpc_top_compact.png
+   :width: 400
+
+   The compact top, with four lanes about the spine, the ingress and control
+   logic in the west zone, the egress logic in the east zone, and ``clk``
+   entering under the channel.
+
 Spare cells
 ~~~~~~~~~~~
 
