@@ -15,6 +15,9 @@ ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PIN_LAYER = "TopMetal1"
 TRACK_PITCH = {"X": 0.48, "Y": 0.42}
 ROLES = ["w_hv", "w_vh", "power"]
+# a read word is traced through data pins alone, since the scan chains, stitched by location, join any flop
+# to its neighbours
+SCAN_PINS = {"SCD", "SCE"}
 INGRESS, EGRESS, CLOCK = "in_*", "out_*", "clk"
 
 
@@ -251,7 +254,7 @@ def main():
             following = set()
             for net in nets:
                 for inst, pin in design["nets"][net]:
-                    if inst != "PIN" and not masters[components[inst][0]]["block"]:
+                    if inst != "PIN" and not masters[components[inst][0]]["block"] and pin not in SCAN_PINS:
                         following |= {at[(inst, out)] for out in output_of(inst)} - seen
             seen |= following
             nets = following
