@@ -441,3 +441,65 @@ spine took the registered inputs' worst outside part from 3.893 to
 2.969 ns and raised flat setup from +0.147 to +0.191 ns, full load at the
 typical corner from 218.75 to 218.97 mW in the own power run, and insertion
 and skew fell from 2.874 and 0.529 ns to 2.821 and 0.469 ns.
+
+
+Release 4.0 sign-off
+--------------------
+
+Release 4.0 is commit ``3500580``. A fresh clone of it beside the locked
+copies ran ``make signoff SIGNOFF_FLAGS=--release`` with an empty build
+folder and an empty ``HOME`` at the default eight threads. It built and
+signed off the standard outline and then the compact one, each level to GDS
+with its views, the sign-off at the lane and then the top, and then every own
+check on the final netlists, in 5,890 s (98 min 10 s), and ended with exit 0.
+The final DEFs of all four levels are byte-equal to those of the record runs
+(``7_eco.def`` md5: lane ``cfbbe38e...``, top ``2e0c1b13...``, compact lane
+``cbd29951...``, compact top ``06c33c03...``), and the standard ones to
+release 3.0's.
+
+.. list-table:: Verdicts of the release run of 3500580
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks
+     - Main figures
+   * - ``xpc_lane``
+     - ``SIGNOFF PASS``
+     - 30 passed; not applicable: frozen, rebuilt, levels, faults
+     - setup +0.219 ns, hold +0.068 ns, 51.119 mW
+   * - ``xpc_top``
+     - ``SIGNOFF PASS``
+     - 31 passed; not applicable: frozen, rebuilt, faults
+     - setup +0.639 ns, hold +0.093 ns, 215.84 mW
+   * - ``xpc_lane_compact``
+     - ``SIGNOFF PASS``
+     - 30 passed; not applicable: frozen, rebuilt, levels, faults
+     - setup +0.224 ns, hold +0.114 ns, 51.357 mW, die 1,019,811 um2
+   * - ``xpc_top_compact``
+     - ``SIGNOFF PASS``
+     - 31 passed; not applicable: frozen, rebuilt, faults
+     - setup +0.279 ns, hold +0.115 ns, 216.17 mW, die 7,384,011 um2
+
+``lock``, ``record`` and, at the tops, ``levels`` passed at every level. As in
+release 3.0, the release bars leave the directed benches out, so each lane's
+``mutants`` check lists six survivors and still passes, and the kit's extra
+DRC rules were not run at the lanes (a release of over 10,000 cells); the
+record runs ran them, clean at all four levels. Metal density was not checked.
+
+The standard outline's own checks gave the figures of release 3.0's release
+run (flat func +0.191/+0.050 ns, shift hold +0.056 ns, insertion 2.821 ns,
+skew 0.469 ns, idle 8.5%, quarter 22.7%, spine budget least margin 1.231 ns).
+The compact outline's gave those of ``runs/release_4_0.rst``: flat func
++0.180 ns setup (slow) and +0.043 ns hold (fast), shift hold +0.025 ns;
+insertion 2.804 ns and skew 0.553 ns; idle 8.1% and quarter 22.6%; power
+tables lane 43.67 / 52.32 / 65.10 mW and top 183.20 / 219.11 / 271.76 mW; IR
+at 1.25 times full load 12.70 mV (VDD) and 12.47 mV (VSS) of 24 mV; current
+density 0.236 of the limit, tap 0.426; gating 99.0% and 93.1%; utilization
+63.0% and 64.9% (lane), 57.2% and 57.5% (top); BIST 5,139 cycles; scan
+through every chain; views within 7 ps and 1 ps; strict antenna 198.8 of
+200; counter bench 145 checks; spine budget for all 780 pins (least margin
+1.217 ns). No own check failed in either outline.
+
+``make ci`` in a clean clone of ``3500580`` beside the locked copies, with an
+empty ``HOME``, passed in 677 s while the release run went on beside it.

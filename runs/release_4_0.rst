@@ -221,3 +221,11 @@ as the standard lane's did (52.06 against 51.119 mW). Shift hold in flat
 timing is 0.025 ns at the fast corner, against 0.056 ns in the standard
 outline. Metal fill and density stay with the chip, as for the standard
 outline.
+
+Release
+-------
+
+Release 4.0 is commit ``3500580``. Its release run in a fresh clone signed
+off all four levels in 5,890 s with exit 0, with final DEFs byte-equal to the
+record runs' and every own check of both outlines passing
+(``runs/release.rst``).

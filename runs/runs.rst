@@ -389,3 +389,33 @@ placement tool's design area, macros and lanes included.
      - 
      - none (lane without the extra rules under the release bars)
      - SIGNOFF PASS at both levels, 30 and 31 checks passed; own checks all pass; DEFs byte-equal to the record runs'; 3,163 s, exit 0
+   * - first compact lane, settings of the compact outline (``release_4_0``)
+     - ``766ef79``
+     - compact lane
+     - GDS, sign-off
+     - +0.170
+     - 0
+     - +0.110
+     - 1,743 tracks on 623 edges
+     - none, extra rules included
+     - 1,019,811 um2, 65.2% final; 51.840 mW, top 218.3 mW over 217.9
+   * - compact lane with the pin register band, compact top with taps on the grid (``release_4_0``)
+     - ``10a8458``
+     - compact lane and top
+     - GDS, sign-off
+     - +0.224, +0.279
+     - 0, 0
+     - +0.114, +0.115
+     - 196 tracks on 128 edges (lane), 1 track (top)
+     - none, extra rules included
+     - SIGNOFF PASS, 29 and 30 checks passed; 51.357 and 216.17 mW; standard levels repeated, SIGNOFF PASS
+   * - release 4.0, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone (``release``)
+     - ``3500580``
+     - both outlines, lane and top
+     - GDS, sign-off, own checks
+     - +0.219, +0.639, +0.224, +0.279
+     - 0
+     - +0.068, +0.093, +0.114, +0.115
+     - 
+     - none (lanes without the extra rules under the release bars)
+     - SIGNOFF PASS at all four levels; own checks all pass; DEFs byte-equal to the record runs'; 5,890 s, exit 0

@@ -21,8 +21,8 @@ to 3.0, and the compact outline of release 4.0 takes at least 15% less area.
 |---|---|---|---|---|---|---|
 | `xpc_lane` | standard | 3.0 | `8f2c7d5` | 6.25 ns (160 MHz) | `SIGNOFF PASS` (29 checks passed) | `SIGNOFF PASS` (30 checks passed) |
 | `xpc_top` | standard | 3.0 | `8f2c7d5` | 6.25 ns (160 MHz) | `SIGNOFF PASS` (30 checks passed) | `SIGNOFF PASS` (31 checks passed) |
-| `xpc_lane_compact` | compact | 4.0 | `10a8458` | 6.25 ns (160 MHz) | `SIGNOFF PASS` (29 checks passed) | pending |
-| `xpc_top_compact` | compact | 4.0 | `10a8458` | 6.25 ns (160 MHz) | `SIGNOFF PASS` (30 checks passed) | pending |
+| `xpc_lane_compact` | compact | 4.0 | `3500580` | 6.25 ns (160 MHz) | `SIGNOFF PASS` (29 checks passed, layouts of `10a8458`) | `SIGNOFF PASS` (30 checks passed) |
+| `xpc_top_compact` | compact | 4.0 | `3500580` | 6.25 ns (160 MHz) | `SIGNOFF PASS` (30 checks passed, layouts of `10a8458`) | `SIGNOFF PASS` (31 checks passed) |
 
 Release 3.0's record runs are whole runs of `signoff run --record` on the
 layouts built at `2913620`, and its release run is `make signoff
@@ -30,7 +30,11 @@ SIGNOFF_FLAGS=--release` in a fresh clone of `8f2c7d5`, which ended with exit 0
 (`runs/release.rst`). Release 4.0 adds the compact outline. Its record runs
 are whole runs on the layouts built at `10a8458`, and the standard levels'
 record runs were repeated there on the shared sign-off files, with the same
-figures and byte-equal final DEFs (`runs/release_4_0.rst`). The status of
+figures and byte-equal final DEFs (`runs/release_4_0.rst`). Release 4.0 is
+commit `3500580`: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of
+it built and signed off all four levels in 5,890 s and ended with exit 0,
+every own check of both outlines passing (`runs/release.rst`). The figures of
+this README come from those runs; later commits change only documents. The status of
 release 3.0 in full is in `runs/status_3_0.rst`, and `doc/` holds the
 specification and the design notes.
 
@@ -80,14 +84,15 @@ project's sign-off tool `signoff`. These are installed on the machine and are
 not part of the repository. `tools/README.rst` names the tools and lists
 which tool runs each step. CI runs the test command `make ci`.
 
-In a clean clone of commit `8f2c7d5`, placed where the sign-off finds the
+In a clean clone of commit `3500580`, placed where the sign-off finds the
 locked files (so that its lock check runs), with an empty `HOME`, `make ci`
-passed in 623 s (10.4 minutes). It runs the model's tests,
+passed in 677 s (11.3 minutes, beside a release run). It runs the model's tests,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels at
 6.25 ns, the benches, both levels' layouts and their ECO stage, the spare
 hold repair, the proof of each final netlist against the RTL, the floorplan
 and hand-off view checks and `signoff run --early` on both placed levels,
-with the bad cases that must fail (listed in `runs/status_3_0.rst`).
+the compact outline's floorplan checks (`make compact-check`), and the bad
+cases that must fail (listed in `runs/status_3_0.rst`).
 
 `make lane-route` and `make top-route` build each level's final layout to
 GDS, and `make lane-eco` and `make top-eco` run the ECO stage on it.
@@ -128,4 +133,5 @@ release bars.
 - Six surviving mutants (lane 1, top 5) are argued in `doc/verification.rst`, not killed.
 - The lane's clock tree is one cell deeper than on the first 3.0 layouts (`2bd292f`). This is recorded, not mended.
 - The flat, power and current density figures rest on one nominal extraction scaled per corner and leave glitch power out.
+- In the compact top the east lanes' supply pins lie 0.24 um off the top's strap grid, which the TopMetal2 straps join anyway (*Compact outline*, specification).
 - Metal fill and density are left to the chip.
