@@ -7,13 +7,19 @@ module xpc_directed_top_tb;
   localparam int LANES = 4;
   localparam real PCLK_NS = 20.0;
   localparam real PCLK_PHASE_NS = 3.31;
-  localparam real WATCHDOG_US = 300.0;
+  localparam real WATCHDOG_US = 2000.0;
   localparam int MAX_ERRORS = 20;
   localparam int APB_TIMEOUT = 64;
   localparam int DRAIN_CYCLES = 14;
   localparam int OPEN_LIMIT = 3000;
+  // a BIST's March stops the lanes for over 5,000 cycles, a sweep for about 350
+  localparam int MARCH_LOW = 4000;
+  localparam int BIST_LIMIT = 9000;
 
   localparam int ADDR_ID = 'h000;
+  localparam int ADDR_CTRL = 'h004;
+  localparam int ADDR_STATUS = 'h008;
+  localparam int ADDR_BIST_FAIL = 'h00C;
   localparam int ADDR_RELEASE = 'h018;
   localparam int ADDR_LANE = 'h100;
   localparam int LANE_STRIDE = 'h40;
@@ -470,6 +476,147 @@ module xpc_directed_top_tb;
                                                      prdata_cycles[2], prdata_cycles[3]));
   endtask
 
+  // BIST start over APB while the core reset alone is asserted: the write completes without an error, and
+  // the BIST runs exactly once after the release. Each trial puts the CTRL write in another part of the
+  // span from the assertion of rst_n until the register file has been sent again: on the first pclk edge
+  // after the assertion, before the APB side can see it; six pclk cycles after it, once STATUS bit 6 reads
+  // set; and in each of the 16 pclk cycles after the release, which cover the core side's wait for the
+  // re-sent word, the fall of STATUS bit 6 and the re-sent transfer. Traffic runs on every channel of
+  // every lane, on three edges of four, and egress is not judged here.
+  bit free_traffic = 0;
+  int traffic_phase = 0;
+  int low_run[LANES] = '{default: 0};
+  int march_windows[LANES] = '{default: 0};
+  longint low_total[LANES] = '{default: 0};
+
+  always @(negedge clk) begin
+    if (free_traffic) begin
+      traffic_phase = (traffic_phase + 1) % 4;
+      for (int lane = 0; lane < LANES; lane++) begin
+        automatic sample_t s = make_sample($urandom_range(15), $urandom_range(15));
+        in_valid[lane] = traffic_phase != 3;
+        in_h_re[lane] = 10'(s.h_re);
+        in_h_im[lane] = 10'(s.h_im);
+        in_v_re[lane] = 10'(s.v_re);
+        in_v_im[lane] = 10'(s.v_im);
+        in_chan[lane] = 4'(s.chan);
+        in_dwell[lane] = 4'(s.dwell);
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (in_ready[lane] !== 1'b1) begin
+        low_run[lane]++;
+        low_total[lane]++;
+        if (low_run[lane] == MARCH_LOW) march_windows[lane]++;
+      end else begin
+        low_run[lane] = 0;
+      end
+    end
+  end
+
+  task automatic read_status(output logic [31:0] data);
+    read_reg(ADDR_STATUS, data);
+  endtask
+
+  task automatic bist_reset_trial(string place, int delay = 0);
+    logic [31:0] data;
+    bit err;
+    longint released;
+    longint done_at = -1;
+    int polls = 0;
+    string seen = "";
+    bit lost = 0;
+    // rst_n falls between two clk edges
+    step();
+    #(period_ns / 4.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      march_windows[lane] = 0;
+      low_total[lane] = 0;
+    end
+    rst_n = 0;
+    if (place == "assertion") begin
+      apb_access(1, ADDR_CTRL, 32'h1, data, err);
+      if (err) fail($sformatf("%s: CTRL write refused", place));
+    end
+    idle_pclk(6);
+    read_status(data);
+    if (data[6] !== 1'b1) fail($sformatf("%s: STATUS 0x%02x in the core reset, bit 6 clear", place, data[7:0]));
+    if (place == "reset") begin
+      apb_access(1, ADDR_CTRL, 32'h1, data, err);
+      if (err) fail($sformatf("%s: CTRL write refused", place));
+    end
+    step(20 + $urandom_range(40));
+    rst_n = 1;
+    released = cycle;
+    if (place == "release") begin
+      idle_pclk(delay);
+      apb_access(1, ADDR_CTRL, 32'h1, data, err);
+      if (err) fail($sformatf("%s: CTRL write refused", place));
+      read_status(data);
+      seen = $sformatf(", STATUS bit 6 read %0d after it", data[6]);
+      place = $sformatf("write %0d pclk cycles after the release", delay);
+    end
+    if (place == "assertion") place = "write on the first pclk edge after the assertion";
+    if (place == "reset") place = "write six pclk cycles after the assertion";
+    // STATUS read every ten pclk cycles until BIST done
+    while (cycle - released < BIST_LIMIT && done_at < 0) begin
+      idle_pclk(8);
+      read_status(data);
+      polls++;
+      if (data[5] === 1'b1) done_at = cycle;
+      else if (data[4] !== 1'b1 && data[6] !== 1'b1 && !lost) begin
+        lost = 1;
+        fail($sformatf("%s: STATUS 0x%02x %0d cycles after the release: BIST neither running nor done", place,
+                       data[7:0], cycle - released));
+      end
+    end
+    if (done_at < 0) begin
+      fail($sformatf("%s: no BIST done within %0d cycles of the release (%0d reads)", place, BIST_LIMIT, polls));
+    end else begin
+      read_reg(ADDR_BIST_FAIL, data);
+      if (data !== 0) fail($sformatf("%s: BIST_FAIL 0x%06x on fault-free memories", place, data));
+      // exactly once: no BIST starts again, and the lanes open after the sweep that follows it
+      for (int i = 0; i < 20; i++) begin
+        idle_pclk(8);
+        read_status(data);
+        if (data[4] !== 1'b0 || data[5] !== 1'b1)
+          fail($sformatf("%s: STATUS 0x%02x after BIST done", place, data[7:0]));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        int waited = 0;
+        while (in_ready[lane] !== 1'b1 && waited < OPEN_LIMIT) begin
+          step();
+          waited++;
+        end
+        if (in_ready[lane] !== 1'b1) fail($sformatf("%s: lane %0d did not open after BIST", place, lane));
+      end
+      step(100);
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      if (march_windows[lane] != 1)
+        fail($sformatf("%s: lane %0d stopped for %0d Marches, in_ready low for %0d cycles", place, lane,
+                       march_windows[lane], low_total[lane]));
+    verdict($sformatf("BIST start in a core reset, %s", place),
+            done_at < 0 ? "no BIST done" :
+            $sformatf("write taken without an error%s; BIST done read %0d cycles after the release; each lane stopped once for it (lane 0 in_ready low %0d cycles)",
+                      seen, done_at - released, low_total[0]));
+  endtask
+
+  task automatic test_bist_reset();
+    judging = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      written[lane].enable = 16'hFFFF;
+      write_reg(lane_addr(lane, ENABLE_OFFSET), 32'h0000FFFF);
+    end
+    free_traffic = 1;
+    step(200);
+    bist_reset_trial("assertion");
+    bist_reset_trial("reset");
+    for (int delay = 0; delay < 16; delay++) bist_reset_trial("release", delay);
+    free_traffic = 0;
+    for (int lane = 0; lane < LANES; lane++) in_valid[lane] = 0;
+  endtask
+
   // watchdog and run selection
 
   initial begin
@@ -517,7 +664,8 @@ module xpc_directed_top_tb;
     if (test_name == "all" || test_name == "enables") test_enables();
     if (test_name == "all" || test_name == "disabled") test_disabled_change();
     if (test_name == "all" || test_name == "prdata") test_prdata();
-    if (!(test_name inside {"all", "release", "enables", "disabled", "prdata"}))
+    if (test_name == "all" || test_name == "bist-reset") test_bist_reset();
+    if (!(test_name inside {"all", "release", "enables", "disabled", "prdata", "bist-reset"}))
       fail($sformatf("unknown test %s", test_name));
 
     drain();

@@ -97,6 +97,8 @@ module xpc_regfile (
   logic             cfg_start;
   logic             cfg_done;
   logic             resend;
+  logic             reference_due;
+  logic [4:0]       command_hold;
   logic [4:0]       command_wait;
   logic [4:0]       command_wait_next;
   logic [4:0]       command_sent;
@@ -373,6 +375,27 @@ module xpc_regfile (
   end
 
   // configuration transfer
+  // After a core reset the core side takes the first word it captures only as the reference of its
+  // command toggles, so a toggle in that word is never carried out. A BIST start still waiting is
+  // therefore held out of the first transfer that starts after the APB side has seen a core reset, and
+  // that transfer is followed by another, which carries it. Whatever part of the core reset the CTRL
+  // write meets, from before the APB side sees the assertion until the re-sent word is taken, the BIST
+  // then runs once after the release. A CLEAR in the same span is left to the sweep that follows every
+  // core reset. The flag starts set after presetn, since the APB side cannot tell then whether the core
+  // side takes its next word as the reference; holding a start back when it does not only delays it by
+  // one transfer.
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_due <= 1'b1;
+    end else if (core_in_reset_seen) begin
+      reference_due <= 1'b1;
+    end else if (cfg_start) begin
+      reference_due <= 1'b0;
+    end
+  end
+
+  assign command_hold = {reference_due & command_wait[4], 4'b0000};
+
   assign cfg_idle = ~cfg_load & ~cfg_req & ~cfg_ack_seen;
   assign cfg_start = cfg_pending & cfg_idle & settled & ~core_in_reset_seen;
   assign cfg_done = cfg_drop & ~cfg_ack_seen;
@@ -386,7 +409,7 @@ module xpc_regfile (
       cfg_req <= 1'b0;
       cfg_drop <= 1'b0;
     end else begin
-      cfg_pending <= write_ok | resend | (cfg_pending & ~cfg_start);
+      cfg_pending <= write_ok | resend | (cfg_pending & (~cfg_start | command_hold[4]));
       cfg_load <= cfg_start;
       cfg_req <= cfg_load | (cfg_req & ~cfg_ack_seen & ~core_in_reset_seen);
       cfg_drop <= (cfg_req | cfg_drop) & cfg_ack_seen;
@@ -408,7 +431,7 @@ module xpc_regfile (
     end else begin
       command_wait <= command_wait_next;
       if (cfg_start) begin
-        command_sent <= command_wait_next & ~command;
+        command_sent <= command_wait_next & ~command & ~command_hold;
       end else if (cfg_done) begin
         command_sent <= '0;
       end else begin
@@ -432,7 +455,7 @@ module xpc_regfile (
     word_avg <= avg_q;
     word_freeze <= freeze_q;
     word_snap_addr <= snap_addr_q;
-    word_toggle <= toggle_q;
+    word_toggle <= toggle_q ^ command_hold;
   end
 
   // telemetry read
