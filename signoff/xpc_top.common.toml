@@ -140,4 +140,4 @@ extra_rules = true
 [[extra_bench]]
 top = "xpc_directed_top_tb"
 files = ["tb/xpc_tb_model.sv", "tb/xpc_directed_top_tb.sv"]
-plusargs = ["+test=release", "+test=enables", "+test=disabled", "+test=prdata"]
+plusargs = ["+test=release", "+test=enables", "+test=disabled", "+test=prdata", "+test=bist-reset"]

@@ -136,8 +136,9 @@ module xpc_crossing (
 
   // clear and bist commands
   // The first word after a core reset only sets the reference, because the
-  // apb side kept its toggles. An apb reset clears both sides to zero instead,
-  // so a command written right after its release is not lost.
+  // apb side kept its toggles; the apb side holds a waiting BIST start out of
+  // that word and sends it with the next. An apb reset clears both sides to
+  // zero instead, so a command written right after its release is not lost.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_q <= 1'b0;
