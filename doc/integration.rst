@@ -308,19 +308,23 @@ requests*) gives every outcome.
      - Sequence
      - First access allowed
    * - ``rst_n``
-     - each lane sweeps its state (256 cycles), the register file is sent
-       again and ``STATUS`` bit 6 falls, then ``in{i}_ready`` rises
+     - each lane sweeps its state (256 cycles); ``STATUS`` bit 6 falls and
+       two ``pclk`` edges later the register file is loaded and sent again;
+       then ``in{i}_ready`` rises
      - a sample once ``in{i}_ready`` is high; an APB access at any time, since
-       no APB access waits on the core side (a telemetry read during the
-       reset ends with ``apb_pslverr``)
+       no APB access waits on the core side. A telemetry read while ``rst_n``
+       is asserted or ``STATUS`` bit 6 is set ends with ``apb_pslverr``. A
+       BIST start written from the fall of ``rst_n`` on runs once after the
+       release. A ``CLEAR`` written before the re-sent word is loaded is
+       performed by the sweep after the reset; once a read has shown
+       ``STATUS`` bit 6 clear, a ``CLEAR`` gets a sweep of its own
    * - ``presetn``
      - the reset values are sent to the lanes, which lowered ``in{i}_ready``
        while the reset was seen, then ``in{i}_ready`` rises
      - an APB access in the first cycle, served after up to two wait states
 
 A sample offered in the first cycle after ``rst_n`` is released is not
-transferred. A ``CLEAR`` or a BIST start written while ``rst_n`` is asserted
-is dropped.
+transferred.
 
 Test
 ----
@@ -358,8 +362,10 @@ Memory BIST tests all twelve macros at the core clock in mission mode (``test_mo
 low). It is started by writing 1 to bit 0 of ``CTRL``. ``STATUS`` bit 4 shows
 it running and bit 5 done, and ``BIST_FAIL`` then holds a fail bit for each
 macro and port (24 bits). The lanes stop and drain first and sweep after. A
-BIST takes at most 5,200 ``clk`` cycles (about 33 us) from the start to done,
-and the gate-level run of the final netlists took 5,139 (*Erode-XPC
+BIST takes at most 5,200 ``clk`` cycles (about 33 us) from the start to done
+with no sweep under way at the start. A lane that sweeps at the start finishes
+its sweep first, which adds up to 257 cycles (5,457 cycles, about 34.1 us).
+The gate-level run of the final netlists took 5,139 (*Erode-XPC
 verification*, *Memory BIST*).
 
 Spare cells and metal-only changes

@@ -23,7 +23,7 @@ Top ports
      - in
      - 1
      - 
-     - core clock, 140 MHz
+     - core clock, 160 MHz (6.25 ns)
    * - ``rst_n``
      - in
      - 1
@@ -190,8 +190,15 @@ of idle cycles, reads, writes, refused accesses and a telemetry read.
    * - ``0x008``
      - ``STATUS``
      - RO
-     - ``[3:0]`` lane busy, ``[4]`` BIST running, ``[5]`` BIST done, ``[6]``
-       core in reset, ``[7]`` configuration transfer pending
+     - ``[3:0]`` lane busy; ``[4]`` BIST running, from the ``CTRL`` write
+       that starts one; ``[5]`` BIST done, set when a BIST ends, clear from
+       the next ``CTRL`` write that starts one and after a core reset;
+       ``[6]`` core in reset, set within three ``pclk`` cycles of the fall of
+       ``rst_n`` and until 32 ``clk`` cycles after the core side's reset
+       synchronizer releases, plus the synchronizer to ``pclk``; it falls two
+       ``pclk`` edges before the register file is loaded into the re-sent
+       transfer word (later only in the first eight ``pclk`` cycles after
+       ``presetn`` is released); ``[7]`` configuration transfer pending
    * - ``0x00C``
      - ``BIST_FAIL``
      - RO
@@ -222,13 +229,15 @@ the RTL unchanged ``RELEASE`` reads the same on both.
      - ``ENABLE``
      - RW
      - 0
-     - ``[15:0]`` channel enables
+     - ``[15:0]`` channel enables; other bits are ignored on writes and read
+       zero
    * - ``0x04``
      - ``ADAPT``
      - RW
      - ``0x00000408``
      - ``[3:0]`` step, ``[7:4]`` leak (0 is off), ``[11:8]`` averaging
-       shift, ``[16]`` freeze
+       shift, ``[16]`` freeze; other bits are ignored on writes and read
+       zero
    * - ``0x08``
      - ``CLEAR``
      - W
@@ -238,7 +247,8 @@ the RTL unchanged ``RELEASE`` reads the same on both.
      - ``SNAP_ADDR``
      - RW
      - 0
-     - ``[7:0]`` address whose state the snapshot takes
+     - ``[7:0]`` address whose state the snapshot takes; other bits are
+       ignored on writes and read zero
    * - ``0x10``
      - ``TEL_ACCEPTED``
      - RO
@@ -292,7 +302,15 @@ because a lane registers its enables at its pins but takes the other fields
 with each sample, so every sample sees either all of a transfer or none of
 it. A write sets the register at once and marks the word for sending; a write while a transfer is pending is
 sent by the next transfer. The lanes therefore take each write within two
-transfers, about 16 ``pclk`` cycles.
+transfers, at most 16 ``pclk`` cycles after the write's access phase, outside
+resets.
+
+The core side carries out a command when the toggle in a word differs from
+the word before. After a core reset it takes the first word that it captures
+only as the reference of its toggles, so the register file holds a BIST start
+that is still waiting out of its first transfer after ``presetn`` is released
+and after it has seen a core reset, and sends the start with the transfer that
+follows. A BIST start written at any time is therefore carried out once.
 
 A telemetry read sends the lane and word to the core side by a second
 handshake. On the edge that starts it, the core side sets ``tel_sel`` of that
@@ -301,7 +319,8 @@ later into a held register, and acknowledges. The read completes with that word.
 
 ``STATUS`` bits come through two-flop synchronizers and may lag the core side
 by three ``pclk`` cycles. A lane is busy from the ``CLEAR`` write until its
-sweep ends, and whenever the lane is stopped. ``BIST_FAIL`` is loaded from the
+sweep ends, and whenever the lane is stopped; the top's closure of
+``in_ready`` for a re-send after an APB reset does not set it. ``BIST_FAIL`` is loaded from the
 core side when BIST done rises and holds until the core side starts the next
 BIST, about 10 ``pclk`` cycles after the ``CTRL`` write. ``STATUS`` shows BIST
 running from the ``CTRL`` write on. The APB side starts no handshake until no
@@ -328,15 +347,23 @@ Meeting requests
      - the lane lowers ``in_ready``, drains, then sweeps; no write-back is
        lost and no sweep write meets a sample's write
    * - ``CLEAR`` while a sweep or BIST runs
-     - the request waits and a second sweep follows
+     - the request waits and a second sweep follows, with ``in_ready`` low
+       through both
+   * - BIST start while a lane sweeps
+     - the lane finishes the sweep, then stops for the BIST
+   * - ``CLEAR`` and BIST start carried by one transfer
+     - the BIST runs, then the lane sweeps twice (for the BIST and for the
+       ``CLEAR``)
    * - BIST start while BIST runs
      - ignored
    * - ``CLEAR`` of several lanes in one transfer
      - each lane sweeps on its own
    * - APB write while a transfer is pending
      - the register takes the value at once; the next transfer carries it
-   * - APB telemetry read while the core reset is asserted
-     - completes at once with ``apb_pslverr`` high and zero data
+   * - APB telemetry read while the core reset is asserted or ``STATUS``
+       bit 6 is set
+     - completes at once with ``apb_pslverr`` high and zero data; after that
+       the read is answered as at any other time
    * - ``rst_n`` alone in mid-traffic
      - the lanes, ingress and egress registers and the core side of the
        crossings are reset; egress valid falls at once, samples in flight are
@@ -354,13 +381,25 @@ Meeting requests
    * - access in the first cycle after ``presetn`` is released
      - served normally, after up to two wait states while the APB side's
        reset synchronizer releases
-   * - ``CLEAR`` or BIST start written while the core reset is asserted
-     - dropped; the sweep after the core reset clears the lanes anyway, and
-       a BIST must be started again
+   * - ``CLEAR`` or BIST start written from the fall of ``rst_n`` until the
+       re-sent word is loaded, two ``pclk`` edges after ``STATUS`` bit 6
+       falls
+     - completes without an error. A BIST start is held and runs once after
+       the release, after the lanes' sweep; ``STATUS`` bit 4 stays set from
+       the write until it ends. A ``CLEAR`` is performed by the sweep that
+       follows the core reset. A command written once a read has shown
+       ``STATUS`` bit 6 clear is carried out by a transfer of its own, as at
+       any other time
    * - configuration transfer in flight when the core reset asserts
-     - the APB side withdraws its request once it sees the reset, and sends
-       the current word after release, which sets the core side's command
-       reference, so a command written before that word is dropped
+     - the APB side withdraws its request once it sees the reset. After the
+       release it loads the current word two ``pclk`` edges after ``STATUS``
+       bit 6 falls and sends it; the core side takes that word as the
+       reference of its command toggles. A BIST start that no finished
+       transfer has carried is held out of that word and runs once, carried
+       by the next; a ``CLEAR`` is performed by the sweep after the reset
+   * - BIST running when the core reset asserts, its transfer finished
+     - stopped by the reset; after the release ``STATUS`` bits 4 and 5 read
+       clear, and the BIST must be started again
    * - telemetry read pending when the core reset asserts
      - completes with ``apb_pslverr`` high and zero data, or with the word if
        the core side answered before the reset reached the APB side
@@ -427,10 +466,11 @@ either outcome in silicon, because the request and the reset each pass
 through a synchronizer.
 
 A master that ``presetn`` does not reset may keep its transfer up through the
-reset. A write cut off before B is then served again after the release, with
-the wait states of an access that starts in the first cycle after the
-release. The command is carried out once, by the transfer that sends the
-reset values, and ``in_ready`` can open for a few cycles before the lane
+reset. A write cut off before B is then served again after the release: it
+completes on the same edge as an access whose setup phase is the first cycle
+after the release, after three wait states. The command is carried out once,
+a ``CLEAR`` by the transfer that sends the reset values and a BIST start by
+the transfer after it (*Crossings*), and ``in_ready`` can open for a few cycles before the lane
 stops for the sweep.
 
 Lane ports

@@ -411,7 +411,10 @@ edges after a read reaches its pins.
 
 The March takes 10 operations on each of 256 addresses for each port, 5,120
 cycles. With the stop, the idle cycles around ``bist_en`` and the hand-over,
-a BIST takes at most 5,200 ``clk`` cycles from its start to done.
+a BIST takes at most 5,200 ``clk`` cycles from its start to done when no lane
+sweeps at the start. A lane that sweeps then finishes its sweep before it
+stops for the BIST, up to 256 sweep cycles and its wake cycle, so the bound
+is 5,457 cycles with a sweep under way.
 
 The SRAM wrapper holds ``MEN``, ``BIST_MEN`` and ``BIST_EN`` low while
 ``test_mode`` is high, so scan shift never accesses a macro. ``A_DLY`` and

@@ -208,9 +208,19 @@ then.
        ``apb_pready``, loads zero for a write or a refused access, and holds
        the last response's word in between (*Register file*, interface); zero
        before the first access in a run of its own
+   * - ``bist-reset``
+     - with traffic on every channel of every lane, ``rst_n`` alone asserted
+       and released 20 to 60 cycles later, and a ``CTRL`` write of 1 on the
+       first ``pclk`` edge after the assertion, six ``pclk`` cycles after it,
+       or in each of the 16 ``pclk`` cycles after the release (18 trials):
+       the write completes without ``apb_pslverr``, ``STATUS`` shows BIST
+       running or the core reset until done is read within 9,000 cycles of
+       the release, ``BIST_FAIL`` reads zero, each lane stops once for a March
+       (``in_ready`` low for at least 4,000 cycles), and no BIST follows
+       (*Meeting requests*, interface)
 
 ``make directed`` runs both benches through the simulator at the core clock's
-period, in about a second. ``make directed-bad`` runs them on ten copies of
+period, the top's in about 15 seconds. ``make directed-bad`` runs them on eleven copies of
 the RTL, each with one file edited by a sed file under ``tests/cases``, and
 passes only if each copy fails its named check.
 
@@ -253,9 +263,14 @@ passes only if each copy fails its named check.
      - bit 4 of the value loaded into ``bist_fail`` at the start of a BIST
        set
      - ``sticky``: ``bist_fail`` reads ``0b010000`` after ``bist_req`` rises
+   * - ``xpc_regfile_bist_hold_bad.sed``
+     - the register file holds no BIST start out of its first transfer after
+       a core reset
+     - ``bist-reset``: no BIST done in the 15 trials that write up to 12
+       ``pclk`` cycles after the release
 
 Each level's sign-off configuration names its directed bench as an extra
-bench (``[[extra_bench]]``), the lane's seven runs and the top's four, so
+bench (``[[extra_bench]]``), the lane's seven runs and the top's five, so
 that its coverage and mutant checks count them. The sign-off's bench check
 runs only the design's bench, whose twelve runs are the most that it takes,
 and a release run (``--release``) leaves extra benches out. At a release the
