@@ -254,10 +254,14 @@ proc hold_misses {} {
   return $misses
 }
 
-# the nearest island's delay to the place {x y}, taken from the free spares
+# the nearest island's delay to the place {x y}, taken from the free spares; an island whose spares are
+# all taken has no place and is passed over
 proc take_delay {islands_name x y} {
   upvar $islands_name islands
   set ranked [lsort -integer -index 0 [lmap {island spares} $islands {
+    if {![llength $spares]} {
+      continue
+    }
     lassign [island_place $spares] ix iy
     list [expr {abs($ix - $x) + abs($iy - $y)}] $island
   }]]
