@@ -7,13 +7,20 @@ of the top, one per feeder link, and connects their supply taps, ports and
 test controls. This document says what the block expects of its neighbours
 and how its views are built.
 
-This is release 3.0, the 160 MHz grade (``clk`` at 6.25 ns), a new base
-layout that is a drop-in for release 2.0 (140 MHz): the same outline, pins,
-supply taps and grid. Its figures come from the layouts of commit
-``2bd292f``, judged by whole sign-off runs at both levels (run record
-*Release 3.0: the 160 MHz grade*), which end open on the locked testbench's
-``resets`` run alone, and from the own checks on those layouts. Where a table
-below still gives a figure of release 2.0, it says so.
+This is release 4.1, the 160 MHz grade (``clk`` at 6.25 ns), in two
+outlines built from the same netlists and flow scripts: the standard outline
+of releases 1.0 to 3.0 (levels ``xpc_lane`` and ``xpc_top``) and the compact
+outline of release 4.0 (levels ``xpc_lane_compact`` and ``xpc_top_compact``),
+which holds the same design in at least 15% less area (*Erode-XPC
+specification*, *Compact outline*). Each outline keeps the outline, pins,
+supply taps and grid of its first release, so either is a drop-in for its
+own earlier releases. Release 4.1 changes the top's register file, so that a
+BIST start written during a core reset runs once after the release
+(*Erode-XPC interface*, *Meeting requests*); both tops are new layouts, and
+the lanes' layouts are those of release 4.0. The figures below come from the
+layouts built at commit ``a2d5e99``, signed off by whole sign-off runs that
+end in ``SIGNOFF PASS`` at all four levels (run record *Release 4.1*), and
+from the own checks on those layouts. Each table names its outline.
 
 Inside each lane the macros are clocked 0.3 ns ahead of the registers that
 capture their read data. The lane's Liberty carries this in its earliest
@@ -21,15 +28,18 @@ clock tree path, and a comment at its clock pin gives how far its registers'
 mean arrival lies from the midpoint of its earliest and latest sink, which
 the top's tree uses to balance its own registers to the lanes' registers. A
 parent that balances to a lane model must do the same. ``RELEASE`` (0x018)
-reads 0x030000A0.
+reads 0x030000A0 in both outlines, as in releases 3.0 and 4.0.
 
 Views
 -----
 
 ``make views`` builds the views of both levels from the final layout
 (*Spare cells and metal-only changes*), in ``build/xpc_lane/7_views`` and
-``build/xpc_top/7_views``. ``make lane-views`` and ``make top-views`` build
-one level each. The views are built, not committed.
+``build/xpc_top/7_views``, and ``make OUTLINE=compact views`` those of the
+compact outline, in ``build/xpc_lane_compact/7_views`` and
+``build/xpc_top_compact/7_views``. ``make lane-views`` and ``make top-views``
+build one level each. The views are built, not committed. The compact levels'
+views carry the same design names, ``xpc_lane`` and ``xpc_top``.
 
 .. list-table:: Views of each level (``NAME`` is ``xpc_lane`` or ``xpc_top``)
    :header-rows: 1
@@ -106,7 +116,7 @@ the parent, and without the parent's derate the outputs would read
 optimistic by the same amount. On the layouts of release 1.1 that amount was
 up to 0.17 ns at the lane's outputs and 0.34 ns at the top's at the slow
 corner (run record *On-chip variation in the views*), and it was not measured
-again on release 2.0. A check holds the block's derates because it joins a
+again since. A check holds the block's derates because it joins a
 late and an early path inside the block into one figure, which no derate at
 the parent can rebuild. The latency is the layout's nominal clock arrival at
 its earliest and latest register, macros included. It serves latency reports
@@ -125,110 +135,172 @@ a 0.1 ns input transition and a 10 fF load. Every port's setup, hold and
 clock-to-output arc must agree within 20 ps, and the earliest and latest
 clock arrival at a register, taken without derates, within 0.1 ns.
 
-The views for the figures of this document were built by ``make views`` from
-the layouts of ``99b698a``. On them, ``make top-abstract-check`` found the
-outline and all 523 pins of the top's LEF equal to the final DEF, and both
-levels' models agree with their layouts at every corner:
+The views for the figures of this document were built by ``make signoff``
+from the layouts of ``a2d5e99``, in both outlines. On them, ``make
+top-abstract-check`` found the outline and every pin of each top's LEF equal
+to its final DEF, and both levels' models agree with their layouts at every
+corner:
 
 .. list-table:: Models against layouts, largest port arc difference and nominal clock arrival (layout and model within 1 ps)
    :header-rows: 1
 
-   * - Corner
+   * - Outline
+     - Corner
      - Lane port arcs
      - Lane ``clk``
      - Top port arcs
      - Top ``clk``
      - Top ``pclk``
-   * - slow
-     - 13 ps
-     - 1.406 to 1.737 ns
+   * - standard
+     - slow
+     - 4 ps
+     - 1.505 to 2.012 ns
      - 12 ps
-     - 2.046 to 2.408 ns
-     - 0.978 to 1.028 ns
-   * - typical
+     - 2.153 to 2.756 ns
+     - 1.276 to 1.431 ns
+   * - standard
+     - typical
+     - 2 ps
+     - 0.976 to 1.305 ns
+     - 11 ps
+     - 1.396 to 1.759 ns
+     - 0.817 to 0.921 ns
+   * - standard
+     - fast
+     - 2 ps
+     - 0.672 to 0.908 ns
+     - 10 ps
+     - 0.961 to 1.212 ns
+     - 0.552 to 0.624 ns
+   * - compact
+     - slow
+     - 5 ps
+     - 1.436 to 1.825 ns
+     - 15 ps
+     - 1.945 to 2.502 ns
+     - 1.232 to 1.391 ns
+   * - compact
+     - typical
+     - 3 ps
+     - 0.944 to 1.234 ns
+     - 11 ps
+     - 1.281 to 1.605 ns
+     - 0.787 to 0.894 ns
+   * - compact
+     - fast
+     - 2 ps
+     - 0.655 to 0.873 ns
      - 12 ps
-     - 0.889 to 1.091 ns
-     - 12 ps
-     - 1.300 to 1.526 ns
-     - 0.627 to 0.666 ns
-   * - fast
-     - 8 ps
-     - 0.581 to 0.724 ns
-     - 13 ps
-     - 0.862 to 1.024 ns
-     - 0.430 to 0.457 ns
+     - 0.892 to 1.123 ns
+     - 0.517 to 0.599 ns
 
 Outline and pins
 ----------------
 
-The top is 3,612.00 x 2,407.86 um. Its pins are 0.2 x 1.0 um, on Metal3 on the
-west and east edges and on Metal4 on the south edge, at a pitch of 3.36 um.
-Ingress pins are on the west edge level with their lanes, egress pins on the
-east edge, and the APB, test, ``pclk``, ``rst_n`` and ``presetn`` pins on the
-south edge below the west zone. ``clk`` is on the south edge at the centre.
-Every port is registered next to its pin. The LEF abstract blocks Metal1 to
-TopMetal2 over the whole outline, so nothing of the chip is routed over the
-block.
+The standard top is 3,612.00 x 2,407.86 um and the compact top 3,327.84 x
+2,218.86 um. In both, the pins are 0.2 x 1.0 um, on Metal3 on the west and
+east edges and on Metal4 on the south edge, at a pitch of 3.36 um, in the
+same groups. Ingress pins are on the west edge level with their lanes,
+egress pins on the east edge, and the APB, test, ``pclk``, ``rst_n`` and
+``presetn`` pins on the south edge below the west zone. ``clk`` is on the
+south edge under the channel between the west and east lanes. Every port is
+registered next to its pin. The LEF abstract blocks Metal1 to TopMetal2 over
+the whole outline, so nothing of the chip is routed over the block.
 
 .. include:: top_pins.rst
+
+.. include:: top_pins_compact.rst
 
 Clocks
 ------
 
-``clk`` enters on the south edge at the centre of the top and climbs the
-plain channel between the west and east lane pairs to the root at the spine's
-centre. The top's tree then reaches the four lane clock pins, which sit at the
-centre of each lane's pin edge, so the four branches mirror each other.
-Insertion is budgeted at 2.3 ns from the ``clk`` port to a lane pin and 2.3 ns
-inside a lane at the slow corner, within the specification's 5.1 ns.
+``clk`` enters on the south edge under the channel between the west and east
+lane pairs and climbs the channel to the root at the spine's centre. The
+top's tree then reaches the four lane clock pins, which sit at the centre of
+each lane's pin edge, so the four branches mirror each other. Insertion is
+budgeted at 2.3 ns from the ``clk`` port to a lane pin and 2.3 ns inside a
+lane at the slow corner, within the specification's 5.1 ns.
 
 .. list-table:: ``clk`` arrival at the slow corner, flat over both levels, midway between early and late
    :header-rows: 1
 
-   * - Part
+   * - Outline
+     - Part
      - Clock pins
      - At the lane pin
      - First
      - Mean
      - Last
-   * - each lane
-     - 2,000
-     - 0.877 to 0.896 ns
-     - 2.294 to 2.317 ns
-     - 2.434 to 2.457 ns
-     - 2.572 to 2.595 ns
-   * - top's own registers
-     - 698
+   * - standard
+     - each lane
+     - 2,375
+     - 0.864 to 0.872 ns
+     - 2.333 to 2.342 ns
+     - 2.672 to 2.680 ns
+     - 2.788 to 2.797 ns
+   * - standard
+     - top's own registers
+     - 695
      - 
-     - 2.469 ns
-     - 2.522 ns
-     - 2.542 ns
+     - 2.698 ns
+     - 2.766 ns
+     - 2.900 ns
+   * - compact
+     - each lane
+     - 2,375
+     - 0.712 to 0.718 ns
+     - 2.115 to 2.120 ns
+     - 2.373 to 2.379 ns
+     - 2.458 to 2.464 ns
+   * - compact
+     - top's own registers
+     - 695
+     - 
+     - 2.475 ns
+     - 2.516 ns
+     - 2.642 ns
 
-Insertion is 2.595 ns, 0.90 ns to a lane pin and 1.70 ns inside the lane, and
-the spread is 0.301 ns over all 8,698 ``clk`` register and SRAM clock pins,
-the spare flops included. These figures come from ``make clock-insertion`` on
-the sign-off netlists and parasitics of the layouts of ``99b698a``.
+Insertion is 2.900 ns in the standard outline and 2.642 ns in the compact
+one, and the spread over all 10,195 ``clk`` register and SRAM clock pins, the
+spare flops included, is 0.567 ns and 0.528 ns. Inside a lane the
+latest register is reached 1.92 ns (standard) and 1.75 ns (compact) after
+the lane pin. These figures come from
+``make clock-insertion`` on the sign-off netlists and parasitics of the
+layouts of ``a2d5e99``.
 
 The neighbours exchange data system-synchronously, so the insertion of their
 own clock must match the arrival at the block's port registers, which the
 port budgets count from. The top's sign-off gives the mean arrival over its
-own registers at each corner, in its ``clocks`` check:
+port registers at each corner, in its ``clocks`` check:
 
-.. list-table:: Mean clock arrival at the top's registers (sign-off of the layouts of ``99b698a``)
+.. list-table:: Mean clock arrival at the top's port registers, ``func`` (sign-off of the layouts of ``a2d5e99``)
    :header-rows: 1
 
-   * - Clock
+   * - Outline
+     - Clock
      - Slow
      - Typical
      - Fast
-   * - ``clk``
-     - 2.523 ns
-     - 1.573 ns
-     - 1.038 ns
-   * - ``pclk``
-     - 1.115 ns
-     - 0.708 ns
-     - 0.477 ns
+   * - standard
+     - ``clk``
+     - 2.767 ns
+     - 1.737 ns
+     - 1.166 ns
+   * - standard
+     - ``pclk``
+     - 1.436 ns
+     - 0.896 ns
+     - 0.585 ns
+   * - compact
+     - ``clk``
+     - 2.517 ns
+     - 1.584 ns
+     - 1.061 ns
+   * - compact
+     - ``pclk``
+     - 1.376 ns
+     - 0.848 ns
+     - 0.540 ns
 
 ``pclk`` is asynchronous to ``clk``. All crossings are inside the top, bounded
 to one period of the receiving clock.
@@ -340,23 +412,29 @@ scan test, so that the resets come straight from ``rst_n`` and ``presetn``
 
    * - Chain
      - Clock
-     - Flops
+     - Flops, standard
+     - Flops, compact
    * - ``4i`` to ``4i+3``, through lane ``i`` as its chains 0 to 3
      - ``clk``
-     - 495, 495, 495, 493
+     - 589, 589, 589, 586
+     - 589, 589, 589, 586
    * - 16, the top's ``clk`` flops of the west zone
      - ``clk``
-     - 349
+     - 347
+     - 347
    * - 18, the top's ``clk`` flops of the east zone
      - ``clk``
-     - 348
+     - 347
+     - 347
    * - 17, the ``pclk`` flops
      - ``pclk``
-     - 413
+     - 414
+     - 414
 
-These are the lengths of the final netlists, from ``make top-scan`` on the
-layouts of ``99b698a``, where every chain shifts intact. No chain holds a
-spare flop. The longest chain sets the load time, 495 shifts or 24.75 us.
+These are the lengths of the final netlists, from ``make lane-scan top-scan``
+and ``make OUTLINE=compact lane-scan top-scan`` on the layouts of ``a2d5e99``,
+where every chain shifts intact. No chain holds a spare flop. The longest
+chain sets the load time, 589 shifts or 29.45 us.
 
 Memory BIST tests all twelve macros at the core clock in mission mode (``test_mode``
 low). It is started by writing 1 to bit 0 of ``CTRL``. ``STATUS`` bit 4 shows
@@ -379,11 +457,12 @@ on no scan chain. The low byte of ``ID`` is the metal revision.
 
 Each level's final layout (``build/xpc_lane/7_eco`` and
 ``build/xpc_top/7_eco``) is the ECO stage run on its own routed layout
-(``6_final``), and every view is written from it. As release 2.0 is a new
-base, the stage reports ``no difference`` and ``0 nets touched`` at both
-levels, the router reports ``no edits: 0 nets routed again``, and ``7_eco``
-equals ``6_final``. Every spare is unused, and ``ID`` reads 0x58504302
-(revision 0x02).
+(``6_final``), and every view is written from it; the compact levels' are in
+``build/xpc_lane_compact`` and ``build/xpc_top_compact``. As release 4.1 is
+a new base for both tops, and the lanes are rebuilt from their own sources,
+the stage reports ``no difference`` and ``0 nets touched`` at all four levels, the router reports ``no edits:
+0 nets routed again``, and ``7_eco`` equals ``6_final``. Every spare is
+unused, and ``ID`` reads 0x58504302 (revision 0x02).
 
 ``make lane-eco`` and ``make top-eco`` run the stage. It synthesizes the
 current RTL, compares it with the base's netlist at every register, clock
@@ -420,11 +499,11 @@ nearest register's D from its Q, and must see the miss mended with spares
 and the base's cells unchanged. ``make top-eco-hold-bad`` runs it with no
 spare to take and passes only if the stage stops and names the end.
 
-A later metal-only change on release 2.0 takes the same stage with the routed
-layouts of 2.0 (``build/xpc_lane/6_final`` and ``build/xpc_top/6_final``) as
-its base. That base must stay the layout of ``99b698a`` while the RTL
-changes, because a build of changed sources routes ``6_final`` again from the
-new synthesis.
+A later metal-only change on release 4.1 takes the same stage with the routed
+layouts of 4.1 (``build/xpc_lane/6_final`` and ``build/xpc_top/6_final``, or
+the compact levels' folders) as its base. That base must stay the layout of
+``a2d5e99`` while the RTL changes, because a build of changed sources routes
+``6_final`` again from the new synthesis.
 
 Release 1.1 was a change in metal on the base layouts of commit ``44d56b5``,
 which its Makefile built from that commit's own sources in a folder of its
@@ -449,47 +528,49 @@ TopMetal2 over the block.
 
 .. include:: top_taps.rst
 
-The currents are those of full-load power (182.5 mW at 1.2 V) in the top's
-sign-off run on the layouts of ``99b698a``, and they add up to 152.1 mA per
-rail. The IR limit applies at 1.25 times full load, where each tap carries
-1.25 times its current.
+.. include:: top_taps_compact.rst
+
+The currents are those of full-load power in each top's sign-off run on the
+layouts of ``a2d5e99``: 215.79 mW at 1.2 V in the standard top, 179.8 mA a
+rail, and 216.53 mW in the compact top, 180.4 mA a rail. The IR limit
+applies at 1.25 times full load, where each tap carries 1.25 times its
+current.
 
 Power and IR
 ------------
 
-Release 2.0 lowers full-load power at both levels. The sign-off's ``power``
-check counts each lane in the top at the power of the lane's own run.
+The sign-off's ``power`` check gives full-load power at the typical corner,
+and it counts each lane in the top at the power of the lane's own run.
 
-.. list-table:: Full-load power at the typical corner, sign-off ``power`` check
+.. list-table:: Full-load power at the typical corner, sign-off ``power`` check (record runs of the layouts of ``a2d5e99``)
    :header-rows: 1
 
    * - Level
-     - Release 1.1 (mW)
-     - Release 2.0 (mW)
-     - Change
+     - Standard (mW)
+     - Compact (mW)
+     - Target (mW)
    * - lane
-     - 50.627
-     - 43.217
-     - -14.6%
+     - 51.119
+     - 51.357
+     - 52.0
    * - top with its four lanes
-     - 211.93
-     - 182.50
-     - -13.9%
+     - 215.79
+     - 216.53
+     - 217.9
 
-The run record *Power measures of release 2.0, one at a time* gives the
-saving of each measure, and *Power breakdown of the lane, release 2.0* splits
-the lane's power by unit, kind and register group.
+The tables below come from ``make power-tables`` and ``make OUTLINE=compact
+power-tables`` on the layouts of ``a2d5e99``, after their sign-off runs, at
+the typical corner (1.20 V, 25 C). The method is described in the run record
+*Power and static IR drop of both levels*. Each workload's activity comes
+from a gate-level run of the bench on the final netlists, and the power from
+those netlists with their extracted wires. The drops other than the
+sign-off's come from the router's own static analysis on the same grid and
+taps. Figures marked as estimates rest on the SRAMs' Liberty or, at the top,
+on the lane's abstract. The lane's own table reads the lane in the top's
+bench, so its full load lies above the sign-off's figure of the lane's own
+run.
 
-The tables below come from ``make power-tables`` on the layouts of ``99b698a``,
-after their sign-off runs, at the typical corner (1.20 V, 25 C). The method is
-described in the run record *Power and static IR drop of both levels*. Each
-workload's activity comes from a gate-level run of the bench on the final
-netlists, and the power from those netlists with their extracted wires. The
-drops other than the sign-off's come from the router's own static analysis on
-the same grid and taps. Figures marked as estimates rest on the SRAMs' Liberty
-or, at the top, on the lane's abstract.
-
-.. list-table:: Lane power at the typical corner
+.. list-table:: Lane power at the typical corner, standard outline
    :header-rows: 1
 
    * - Workload
@@ -499,25 +580,25 @@ or, at the top, on the lane's abstract.
      - Clock network (mW)
      - Standard-cell leakage (µW)
    * - full
-     - 44.166
-     - 26.274
-     - 17.892
-     - 4.007
-     - 4.36
+     - 52.059
+     - 31.600
+     - 20.459
+     - 5.461
+     - 4.51
    * - quarter
-     - 8.999
-     - 7.640
-     - 1.359
-     - 2.026
-     - 4.36
+     - 11.791
+     - 10.213
+     - 1.578
+     - 2.845
+     - 4.51
    * - idle
-     - 0.932
-     - 0.922
-     - 0.011
-     - 0.471
-     - 4.17
+     - 1.256
+     - 1.244
+     - 0.013
+     - 0.600
+     - 4.33
 
-.. list-table:: Top power at the typical corner
+.. list-table:: Top power at the typical corner, standard outline
    :header-rows: 1
 
    * - Workload
@@ -528,28 +609,28 @@ or, at the top, on the lane's abstract.
      - Clock network, both levels (mW)
      - Standard-cell leakage, both levels (µW)
    * - full
-     - 185.696
-     - 9.690
-     - 176.007
-     - 71.489
-     - 18.276
-     - 18.94
+     - 218.900
+     - 11.395
+     - 207.505
+     - 81.671
+     - 24.397
+     - 19.80
    * - quarter
-     - 38.290
-     - 5.897
-     - 32.393
-     - 4.537
-     - 9.520
-     - 18.93
+     - 49.416
+     - 6.810
+     - 42.606
+     - 5.262
+     - 12.808
+     - 19.81
    * - idle
-     - 9.375
-     - 5.763
-     - 3.612
-     - 0.043
-     - 3.647
-     - 18.12
+     - 11.469
+     - 6.557
+     - 4.912
+     - 0.050
+     - 4.380
+     - 19.06
 
-.. list-table:: Static IR drop, at most 24 mV per rail for both levels together at 1.25 times full load
+.. list-table:: Static IR drop, at most 24 mV per rail for both levels together at 1.25 times full load, standard outline
    :header-rows: 1
 
    * - Level
@@ -561,65 +642,191 @@ or, at the top, on the lane's abstract.
      - 1.25 times full
    * - lane
      - power (mW)
-     - 43.217
-     - 44.166
-     - 8.999
-     - 0.932
-     - 55.207
+     - 51.119
+     - 52.059
+     - 11.791
+     - 1.256
+     - 65.074
    * - lane
      - VDD (mV)
-     - 0.488
-     - 0.852
-     - 0.450
-     - 0.367
-     - 1.065
+     - 1.520
+     - 0.910
+     - 0.610
+     - 0.481
+     - 1.137
    * - lane
      - VSS (mV)
-     - 0.326
-     - 0.561
-     - 0.502
-     - 0.416
-     - 0.701
+     - 0.526
+     - 0.885
+     - 0.868
+     - 0.441
+     - 1.107
    * - top (estimate)
      - power (mW)
-     - 182.498
-     - 185.699
-     - 38.290
-     - 9.375
-     - 232.123
+     - 215.789
+     - 218.903
+     - 49.416
+     - 11.469
+     - 273.628
    * - top (estimate)
      - VDD (mV)
-     - 7.310
-     - 8.062
-     - 2.364
-     - 1.447
-     - 10.077
+     - 8.440
+     - 9.503
+     - 2.665
+     - 1.284
+     - 11.879
    * - top (estimate)
      - VSS (mV)
-     - 7.920
-     - 7.944
-     - 2.064
-     - 1.238
-     - 9.930
+     - 9.360
+     - 9.368
+     - 2.572
+     - 1.213
+     - 11.710
    * - lane and top
      - VDD (mV)
-     - 7.798
+     - 9.960
      - 
      - 
      - 
-     - 11.142
+     - 13.016
    * - lane and top
      - VSS (mV)
-     - 8.246
+     - 9.886
      - 
      - 
      - 
-     - 10.631
+     - 12.817
 
-At 1.25 times full load the lane's and the top's drops add up to 11.14 mV on
-VDD and 10.63 mV on VSS, against 24 mV per rail. The sign-off's full-load drops
-times 1.25 give 9.75 mV and 10.31 mV. The router's analysis reads the lane
-higher than the sign-off does, as the run record explains.
+.. list-table:: Lane power at the typical corner, compact outline
+   :header-rows: 1
+
+   * - Workload
+     - Total (mW, estimate)
+     - Standard cells (mW)
+     - SRAMs (mW, estimate)
+     - Clock network (mW)
+     - Standard-cell leakage (µW)
+   * - full
+     - 52.318
+     - 31.859
+     - 20.459
+     - 5.657
+     - 4.51
+   * - quarter
+     - 11.928
+     - 10.350
+     - 1.578
+     - 2.959
+     - 4.51
+   * - idle
+     - 1.318
+     - 1.305
+     - 0.013
+     - 0.682
+     - 4.32
+
+.. list-table:: Top power at the typical corner, compact outline
+   :header-rows: 1
+
+   * - Workload
+     - Total (mW, estimate)
+     - Top's standard cells (mW)
+     - Lanes as blocks (mW, estimate)
+     - SRAMs in the lanes (mW, estimate)
+     - Clock network, both levels (mW)
+     - Standard-cell leakage, both levels (µW)
+   * - full
+     - 219.357
+     - 11.189
+     - 208.168
+     - 81.671
+     - 25.146
+     - 19.69
+   * - quarter
+     - 49.761
+     - 6.668
+     - 43.093
+     - 5.262
+     - 13.237
+     - 19.70
+   * - idle
+     - 11.591
+     - 6.426
+     - 5.165
+     - 0.050
+     - 4.643
+     - 18.94
+
+.. list-table:: Static IR drop, at most 24 mV per rail for both levels together at 1.25 times full load, compact outline
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Full, sign-off
+     - Full
+     - Quarter
+     - Idle
+     - 1.25 times full
+   * - lane
+     - power (mW)
+     - 51.357
+     - 52.319
+     - 11.928
+     - 1.318
+     - 65.398
+   * - lane
+     - VDD (mV)
+     - 0.520
+     - 0.932
+     - 0.629
+     - 0.322
+     - 1.165
+   * - lane
+     - VSS (mV)
+     - 0.459
+     - 0.607
+     - 0.564
+     - 0.402
+     - 0.758
+   * - top (estimate)
+     - power (mW)
+     - 216.532
+     - 219.359
+     - 49.762
+     - 11.591
+     - 274.198
+   * - top (estimate)
+     - VDD (mV)
+     - 8.480
+     - 9.237
+     - 2.704
+     - 1.537
+     - 11.546
+   * - top (estimate)
+     - VSS (mV)
+     - 9.390
+     - 9.379
+     - 2.621
+     - 1.380
+     - 11.724
+   * - lane and top
+     - VDD (mV)
+     - 9.000
+     - 
+     - 
+     - 
+     - 12.711
+   * - lane and top
+     - VSS (mV)
+     - 9.849
+     - 
+     - 
+     - 
+     - 12.482
+
+At 1.25 times full load the lane's and the top's drops add up to 13.02 mV on
+VDD and 12.82 mV on VSS in the standard outline, and to 12.71 mV and 12.48 mV
+in the compact one, against 24 mV per rail.
 
 Power at the corners
 --------------------
@@ -629,9 +836,10 @@ gives full-load power at the slow and fast corners, with the full-load
 activity of the typical run. Each corner's run reads that corner's cell and
 SRAM Liberty and the extracted parasitics, whose wire capacitance is scaled by
 1.12 at the slow corner and 0.88 at the fast one. The SRAM's fast view is
-characterized at -55 C. The fast corner sets the supply budget.
+characterized at -55 C. The fast corner sets the supply budget: 271.46 mW in
+the standard top and 272.08 mW in the compact top.
 
-.. list-table:: Lane power at full load at each corner
+.. list-table:: Lane power at full load at each corner, standard outline
    :header-rows: 1
 
    * - Corner
@@ -643,31 +851,31 @@ characterized at -55 C. The fast corner sets the supply budget.
      - SRAMs (mW, estimate)
      - Clock network (mW)
    * - slow (1.08 V, 125 C)
-     - 36.926
-     - 27.829
-     - 9.075
-     - 22.23
-     - 21.919
-     - 15.007
-     - 3.249
+     - 43.457
+     - 32.789
+     - 10.645
+     - 22.92
+     - 26.297
+     - 17.160
+     - 4.433
    * - typical (1.20 V, 25 C)
-     - 44.166
-     - 33.120
-     - 11.041
-     - 4.84
-     - 26.274
-     - 17.892
-     - 4.007
+     - 52.059
+     - 39.116
+     - 12.938
+     - 4.99
+     - 31.600
+     - 20.459
+     - 5.461
    * - fast (1.32 V, -40 C)
-     - 55.006
-     - 41.714
-     - 13.281
-     - 11.03
-     - 32.113
-     - 22.893
-     - 4.886
+     - 64.787
+     - 49.231
+     - 15.545
+     - 11.35
+     - 38.609
+     - 26.177
+     - 6.656
 
-.. list-table:: Top power at full load at each corner
+.. list-table:: Top power at full load at each corner, standard outline
    :header-rows: 1
 
    * - Corner
@@ -680,32 +888,108 @@ characterized at -55 C. The fast corner sets the supply budget.
      - SRAMs in the lanes (mW, estimate)
      - Clock network, both levels (mW)
    * - slow (1.08 V, 125 C)
-     - 155.532
-     - 114.736
-     - 40.701
-     - 95.78
-     - 8.367
-     - 147.166
-     - 59.971
-     - 14.806
+     - 183.043
+     - 135.317
+     - 47.626
+     - 99.96
+     - 9.811
+     - 173.231
+     - 68.510
+     - 19.792
    * - typical (1.20 V, 25 C)
-     - 185.696
-     - 136.595
-     - 49.081
-     - 20.85
-     - 9.690
-     - 176.007
-     - 71.489
-     - 18.276
+     - 218.900
+     - 161.478
+     - 57.400
+     - 21.71
+     - 11.395
+     - 207.505
+     - 81.671
+     - 24.397
    * - fast (1.32 V, -40 C)
-     - 230.429
-     - 171.927
-     - 58.455
-     - 47.17
-     - 11.357
-     - 219.071
-     - 91.416
-     - 22.313
+     - 271.458
+     - 203.094
+     - 68.315
+     - 48.98
+     - 13.394
+     - 258.064
+     - 104.436
+     - 29.759
+
+.. list-table:: Lane power at full load at each corner, compact outline
+   :header-rows: 1
+
+   * - Corner
+     - Total (mW, estimate)
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (µW)
+     - Standard cells (mW)
+     - SRAMs (mW, estimate)
+     - Clock network (mW)
+   * - slow (1.08 V, 125 C)
+     - 43.666
+     - 33.010
+     - 10.632
+     - 22.93
+     - 26.506
+     - 17.160
+     - 4.557
+   * - typical (1.20 V, 25 C)
+     - 52.318
+     - 39.394
+     - 12.920
+     - 4.99
+     - 31.859
+     - 20.459
+     - 5.657
+   * - fast (1.32 V, -40 C)
+     - 65.101
+     - 49.573
+     - 15.517
+     - 11.34
+     - 38.924
+     - 26.177
+     - 6.957
+
+.. list-table:: Top power at full load at each corner, compact outline
+   :header-rows: 1
+
+   * - Corner
+     - Total (mW, estimate)
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (µW)
+     - Top's standard cells (mW)
+     - Lanes as blocks (mW, estimate)
+     - SRAMs in the lanes (mW, estimate)
+     - Clock network, both levels (mW)
+   * - slow (1.08 V, 125 C)
+     - 183.387
+     - 136.071
+     - 47.216
+     - 99.46
+     - 9.658
+     - 173.729
+     - 68.510
+     - 20.268
+   * - typical (1.20 V, 25 C)
+     - 219.357
+     - 162.402
+     - 56.933
+     - 21.60
+     - 11.189
+     - 208.168
+     - 81.671
+     - 25.146
+   * - fast (1.32 V, -40 C)
+     - 272.079
+     - 204.242
+     - 67.788
+     - 48.75
+     - 13.154
+     - 258.925
+     - 104.436
+     - 30.917
 
 Current density
 ---------------
@@ -714,14 +998,18 @@ Current density
 grid wire and via at full load, times 1.25, and holds each against the
 technology LEF's DC limit of its layer (per um of width) or cut (per cut). The
 tables of the worst wire and via of each layer, and of the top's ten taps, are
-generated into ``build/checks/current_density``. On the layouts of
-``99b698a`` the worst ratio is 0.129 in the lane (a Metal1 rail) and 0.180 in
-the top (TopMetal2 beside a VSS tap), and the worst tap carries 47.8 mA,
-0.373 of the limit of its 8 um strap. Metal2 to Metal4 carry no grid wire,
-only stacked vias. The lane's TopMetal1 straps are the sources of its own run,
-so they are judged only at the top, where the lanes' current enters by their
-pins. Peak and RMS currents and the temperature of the limits are not
-checked.
+generated into ``build/checks/current_density`` (and
+``build/checks_compact/current_density``). On the layouts of ``a2d5e99`` the
+worst ratio in the standard outline is 0.163 in the lane (a Metal1 rail) and
+0.213 in the top (TopMetal2 beside a VSS tap), and the worst tap carries
+56.4 mA, 0.441 of the limit of its 8 um strap. In the compact outline the worst
+ratio is 0.175 in the lane (a Metal1 rail) and 0.236 in the top (a TopVia2
+array beside a VDD tap), and the worst tap carries 54.6 mA, 0.426 of the
+limit. Metal2 to Metal4
+carry no grid wire, only stacked vias. The lane's TopMetal1 straps are the
+sources of its own run, so they are judged only at the top, where the lanes'
+current enters by their pins. Peak and RMS currents and the temperature of
+the limits are not checked.
 
 Metal fill and density
 ----------------------

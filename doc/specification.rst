@@ -475,32 +475,38 @@ by placement. Each clock domain has chains of its own: four per lane, and at
 the top two for ``clk`` and one for ``pclk``. No chain ends on a
 synchronizer's first stage. The top's ``clk`` flops are split west and east
 over two chains so that no top chain is longer than a lane chain, which sets
-the shift time: 495 shifts at 50 ns, 24.75 us for each load.
+the shift time: 589 shifts at 50 ns, 29.45 us for each load.
 
 .. list-table:: Scan chains
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops each
+     - Flops each, standard outline
+     - Flops each, compact outline
    * - lane chains 0, 1, 2 and 3
      - ``clk``
-     - 495, 495, 495, 493
+     - 589, 589, 589, 586
+     - 589, 589, 589, 586
    * - top chains 0 to 15, lane ``i`` as chains ``4i`` to ``4i+3``
      - ``clk``
      - as the lane's
+     - as the lane's
    * - top chain 16 (ingress, west zone)
      - ``clk``
-     - 349
+     - 347
+     - 347
    * - top chain 18 (egress, east zone)
      - ``clk``
-     - 348
+     - 347
+     - 347
    * - top chain 17 (register file, APB side of the crossings)
      - ``pclk``
-     - 413
+     - 414
+     - 414
 
-The lengths are those of the placed netlists that ``make lane-check`` and
-``make top-check`` read.
+The lengths are those of the final netlists of release 4.1 (``make lane-scan
+top-scan``, with ``OUTLINE=compact`` for the compact outline).
 
 Clock insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -995,7 +1001,8 @@ metal-only change of that release sets ``0x02``. Release 2.0 is a new base
 whose ties give ``0x02`` from the start, because the interface fixes ``ID``
 at ``0x58504302``. Release 3.0 is again a new base with ``0x02``, for the
 same reason, and its ``RELEASE`` register gives the release and the grade
-(interface). A metal-only change on release 3.0 would set ``0x03``.
+(interface). Releases 4.0 and 4.1 keep ``0x02``, and a metal-only change on
+release 4.1 would set ``0x03``.
 
 IR drop budget
 ~~~~~~~~~~~~~~

@@ -419,3 +419,23 @@ placement tool's design area, macros and lanes included.
      - 
      - none (lanes without the extra rules under the release bars)
      - SIGNOFF PASS at all four levels; own checks all pass; DEFs byte-equal to the record runs'; 5,890 s, exit 0
+   * - release 4.1 record runs, standard outline, BIST start held through a core reset (``release_4_1``)
+     - ``a2d5e99``
+     - lane and top
+     - GDS, sign-off, own checks
+     - +0.219, +0.632
+     - 0, 0
+     - +0.068, +0.078
+     - 
+     - none, extra rules included
+     - SIGNOFF PASS, 29 and 30 checks passed; 51.119 and 215.79 mW; lane DEF byte-equal to 4.0's
+   * - release 4.1 record runs, compact outline (``release_4_1``)
+     - ``a2d5e99``
+     - compact lane and top
+     - GDS, sign-off, own checks
+     - +0.224, +0.614
+     - 0, 0
+     - +0.114, +0.098
+     - 
+     - none, extra rules included
+     - SIGNOFF PASS, 29 and 30 checks passed; 51.357 and 216.53 mW; lane DEF byte-equal to 4.0's
