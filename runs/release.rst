@@ -503,3 +503,49 @@ through every chain; views within 7 ps and 1 ps; strict antenna 198.8 of
 
 ``make ci`` in a clean clone of ``3500580`` beside the locked copies, with an
 empty ``HOME``, passed in 677 s while the release run went on beside it.
+
+Release 4.1 sign-off
+--------------------
+
+Release 4.1 is commit ``31487d0``; the later commits change only documents.
+A fresh clone of it, beside the locked copies, with an empty build folder and
+an empty ``HOME``, ran ``make signoff SIGNOFF_FLAGS=--release`` at eight
+threads. It built both standard levels, their views and the top's picture,
+and signed off the lane and then the top; the lane's verdict came 17 minutes
+after the start and the top's 70 minutes after it (the top's DRC took
+3,046 s, part of it beside the compact record run's own checks). The final DEFs are byte-equal to the
+record runs' (md5 ``cfbbe38e...`` for the lane, ``30332d3d...`` for the
+top), although the clone holds the spare hold repair's fix, which changes the
+ECO stage's script.
+
+.. list-table:: Verdicts of the release run of 4.1, standard outline
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks
+     - Main figures
+   * - ``xpc_lane``
+     - ``SIGNOFF PASS``
+     - 30 passed; not applicable: frozen, rebuilt, levels, faults
+     - setup +0.219 ns, hold +0.068 ns, 51.119 mW
+   * - ``xpc_top``
+     - ``SIGNOFF PASS``
+     - 31 passed; not applicable: frozen, rebuilt, faults
+     - setup +0.632 ns, hold +0.078 ns, 215.79 mW
+
+``lock``, ``record`` (16 figures each) and, at the top, ``levels`` passed.
+The run was then stopped before its own checks, which the record runs had
+run on byte-equal layouts (``runs/release_4_1.rst``), so that the compact
+outline's release sign-off could follow within the session.
+
+The compact outline's release sign-off, ``make OUTLINE=compact signoff-outline
+SIGNOFF_FLAGS=--release`` in the same clone, built both compact levels and
+signed them off: ``xpc_lane_compact`` ``SIGNOFF PASS`` with 30 checks passed
+(setup +0.224 ns, hold +0.114 ns, 51.357 mW) and
+``xpc_top_compact`` ``SIGNOFF PASS`` with 31 checks passed (setup
++0.614 ns, hold +0.098 ns, 216.53 mW), ``lock``, ``record``
+and ``levels`` passing. Their final DEFs are byte-equal to the record runs'
+(md5 ``cbd29951...`` and ``49b5fe4e...``). The run was stopped before the
+compact own checks, which the record runs had run on the same layouts.
+

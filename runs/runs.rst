@@ -439,3 +439,13 @@ placement tool's design area, macros and lanes included.
      - 
      - none, extra rules included
      - SIGNOFF PASS, 29 and 30 checks passed; 51.357 and 216.53 mW; lane DEF byte-equal to 4.0's
+   * - release 4.1, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone, then ``OUTLINE=compact signoff-outline`` in it (``release``)
+     - ``31487d0``
+     - both outlines, lane and top
+     - GDS, sign-off
+     - +0.219, +0.632, +0.224, +0.614
+     - 0
+     - +0.068, +0.078, +0.114, +0.098
+     - 
+     - none (lanes without the extra rules under the release bars)
+     - SIGNOFF PASS at all four levels (30, 31, 30, 31 checks); DEFs byte-equal to the record runs'; stopped before the own checks, which the record runs ran
