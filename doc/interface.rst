@@ -309,7 +309,9 @@ transfers, at most 16 ``pclk`` cycles after the write's access phase, outside
 resets.
 
 The core side carries out a command when the toggle in a word differs from
-the word before. After a core reset it takes the first word that it captures
+the word before. A write of a command flips its toggle, except while the same
+command waits for a transfer that has not yet been loaded, whose word then
+carries one command for both writes. After a core reset it takes the first word that it captures
 only as the reference of its toggles, so the register file holds a BIST start
 that is still waiting out of its first transfer after ``presetn`` is released
 and after it has seen a core reset, and sends the start with the transfer that
@@ -352,6 +354,10 @@ Meeting requests
    * - ``CLEAR`` while a sweep or BIST runs
      - the request waits and a second sweep follows, with ``in_ready`` low
        through both
+   * - ``CLEAR`` written again before the transfer that carries the first is
+       loaded
+     - one sweep serves both; written once that transfer is loaded, the
+       next transfer carries it and a second sweep follows
    * - BIST start while a lane sweeps
      - the lane finishes the sweep, then stops for the BIST
    * - ``CLEAR`` and BIST start carried by one transfer
@@ -391,8 +397,9 @@ Meeting requests
        the release, after the lanes' sweep; ``STATUS`` bit 4 stays set from
        the write until it ends. A ``CLEAR`` is performed by the sweep that
        follows the core reset. A command written once a read has shown
-       ``STATUS`` bit 6 clear is carried out by a transfer of its own, as at
-       any other time
+       ``STATUS`` bit 6 clear is carried out by a transfer after the re-sent
+       word, as at any other time; a BIST start written while a held one
+       waits runs with it, once
    * - configuration transfer in flight when the core reset asserts
      - the APB side withdraws its request once it sees the reset. After the
        release it loads the current word two ``pclk`` edges after ``STATUS``

@@ -218,9 +218,23 @@ then.
        the release, ``BIST_FAIL`` reads zero, each lane stops once for a March
        (``in_ready`` low for at least 4,000 cycles), and no BIST follows
        (*Meeting requests*, interface)
+   * - ``command-twice``
+     - with traffic on every channel of every lane, a write of lane 2's
+       ``ENABLE`` that starts a transfer, then two writes of one command, the
+       second 0, 1, 2, 3 or 6 idle ``pclk`` cycles after the first: two
+       ``CTRL`` writes of 1 give exactly one BIST, with ``STATUS`` (read every
+       three ``pclk`` cycles) showing BIST running until it shows done and
+       each lane stopping once for a March; two ``CLEAR`` writes of one lane
+       (lanes 1, 2, 3, 0 and 3) sweep that lane, once with up to three idle
+       cycles and twice with six (``in_ready`` low for under or over 400
+       cycles), before ``STATUS`` shows it idle, and no other lane. Also four
+       trials of a ``CTRL`` write two ``pclk`` cycles after ``rst_n`` alone
+       falls, ``STATUS`` read back to back from the release until bit 6 reads
+       clear, and a second write 0 to 3 idle cycles later: one BIST, checked
+       as in ``bist-reset`` (*Crossings* and *Meeting requests*, interface)
 
 ``make directed`` runs both benches through the simulator at the core clock's
-period, the top's in about 15 seconds. ``make directed-bad`` runs them on eleven copies of
+period, the top's in about 15 seconds. ``make directed-bad`` runs them on twelve copies of
 the RTL, each with one file edited by a sed file under ``tests/cases``, and
 passes only if each copy fails its named check.
 
@@ -268,9 +282,15 @@ passes only if each copy fails its named check.
        a core reset
      - ``bist-reset``: no BIST done in the 15 trials that write up to 12
        ``pclk`` cycles after the release
+   * - ``xpc_regfile_command_twice_bad.sed``
+     - every write of a command flips its toggle, also while the same command
+       waits for a transfer that has not been loaded
+     - ``command-twice``: no BIST done and no sweep in the trials with up to
+       three idle cycles, and no BIST done in the four trials after a core
+       reset
 
 Each level's sign-off configuration names its directed bench as an extra
-bench (``[[extra_bench]]``), the lane's seven runs and the top's five, so
+bench (``[[extra_bench]]``), the lane's seven runs and the top's six, so
 that its coverage and mutant checks count them. The sign-off's bench check
 runs only the design's bench, whose twelve runs are the most that it takes,
 and a release run (``--release``) leaves extra benches out. At a release the

@@ -46,3 +46,4 @@ $(eval $(call directed_case,prdata,xpc_regfile_prdata_bad.sed,rtl/top/xpc_regfil
 $(eval $(call directed_case,bist-pin-gate,xpc_lane_bist_pin_gate_bad.sed,rtl/lane/xpc_lane.sv,lane,early,BIST inputs outside bist_idle))
 $(eval $(call directed_case,fail-clear,xpc_lane_fail_clear_bad.sed,rtl/lane/xpc_lane.sv,lane,sticky,fail bits held and cleared))
 $(eval $(call directed_case,bist-hold,xpc_regfile_bist_hold_bad.sed,rtl/top/xpc_regfile.sv,top,bist-reset,BIST start in a core reset))
+$(eval $(call directed_case,command-twice,xpc_regfile_command_twice_bad.sed,rtl/top/xpc_regfile.sv,top,command-twice,two BIST starts 0 idle pclk cycles apart))

@@ -136,8 +136,9 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 [decks]
 extra_rules = true
 
-# the directed bench of the top: single enables, a change at a disabled sample and RELEASE
+# the directed bench of the top: RELEASE, single enables, a change at a disabled sample, read data outside an
+# access, a BIST start in a core reset and two writes of one command
 [[extra_bench]]
 top = "xpc_directed_top_tb"
 files = ["tb/xpc_tb_model.sv", "tb/xpc_directed_top_tb.sv"]
-plusargs = ["+test=release", "+test=enables", "+test=disabled", "+test=prdata", "+test=bist-reset"]
+plusargs = ["+test=release", "+test=enables", "+test=disabled", "+test=prdata", "+test=bist-reset", "+test=command-twice"]

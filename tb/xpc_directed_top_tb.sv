@@ -14,6 +14,7 @@ module xpc_directed_top_tb;
   localparam int OPEN_LIMIT = 3000;
   // a BIST's March stops the lanes for over 5,000 cycles, a sweep for about 350
   localparam int MARCH_LOW = 4000;
+  localparam int SWEEP_LOW = 200;
   localparam int BIST_LIMIT = 9000;
 
   localparam int ADDR_ID = 'h000;
@@ -25,6 +26,7 @@ module xpc_directed_top_tb;
   localparam int LANE_STRIDE = 'h40;
   localparam int ENABLE_OFFSET = 'h00;
   localparam int ADAPT_OFFSET = 'h04;
+  localparam int CLEAR_OFFSET = 'h08;
   localparam int SNAP_OFFSET = 'h0C;
   localparam int TEL_OFFSET = 'h10;
   localparam logic [31:0] ID_VALUE = 32'h58504302;
@@ -487,6 +489,7 @@ module xpc_directed_top_tb;
   int traffic_phase = 0;
   int low_run[LANES] = '{default: 0};
   int march_windows[LANES] = '{default: 0};
+  int sweep_windows[LANES] = '{default: 0};
   longint low_total[LANES] = '{default: 0};
 
   always @(negedge clk) begin
@@ -508,6 +511,7 @@ module xpc_directed_top_tb;
         low_run[lane]++;
         low_total[lane]++;
         if (low_run[lane] == MARCH_LOW) march_windows[lane]++;
+        if (low_run[lane] == SWEEP_LOW) sweep_windows[lane]++;
       end else begin
         low_run[lane] = 0;
       end
@@ -538,6 +542,11 @@ module xpc_directed_top_tb;
       apb_access(1, ADDR_CTRL, 32'h1, data, err);
       if (err) fail($sformatf("%s: CTRL write refused", place));
     end
+    if (place == "again") begin
+      idle_pclk(2);
+      apb_access(1, ADDR_CTRL, 32'h1, data, err);
+      if (err) fail($sformatf("%s: CTRL write refused", place));
+    end
     idle_pclk(6);
     read_status(data);
     if (data[6] !== 1'b1) fail($sformatf("%s: STATUS 0x%02x in the core reset, bit 6 clear", place, data[7:0]));
@@ -555,6 +564,21 @@ module xpc_directed_top_tb;
       read_status(data);
       seen = $sformatf(", STATUS bit 6 read %0d after it", data[6]);
       place = $sformatf("write %0d pclk cycles after the release", delay);
+    end
+    if (place == "again") begin
+      int reads = 0;
+      // STATUS read back to back until bit 6 reads clear, then a second start
+      do begin
+        read_status(data);
+        reads++;
+      end while (data[6] !== 1'b0 && reads < 200);
+      if (data[4] !== 1'b1)
+        fail($sformatf("%s: STATUS 0x%02x once bit 6 reads clear, BIST start not shown", place, data[7:0]));
+      idle_pclk(delay);
+      apb_access(1, ADDR_CTRL, 32'h1, data, err);
+      if (err) fail($sformatf("%s: second CTRL write refused", place));
+      place = $sformatf("write two pclk cycles after the assertion and again %0d pclk cycles after STATUS bit 6 read clear, %0d pclk cycles after the release",
+                        delay, int'((cycle - released) * period_ns / PCLK_NS));
     end
     if (place == "assertion") place = "write on the first pclk edge after the assertion";
     if (place == "reset") place = "write six pclk cycles after the assertion";
@@ -602,7 +626,7 @@ module xpc_directed_top_tb;
                       seen, done_at - released, low_total[0]));
   endtask
 
-  task automatic test_bist_reset();
+  task automatic start_free_traffic();
     judging = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       written[lane].enable = 16'hFFFF;
@@ -610,9 +634,120 @@ module xpc_directed_top_tb;
     end
     free_traffic = 1;
     step(200);
+  endtask
+
+  task automatic test_bist_reset();
+    start_free_traffic();
     bist_reset_trial("assertion");
     bist_reset_trial("reset");
     for (int delay = 0; delay < 16; delay++) bist_reset_trial("release", delay);
+    free_traffic = 0;
+    for (int lane = 0; lane < LANES; lane++) in_valid[lane] = 0;
+  endtask
+
+  // Two writes of one command before a transfer has carried the first. A write of lane 2's ENABLE starts a
+  // transfer; on the next pclk cycle a first write of the command, and 0 to 3 or 6 idle pclk cycles later
+  // a second, with traffic on every channel of every lane on three edges of four. With up to three idle
+  // cycles both writes come before the word that carries the first is loaded; with six the second comes
+  // while that word is in flight. A BIST start runs exactly once: STATUS, read every three pclk cycles,
+  // shows BIST running from the second write until it shows done, and each lane stops once for a March.
+  // A CLEAR sweeps its lane before STATUS shows the lane idle, and no other lane: once (in_ready low for
+  // less than two sweeps' worth) when both writes come before the load, and twice when the second comes
+  // in flight.
+  task automatic command_twice_trial(bit bist, int gap);
+    logic [31:0] data;
+    longint first;
+    longint done_at = -1;
+    bit lost = 0;
+    int reads = 0;
+    int target = (1 + gap) % LANES;
+    int addr = bist ? ADDR_CTRL : lane_addr(target, CLEAR_OFFSET);
+    string what = bist ? $sformatf("two BIST starts %0d idle pclk cycles apart", gap) :
+                         $sformatf("two CLEARs of lane %0d %0d idle pclk cycles apart", target, gap);
+    for (int lane = 0; lane < LANES; lane++) begin
+      march_windows[lane] = 0;
+      sweep_windows[lane] = 0;
+      low_total[lane] = 0;
+    end
+    write_reg(lane_addr(2, ENABLE_OFFSET), 32'h0000FFFF);
+    write_reg(addr, 32'h1);
+    first = cycle;
+    idle_pclk(gap);
+    write_reg(addr, 32'h1);
+    if (bist) begin
+      while (cycle - first < BIST_LIMIT && done_at < 0) begin
+        idle_pclk(1);
+        read_status(data);
+        reads++;
+        if (data[5] === 1'b1) done_at = cycle;
+        else if (data[4] !== 1'b1 && !lost) begin
+          lost = 1;
+          fail($sformatf("%s: STATUS 0x%02x %0d cycles after the first write: BIST neither running nor done", what,
+                         data[7:0], cycle - first));
+        end
+      end
+      if (done_at < 0) begin
+        fail($sformatf("%s: no BIST done within %0d cycles (%0d reads)", what, BIST_LIMIT, reads));
+      end else begin
+        read_reg(ADDR_BIST_FAIL, data);
+        if (data !== 0) fail($sformatf("%s: BIST_FAIL 0x%06x on fault-free memories", what, data));
+        for (int i = 0; i < 20; i++) begin
+          idle_pclk(8);
+          read_status(data);
+          if (data[4] !== 1'b0 || data[5] !== 1'b1) fail($sformatf("%s: STATUS 0x%02x after BIST done", what, data[7:0]));
+        end
+      end
+    end else begin
+      bit idle = 0;
+      while (cycle - first < OPEN_LIMIT && !idle) begin
+        idle_pclk(1);
+        read_status(data);
+        reads++;
+        idle = data[target] !== 1'b1;
+      end
+      if (!idle) fail($sformatf("%s: lane %0d still busy %0d cycles after the first write", what, target, OPEN_LIMIT));
+      if (sweep_windows[target] == 0)
+        fail($sformatf("%s: STATUS 0x%02x shows lane %0d idle %0d cycles after the first write, and it has not swept",
+                       what, data[7:0], target, cycle - first));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      int waited = 0;
+      while (in_ready[lane] !== 1'b1 && waited < OPEN_LIMIT) begin
+        step();
+        waited++;
+      end
+      if (in_ready[lane] !== 1'b1) fail($sformatf("%s: lane %0d did not open", what, lane));
+    end
+    step(1000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (march_windows[lane] != (bist ? 1 : 0))
+        fail($sformatf("%s: lane %0d stopped for %0d Marches, in_ready low for %0d cycles", what, lane,
+                       march_windows[lane], low_total[lane]));
+      if (!bist && lane != target && sweep_windows[lane] != 0)
+        fail($sformatf("%s: lane %0d swept %0d times", what, lane, sweep_windows[lane]));
+      if (!bist && lane == target && sweep_windows[lane] == 0)
+        fail($sformatf("%s: lane %0d never swept", what, lane));
+      if (!bist && lane == target && gap <= 3 && low_total[lane] >= 2 * SWEEP_LOW)
+        fail($sformatf("%s: in_ready of lane %0d low for %0d cycles, more than one sweep", what, lane, low_total[lane]));
+      if (!bist && lane == target && gap > 3 && low_total[lane] < 2 * SWEEP_LOW)
+        fail($sformatf("%s: in_ready of lane %0d low for %0d cycles, one sweep where the second write came in flight",
+                       what, lane, low_total[lane]));
+    end
+    verdict(what, bist ?
+            (done_at < 0 ? "no BIST done" :
+             $sformatf("STATUS showed BIST running in each of %0d reads until done, %0d cycles after the first write; each lane stopped once for it",
+                       reads, done_at - first)) :
+            $sformatf("lane %0d in_ready low %0d cycles in the trial (%s); STATUS showed it idle after %0d reads; other lanes' in_ready checked",
+                      target, low_total[target], sweep_windows[target] == 0 ? "no sweep" :
+                      low_total[target] >= 2 * SWEEP_LOW ? "two sweeps" : "one sweep", reads));
+  endtask
+
+  task automatic test_command_twice();
+    int gaps[5] = '{0, 1, 2, 3, 6};
+    start_free_traffic();
+    foreach (gaps[i]) command_twice_trial(1, gaps[i]);
+    foreach (gaps[i]) command_twice_trial(0, gaps[i]);
+    for (int delay = 0; delay < 4; delay++) bist_reset_trial("again", delay);
     free_traffic = 0;
     for (int lane = 0; lane < LANES; lane++) in_valid[lane] = 0;
   endtask
@@ -665,7 +800,8 @@ module xpc_directed_top_tb;
     if (test_name == "all" || test_name == "disabled") test_disabled_change();
     if (test_name == "all" || test_name == "prdata") test_prdata();
     if (test_name == "all" || test_name == "bist-reset") test_bist_reset();
-    if (!(test_name inside {"all", "release", "enables", "disabled", "prdata", "bist-reset"}))
+    if (test_name == "all" || test_name == "command-twice") test_command_twice();
+    if (!(test_name inside {"all", "release", "enables", "disabled", "prdata", "bist-reset", "command-twice"}))
       fail($sformatf("unknown test %s", test_name));
 
     drain();

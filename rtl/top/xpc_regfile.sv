@@ -82,6 +82,7 @@ module xpc_regfile (
   logic [3:0]       clear_write;
   logic [3:0]       snap_write;
   logic [4:0]       command;
+  logic [4:0]       command_flip;
   logic [7:0]       status;
   logic [31:0]      read_data;
 
@@ -324,6 +325,12 @@ module xpc_regfile (
   end
 
   // command toggles
+  // A write of a command flips its toggle, unless the same command already waits for a transfer that has
+  // not yet carried it: the word that carries the first write then serves both, so a second write never
+  // undoes the first. A write while the word that carries the command is in flight flips it again, and
+  // the next transfer carries it as a command of its own.
+  assign command_flip = command & ~(command_wait & ~command_sent);
+
   xpc_clock_gate u_command_gate (
     .clk         (pclk),
     .enable      (command != '0 || !rst_n),
@@ -335,7 +342,7 @@ module xpc_regfile (
     if (!rst_n) begin
       toggle_q <= '0;
     end else begin
-      toggle_q <= toggle_q ^ command;
+      toggle_q <= toggle_q ^ command_flip;
     end
   end
 
@@ -431,11 +438,11 @@ module xpc_regfile (
     end else begin
       command_wait <= command_wait_next;
       if (cfg_start) begin
-        command_sent <= command_wait_next & ~command & ~command_hold;
+        command_sent <= command_wait_next & ~command_flip & ~command_hold;
       end else if (cfg_done) begin
         command_sent <= '0;
       end else begin
-        command_sent <= command_sent & ~command;
+        command_sent <= command_sent & ~command_flip;
       end
     end
   end
