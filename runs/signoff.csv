@@ -28,30 +28,30 @@ xpc_lane_compact,synth_cells,19239
 xpc_lane_compact,timed_endpoints,18890
 xpc_lane_compact,wire_length_um,1.19969e+06
 xpc_top,bench_throughput_msps,640
-xpc_top,cell_area_um2,124192
+xpc_top,cell_area_um2,123510
 xpc_top,core_area_um2,8.60582e+06
 xpc_top,die_area_um2,8.69719e+06
 xpc_top,excepted_endpoints,5646
 xpc_top,exceptions,15
-xpc_top,hold_slack_ns,0.077675
+xpc_top,hold_slack_ns,0.06834
 xpc_top,max_delays_ns,99.75
 xpc_top,period_ns,6.25
-xpc_top,power_mw,215.789
-xpc_top,setup_slack_ns,0.631589
-xpc_top,synth_cells,1998
+xpc_top,power_mw,215.817
+xpc_top,setup_slack_ns,0.730836
+xpc_top,synth_cells,2007
 xpc_top,timed_endpoints,12613
-xpc_top,wire_length_um,1.69113e+06
+xpc_top,wire_length_um,1.69541e+06
 xpc_top_compact,bench_throughput_msps,640
-xpc_top_compact,cell_area_um2,120037
+xpc_top_compact,cell_area_um2,121013
 xpc_top_compact,core_area_um2,7.29984e+06
 xpc_top_compact,die_area_um2,7.38401e+06
 xpc_top_compact,excepted_endpoints,5646
 xpc_top_compact,exceptions,15
-xpc_top_compact,hold_slack_ns,0.098119
+xpc_top_compact,hold_slack_ns,0.095064
 xpc_top_compact,max_delays_ns,99.75
 xpc_top_compact,period_ns,6.25
-xpc_top_compact,power_mw,216.532
-xpc_top_compact,setup_slack_ns,0.614415
-xpc_top_compact,synth_cells,1998
+xpc_top_compact,power_mw,216.516
+xpc_top_compact,setup_slack_ns,0.746884
+xpc_top_compact,synth_cells,2007
 xpc_top_compact,timed_endpoints,12613
-xpc_top_compact,wire_length_um,1.57103e+06
+xpc_top_compact,wire_length_um,1.57701e+06
