@@ -7,20 +7,21 @@ of the top, one per feeder link, and connects their supply taps, ports and
 test controls. This document says what the block expects of its neighbours
 and how its views are built.
 
-This is release 4.1, the 160 MHz grade (``clk`` at 6.25 ns), in two
+This is release 4.2, the 160 MHz grade (``clk`` at 6.25 ns), in two
 outlines built from the same netlists and flow scripts: the standard outline
 of releases 1.0 to 3.0 (levels ``xpc_lane`` and ``xpc_top``) and the compact
 outline of release 4.0 (levels ``xpc_lane_compact`` and ``xpc_top_compact``),
 which holds the same design in at least 15% less area (*Erode-XPC
 specification*, *Compact outline*). Each outline keeps the outline, pins,
 supply taps and grid of its first release, so either is a drop-in for its
-own earlier releases. Release 4.1 changes the top's register file, so that a
-BIST start written during a core reset runs once after the release
-(*Erode-XPC interface*, *Meeting requests*); both tops are new layouts, and
-the lanes' layouts are those of release 4.0. The figures below come from the
-layouts built at commit ``a2d5e99``, signed off by whole sign-off runs that
-end in ``SIGNOFF PASS`` at all four levels (run record *Release 4.1*), and
-from the own checks on those layouts. Each table names its outline.
+own earlier releases. Release 4.2 changes the top's register file, so that
+two writes of one command before a transfer has carried the first no longer
+cancel (*Erode-XPC interface*, *Crossings* and *Meeting requests*); both tops
+are new layouts, and the lanes' layouts are those of releases 4.0 and 4.1.
+The figures below come from the layouts built at commit ``56a2866``, signed
+off by whole sign-off runs that end in ``SIGNOFF PASS`` at all four levels
+(run record *Release 4.2*), and from the own checks on those layouts. Each
+table names its outline.
 
 Inside each lane the macros are clocked 0.3 ns ahead of the registers that
 capture their read data. The lane's Liberty carries this in its earliest
@@ -28,7 +29,7 @@ clock tree path, and a comment at its clock pin gives how far its registers'
 mean arrival lies from the midpoint of its earliest and latest sink, which
 the top's tree uses to balance its own registers to the lanes' registers. A
 parent that balances to a lane model must do the same. ``RELEASE`` (0x018)
-reads 0x030000A0 in both outlines, as in releases 3.0 and 4.0.
+reads 0x030000A0 in both outlines, as in releases 3.0 to 4.1.
 
 Views
 -----
@@ -135,8 +136,9 @@ a 0.1 ns input transition and a 10 fF load. Every port's setup, hold and
 clock-to-output arc must agree within 20 ps, and the earliest and latest
 clock arrival at a register, taken without derates, within 0.1 ns.
 
-The views for the figures of this document were built by ``make signoff``
-from the layouts of ``a2d5e99``, in both outlines. On them, ``make
+The views for the figures of this document were built from the layouts of
+``56a2866``, in both outlines (``make top-views``, with ``OUTLINE=compact``
+for the compact one). On them, ``make
 top-abstract-check`` found the outline and every pin of each top's LEF equal
 to its final DEF, and both levels' models agree with their layouts at every
 corner:
@@ -155,44 +157,44 @@ corner:
      - slow
      - 4 ps
      - 1.505 to 2.012 ns
-     - 12 ps
-     - 2.153 to 2.756 ns
-     - 1.276 to 1.431 ns
+     - 11 ps
+     - 2.153 to 2.698 ns
+     - 1.148 to 1.218 ns
    * - standard
      - typical
      - 2 ps
      - 0.976 to 1.305 ns
      - 11 ps
-     - 1.396 to 1.759 ns
-     - 0.817 to 0.921 ns
+     - 1.396 to 1.750 ns
+     - 0.738 to 0.787 ns
    * - standard
      - fast
      - 2 ps
      - 0.672 to 0.908 ns
-     - 10 ps
-     - 0.961 to 1.212 ns
-     - 0.552 to 0.624 ns
+     - 9 ps
+     - 0.961 to 1.218 ns
+     - 0.495 to 0.536 ns
    * - compact
      - slow
      - 5 ps
      - 1.436 to 1.825 ns
-     - 15 ps
-     - 1.945 to 2.502 ns
-     - 1.232 to 1.391 ns
+     - 12 ps
+     - 2.071 to 2.522 ns
+     - 1.026 to 1.095 ns
    * - compact
      - typical
      - 3 ps
      - 0.944 to 1.234 ns
-     - 11 ps
-     - 1.281 to 1.605 ns
-     - 0.787 to 0.894 ns
+     - 10 ps
+     - 1.357 to 1.663 ns
+     - 0.662 to 0.717 ns
    * - compact
      - fast
      - 2 ps
      - 0.655 to 0.873 ns
-     - 12 ps
-     - 0.892 to 1.123 ns
-     - 0.517 to 0.599 ns
+     - 10 ps
+     - 0.941 to 1.173 ns
+     - 0.454 to 0.492 ns
 
 Outline and pins
 ----------------
@@ -234,46 +236,46 @@ lane at the slow corner, within the specification's 5.1 ns.
    * - standard
      - each lane
      - 2,375
-     - 0.864 to 0.872 ns
-     - 2.333 to 2.342 ns
-     - 2.672 to 2.680 ns
-     - 2.788 to 2.797 ns
+     - 0.862 to 0.875 ns
+     - 2.331 to 2.349 ns
+     - 2.670 to 2.687 ns
+     - 2.786 to 2.804 ns
    * - standard
      - top's own registers
      - 695
      - 
-     - 2.698 ns
-     - 2.766 ns
-     - 2.900 ns
+     - 2.726 ns
+     - 2.768 ns
+     - 2.845 ns
    * - compact
      - each lane
      - 2,375
-     - 0.712 to 0.718 ns
-     - 2.115 to 2.120 ns
-     - 2.373 to 2.379 ns
-     - 2.458 to 2.464 ns
+     - 0.836 to 0.839 ns
+     - 2.241 to 2.247 ns
+     - 2.500 to 2.505 ns
+     - 2.585 to 2.591 ns
    * - compact
      - top's own registers
      - 695
      - 
-     - 2.475 ns
-     - 2.516 ns
-     - 2.642 ns
+     - 2.513 ns
+     - 2.570 ns
+     - 2.667 ns
 
-Insertion is 2.900 ns in the standard outline and 2.642 ns in the compact
+Insertion is 2.845 ns in the standard outline and 2.667 ns in the compact
 one, and the spread over all 10,195 ``clk`` register and SRAM clock pins, the
-spare flops included, is 0.567 ns and 0.528 ns. Inside a lane the
-latest register is reached 1.92 ns (standard) and 1.75 ns (compact) after
+spare flops included, is 0.513 ns and 0.426 ns. Inside a lane the
+latest register is reached 1.93 ns (standard) and 1.75 ns (compact) after
 the lane pin. These figures come from
 ``make clock-insertion`` on the sign-off netlists and parasitics of the
-layouts of ``a2d5e99``.
+layouts of ``56a2866``.
 
 The neighbours exchange data system-synchronously, so the insertion of their
 own clock must match the arrival at the block's port registers, which the
 port budgets count from. The top's sign-off gives the mean arrival over its
 port registers at each corner, in its ``clocks`` check:
 
-.. list-table:: Mean clock arrival at the top's port registers, ``func`` (sign-off of the layouts of ``a2d5e99``)
+.. list-table:: Mean clock arrival at the top's port registers, ``func`` (sign-off of the layouts of ``56a2866``)
    :header-rows: 1
 
    * - Outline
@@ -283,24 +285,24 @@ port registers at each corner, in its ``clocks`` check:
      - Fast
    * - standard
      - ``clk``
-     - 2.767 ns
-     - 1.737 ns
-     - 1.166 ns
+     - 2.769 ns
+     - 1.741 ns
+     - 1.168 ns
    * - standard
      - ``pclk``
-     - 1.436 ns
-     - 0.896 ns
-     - 0.585 ns
+     - 1.264 ns
+     - 0.788 ns
+     - 0.516 ns
    * - compact
      - ``clk``
-     - 2.517 ns
-     - 1.584 ns
-     - 1.061 ns
+     - 2.571 ns
+     - 1.611 ns
+     - 1.072 ns
    * - compact
      - ``pclk``
-     - 1.376 ns
-     - 0.848 ns
-     - 0.540 ns
+     - 1.150 ns
+     - 0.722 ns
+     - 0.477 ns
 
 ``pclk`` is asynchronous to ``clk``. All crossings are inside the top, bounded
 to one period of the receiving clock.
@@ -432,7 +434,7 @@ scan test, so that the resets come straight from ``rst_n`` and ``presetn``
      - 414
 
 These are the lengths of the final netlists, from ``make lane-scan top-scan``
-and ``make OUTLINE=compact lane-scan top-scan`` on the layouts of ``a2d5e99``,
+and ``make OUTLINE=compact lane-scan top-scan`` on the layouts of ``56a2866``,
 where every chain shifts intact. No chain holds a spare flop. The longest
 chain sets the load time, 589 shifts or 29.45 us.
 
@@ -458,9 +460,9 @@ on no scan chain. The low byte of ``ID`` is the metal revision.
 Each level's final layout (``build/xpc_lane/7_eco`` and
 ``build/xpc_top/7_eco``) is the ECO stage run on its own routed layout
 (``6_final``), and every view is written from it; the compact levels' are in
-``build/xpc_lane_compact`` and ``build/xpc_top_compact``. As release 4.1 is
-a new base for both tops, and the lanes are rebuilt from their own sources,
-the stage reports ``no difference`` and ``0 nets touched`` at all four levels, the router reports ``no edits:
+``build/xpc_lane_compact`` and ``build/xpc_top_compact``. As release 4.2 is
+a new base for both tops, and the lanes' layouts are release 4.1's, built
+from their own sources, the stage reports ``no difference`` and ``0 nets touched`` at all four levels, the router reports ``no edits:
 0 nets routed again``, and ``7_eco`` equals ``6_final``. Every spare is
 unused, and ``ID`` reads 0x58504302 (revision 0x02).
 
@@ -499,10 +501,10 @@ nearest register's D from its Q, and must see the miss mended with spares
 and the base's cells unchanged. ``make top-eco-hold-bad`` runs it with no
 spare to take and passes only if the stage stops and names the end.
 
-A later metal-only change on release 4.1 takes the same stage with the routed
-layouts of 4.1 (``build/xpc_lane/6_final`` and ``build/xpc_top/6_final``, or
+A later metal-only change on release 4.2 takes the same stage with the routed
+layouts of 4.2 (``build/xpc_lane/6_final`` and ``build/xpc_top/6_final``, or
 the compact levels' folders) as its base. That base must stay the layout of
-``a2d5e99`` while the RTL changes, because a build of changed sources routes
+``56a2866`` while the RTL changes, because a build of changed sources routes
 ``6_final`` again from the new synthesis.
 
 Release 1.1 was a change in metal on the base layouts of commit ``44d56b5``,
@@ -531,8 +533,8 @@ TopMetal2 over the block.
 .. include:: top_taps_compact.rst
 
 The currents are those of full-load power in each top's sign-off run on the
-layouts of ``a2d5e99``: 215.79 mW at 1.2 V in the standard top, 179.8 mA a
-rail, and 216.53 mW in the compact top, 180.4 mA a rail. The IR limit
+layouts of ``56a2866``: 215.82 mW at 1.2 V in the standard top, 179.9 mA a
+rail, and 216.52 mW in the compact top, 180.4 mA a rail. The IR limit
 applies at 1.25 times full load, where each tap carries 1.25 times its
 current.
 
@@ -542,7 +544,7 @@ Power and IR
 The sign-off's ``power`` check gives full-load power at the typical corner,
 and it counts each lane in the top at the power of the lane's own run.
 
-.. list-table:: Full-load power at the typical corner, sign-off ``power`` check (record runs of the layouts of ``a2d5e99``)
+.. list-table:: Full-load power at the typical corner, sign-off ``power`` check (record runs of the layouts of ``56a2866``)
    :header-rows: 1
 
    * - Level
@@ -554,12 +556,12 @@ and it counts each lane in the top at the power of the lane's own run.
      - 51.357
      - 52.0
    * - top with its four lanes
-     - 215.79
-     - 216.53
+     - 215.82
+     - 216.52
      - 217.9
 
 The tables below come from ``make power-tables`` and ``make OUTLINE=compact
-power-tables`` on the layouts of ``a2d5e99``, after their sign-off runs, at
+power-tables`` on the layouts of ``56a2866``, after their sign-off runs, at
 the typical corner (1.20 V, 25 C). The method is described in the run record
 *Power and static IR drop of both levels*. Each workload's activity comes
 from a gate-level run of the bench on the final netlists, and the power from
@@ -609,26 +611,26 @@ run.
      - Clock network, both levels (mW)
      - Standard-cell leakage, both levels (µW)
    * - full
-     - 218.900
-     - 11.395
-     - 207.505
+     - 218.924
+     - 11.426
+     - 207.498
      - 81.671
-     - 24.397
-     - 19.80
+     - 24.349
+     - 19.76
    * - quarter
-     - 49.416
-     - 6.810
+     - 49.555
+     - 6.949
      - 42.606
      - 5.262
-     - 12.808
-     - 19.81
+     - 12.853
+     - 19.77
    * - idle
-     - 11.469
-     - 6.557
+     - 11.601
+     - 6.689
      - 4.912
      - 0.050
-     - 4.380
-     - 19.06
+     - 4.363
+     - 19.02
 
 .. list-table:: Static IR drop, at most 24 mV per rail for both levels together at 1.25 times full load, standard outline
    :header-rows: 1
@@ -663,39 +665,39 @@ run.
      - 1.107
    * - top (estimate)
      - power (mW)
-     - 215.789
-     - 218.903
-     - 49.416
-     - 11.469
-     - 273.628
+     - 215.817
+     - 218.927
+     - 49.555
+     - 11.601
+     - 273.658
    * - top (estimate)
      - VDD (mV)
      - 8.440
-     - 9.503
-     - 2.665
-     - 1.284
-     - 11.879
+     - 9.501
+     - 2.831
+     - 1.435
+     - 11.876
    * - top (estimate)
      - VSS (mV)
      - 9.360
-     - 9.368
-     - 2.572
-     - 1.213
-     - 11.710
+     - 9.365
+     - 2.485
+     - 1.156
+     - 11.707
    * - lane and top
      - VDD (mV)
      - 9.960
      - 
      - 
      - 
-     - 13.016
+     - 13.013
    * - lane and top
      - VSS (mV)
      - 9.886
      - 
      - 
      - 
-     - 12.817
+     - 12.814
 
 .. list-table:: Lane power at the typical corner, compact outline
    :header-rows: 1
@@ -736,26 +738,26 @@ run.
      - Clock network, both levels (mW)
      - Standard-cell leakage, both levels (µW)
    * - full
-     - 219.357
-     - 11.189
-     - 208.168
+     - 219.319
+     - 11.175
+     - 208.145
      - 81.671
-     - 25.146
-     - 19.69
+     - 25.058
+     - 19.72
    * - quarter
-     - 49.761
-     - 6.668
-     - 43.093
+     - 49.780
+     - 6.692
+     - 43.089
      - 5.262
-     - 13.237
-     - 19.70
+     - 13.210
+     - 19.73
    * - idle
-     - 11.591
-     - 6.426
+     - 11.595
+     - 6.430
      - 5.165
      - 0.050
-     - 4.643
-     - 18.94
+     - 4.613
+     - 18.97
 
 .. list-table:: Static IR drop, at most 24 mV per rail for both levels together at 1.25 times full load, compact outline
    :header-rows: 1
@@ -790,42 +792,42 @@ run.
      - 0.758
    * - top (estimate)
      - power (mW)
-     - 216.532
-     - 219.359
-     - 49.762
-     - 11.591
-     - 274.198
+     - 216.516
+     - 219.321
+     - 49.781
+     - 11.595
+     - 274.151
    * - top (estimate)
      - VDD (mV)
      - 8.480
-     - 9.237
-     - 2.704
-     - 1.537
-     - 11.546
+     - 9.389
+     - 2.724
+     - 1.912
+     - 11.736
    * - top (estimate)
      - VSS (mV)
      - 9.390
-     - 9.379
-     - 2.621
-     - 1.380
-     - 11.724
+     - 9.376
+     - 2.545
+     - 1.313
+     - 11.720
    * - lane and top
      - VDD (mV)
      - 9.000
      - 
      - 
      - 
-     - 12.711
+     - 12.901
    * - lane and top
      - VSS (mV)
      - 9.849
      - 
      - 
      - 
-     - 12.482
+     - 12.478
 
-At 1.25 times full load the lane's and the top's drops add up to 13.02 mV on
-VDD and 12.82 mV on VSS in the standard outline, and to 12.71 mV and 12.48 mV
+At 1.25 times full load the lane's and the top's drops add up to 13.01 mV on
+VDD and 12.81 mV on VSS in the standard outline, and to 12.90 mV and 12.48 mV
 in the compact one, against 24 mV per rail.
 
 Power at the corners
@@ -836,8 +838,8 @@ gives full-load power at the slow and fast corners, with the full-load
 activity of the typical run. Each corner's run reads that corner's cell and
 SRAM Liberty and the extracted parasitics, whose wire capacitance is scaled by
 1.12 at the slow corner and 0.88 at the fast one. The SRAM's fast view is
-characterized at -55 C. The fast corner sets the supply budget: 271.46 mW in
-the standard top and 272.08 mW in the compact top.
+characterized at -55 C. The fast corner sets the supply budget: 271.48 mW in
+the standard top and 272.02 mW in the compact top.
 
 .. list-table:: Lane power at full load at each corner, standard outline
    :header-rows: 1
@@ -888,32 +890,32 @@ the standard top and 272.08 mW in the compact top.
      - SRAMs in the lanes (mW, estimate)
      - Clock network, both levels (mW)
    * - slow (1.08 V, 125 C)
-     - 183.043
-     - 135.317
-     - 47.626
-     - 99.96
-     - 9.811
-     - 173.231
+     - 183.062
+     - 135.235
+     - 47.727
+     - 99.76
+     - 9.838
+     - 173.224
      - 68.510
-     - 19.792
+     - 19.754
    * - typical (1.20 V, 25 C)
-     - 218.900
-     - 161.478
-     - 57.400
-     - 21.71
-     - 11.395
-     - 207.505
+     - 218.924
+     - 161.382
+     - 57.520
+     - 21.68
+     - 11.426
+     - 207.498
      - 81.671
-     - 24.397
+     - 24.349
    * - fast (1.32 V, -40 C)
-     - 271.458
-     - 203.094
-     - 68.315
-     - 48.98
-     - 13.394
-     - 258.064
+     - 271.477
+     - 202.972
+     - 68.455
+     - 48.90
+     - 13.418
+     - 258.058
      - 104.436
-     - 29.759
+     - 29.701
 
 .. list-table:: Lane power at full load at each corner, compact outline
    :header-rows: 1
@@ -964,32 +966,32 @@ the standard top and 272.08 mW in the compact top.
      - SRAMs in the lanes (mW, estimate)
      - Clock network, both levels (mW)
    * - slow (1.08 V, 125 C)
-     - 183.387
-     - 136.071
-     - 47.216
-     - 99.46
-     - 9.658
-     - 173.729
+     - 183.341
+     - 136.052
+     - 47.190
+     - 99.59
+     - 9.632
+     - 173.709
      - 68.510
-     - 20.268
+     - 20.193
    * - typical (1.20 V, 25 C)
-     - 219.357
-     - 162.402
-     - 56.933
-     - 21.60
-     - 11.189
-     - 208.168
+     - 219.319
+     - 162.394
+     - 56.903
+     - 21.64
+     - 11.175
+     - 208.145
      - 81.671
-     - 25.146
+     - 25.058
    * - fast (1.32 V, -40 C)
-     - 272.079
-     - 204.242
-     - 67.788
-     - 48.75
-     - 13.154
-     - 258.925
+     - 272.024
+     - 204.219
+     - 67.756
+     - 48.81
+     - 13.125
+     - 258.899
      - 104.436
-     - 30.917
+     - 30.810
 
 Current density
 ---------------
@@ -999,7 +1001,7 @@ grid wire and via at full load, times 1.25, and holds each against the
 technology LEF's DC limit of its layer (per um of width) or cut (per cut). The
 tables of the worst wire and via of each layer, and of the top's ten taps, are
 generated into ``build/checks/current_density`` (and
-``build/checks_compact/current_density``). On the layouts of ``a2d5e99`` the
+``build/checks_compact/current_density``). On the layouts of ``56a2866`` the
 worst ratio in the standard outline is 0.163 in the lane (a Metal1 rail) and
 0.213 in the top (TopMetal2 beside a VSS tap), and the worst tap carries
 56.4 mA, 0.441 of the limit of its 8 um strap. In the compact outline the worst

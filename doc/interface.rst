@@ -209,12 +209,13 @@ of idle cycles, reads, writes, refused accesses and a telemetry read.
      - RO
      - ``[31:24]`` release major, ``[23:16]`` release minor, ``[15:0]`` the
        grade's ``clk`` frequency in MHz; ``0x030000A0`` in releases 3.0 to
-       4.1
+       4.2
 
 ``ID`` reads the same in every release of one base and metal revision, so
 software tells grades apart by ``RELEASE``, and releases up to 3.0. Releases
-4.0 and 4.1 read as 3.0, so no register tells whether a BIST start is held
-through a core reset (release 4.1). Releases 1.1 and 2.0
+4.0, 4.1 and 4.2 read as 3.0, so no register tells whether a BIST start is
+held through a core reset (release 4.1) or whether two writes of one command
+can cancel (mended in release 4.2). Releases 1.1 and 2.0
 have no ``RELEASE`` and refuse its address. ``0x010`` and ``0x014`` are not
 listed and stay refused. The standard and compact outlines are built from the
 same netlists (*Erode-XPC specification*, section *Compact outline*), so with

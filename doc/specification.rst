@@ -505,7 +505,7 @@ the shift time: 589 shifts at 50 ns, 29.45 us for each load.
      - 414
      - 414
 
-The lengths are those of the final netlists of release 4.1 (``make lane-scan
+The lengths are those of the final netlists of release 4.2 (``make lane-scan
 top-scan``, with ``OUTLINE=compact`` for the compact outline).
 
 Clock insertion budget
@@ -1001,8 +1001,8 @@ metal-only change of that release sets ``0x02``. Release 2.0 is a new base
 whose ties give ``0x02`` from the start, because the interface fixes ``ID``
 at ``0x58504302``. Release 3.0 is again a new base with ``0x02``, for the
 same reason, and its ``RELEASE`` register gives the release and the grade
-(interface). Releases 4.0 and 4.1 keep ``0x02``, and a metal-only change on
-release 4.1 would set ``0x03``.
+(interface). Releases 4.0, 4.1 and 4.2 keep ``0x02``, and a metal-only
+change on release 4.2 would set ``0x03``.
 
 IR drop budget
 ~~~~~~~~~~~~~~

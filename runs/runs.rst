@@ -449,3 +449,23 @@ placement tool's design area, macros and lanes included.
      - 
      - none (lanes without the extra rules under the release bars)
      - SIGNOFF PASS at all four levels (30, 31, 30, 31 checks); DEFs byte-equal to the record runs'; stopped before the own checks, which the record runs ran
+   * - release 4.2 record runs, standard outline, two writes of one command (``release_4_2``)
+     - ``56a2866``
+     - top (lane signed off again without ``--record``)
+     - GDS, sign-off, own checks
+     - +0.731
+     - 0
+     - +0.068
+     - 
+     - none, extra rules included
+     - SIGNOFF PASS, 30 checks passed (lane 30); 215.82 mW; lane DEF byte-equal to 4.1's
+   * - release 4.2 record runs, compact outline (``release_4_2``)
+     - ``56a2866``
+     - compact lane and top
+     - GDS, sign-off, own checks
+     - +0.224, +0.747
+     - 0, 0
+     - +0.114, +0.095
+     - 
+     - none, extra rules included
+     - SIGNOFF PASS, 29 and 30 checks passed (a first top run failed ``levels`` on the lane run of 4.1's sources); 51.357 and 216.52 mW; lane DEF byte-equal to 4.1's

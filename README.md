@@ -17,49 +17,43 @@ to 3.0, and the compact outline of release 4.0 takes at least 15% less area.
 
 ## Status
 
-| Level | Outline | Release | Commit | Clock | Record run verdict | Release run verdict |
+| Level | Outline | Release | Layouts from | Clock | Sign-off run on the 4.2 sources | Release run |
 |---|---|---|---|---|---|---|
-| `xpc_lane` | standard | 4.1 | `31487d0` | 6.25 ns (160 MHz) | `SIGNOFF PASS` (29 checks passed) | `SIGNOFF PASS` (30 checks passed) |
-| `xpc_top` | standard | 4.1 | `31487d0` | 6.25 ns (160 MHz) | `SIGNOFF PASS` (30 checks passed) | `SIGNOFF PASS` (31 checks passed) |
-| `xpc_lane_compact` | compact | 4.1 | `31487d0` | 6.25 ns (160 MHz) | `SIGNOFF PASS` (29 checks passed) | `SIGNOFF PASS` (30 checks passed) |
-| `xpc_top_compact` | compact | 4.1 | `31487d0` | 6.25 ns (160 MHz) | `SIGNOFF PASS` (30 checks passed) | `SIGNOFF PASS` (31 checks passed) |
+| `xpc_lane` | standard | 4.2 | `56a2866` (DEF byte-equal to 4.0's and 4.1's) | 6.25 ns (160 MHz) | `SIGNOFF PASS` (30 checks passed, without `--record`; figures equal to the record) | none for 4.2; 4.1 (`31487d0`): `SIGNOFF PASS` (30) |
+| `xpc_top` | standard | 4.2 | `56a2866` | 6.25 ns (160 MHz) | `SIGNOFF PASS` (30 checks passed, `--record`) | none for 4.2 |
+| `xpc_lane_compact` | compact | 4.2 | `56a2866` (DEF byte-equal to 4.0's and 4.1's) | 6.25 ns (160 MHz) | `SIGNOFF PASS` (29 checks passed, `--record`) | none for 4.2; 4.1 (`31487d0`): `SIGNOFF PASS` (30) |
+| `xpc_top_compact` | compact | 4.2 | `56a2866` | 6.25 ns (160 MHz) | `SIGNOFF PASS` (30 checks passed, `--record`) | none for 4.2 |
 
-Release 4.1 changes the top's register file: a BIST start written while the
-core reset is asserted, or before the register file has been sent again after
-it, is held and runs once after the release, where before it completed
-without an error and never ran (*Erode-XPC interface*, *Meeting requests*).
-Both outlines' tops are new layouts; the lanes are rebuilt from unchanged
-sources, with final DEFs byte-equal to release 4.0's. The record runs are
-whole runs of `signoff run --record` at all four levels on the layouts built
-at `a2d5e99`, and the own checks ran by `make signoff` on the same layouts
-(`runs/release_4_1.rst`). Release 4.1 is commit `31487d0`. Its release run, `make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone beside the locked copies with an
-empty build folder and `HOME`, signed off the standard outline with `record`
-and `levels` passing and final DEFs byte-equal to the record runs'. It was
-stopped before its own checks, which the record runs had run on the same
-layouts, so that the compact outline's release sign-off could follow in the
-same clone (`make OUTLINE=compact signoff-outline SIGNOFF_FLAGS=--release`).
-That ended with `SIGNOFF PASS` at both compact levels (30 and 31 checks passed), final DEFs byte-equal to the record runs' (`runs/release.rst`). The figures of this README come from
-those runs; later commits change only documents. Releases 3.0 and 4.0 are
-recorded in `runs/status_3_0.rst`, `runs/release_4_0.rst` and
+Release 4.2 changes the top's register file: two writes of one command
+(`CTRL` or a lane's `CLEAR`) before the transfer that carries the first is
+loaded now give one BIST or one sweep, where before they cancelled and no
+BIST or sweep followed (*Erode-XPC interface*, *Crossings* and *Meeting
+requests*). Both outlines' tops are new layouts; the lanes' layouts are those
+of release 4.1. The figures of this README come from whole sign-off runs on
+the layouts built at `56a2866` and from the own checks on them
+(`runs/release_4_2.rst`); the lane-only own checks are release 4.1's, on
+byte-equal lane layouts (`runs/release_4_1.rst`). No release run
+(`SIGNOFF_FLAGS=--release` in a fresh clone) was made for 4.2. Commits
+after `56a2866` change only documents and run records. Releases 3.0 to 4.1 are recorded in
+`runs/status_3_0.rst`, `runs/release_4_0.rst`, `runs/release_4_1.rst` and
 `runs/release.rst`, and `doc/` holds the specification and the design notes.
 
 ## Targets and measured results
 
-| Target | Limit | Standard (4.1) | Compact (4.1) | Run |
+| Target | Limit | Standard (4.2) | Compact (4.2) | Run |
 |---|---|---|---|---|
-| Full-load power, typical corner | lane at most 52.0 mW, top with its lanes at most 217.9 mW | lane 51.119 mW, top 215.79 mW | lane 51.357 mW, top 216.53 mW | sign-off `power` (`test=full`) |
-| Full-load power, slow / typical / fast | | lane 43.46 / 52.06 / 64.79 mW, top 183.04 / 218.90 / 271.46 mW | lane 43.67 / 52.32 / 65.10 mW, top 183.39 / 219.36 / 272.08 mW | `make power-tables` |
+| Full-load power, typical corner | lane at most 52.0 mW, top with its lanes at most 217.9 mW | lane 51.119 mW, top 215.82 mW | lane 51.357 mW, top 216.52 mW | sign-off `power` (`test=full`) |
+| Full-load power, slow / typical / fast | | lane 43.46 / 52.06 / 64.79 mW, top 183.06 / 218.92 / 271.48 mW | lane 43.67 / 52.32 / 65.10 mW, top 183.34 / 219.32 / 272.02 mW | `make power-tables` |
 | Throughput per polarization | at least 640.0 MS/s | 640 MS/s | 640 MS/s | sign-off `bench` (`+test=full`) |
-| Setup and hold, every mode, three corners | no negative slack | lane +0.219 ns and +0.068 ns, top +0.632 ns and +0.078 ns | lane +0.224 ns and +0.114 ns, top +0.614 ns and +0.098 ns | sign-off `slack` |
-| Flat setup and hold across the hierarchy | no negative slack | func setup +0.191 ns (slow) and hold +0.016 ns (fast), shift hold +0.016 ns (fast), bist as func | func setup +0.182 ns (slow) and hold +0.062 ns (fast), shift hold +0.040 ns (fast), bist as func | `make flat-timing` |
-| Lane port budgets, outside part over the spine | 3.6 ns for `in_valid` and `in_chan`, 4.2 ns for other inputs, 4.8 ns for outputs | all 780 pins within, `in_valid` and `in_chan` at most 2.269 ns, other inputs at most 2.606 ns, outputs at most 3.206 ns (least margin 1.331 ns, lane 3 `in_chan[1]`) | all 780 pins within, `in_valid` and `in_chan` at most 2.215 ns, other inputs at most 3.071 ns, outputs at most 3.190 ns (least margin 1.129 ns, lane 1 `bist_addr[0]`) | `make spine-budget` |
-| Clock insertion and skew, flat | 5.1 ns and 0.7 ns | 2.900 ns and 0.567 ns | 2.642 ns and 0.528 ns | `make clock-insertion` |
+| Setup and hold, every mode, three corners | no negative slack | lane +0.219 ns and +0.068 ns, top +0.731 ns and +0.068 ns | lane +0.224 ns and +0.114 ns, top +0.747 ns and +0.095 ns | sign-off `slack` |
+| Flat setup and hold across the hierarchy | no negative slack | func setup +0.191 ns (slow) and hold +0.040 ns (fast), shift hold +0.005 ns (fast), bist as func | func setup +0.180 ns (slow) and hold +0.057 ns (fast), shift hold +0.057 ns (fast), bist as func | `make flat-timing` |
+| Lane port budgets, outside part over the spine | 3.6 ns for `in_valid` and `in_chan`, 4.2 ns for other inputs, 4.8 ns for outputs | all 780 pins within, `in_valid` and `in_chan` at most 2.221 ns, other inputs at most 2.987 ns, outputs at most 2.838 ns (least margin 1.213 ns, lane 3 `bist_addr[0]`) | all 780 pins within, `in_valid` and `in_chan` at most 2.178 ns, other inputs at most 2.681 ns, outputs at most 3.260 ns (least margin 1.422 ns, lane 3 `in_chan[1]`) | `make spine-budget` |
+| Clock insertion and skew, flat | 5.1 ns and 0.7 ns | 2.845 ns and 0.513 ns | 2.667 ns and 0.426 ns | `make clock-insertion` |
 | State loop W - R | at most 12 cycles | 9 (RTL assertion, bench `+test=hazard`) | 9 (same RTL) | sign-off `bench` |
-| Idle standard-cell power | at most 15% of full load | 8.3% (11.42 of 137.23 mW) | 8.4% (11.54 of 137.69 mW) | `make power-ratio` |
-| Quarter-load power with macros | at most 40% of full load | 22.6% (49.42 of 218.90 mW) | 22.7% (49.76 of 219.36 mW) | `make power-ratio` |
-| Static IR drop at full load | lane 0.6%, top 1.0% | lane 0.127%, top 0.780% | lane 0.043%, top 0.783% | sign-off `ir` |
-| Static IR drop at 1.25 times full load | 24 mV per rail | 13.02 mV VDD, 12.82 mV VSS | 12.71 mV VDD, 12.48 mV VSS | `make power-tables` |
+| Idle standard-cell power | at most 15% of full load | 8.4% (11.55 of 137.26 mW) | 8.4% (11.55 of 137.65 mW) | `make power-ratio` |
+| Quarter-load power with macros | at most 40% of full load | 22.6% (49.56 of 218.92 mW) | 22.7% (49.78 of 219.32 mW) | `make power-ratio` |
+| Static IR drop at full load | lane 0.6%, top 1.0% | lane 0.127%, top 0.780% | lane 0.043%, top 0.782% | sign-off `ir` |
+| Static IR drop at 1.25 times full load | 24 mV per rail | 13.01 mV VDD, 12.81 mV VSS | 12.90 mV VDD, 12.48 mV VSS | `make power-tables` |
 | Current density at 1.25 times full load | DC limits of the technology LEF | worst 0.213 of the limit (top TopMetal2), worst tap 0.441 | worst 0.236 of the limit (top TopVia2), worst tap 0.426 | `make current-density` |
 | Flops behind clock gates | at least 90% | lane 99.0%, top 93.1% | lane 99.0%, top 93.1% | `make lane-gating top-gating` |
 | Clock activity of the gated groups | each within its rule | 16 rules pass at full, quarter and idle load | 16 rules pass at full, quarter and idle load | `make lane-clock-activity` |
@@ -67,16 +61,18 @@ recorded in `runs/status_3_0.rst`, `runs/release_4_0.rst` and
 | Die area, top | at most 8,698,000 um2 standard, 7,392,000 um2 compact | 8,697,190.3 um2 | 7,384,011 um2 (84.9%) | sign-off `placement` |
 | Lane utilization | 52% (plus or minus 3) | 53.3% placed, 55.1% final | 63.0% placed (planned 63), 64.9% final | `make lane-utilization` |
 | Top utilization counting lanes | 56% (plus or minus 3) | 56.9% placed, 57.2% final | 57.2% placed (planned 57), 57.5% final | `make top-utilization` |
-| Cells at synthesis, `WEIGHT_BITS` 12 | about 19,000 and 2,000 | lane 19,239, top 1,998 | lane 19,239, top 1,998 (the same netlists) | sign-off `size` |
+| Cells at synthesis, `WEIGHT_BITS` 12 | about 19,000 and 2,000 | lane 19,239, top 2,007 | lane 19,239, top 2,007 (the same netlists) | sign-off `size` |
 | Scan shift through every chain | every bit intact | 4 lane chains (589, 589, 589, 586), 19 top chains | 4 lane chains (589, 589, 589, 586), 19 top chains | `make lane-scan top-scan` |
 | Memory BIST on all twelve macros, final netlists | passes within 5,200 cycles | 5,139 cycles | 5,139 cycles | `make bist-netlist` |
-| Each level's Liberty against its layout | port arcs within 20 ps, clock arrival within 0.1 ns | within 12 ps and 1 ps | within 15 ps and 1 ps | `make lane-views-compare top-views-compare` |
+| Each level's Liberty against its layout | port arcs within 20 ps, clock arrival within 0.1 ns | within 11 ps and 1 ps | within 12 ps and 1 ps | `make lane-views-compare top-views-compare` |
 | DRC with the kit's extra rules | no marker | none | none | sign-off `drc` |
-| Strict antenna deck, top | ratio at most 220 | worst 199.7 against 200 (Metal4 and up, cumulative), 759 nets at or above 100, no via ratio at or above 10 | worst 199.5 against 200 (Metal4 and up, cumulative), 654 nets at or above 100, no via ratio at or above 10 | `make top-antenna` |
+| Strict antenna deck, top | ratio at most 220 | worst 199.7 against 200 (Metal4 and up, cumulative), 729 nets at or above 100, no via ratio at or above 10 | worst 199.0 against 200 (Metal4 and up, cumulative), 639 nets at or above 100, no via ratio at or above 10 | `make top-antenna` |
 
-Both columns come from the record runs on the layouts of `a2d5e99` (sign-off
-checks) and from the own checks that `make signoff` ran on the same layouts
-(`make` targets); `runs/release_4_1.rst` compares them with release 4.0. The
+Both columns come from the sign-off runs on the layouts of `56a2866`
+(sign-off checks) and from the own checks that `make -k` ran on the same
+layouts (`make` targets); the lane-only own checks (lane scan, reset, gating,
+utilization and clock activity) are those of release 4.1 on byte-equal lane layouts.
+`runs/release_4_2.rst` compares the tops with release 4.1. The
 sign-off limits of the two outlines differ only in die area. The function
 checks are in `runs/status_3_0.rst`, and release 2.0's figures in
 `runs/targets_2_0.rst`.
@@ -89,9 +85,9 @@ project's sign-off tool `signoff`. These are installed on the machine and are
 not part of the repository. `tools/README.rst` names the tools and lists
 which tool runs each step. CI runs the test command `make ci`.
 
-In a clean clone of commit `35438bf`, placed where the sign-off finds the
+In a clean clone of commit `56a2866`, placed where the sign-off finds the
 locked files (so that its lock check runs), with an empty `HOME`, `make ci`
-passed in 1,555 s (25.9 minutes, at low priority beside the record runs). It runs the model's tests,
+passed in 1,700 s (28.3 minutes, at low priority beside the record runs). It runs the model's tests,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels at
 6.25 ns, the benches, both levels' layouts and their ECO stage, the spare
 hold repair, the proof of each final netlist against the RTL, the floorplan
@@ -133,10 +129,10 @@ release bars.
 
 ## Open items
 
-- The spare hold repair has run on its two test cases only, not on a real metal-only change.
-- Two `CTRL` writes of 1 while one transfer is pending cancel, and no BIST runs; two `CLEAR` writes of one lane cancel the same way. A probe found the first, reasoning gives the second; release 4.1 mends only the span of a core reset (`runs/release_4_1.rst`).
-- `RELEASE` reads 0x030000A0 in releases 3.0, 4.0 and 4.1 alike, so software cannot tell by register whether a BIST start is held through a core reset.
-- Flat hold at the fast corner is +0.016 ns in the standard outline (func and shift, a top ingress register), against +0.050 ns before the new top layout.
+- The spare hold repair has run on its test cases only, not on a real metal-only change; on release 4.2 only the standard top's case was run.
+- No release run (`--release` in a fresh clone) was made for release 4.2; its tops have record runs only.
+- `RELEASE` reads 0x030000A0 in releases 3.0, 4.0, 4.1 and 4.2 alike, so software cannot tell by register whether a BIST start is held through a core reset, or whether two writes of one command can cancel.
+- Flat shift hold at the fast corner is +0.005 ns in the standard outline (`scan_in[18]` into the scan input of a top ingress register); it meets, with the least margin of any figure (sign-off +0.068 ns on its own extraction).
 - A release run leaves the directed benches out, so the lane's `mutants` check lists six survivors there and still passes.
 - Six surviving mutants (lane 1, top 5) are argued in `doc/verification.rst`, not killed.
 - The lane's clock tree is one cell deeper than on the first 3.0 layouts (`2bd292f`). This is recorded, not mended.
