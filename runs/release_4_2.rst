@@ -196,8 +196,13 @@ slow corner once routed, and was mended with four spares
 ``spare0_mux2_1_0``), hold +0.074 ns at the fast corner after, setup
 unchanged, no base cell added, removed, resized or moved; ``make
 top-eco-hold-bad`` stopped naming the end. ``make top-eq`` proved the new
-final netlist against the RTL. The compact outline's spare hold cases were
-not run on the new compact top.
+final netlist against the RTL. On the new compact top (``make OUTLINE=compact
+top-eco-hold top-eco-hold-bad``) the same case, into ``u_bist.fail[16]``,
+foreseen at -0.147 ns, missed by 0.069 ns in func at the fast corner once
+routed and was mended with three spares (``spare0_inv_2_0``,
+``spare0_inv_2_1``, ``spare0_a21o_1_0``; the layout's hold +0.017 ns at the
+fast corner after, setup unchanged), with no base cell changed, and the bad
+run stopped naming the end.
 
 Own checks
 ----------

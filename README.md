@@ -129,7 +129,7 @@ release bars.
 
 ## Open items
 
-- The spare hold repair has run on its test cases only, not on a real metal-only change; on release 4.2 only the standard top's case was run.
+- The spare hold repair has run on its test cases only (on release 4.2 the cases of both tops), not on a real metal-only change.
 - No release run (`--release` in a fresh clone) was made for release 4.2; its tops have record runs only.
 - `RELEASE` reads 0x030000A0 in releases 3.0, 4.0, 4.1 and 4.2 alike, so software cannot tell by register whether a BIST start is held through a core reset, or whether two writes of one command can cancel.
 - Flat shift hold at the fast corner is +0.005 ns in the standard outline (`scan_in[18]` into the scan input of a top ingress register); it meets, with the least margin of any figure (sign-off +0.068 ns on its own extraction).
